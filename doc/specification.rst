@@ -1,0 +1,228 @@
+Huambo-RBF specification
+========================
+
+Huambo-RBF tracks, for each of 256 subbands, the square-root factor R of the exponentially weighted 4x4
+downlink channel covariance and its two dominant eigenvectors V. A block of four snapshots of one subband
+updates R by Householder triangularization of the stacked matrix [sqrt(lambda) R ; X^H], then one
+orthogonal-iteration step (Z = R^H R V) and a two-column Householder QR of Z give the new V. The block is
+one flat level, ``huambo_rbf``, clocked by ``core_clk`` at 983.04 MHz and ``ring_clk`` at 122.88 MHz.
+
+This document is the reference for the RTL, the reference model and the testbench. Port behaviour, the ring
+frame format and the register map are in the interface document (Huambo-RBF interface).
+
+Clocks, resets and modes
+------------------------
+
+============== ========== ==========================================================================
+Name           Kind       Value
+============== ========== ==========================================================================
+``core_clk``   clock      983.04 MHz (1.01725 ns): datapath, SRAMs, snapshot, loopback, eigenvector ports
+``ring_clk``   clock      122.88 MHz (8.138 ns), asynchronous to ``core_clk``: ring node
+``core_rst_n`` reset      active low, asynchronous at the port, synchronized into ``core_clk``
+``ring_rst_n`` reset      active low, asynchronous at the port, synchronized into ``ring_clk``
+``func``       mode       both clocks at speed, ``scan_en`` = 0, ``scan_mode`` = 0
+``shift``      mode       both clocks at 100 MHz, ``scan_en`` = 1, ``scan_mode`` = 1
+============== ========== ==========================================================================
+
+Every flip-flop has a synchronous reset or none.
+
+Number formats
+--------------
+
+================ ======== ========= ===================================================================
+Name             Bits     Format    Use
+================ ======== ========= ===================================================================
+sample           16       Q1.15     snapshot and loopback I and Q, stored R and V entries
+coefficient      16       Q2.14     per-chain correction coefficients, I and Q
+working word W   18       Q3.15     every entry of the working file, I and Q (two guard bits)
+accumulator      40       Q10.30    lane and estimator accumulators, I and Q
+exponent         6        signed    block exponent of R, -32 to 31
+================ ======== ========= ===================================================================
+
+A complex value is packed with I in the low half and Q in the high half (``{Q, I}``).
+
+Rounding drops n low bits to nearest with ties away from zero, then saturates to the target width:
+
+* ``round(v, n)`` for n > 0 is ``(v + 2^(n-1)) >> n`` for v >= 0 and ``-((-v + 2^(n-1)) >> n)`` for v < 0.
+* ``round(v, 0)`` is v, and ``round(v, n)`` for n < 0 is ``v * 2^(-n)``, exact.
+* ``sat(v, b)`` clamps v to [-2^(b-1), 2^(b-1) - 1].
+
+Input correction
+----------------
+
+Each snapshot sample x of chain k is multiplied by the chain's coefficient c_k (Q2.14), so
+``y = sat(round(c_k * x, 14), 16)`` per component, where the complex product is exact
+(``re = cr*xr - ci*xi``, ``im = cr*xi + ci*xr``). Chain 0 uses c_0 = 1.0 (16384), which leaves it unchanged.
+All four beats of a block use the coefficient set that was active when the block's first beat was accepted.
+
+Update engine
+-------------
+
+The engine is a statically scheduled machine. The update sequencer steps through a schedule ROM, one word a
+cycle, and each word controls every lane, the reciprocal square root, the exponent unit, the context write
+and the output. The same schedule ROM drives the reference model, which executes it cycle by cycle with the
+latencies given here, so the model and the RTL agree bit for bit by construction of the machine, not of a
+particular schedule.
+
+Steps
+~~~~~
+
+Step 0 is the ``core_clk`` cycle in which the input stage presents a complete, corrected block
+(``blk_valid`` high). Step t is the t-th cycle after it. A register "written in step t" takes its new value
+at the rising edge that ends step t, and logic reads it from step t+1. ROM word t is the word in force in
+step t.
+
+Working file
+~~~~~~~~~~~~
+
+The working file holds 96 complex W entries, addressed by 7 bits, plus read-only addresses for the
+reciprocal-square-root results.
+
+============ ====================================================================================
+Address      Content
+============ ====================================================================================
+0            constant 0
+1            constant 1.0 (I = 32768, Q = 0)
+2            sqrt(lambda), real, written in step 0 from the ``SQRT_LAMBDA`` register
+3 to 34      stacked matrix A, 8 rows by 4 columns, A[r][c] at 3 + 4r + c
+35 to 42     eigenvectors V, 4 rows by 2 columns, V[i][j] at 35 + 2i + j
+43 to 95     general entries of the schedule
+96 to 111    reciprocal-square-root slots, read only: slot k (0 to 3) at 96 + 4k
+112 to 127   read as 0
+============ ====================================================================================
+
+Load paths outside the ROM:
+
+* Step 0 writes A rows 4 to 7 from the block: ``A[4+n][c] = conj(x[n][c])``, where x[n][c] is chain c of
+  beat n (beat 0 is the first of the block), each Q1.15 component sign-extended to 18 bits, and
+  writes sqrt(lambda) to address 2.
+* Step 3 writes A rows 0 to 3 and V from the context read: ``A[i][i] = r_ii`` (real), ``A[i][j] = r_ij``
+  for i < j, ``A[i][j] = 0`` for i > j, ``V[i][j]`` from the V banks. If the context's valid bit is clear,
+  R = 0 and V = [e0 e1] (V[0][0] = V[1][1] = 1.0 as 32767 + 1, that is I = 32768 in W). Step 3 also sets
+  E_OLD to the stored exponent, or 0 for an invalid context. ROM words read these values from step 4.
+
+Lanes
+~~~~~
+
+Each of the ``LANES`` lanes computes one complex product a cycle and accumulates it. Lane word fields, for
+lane l:
+
+======== ====== ============================================================================
+Field    Bits   Meaning
+======== ====== ============================================================================
+en       1      the lane issues an operation this step
+a        7      working-file address of operand A
+b        7      working-file address of operand B
+ca       1      use conj(A)
+neg      1      subtract the product
+acc      1      add to the accumulator (1) or start from zero (0)
+wb       1      write the rounded result back
+dst      7      working-file address of the result (2 to 95)
+shsel    4      dynamic shift source: 0 none, 1 + 2k slot k s_r, 2 + 2k slot k s_q, 9 SHR_R, 10 SHR_X
+shc      5      constant shift, signed
+======== ====== ============================================================================
+
+An operation issued in step t reads its operands in step t (values written up to step t-1) and computes
+``p = (ca ? conj(A) : A) * B`` exactly (37 bits a component), then
+``ACC = (acc ? ACC : 0) + (neg ? -p : p)`` in 40 bits, two's complement. ACC is written in step t+3.
+A lane operation in step t+1 with acc = 1 adds to the ACC of the operation in step t, so chains issue on
+consecutive steps. With wb = 1, ``W[dst] = sat(round(ACC, n), 18)`` per component, with
+``n = 15 + shc + SHR[shsel]``, is written in step t+4 and read from step t+5. The dynamic shift is the
+value of SHR[shsel] in step t+4. A lane with en = 0 holds its operand registers and accumulator.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+An ``rsq`` field (en, lane, slot) issues the accumulator I component v of the named lane (its value in the
+issuing step, so at least 4 steps after the last lane operation that it depends on) into the pipelined unit.
+Results are written into the slot in step T+11 and read from step T+12. The estimator uses the same unit in
+any step whose ROM word issues nothing.
+
+For v <= 0: m_r = m_q = sqrt = 0, zf = 1.0, s_r = s_q = 0. Otherwise, with unsigned integer arithmetic:
+
+1. b is the position of the highest one of v (0 to 38), ``j = (39 - b) >> 1``, ``t40 = v << 2j``,
+   ``t = t40 >> 16`` (24 bits, Q0.24, 2^22 <= t < 2^24).
+2. Seed: ``y = SEED[t >> 18] << 6`` (Q2.22), with ``SEED[i] = floor(2^16 / sqrt((i + 0.5) / 64) + 0.5)``
+   for i = 16 to 63 (64 entries; entries below 16 are never used and are 0).
+3. Two Newton steps, each: ``s1 = (y*y + 2^21) >> 22``, ``s2 = (t*s1 + 2^23) >> 24``,
+   ``h = 3*2^22 - s2`` (signed), ``y = (y*h + 2^22) >> 23`` (arithmetic shift).
+4. ``m_r = (y + 2^6) >> 7``, ``m_q = (y*y + 2^30) >> 31``, ``sq = (t*y + 2^30) >> 31``.
+5. ``s_r = 5 - j``, ``s_q = 9 - 2j``, ``sqrt = sat(round(sq, j - 5), 18)``, zf = 0.
+
+With V = v * 2^-30, a lane write-back of ``x * m_r`` with shift s_r gives x / sqrt(V), of ``x * m_q``
+with shift s_q gives x / V, and ``sqrt`` is sqrt(V) as a W value. Slot k reads at 96 + 4k (m_r),
+97 + 4k (m_q), 98 + 4k (sqrt) and 99 + 4k (zf), all real.
+
+Exponent unit
+~~~~~~~~~~~~~
+
+Field ``exp`` (op, lane). BR and BX are cleared in step 0. With bitlen(v) = 0 for v <= 0, else the
+position of the highest one plus 1, all read from the named lane's ACC I component in the issuing step:
+
+* EXPR: ``BR = max(BR, bitlen(ACC))``; EXPX: ``BX = max(BX, bitlen(ACC))``.
+* EXPSET: with ``ceil_half(x) = (x + 1) >> 1`` (arithmetic), ``mR = E_OLD + ceil_half(BR - 29)`` if
+  BR > 0, ``mX = ceil_half(BX - 29)`` if BX > 0; e is the larger of those defined, or E_OLD if neither
+  is; ``E_NEW = clamp(e, -32, 31)``, ``SHR_R = E_NEW - E_OLD``, ``SHR_X = E_NEW``, written in that step.
+
+The schedule feeds EXPR with the column norms of the stored R (sum of |r_ij|^2, without lambda, which is at
+most 1) and EXPX with those of the snapshot rows, both unshifted, so the new exponent is chosen from both
+parts before either is scaled. Every column norm of the stacked matrix in the new scale is then below 1, and
+every entry of every intermediate column too, since reflections keep column norms.
+
+Control fields
+~~~~~~~~~~~~~~
+
+``ctx_wr`` in step T reads R (A rows 0 to 3) and V (35 to 42) in step T, saturates each component to 16 bits
+and writes all nine SRAMs at address ``blk_tag``, with the status word (E_NEW, valid, count + 1).
+``out`` in step T reads V, saturates it to Q1.15 and hands both columns to the output stage, which drives
+``eig_valid`` with column 0 in step T+1 and column 1 in step T+2. ``done`` marks the last word; the engine is
+idle from the next step.
+
+ROM word packing
+~~~~~~~~~~~~~~~~
+
+Lane l occupies bits [35l+34 : 35l], least significant first: en, a, b, ca, neg, acc, wb, dst, shsel, shc.
+Then, from bit 35*LANES: rsq_en, rsq_lane (3), rsq_slot (2), exp_op (2: 0 none, 1 EXPR, 2 EXPX, 3 EXPSET),
+exp_lane (3), ctx_wr, out, done. The word is 35*LANES + 14 bits wide.
+
+Context memory map
+------------------
+
+Every SRAM is addressed by the subband.
+
+======== ================= ===================================================================
+SRAM     Macro             Word
+======== ================= ===================================================================
+R0       fakeram_256x64    r00, r11, r22, r33, 16 bits each, r00 in bits 15:0 (real, non-negative)
+R1       fakeram_256x64    r01 in bits 31:0, r02 in bits 63:32
+R2       fakeram_256x64    r03, r12
+R3       fakeram_256x64    r13, r23
+V0       fakeram_256x64    V[0][0], V[1][0]
+V1       fakeram_256x64    V[2][0], V[3][0]
+V2       fakeram_256x64    V[0][1], V[1][1]
+V3       fakeram_256x64    V[2][1], V[3][1]
+S        fakeram7_256x32   exponent in bits 5:0, valid in bit 6, update count in bits 15:8, 0 above
+======== ================= ===================================================================
+
+After ``core_rst_n`` the status SRAM is written with 0 at every address (256 cycles) while ``snap_ready`` is low.
+
+Unit interfaces
+---------------
+
+The units talk over these internal signals (all in ``core_clk``).
+
+=================================== ===== =================================================================
+Signal                              Bits  Meaning
+=================================== ===== =================================================================
+``blk_valid``                       1     input stage: a corrected block is presented, step 0 of the engine
+``blk_data``                        512   beat n chain c at [128n + 32c +: 32], {Q, I}, corrected, not conjugated
+``blk_tag``                         8     subband of the block, held from ``blk_valid`` until the next one
+``engine_idle``                     1     engine: no update running and status clear finished
+``coef_active``                     96    register file: c_1..c_3 ({Q, I} Q2.14), c_1 in the low 32 bits
+``sqrt_lambda``                     16    register file: Q1.15, taken in step 0
+``out_valid``, ``out_data``         1,256 engine to output stage: V column 0 in bits 127:0, column 1 above
+``out_tag``                         8     subband of the update
+``est_rsq_req``, ``est_rsq_arg``    1,40  estimator request; granted in a step with no ROM issue
+``est_rsq_grant``                   1     the request is taken in this step
+``est_rsq_*`` results               ...   m_r, m_q (18 bits), s_r, s_q (8 bits), 12 steps after the grant
+=================================== ===== =================================================================
