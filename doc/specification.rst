@@ -98,7 +98,7 @@ Load paths outside the ROM:
   writes sqrt(lambda) to address 2.
 * Step 3 writes A rows 0 to 3 and V from the context read: ``A[i][i] = r_ii`` (real), ``A[i][j] = r_ij``
   for i < j, ``A[i][j] = 0`` for i > j, ``V[i][j]`` from the V banks. If the context's valid bit is clear,
-  R = 0 and V = [e0 e1] (V[0][0] = V[1][1] = 1.0 as 32767 + 1, that is I = 32768 in W). Step 3 also sets
+  R = 0 and V = [e0 e1], with V[0][0] = V[1][1] = 1.0 (I = 32768 in W). Step 3 also sets
   E_OLD to the stored exponent, or 0 for an invalid context. ROM words read these values from step 4.
 
 Lanes
@@ -150,7 +150,7 @@ For v <= 0: m_r = m_q = sqrt = 0, zf = 1.0, s_r = s_q = 0. Otherwise, with unsig
 5. ``s_r = 5 - j``, ``s_q = 9 - 2j``, ``sqrt = sat(round(sq, j - 5), 18)``, zf = 0.
 
 With V = v * 2^-30, a lane write-back of ``x * m_r`` with shift s_r gives x / sqrt(V), of ``x * m_q``
-with shift s_q gives x / V, and ``sqrt`` is sqrt(V) as a W value. Slot k reads at 96 + 4k (m_r),
+with shift s_q gives x / (2V) (m_q holds a quarter of y squared), and ``sqrt`` is sqrt(V) as a W value. Slot k reads at 96 + 4k (m_r),
 97 + 4k (m_q), 98 + 4k (sqrt) and 99 + 4k (zf), all real.
 
 Exponent unit

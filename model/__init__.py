@@ -1,0 +1,1 @@
+"""Huambo-RBF reference model."""
