@@ -84,8 +84,8 @@ Latency and interval
 
 The latency L is the number of ``core_clk`` cycles from the cycle in which the fourth beat of a block is
 taken to the first cycle of ``eig_valid`` for that block. L is fixed and does not depend on the arrival
-pattern or on earlier traffic. Its value follows from the correction step and the update schedule given
-in the Huambo-RBF algorithm (section on the schedule), and it is at most 400. Updates start at most every
+pattern or on earlier traffic. Its value follows from the correction step and the update schedule, and
+it is given in the Huambo-RBF algorithm, section Schedule. It is at most 400. Updates start at most every
 393 cycles when blocks are waiting, because the fourth beat of the next block is taken as soon as the
 engine is free.
 
