@@ -63,49 +63,82 @@ module huambo_lane (
     end
   end
 
-  // Multiply by the low and high halves of B
-  logic signed [9:0] b_real_low;
-  logic signed [9:0] b_imag_low;
-  logic signed [27:0] rr_low;
-  logic signed [26:0] rr_high;
-  logic signed [27:0] ii_low;
-  logic signed [26:0] ii_high;
-  logic signed [27:0] ri_low;
-  logic signed [26:0] ri_high;
-  logic signed [27:0] ir_low;
-  logic signed [26:0] ir_high;
-  logic negate_rr;
-  logic negate_ii;
-  logic negate_ri;
-  logic negate_ir;
+  // Form the partial products of both components
+  // Each component takes the rows of two products. Their correction rows hold even bits only, so their
+  // sum is their exclusive or plus their common bits one place up, which fits in one row.
+  logic [8:0][2:0] b_real_digits;
+  logic [8:0][2:0] b_imag_digits;
+  logic [9:0][36:0] rr_rows;
+  logic [9:0][36:0] ii_rows;
+  logic [9:0][36:0] ri_rows;
+  logic [9:0][36:0] ir_rows;
+  logic [18:0][36:0] real_rows;
+  logic [18:0][36:0] imag_rows;
+  logic [2:0][36:0] real_kept;
+  logic [2:0][36:0] imag_kept;
+  logic [2:0][36:0] real_2;
+  logic [2:0][36:0] imag_2;
   logic accumulate_2;
   logic write_back_2;
   logic [6:0] destination_2;
   logic [3:0] shift_select_2;
   logic [4:0] shift_constant_2;
 
-  logic signed [8:0] b_real_high;
-  logic signed [8:0] b_imag_high;
+  huambo_engine_booth_encode #(.WIDTH(18)) u_real_digits (
+    .value  (b_real),
+    .digits (b_real_digits)
+  );
 
-  assign b_real_low = signed'({1'b0, b_real[8:0]});
-  assign b_real_high = b_real[17:9];
-  assign b_imag_high = b_imag[17:9];
-  assign b_imag_low = signed'({1'b0, b_imag[8:0]});
+  huambo_engine_booth_encode #(.WIDTH(18)) u_imag_digits (
+    .value  (b_imag),
+    .digits (b_imag_digits)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_rr (
+    .multiplicand (a_real),
+    .digits       (b_real_digits),
+    .negate       (negate_1),
+    .rows         (rr_rows)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ii (
+    .multiplicand (a_imag),
+    .digits       (b_imag_digits),
+    .negate       (~(conjugate_1 ^ negate_1)),
+    .rows         (ii_rows)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ri (
+    .multiplicand (a_real),
+    .digits       (b_imag_digits),
+    .negate       (negate_1),
+    .rows         (ri_rows)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ir (
+    .multiplicand (a_imag),
+    .digits       (b_real_digits),
+    .negate       (conjugate_1 ^ negate_1),
+    .rows         (ir_rows)
+  );
+
+  assign real_rows = {(rr_rows[9] ^ ii_rows[9]) | ((rr_rows[9] & ii_rows[9]) << 1), ii_rows[8:0], rr_rows[8:0]};
+  assign imag_rows = {(ri_rows[9] ^ ir_rows[9]) | ((ri_rows[9] & ir_rows[9]) << 1), ir_rows[8:0], ri_rows[8:0]};
+
+  huambo_engine_compressor #(.ROWS(19), .KEEP(3), .WIDTH(37)) u_real_compress (
+    .rows_in  (real_rows),
+    .rows_out (real_kept)
+  );
+
+  huambo_engine_compressor #(.ROWS(19), .KEEP(3), .WIDTH(37)) u_imag_compress (
+    .rows_in  (imag_rows),
+    .rows_out (imag_kept)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      rr_low <= a_real * b_real_low;
-      rr_high <= a_real * b_real_high;
-      ii_low <= a_imag * b_imag_low;
-      ii_high <= a_imag * b_imag_high;
-      ri_low <= a_real * b_imag_low;
-      ri_high <= a_real * b_imag_high;
-      ir_low <= a_imag * b_real_low;
-      ir_high <= a_imag * b_real_high;
-      negate_rr <= negate_1;
-      negate_ii <= ~(conjugate_1 ^ negate_1);
-      negate_ri <= negate_1;
-      negate_ir <= conjugate_1 ^ negate_1;
+      real_2 <= real_kept;
+      imag_2 <= imag_kept;
       accumulate_2 <= accumulate_1;
       write_back_2 <= write_back_1;
       destination_2 <= destination_1;
@@ -114,17 +147,9 @@ module huambo_lane (
     end
   end
 
-  // Sum the partial products with their signs
-  function automatic logic [36:0] signed_term(logic signed [27:0] low, logic signed [26:0] high, logic negative);
-    logic [36:0] sum;
-    logic [36:0] mask;
-    mask = {37{negative}};
-    sum = (37'(low) ^ mask) + ((37'(high) <<< 9) ^ mask);
-    return sum;
-  endfunction
-
-  logic [36:0] product_real_c;
-  logic [36:0] product_imag_c;
+  // Resolve the product
+  logic [1:0][36:0] real_pair;
+  logic [1:0][36:0] imag_pair;
   logic signed [36:0] product_real;
   logic signed [36:0] product_imag;
   logic accumulate_3;
@@ -133,15 +158,20 @@ module huambo_lane (
   logic [3:0] shift_select_3;
   logic [4:0] shift_constant_3;
 
-  assign product_real_c = signed_term(rr_low, rr_high, negate_rr) + signed_term(ii_low, ii_high, negate_ii)
-                          + 37'({negate_rr, 1'b0}) + 37'({negate_ii, 1'b0});
-  assign product_imag_c = signed_term(ri_low, ri_high, negate_ri) + signed_term(ir_low, ir_high, negate_ir)
-                          + 37'({negate_ri, 1'b0}) + 37'({negate_ir, 1'b0});
+  huambo_engine_compressor #(.ROWS(3), .KEEP(2), .WIDTH(37)) u_real_pair (
+    .rows_in  (real_2),
+    .rows_out (real_pair)
+  );
+
+  huambo_engine_compressor #(.ROWS(3), .KEEP(2), .WIDTH(37)) u_imag_pair (
+    .rows_in  (imag_2),
+    .rows_out (imag_pair)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      product_real <= product_real_c;
-      product_imag <= product_imag_c;
+      product_real <= real_pair[0] + real_pair[1];
+      product_imag <= imag_pair[0] + imag_pair[1];
       accumulate_3 <= accumulate_2;
       write_back_3 <= write_back_2;
       destination_3 <= destination_2;
@@ -196,26 +226,28 @@ module huambo_lane (
   end
 
   // Round, shift and saturate
+  // The shifter forms w = floor(value / 2^(n-1)). The result is floor(w / 2) plus the dropped bit of w,
+  // except for an exact negative tie, and a value too wide for 18 bits saturates without the increment.
   function automatic logic [17:0] round_component(logic signed [39:0] value, logic [5:0] amount);
     logic signed [59:0] widened;
-    logic signed [59:0] shifted;
-    logic [59:0] dropped_mask;
+    logic [18:0] window;
+    logic overflow;
     logic sticky;
-    logic exact_negative;
-    logic signed [59:0] rounded;
+    logic increment;
+    logic [17:0] quotient;
     logic [17:0] saturated;
     widened = 60'(value) <<< 19;
-    shifted = widened >>> amount;
-    dropped_mask = ~({60{1'b1}} << amount);
-    sticky = |(widened & dropped_mask);
-    exact_negative = value[39] & ~sticky;
-    rounded = shifted + 60'sd1 - 60'(exact_negative);
-    if (rounded > 60'sd262143)
+    window = 19'(widened >>> amount);
+    overflow = |((widened ^ {60{value[39]}}) & ({60{1'b1}} << (7'(amount) + 7'd18)));
+    sticky = |(widened & ~({60{1'b1}} << amount));
+    increment = window[0] & ~(value[39] & ~sticky);
+    quotient = window[18:1];
+    if (overflow)
+      saturated = value[39] ? 18'h20000 : 18'h1ffff;
+    else if (increment && quotient == 18'h1ffff)
       saturated = 18'h1ffff;
-    else if (rounded < -60'sd262144)
-      saturated = 18'h20000;
     else
-      saturated = rounded[18:1];
+      saturated = quotient + 18'(increment);
     return saturated;
   endfunction
 

@@ -50,13 +50,14 @@ module huambo_working_file #(
       assign load_value = '0;
     end
 
+    // Merge the sources, of which at most one writes an entry in any step
     always_comb begin
       write_enable = load_enable;
-      write_value = load_value;
+      write_value = {36{load_enable}} & load_value;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!load_enable && write_valid[lane] && write_address[lane] == 7'(entry)) begin
+        if (write_valid[lane] && write_address[lane] == 7'(entry)) begin
           write_enable = 1'b1;
-          write_value = write_data[lane];
+          write_value = write_value | write_data[lane];
         end
       end
     end

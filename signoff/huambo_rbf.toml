@@ -1,0 +1,61 @@
+# Huambo-RBF sign-off
+
+include = "signoff/huambo_rbf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/huambo_rbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/huambo_rbf_shift.sdc"]
+
+# Context SRAMs, with models that overwrite the word on a write
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their enables and the chains are put in by the flow after synthesis"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each sampled by two-stage synchronizers in both clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets directly, in step with both shift clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_reg", "u_ring_node.u_access.acknowledge_reg"]
+reason = "request and acknowledgment of the ring access handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_data*"]
+reason = "request fields, held from the request until the acknowledgment returns, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.acc_rdata*", "u_register_file.acc_status*"]
+reason = "read data and status, held until the request falls, captured once the synchronized acknowledgment is seen"
