@@ -75,7 +75,7 @@ step t.
 Working file
 ~~~~~~~~~~~~
 
-The working file holds 96 complex W entries, addressed by 7 bits, plus read-only addresses for the
+The working file holds 80 complex W entries, addressed by 7 bits, plus read-only addresses for the
 reciprocal-square-root results.
 
 ============ ====================================================================================
@@ -86,7 +86,8 @@ Address      Content
 2            sqrt(lambda), real, written in step 0 from the ``SQRT_LAMBDA`` register
 3 to 34      stacked matrix A, 8 rows by 4 columns, A[r][c] at 3 + 4r + c
 35 to 42     eigenvectors V, 4 rows by 2 columns, V[i][j] at 35 + 2i + j
-43 to 95     general entries of the schedule
+43 to 79     general entries of the schedule
+80 to 95     read as 0, never written
 96 to 111    reciprocal-square-root slots, read only: slot k (0 to 3) at 96 + 4k
 112 to 127   read as 0
 ============ ====================================================================================
@@ -117,7 +118,7 @@ ca       1      use conj(A)
 neg      1      subtract the product
 acc      1      add to the accumulator (1) or start from zero (0)
 wb       1      write the rounded result back
-dst      7      working-file address of the result (2 to 95)
+dst      7      working-file address of the result (2 to 79)
 shsel    4      dynamic shift source: 0 none, 1 + 2k slot k s_r, 2 + 2k slot k s_q, 9 SHR_R, 10 SHR_X
 shc      5      constant shift, signed
 ======== ====== ============================================================================

@@ -19,7 +19,7 @@ ADDRESS_V = 35
 ADDRESS_SLOT = 96
 GENERAL_FIRST = 43
 WRITABLE_FIRST = 2
-WRITABLE_LAST = 95
+WRITABLE_LAST = 79
 
 ACC_LATENCY = 3
 WRITE_LATENCY = 4
@@ -171,8 +171,10 @@ class Engine:
             value = (0, 0)
         elif address == 1:
             value = (ONE, 0)
-        elif address < 96:
+        elif address <= WRITABLE_LAST:
             value = self.working[address]
+        elif address < 96:
+            value = (0, 0)
         elif address < 112:
             slot = self.slots[(address - 96) // 4]
             value = (slot[("m_r", "m_q", "sqrt", "zf")[(address - 96) % 4]], 0)
@@ -205,7 +207,7 @@ class Engine:
         return value
 
     def _poison(self):
-        for address in range(WRITABLE_FIRST, 96):
+        for address in range(WRITABLE_FIRST, WRITABLE_LAST + 1):
             self.working[address] = None
         self.accumulators = [None] * self.lanes
         for slot in self.slots:

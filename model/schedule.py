@@ -10,7 +10,7 @@ from model.engine import (EXPR, EXPSET, EXPX, SHIFT_R, SHIFT_X, a_address, encod
 from model.fixed import (ACCUMULATOR_BITS, ONE, WORD_BITS, bit_length, reciprocal_square_root,
                          round_shift, saturate, wrap)
 
-LANES = 4
+LANES = 3
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 ROM_PATH = REPOSITORY / "rtl" / "huambo_schedule_rom.sv"
 DOC_PATH = REPOSITORY / "doc" / "algorithm.rst"

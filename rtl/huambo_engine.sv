@@ -1,7 +1,7 @@
 // Update engine
 
 module huambo_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         rst,
@@ -330,13 +330,14 @@ module huambo_engine #(
     return result;
   endfunction
 
-
   function automatic logic [31:0] narrow_complex(logic [35:0] value);
     return {narrow(value[35:18]), narrow(value[17:0])};
   endfunction
 
   function automatic logic [17:0] diagonal_entry(logic [95:0][35:0] file, int index);
-    return file[3 + 5*index][17:0];
+    logic [35:0] entry;
+    entry = file[3 + 5*index];
+    return entry[17:0];
   endfunction
 
   function automatic logic [35:0] matrix_entry(logic [95:0][35:0] file, int row, int column);

@@ -1,6 +1,6 @@
 // Huambo-RBF top level
 module huambo_rbf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

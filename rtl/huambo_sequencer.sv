@@ -45,11 +45,19 @@ module huambo_sequencer #(
   assign next_word = next_running ? rom_word : '0;
 
   always_ff @(posedge clk) begin
-    if (active | rst) begin
-      running <= rst ? 1'b0 : next_running;
-      address <= (rst | ~next_running) ? 9'd1 : address + 9'd1;
-      word <= (rst | ~next_running) ? first_word : rom_word;
+    if (rst) begin
+      running <= 1'b0;
+    end else begin
+      running <= next_running;
     end
+  end
+
+  // Hold the first word and address while idle
+  // These registers take no reset, to keep the reset out of the schedule decode. They hold the first word
+  // one cycle after the reset takes the engine out of its update.
+  always_ff @(posedge clk) begin
+    address <= next_running ? address + 9'd1 : 9'd1;
+    word <= next_running ? rom_word : first_word;
   end
 
   // Mark the load steps

@@ -1,7 +1,7 @@
 // Working file
 
 module huambo_working_file #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                         clk,
   input  logic [LANES-1:0][6:0]        read_address_a,
@@ -23,11 +23,12 @@ module huambo_working_file #(
 );
 
   localparam logic [35:0] ONE = 36'h000008000;
+  localparam int LAST = 79;
 
-  logic [95:2][35:0] storage;
+  logic [LAST:2][35:0] storage;
 
   // Select the source of each entry
-  for (genvar entry = 2; entry < 96; entry++) begin : g_entry
+  for (genvar entry = 2; entry <= LAST; entry++) begin : g_entry
     logic load_enable;
     logic [35:0] load_value;
     logic write_enable;
@@ -72,7 +73,8 @@ module huambo_working_file #(
   // Expose the entries
   assign entries[0] = '0;
   assign entries[1] = ONE;
-  assign entries[95:2] = storage;
+  assign entries[LAST:2] = storage;
+  assign entries[95:LAST+1] = '0;
 
   // Map the read space
   logic [127:0][35:0] readable;

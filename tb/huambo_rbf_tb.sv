@@ -6,9 +6,9 @@ module huambo_rbf_tb;
   // Figures from the documents
   localparam real RING_PERIOD_NS = 8.138;
   localparam real RESET_MINIMUM_NS = 4 * RING_PERIOD_NS;
-  localparam int LATENCY = 280;
+  localparam int LATENCY = 285;
   localparam int INTERVAL_MAXIMUM = 393;
-  localparam int INTERVAL = 280;
+  localparam int INTERVAL = 285;
   localparam int CLEAR_CYCLES = 256;
   localparam int DUT_HOP = 2;
   localparam int NODES = 5;
