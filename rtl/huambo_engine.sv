@@ -31,25 +31,31 @@ module huambo_engine #(
 
   // Sequence the schedule
   logic start;
-  logic active;
   logic context_step;
   logic clearing;
   logic [WIDTH-1:0] word;
+  logic [WIDTH-1:0] issue_word;
+  logic load_word;
+  logic [LANES-1:0][6:0] next_address_a;
+  logic [LANES-1:0][6:0] next_address_b;
   logic [WIDTH-1:0] next_word;
 
   huambo_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
-    .clk          (core_clk),
-    .rst          (rst),
-    .blk_valid    (blk_valid),
-    .clearing     (clearing),
-    .engine_idle  (engine_idle),
-    .start        (start),
-    .active       (active),
-    .context_step (context_step),
-    .word         (word),
-    .next_word    (next_word)
+    .clk            (core_clk),
+    .rst            (rst),
+    .blk_valid      (blk_valid),
+    .clearing       (clearing),
+    .engine_idle    (engine_idle),
+    .start          (start),
+    .context_step   (context_step),
+    .word           (word),
+    .issue_word     (issue_word),
+    .load_word      (load_word),
+    .next_address_a (next_address_a),
+    .next_address_b (next_address_b),
+    .next_word      (next_word)
   );
 
   // Decode the unit fields
@@ -60,16 +66,14 @@ module huambo_engine #(
   logic [2:0] exp_lane;
   logic next_context_write;
 
-  assign rsq_issue = word[CONTROL] & active;
+  assign rsq_issue = issue_word[CONTROL];
   assign rsq_lane = word[CONTROL+3:CONTROL+1];
   assign rsq_slot = word[CONTROL+5:CONTROL+4];
-  assign exp_operation = active ? word[CONTROL+7:CONTROL+6] : 2'd0;
+  assign exp_operation = issue_word[CONTROL+7:CONTROL+6];
   assign exp_lane = word[CONTROL+10:CONTROL+8];
   assign next_context_write = next_word[CONTROL+11];
 
   // Working file
-  logic [LANES-1:0][6:0] read_address_a;
-  logic [LANES-1:0][6:0] read_address_b;
   logic [LANES-1:0][35:0] read_data_a;
   logic [LANES-1:0][35:0] read_data_b;
   logic [LANES-1:0] write_valid;
@@ -87,8 +91,9 @@ module huambo_engine #(
     .LANES (LANES)
   ) u_working_file (
     .clk            (core_clk),
-    .read_address_a (read_address_a),
-    .read_address_b (read_address_b),
+    .load_address   (load_word),
+    .next_address_a (next_address_a),
+    .next_address_b (next_address_b),
     .read_data_a    (read_data_a),
     .read_data_b    (read_data_b),
     .write_valid    (write_valid),
@@ -132,9 +137,7 @@ module huambo_engine #(
     logic issue;
     logic busy;
 
-    assign issue = word[BASE] & active;
-    assign read_address_a[lane] = word[BASE+7:BASE+1];
-    assign read_address_b[lane] = word[BASE+14:BASE+8];
+    assign issue = issue_word[BASE];
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
@@ -335,9 +338,9 @@ module huambo_engine #(
   endfunction
 
   function automatic logic [17:0] diagonal_entry(logic [95:0][35:0] file, int index);
-    logic [35:0] entry;
-    entry = file[3 + 5*index];
-    return entry[17:0];
+    logic [17:0] entry;
+    entry = 18'(file[3 + 5*index]);
+    return entry;
   endfunction
 
   function automatic logic [35:0] matrix_entry(logic [95:0][35:0] file, int row, int column);
@@ -383,7 +386,7 @@ module huambo_engine #(
 
   // Hand the eigenvectors to the output stage
   assign out_pending = next_word[CONTROL+12];
-  assign out_valid = word[CONTROL+12] & active;
+  assign out_valid = issue_word[CONTROL+12];
   assign out_tag = blk_tag;
 
   for (genvar row = 0; row < 4; row++) begin : g_out

@@ -64,14 +64,18 @@ module huambo_lane (
   end
 
   // Form the partial products of both components
-  // Each component takes the rows of two products. Their correction rows hold even bits only, so their
-  // sum is their exclusive or plus their common bits one place up, which fits in one row.
+  // Each component takes the rows of two products. Their correction rows hold even bits below 17, so
+  // their sum is their exclusive or plus their common bits one place up, and the sign offsets lie above.
   logic [8:0][2:0] b_real_digits;
   logic [8:0][2:0] b_imag_digits;
   logic [9:0][36:0] rr_rows;
   logic [9:0][36:0] ii_rows;
   logic [9:0][36:0] ri_rows;
   logic [9:0][36:0] ir_rows;
+  logic [36:0] rr_offset;
+  logic [36:0] ii_offset;
+  logic [36:0] ri_offset;
+  logic [36:0] ir_offset;
   logic [18:0][36:0] real_rows;
   logic [18:0][36:0] imag_rows;
   logic [2:0][36:0] real_kept;
@@ -98,32 +102,38 @@ module huambo_lane (
     .multiplicand (a_real),
     .digits       (b_real_digits),
     .negate       (negate_1),
-    .rows         (rr_rows)
+    .rows         (rr_rows),
+    .offset       (rr_offset)
   );
 
   huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ii (
     .multiplicand (a_imag),
     .digits       (b_imag_digits),
     .negate       (~(conjugate_1 ^ negate_1)),
-    .rows         (ii_rows)
+    .rows         (ii_rows),
+    .offset       (ii_offset)
   );
 
   huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ri (
     .multiplicand (a_real),
     .digits       (b_imag_digits),
     .negate       (negate_1),
-    .rows         (ri_rows)
+    .rows         (ri_rows),
+    .offset       (ri_offset)
   );
 
   huambo_engine_partial_products #(.WIDTH(18), .DIGITS(9), .OUT(37)) u_ir (
     .multiplicand (a_imag),
     .digits       (b_real_digits),
     .negate       (conjugate_1 ^ negate_1),
-    .rows         (ir_rows)
+    .rows         (ir_rows),
+    .offset       (ir_offset)
   );
 
-  assign real_rows = {(rr_rows[9] ^ ii_rows[9]) | ((rr_rows[9] & ii_rows[9]) << 1), ii_rows[8:0], rr_rows[8:0]};
-  assign imag_rows = {(ri_rows[9] ^ ir_rows[9]) | ((ri_rows[9] & ir_rows[9]) << 1), ir_rows[8:0], ri_rows[8:0]};
+  assign real_rows = {(rr_rows[9] ^ ii_rows[9]) | ((rr_rows[9] & ii_rows[9]) << 1) | (rr_offset + ii_offset),
+                       ii_rows[8:0], rr_rows[8:0]};
+  assign imag_rows = {(ri_rows[9] ^ ir_rows[9]) | ((ri_rows[9] & ir_rows[9]) << 1) | (ri_offset + ir_offset),
+                       ir_rows[8:0], ri_rows[8:0]};
 
   huambo_engine_compressor #(.ROWS(19), .KEEP(3), .WIDTH(37)) u_real_compress (
     .rows_in  (real_rows),

@@ -63,7 +63,7 @@ module huambo_rsqrt (
   localparam logic [64*17-1:0] SEED_TABLE = seed_table();
   localparam logic [64*24-1:0] SQUARE_TABLE = square_table();
 
-  // Newton bias 3 * 2^22 - 2^23 at weight 2^24, with the rounding of s2 folded in
+  // Bias K such that (K - t * s1) >> 24 is h - 2^23, with the rounding of s2 folded in
   localparam logic [64:0] NEWTON_BIAS = (65'd1 << 46) + (65'd1 << 23) - 65'd1;
 
   logic [3:0][7:0] slot_shift_r;
@@ -135,6 +135,7 @@ module huambo_rsqrt (
   logic [12:0][2:0] t_digits_b;
   logic [8:0][2:0] seed_digits_b;
   logic [13:0][64:0] first_products_b;
+  logic [64:0] first_offset_b;
   logic [14:0][64:0] first_rows_b;
   logic [3:0][64:0] first_kept_b;
   logic [3:0][64:0] first_2;
@@ -161,10 +162,12 @@ module huambo_rsqrt (
     .multiplicand ({1'b0, square_b}),
     .digits       (t_digits_b),
     .negate       (1'b1),
-    .rows         (first_products_b)
+    .rows         (first_products_b),
+    .offset       (first_offset_b)
   );
 
-  assign first_rows_b = {NEWTON_BIAS, first_products_b};
+  // Constants sit above the correction bits, so they share the correction row
+  assign first_rows_b = {NEWTON_BIAS, first_products_b[13] | first_offset_b, first_products_b[12:0]};
 
   huambo_engine_compressor #(.ROWS(15), .KEEP(4), .WIDTH(65)) u_first_compress (
     .rows_in  (first_rows_b),
@@ -188,6 +191,8 @@ module huambo_rsqrt (
   logic first_carry_c;
   logic [9:0][40:0] sum_products_c;
   logic [9:0][40:0] carry_products_c;
+  logic [40:0] sum_offset_c;
+  logic [40:0] carry_offset_c;
   logic [18:0][40:0] estimate_rows_c;
   logic [2:0][40:0] estimate_kept_c;
   logic [2:0][40:0] estimate_3;
@@ -207,14 +212,16 @@ module huambo_rsqrt (
     .multiplicand (first_pair_c[0][64:24]),
     .digits       (seed_digits_2),
     .negate       (1'b0),
-    .rows         (sum_products_c)
+    .rows         (sum_products_c),
+    .offset       (sum_offset_c)
   );
 
   huambo_engine_partial_products #(.WIDTH(41), .DIGITS(9), .OUT(41)) u_carry_products (
     .multiplicand (first_pair_c[1][64:24]),
     .digits       (seed_digits_2),
     .negate       (1'b0),
-    .rows         (carry_products_c)
+    .rows         (carry_products_c),
+    .offset       (carry_offset_c)
   );
 
   // Both product sets share their digits, so their two correction rows add to one row shifted by one.
@@ -223,7 +230,8 @@ module huambo_rsqrt (
 
   logic estimate_unused;
 
-  assign estimate_unused = ^carry_products_c[9];
+  // Rows as wide as the result need no sign offset, so both offsets are zero here.
+  assign estimate_unused = ^{carry_products_c[9], sum_offset_c, carry_offset_c};
 
   huambo_engine_compressor #(.ROWS(19), .KEEP(3), .WIDTH(41)) u_estimate_compress (
     .rows_in  (estimate_rows_c),
@@ -268,8 +276,10 @@ module huambo_rsqrt (
   // Square y, and multiply it by t for the square root
   logic [12:0][2:0] y_digits_e;
   logic [13:0][58:0] square_rows_e;
+  logic [58:0] square_offset_e;
   logic [1:0][58:0] square_pair_e;
   logic [13:0][47:0] root_rows_e;
+  logic [47:0] root_offset_e;
   logic [1:0][47:0] root_pair_e;
   logic [1:0][58:0] square_5;
   logic [1:0][47:0] root_5;
@@ -286,13 +296,14 @@ module huambo_rsqrt (
     .multiplicand ({1'b0, y_4}),
     .digits       (y_digits_e),
     .negate       (1'b0),
-    .rows         (square_rows_e)
+    .rows         (square_rows_e),
+    .offset       (square_offset_e)
   );
 
-  // Fold the rounding constant 2^21 into the correction row, which holds only even bits below 26
+  // Fold the rounding constant 2^21 into the correction row, whose bits are even and below 25
   logic [13:0][58:0] square_all_e;
 
-  assign square_all_e = {square_rows_e[13] | 59'(2097152), square_rows_e[12:0]};
+  assign square_all_e = {square_rows_e[13] | (square_offset_e + 59'(2097152)), square_rows_e[12:0]};
 
   huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(59)) u_square_compress (
     .rows_in  (square_all_e),
@@ -303,12 +314,13 @@ module huambo_rsqrt (
     .multiplicand ({1'b0, y_4}),
     .digits       (t_digits_4),
     .negate       (1'b0),
-    .rows         (root_rows_e)
+    .rows         (root_rows_e),
+    .offset       (root_offset_e)
   );
 
   logic [13:0][47:0] root_all_e;
 
-  assign root_all_e = {root_rows_e[13] | 48'(1073741824), root_rows_e[12:0]};
+  assign root_all_e = {root_rows_e[13] | (root_offset_e + 48'(1073741824)), root_rows_e[12:0]};
 
   huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(48)) u_root_compress (
     .rows_in  (root_all_e),
@@ -329,6 +341,8 @@ module huambo_rsqrt (
   logic square_carry_f;
   logic [13:0][36:0] sum_products_f;
   logic [13:0][36:0] carry_products_f;
+  logic [36:0] sum_offset_f;
+  logic [36:0] carry_offset_f;
   logic [27:0][36:0] second_rows_f;
   logic [3:0][36:0] second_kept_f;
   logic [3:0][36:0] second_6;
@@ -336,7 +350,6 @@ module huambo_rsqrt (
   logic [47:0] square_6;
   logic [47:0] root_6;
   logic [23:0] y_6;
-  logic [12:0][2:0] t_digits_6;
   logic [23:0] t_6;
 
   assign square_carry_f = 1'(({1'b0, square_5[0][21:0]} + {1'b0, square_5[1][21:0]}) >> 22);
@@ -345,21 +358,23 @@ module huambo_rsqrt (
     .multiplicand (square_5[0][58:22]),
     .digits       (t_digits_5),
     .negate       (1'b1),
-    .rows         (sum_products_f)
+    .rows         (sum_products_f),
+    .offset       (sum_offset_f)
   );
 
   huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_carry (
     .multiplicand (square_5[1][58:22]),
     .digits       (t_digits_5),
     .negate       (1'b1),
-    .rows         (carry_products_f)
+    .rows         (carry_products_f),
+    .offset       (carry_offset_f)
   );
 
   assign second_rows_f = {37'(NEWTON_BIAS), sum_products_f[13] << 1, carry_products_f[12:0], sum_products_f[12:0]};
 
   logic second_unused;
 
-  assign second_unused = ^carry_products_f[13];
+  assign second_unused = ^{carry_products_f[13], sum_offset_f, carry_offset_f};
 
   huambo_engine_compressor #(.ROWS(28), .KEEP(4), .WIDTH(37)) u_second_compress (
     .rows_in  (second_rows_f),
@@ -373,7 +388,6 @@ module huambo_rsqrt (
       square_6 <= square_5[0][47:0] + square_5[1][47:0];
       root_6 <= root_5[0] + root_5[1];
       y_6 <= y_5;
-      t_digits_6 <= t_digits_5;
       t_6 <= t_5;
     end
   end
@@ -386,7 +400,7 @@ module huambo_rsqrt (
   logic [47:0] square_7;
   logic [47:0] root_7;
   logic [23:0] y_7;
-  logic [12:0][2:0] t_digits_7;
+  logic [23:0] t_7;
 
   assign second_rows_g = {second_carry_6 ? ~{13'd0, t_6} : 37'd0, 37'(second_carry_6), second_6};
 
@@ -403,19 +417,20 @@ module huambo_rsqrt (
       square_7 <= square_6;
       root_7 <= root_6;
       y_7 <= y_6;
-      t_digits_7 <= t_digits_6;
+      t_7 <= t_6;
     end
   end
 
   // Multiply y by the second correction
   logic [6:0][2:0] correction_digits_h;
   logic [7:0][36:0] change_rows_h;
+  logic [36:0] change_offset_h;
   logic [1:0][36:0] change_pair_h;
   logic [1:0][36:0] change_8;
   logic [47:0] square_8;
   logic [47:0] root_8;
   logic [23:0] y_8;
-  logic [12:0][2:0] t_digits_8;
+  logic [23:0] t_8;
 
   huambo_engine_booth_encode #(.WIDTH(13)) u_correction_digits (
     .value  (correction_7),
@@ -426,12 +441,13 @@ module huambo_rsqrt (
     .multiplicand ({1'b0, y_7}),
     .digits       (correction_digits_h),
     .negate       (1'b0),
-    .rows         (change_rows_h)
+    .rows         (change_rows_h),
+    .offset       (change_offset_h)
   );
 
   logic [7:0][36:0] change_all_h;
 
-  assign change_all_h = {change_rows_h[7] | 37'(4194304), change_rows_h[6:0]};
+  assign change_all_h = {change_rows_h[7] | (change_offset_h + 37'(4194304)), change_rows_h[6:0]};
 
   huambo_engine_compressor #(.ROWS(8), .KEEP(2), .WIDTH(37)) u_change_compress (
     .rows_in  (change_all_h),
@@ -444,7 +460,7 @@ module huambo_rsqrt (
       square_8 <= square_7;
       root_8 <= root_7;
       y_8 <= y_7;
-      t_digits_8 <= t_digits_7;
+      t_8 <= t_7;
     end
   end
 
@@ -454,7 +470,7 @@ module huambo_rsqrt (
   logic [47:0] square_9;
   logic [47:0] root_9;
   logic [23:0] y_9;
-  logic [12:0][2:0] t_digits_9;
+  logic [23:0] t_9;
 
   assign change_i = change_8[0] + change_8[1];
 
@@ -464,18 +480,21 @@ module huambo_rsqrt (
       square_9 <= square_8;
       root_9 <= root_8;
       y_9 <= y_8;
-      t_digits_9 <= t_digits_8;
+      t_9 <= t_8;
     end
   end
 
   // Form y2^2 = y1^2 + 2 c y1 + c^2 and t y2 = t y1 + t c in carry-save form
   logic [6:0][2:0] change_digits_j;
   logic [7:0][47:0] cross_rows_j;
+  logic [47:0] cross_offset_j;
   logic [7:0][47:0] change_square_rows_j;
+  logic [47:0] change_square_offset_j;
   logic [15:0][47:0] final_square_rows_j;
   logic [1:0][47:0] final_square_pair_j;
-  logic [13:0][47:0] final_root_products_j;
-  logic [14:0][47:0] final_root_rows_j;
+  logic [7:0][47:0] final_root_products_j;
+  logic [47:0] final_root_offset_j;
+  logic [9:0][47:0] final_root_rows_j;
   logic [1:0][47:0] final_root_pair_j;
   logic signed [5:0] root_shift_j;
   logic [47:0] rounding_j;
@@ -493,42 +512,47 @@ module huambo_rsqrt (
     .multiplicand ({1'b0, y_9, 1'b0}),
     .digits       (change_digits_j),
     .negate       (1'b0),
-    .rows         (cross_rows_j)
+    .rows         (cross_rows_j),
+    .offset       (cross_offset_j)
   );
 
-  huambo_engine_partial_products #(.WIDTH(13), .DIGITS(7), .OUT(48)) u_change_square (
-    .multiplicand (change_9),
+  huambo_engine_partial_products #(.WIDTH(14), .DIGITS(7), .OUT(48)) u_change_square (
+    .multiplicand ({change_9[12], change_9}),
     .digits       (change_digits_j),
     .negate       (1'b0),
-    .rows         (change_square_rows_j)
+    .rows         (change_square_rows_j),
+    .offset       (change_square_offset_j)
   );
 
-  // Replace the square's rounding 2^21 by 2^30 in the row of shared corrections
-  assign final_square_rows_j = {(cross_rows_j[7] << 1) | 48'(1073741824 - 2097152), square_9,
-                                change_square_rows_j[6:0], cross_rows_j[6:0]};
-
+  // Use the correction row of the cross products twice, since both product sets share their digits
   logic final_unused;
 
   assign final_unused = ^change_square_rows_j[7];
+
+  // Replace the square's rounding 2^21 by 2^30, with the offsets, above the doubled shared corrections
+  assign final_square_rows_j = {(cross_rows_j[7] << 1) | (cross_offset_j + change_square_offset_j
+                                + 48'(1073741824 - 2097152)), square_9, change_square_rows_j[6:0], cross_rows_j[6:0]};
 
   huambo_engine_compressor #(.ROWS(16), .KEEP(2), .WIDTH(48)) u_final_square (
     .rows_in  (final_square_rows_j),
     .rows_out (final_square_pair_j)
   );
 
-  huambo_engine_partial_products #(.WIDTH(13), .DIGITS(13), .OUT(48)) u_final_root_products (
-    .multiplicand (change_9),
-    .digits       (t_digits_9),
+  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(48)) u_final_root_products (
+    .multiplicand ({1'b0, t_9}),
+    .digits       (change_digits_j),
     .negate       (1'b0),
-    .rows         (final_root_products_j)
+    .rows         (final_root_products_j),
+    .offset       (final_root_offset_j)
   );
 
   // Add the second rounding of the square root, 2^(n + 30) for n = j - 5 > 0
   assign root_shift_j = signed'({1'b0, half_shift[9]}) - 6'sd5;
   assign rounding_j = (root_shift_j > 0) ? (48'd1 << (6'd30 + 6'(root_shift_j))) : 48'd0;
-  assign final_root_rows_j = {final_root_products_j[13] | rounding_j, root_9, final_root_products_j[12:0]};
+  assign final_root_rows_j = {rounding_j, root_9, final_root_products_j[7] | final_root_offset_j,
+                              final_root_products_j[6:0]};
 
-  huambo_engine_compressor #(.ROWS(15), .KEEP(2), .WIDTH(48)) u_final_root (
+  huambo_engine_compressor #(.ROWS(10), .KEEP(2), .WIDTH(48)) u_final_root (
     .rows_in  (final_root_rows_j),
     .rows_out (final_root_pair_j)
   );

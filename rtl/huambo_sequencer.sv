@@ -4,25 +4,30 @@ module huambo_sequencer #(
   parameter int LANES = 4,
   localparam int WIDTH = 35 * LANES + 14
 ) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             blk_valid,
-  input  logic             clearing,
-  output logic             engine_idle,
-  output logic             start,
-  output logic             active,
-  output logic             context_step,
-  output logic [WIDTH-1:0] word,
-  output logic [WIDTH-1:0] next_word
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  blk_valid,
+  input  logic                  clearing,
+  output logic                  engine_idle,
+  output logic                  start,
+  output logic                  context_step,
+  output logic [WIDTH-1:0]      word,
+  output logic [WIDTH-1:0]      issue_word,
+  output logic                  load_word,
+  output logic [LANES-1:0][6:0] next_address_a,
+  output logic [LANES-1:0][6:0] next_address_b,
+  output logic [WIDTH-1:0]      next_word
 );
 
   logic running;
+  logic active;
   logic finish;
   logic next_running;
   logic [8:0] address;
   logic [2:0] phase;
   logic [WIDTH-1:0] rom_word;
   logic [WIDTH-1:0] first_word;
+  logic [WIDTH-1:0] loading_word;
 
   // Read the schedule one step ahead
   huambo_schedule_rom u_rom (
@@ -40,9 +45,21 @@ module huambo_sequencer #(
   assign engine_idle = ~running & ~clearing;
   assign start = blk_valid & engine_idle;
   assign active = running | start;
-  assign finish = active & word[WIDTH-1];
+
+  // Qualify the word in force
+  // While idle the word register holds the first word, a constant, so a field that the first word
+  // leaves clear issues from the running flop alone and never waits for the block handshake.
+  assign issue_word = running ? word : first_word & {WIDTH{start}};
+  assign finish = issue_word[WIDTH-1];
   assign next_running = active & ~finish;
   assign next_word = next_running ? rom_word : '0;
+  assign loading_word = next_running ? rom_word : first_word;
+  assign load_word = active | rst;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_address
+    assign next_address_a[lane] = loading_word[35*lane+7:35*lane+1];
+    assign next_address_b[lane] = loading_word[35*lane+14:35*lane+8];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,12 +69,13 @@ module huambo_sequencer #(
     end
   end
 
-  // Hold the first word and address while idle
-  // These registers take no reset, to keep the reset out of the schedule decode. They hold the first word
-  // one cycle after the reset takes the engine out of its update.
+  // Load the next word and address in every active step
+  // The reset only opens the enable, so it stays out of the schedule decode.
   always_ff @(posedge clk) begin
-    address <= next_running ? address + 9'd1 : 9'd1;
-    word <= next_running ? rom_word : first_word;
+    if (load_word) begin
+      address <= next_running ? address + 9'd1 : 9'd1;
+      word <= loading_word;
+    end
   end
 
   // Mark the load steps

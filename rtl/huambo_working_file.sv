@@ -4,8 +4,9 @@ module huambo_working_file #(
   parameter int LANES = 3
 ) (
   input  logic                         clk,
-  input  logic [LANES-1:0][6:0]        read_address_a,
-  input  logic [LANES-1:0][6:0]        read_address_b,
+  input  logic                         load_address,
+  input  logic [LANES-1:0][6:0]        next_address_a,
+  input  logic [LANES-1:0][6:0]        next_address_b,
   output logic [LANES-1:0][35:0]       read_data_a,
   output logic [LANES-1:0][35:0]       read_data_b,
   input  logic [LANES-1:0]             write_valid,
@@ -90,10 +91,39 @@ module huambo_working_file #(
     end
   end
 
-  // Read the operands
+  // Read the operands through decoded selects
+  // The address halves are decoded to one-hot selects a step ahead, from the word being loaded, so the
+  // read is an AND-OR of 16 entries and then of 8 groups, without a wide binary select tree.
+  function automatic logic [35:0] select_entry(logic [127:0][35:0] space, logic [7:0] high, logic [15:0] low);
+    logic [35:0] value;
+    logic [35:0] group;
+    value = '0;
+    for (int block = 0; block < 8; block++) begin
+      group = '0;
+      for (int entry = 0; entry < 16; entry++)
+        group = group | ({36{low[entry]}} & space[16*block + entry]);
+      value = value | ({36{high[block]}} & group);
+    end
+    return value;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    assign read_data_a[lane] = readable[read_address_a[lane]];
-    assign read_data_b[lane] = readable[read_address_b[lane]];
+    logic [7:0] high_a;
+    logic [15:0] low_a;
+    logic [7:0] high_b;
+    logic [15:0] low_b;
+
+    always_ff @(posedge clk) begin
+      if (load_address) begin
+        high_a <= 8'd1 << next_address_a[lane][6:4];
+        low_a <= 16'd1 << next_address_a[lane][3:0];
+        high_b <= 8'd1 << next_address_b[lane][6:4];
+        low_b <= 16'd1 << next_address_b[lane][3:0];
+      end
+    end
+
+    assign read_data_a[lane] = select_entry(readable, high_a, low_a);
+    assign read_data_b[lane] = select_entry(readable, high_b, low_b);
   end
 
 endmodule

@@ -65,6 +65,8 @@ module fourstate_tb;
   integer unknown_core = 0;
   integer unknown_ring = 0;
   integer first_ready = -1;
+  integer last_unknown_core = 0;
+  integer last_unknown_ring = 0;
   reg data_known = 1'b0;
 
   // Drive the data inputs
@@ -89,9 +91,12 @@ module fourstate_tb;
   always @(posedge ring_clk) ring_edge = ring_edge + 1;
 
   // Check the core outputs between edges
+  // An unknown or floating bit makes the reduction unknown. Icarus Verilog 13 misjudges $isunknown of a
+  // concatenation, so it is not used.
   always @(negedge core_clk) begin
+    if ((^{snap_ready, eig_valid}) === 1'bx) last_unknown_core = core_edge;
     if (core_edge >= KNOWN_FROM_EDGE) begin
-      if ($isunknown({snap_ready, eig_valid})) begin
+      if ((^{snap_ready, eig_valid}) === 1'bx) begin
         unknown_core = unknown_core + 1;
         if (unknown_core <= 10)
           $display("UNKNOWN core_clk edge %0d: snap_ready %b eig_valid %b", core_edge, snap_ready, eig_valid);
@@ -101,7 +106,8 @@ module fourstate_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_edge >= KNOWN_FROM_EDGE && $isunknown(ring_out_valid)) begin
+    if ((^ring_out_valid) === 1'bx) last_unknown_ring = ring_edge;
+    if (ring_edge >= KNOWN_FROM_EDGE && (^ring_out_valid) === 1'bx) begin
       unknown_ring = unknown_ring + 1;
       if (unknown_ring <= 10)
         $display("UNKNOWN ring_clk edge %0d: ring_out_valid %b", ring_edge, ring_out_valid);
@@ -123,6 +129,8 @@ module fourstate_tb;
     @(negedge core_clk);
     $display("FIGURE fourstate_core_edges %0d", core_edge);
     $display("FIGURE fourstate_ring_edges %0d", ring_edge);
+    $display("FIGURE fourstate_known_from_core_edge %0d", last_unknown_core + 1);
+    $display("FIGURE fourstate_known_from_ring_edge %0d", last_unknown_ring + 1);
     $display("FIGURE fourstate_unknown_core_samples %0d", unknown_core);
     $display("FIGURE fourstate_unknown_ring_samples %0d", unknown_ring);
     if (first_ready >= 0) $display("fourstate: snap_ready first high %0d core_clk cycles after the release", first_ready);

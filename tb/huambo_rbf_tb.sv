@@ -3,12 +3,12 @@ module huambo_rbf_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Figures from the documents
+  // Figures from the documents, LATENCY and INTERVAL for the default LANES of 3 (the algorithm's schedule figures)
   localparam real RING_PERIOD_NS = 8.138;
   localparam real RESET_MINIMUM_NS = 4 * RING_PERIOD_NS;
   localparam int LATENCY = 285;
   localparam int INTERVAL_MAXIMUM = 393;
-  localparam int INTERVAL = 285;
+  localparam int INTERVAL = 286;
   localparam int CLEAR_CYCLES = 256;
   localparam int DUT_HOP = 2;
   localparam int NODES = 5;
@@ -122,13 +122,12 @@ module huambo_rbf_tb;
     .out_valid(after1_valid), .out_data(after1_data), .executed(executed[3]));
 
   int ring_errors;
-  int ring_run_start_edge;
 
   huambo_tb_ring_checker ring_checker (
     .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
     .in_valid(before1_valid), .in_data(before1_data),
     .out_valid(ring_out_valid), .out_data(ring_out_data),
-    .errors(ring_errors), .run_start_edge(ring_run_start_edge));
+    .errors(ring_errors));
 
   // Eigenvector checker
   logic         snap_last = 1'b0;
@@ -137,8 +136,8 @@ module huambo_rbf_tb;
   logic [127:0] expect_column0 = '0;
   logic [127:0] expect_column1 = '0;
   logic         core_quiet;
-  int           updates_seen, launches_seen, updates_lost, updates_pending, eig_errors;
-  int           latency_min, latency_max, launch_edge;
+  int           updates_seen, updates_lost, updates_pending, eig_errors;
+  int           latency_min, latency_max;
 
   huambo_tb_eig_checker eig_checker (
     .core_clk(core_clk), .core_edge(core_edge), .core_quiet(core_quiet),
@@ -147,8 +146,8 @@ module huambo_rbf_tb;
     .expect_column0(expect_column0), .expect_column1(expect_column1),
     .eig_valid(eig_valid), .eig_data(eig_data), .eig_tag(eig_tag),
     .latency_expected(LATENCY),
-    .updates(updates_seen), .launches(launches_seen), .lost(updates_lost), .pending(updates_pending),
-    .errors(eig_errors), .latency_min(latency_min), .latency_max(latency_max), .launch_edge(launch_edge));
+    .updates(updates_seen), .lost(updates_lost), .pending(updates_pending),
+    .errors(eig_errors), .latency_min(latency_min), .latency_max(latency_max));
 
   // Test vectors
   string        test = "";
@@ -172,7 +171,6 @@ module huambo_rbf_tb;
   logic [31:0] loopback_random = 32'h9E3779B9;
   int          next_update = 0;
   int          dropped_expected = 0;
-  int          updates_since_reset = 0;
   int          updates_at_reset = 0;
   logic        block_open = 1'b0;
   int          active_source = -1;
@@ -201,7 +199,6 @@ module huambo_rbf_tb;
   int lb_position = 0;
   int lb_wait = 0;
   int lb_burst = 0;
-  int lb_sent = 0;
 
   // Ring host receiver
   int          return_length = 0;
@@ -210,7 +207,6 @@ module huambo_rbf_tb;
   int          received_taken = 0;
   int          received_length [16];
   logic [95:0] received_bytes [16];
-  int          received_edge [16];
 
   assign core_quiet = (core_edge + 1 >= core_fall_edge + 4) && (core_edge + 1 <= core_rise_edge + 3);
 
@@ -321,14 +317,7 @@ module huambo_rbf_tb;
     end
   endtask
 
-  // Reset the core for the minimum length and forget what it held.
-  task automatic pulse_core_reset();
-    set_core_reset(1'b0);
-    #(RESET_MINIMUM_NS);
-    set_core_reset(1'b1);
-    note_core_reset();
-  endtask
-
+  // Forget what the core held.
   task automatic note_core_reset();
     block_open = 1'b0;
     active_source = -1;
@@ -337,12 +326,6 @@ module huambo_rbf_tb;
     scratch = 32'h0;
     updates_at_reset = updates_seen;
     dropped_expected = 0;
-  endtask
-
-  task automatic pulse_ring_reset();
-    set_ring_reset(1'b0);
-    #(RESET_MINIMUM_NS);
-    set_ring_reset(1'b1);
   endtask
 
   // Wait until a frame may start at the block after a ring reset (edge 6 after the rise).
@@ -390,7 +373,6 @@ module huambo_rbf_tb;
         lb_valid <= 1'b1;
         lb_data <= loopback[lb_position];
         lb_position <= (lb_position + 1) % loopback_length;
-        lb_sent <= lb_sent + 1;
         if (lb_mode == 1) begin
           lb_wait <= 7;
         end else begin
@@ -421,7 +403,6 @@ module huambo_rbf_tb;
     end else if (return_length > 0) begin
       received_length[received_count % 16] <= return_length;
       received_bytes[received_count % 16] <= return_bytes;
-      received_edge[received_count % 16] <= ring_edge + 1;
       received_count <= received_count + 1;
       return_length <= 0;
       return_bytes <= '0;
@@ -469,11 +450,6 @@ module huambo_rbf_tb;
       length = received_length[received_taken % 16];
       received_taken++;
     end
-  endtask
-
-  task automatic ring_flush();
-    ring_cycles(NODES * 8 + 12);
-    received_taken = received_count;
   endtask
 
   // One frame to node number hop (0 and 1 before the block, 2 the block, 3 and 4 after it) and its answer.
@@ -632,7 +608,7 @@ module huambo_rbf_tb;
     core_cycles(length);
   endtask
 
-  // Send one record of blocks.hex; mid_block runs a task between its first and second beat.
+  // Send one record of blocks.hex, with a coefficient change after its first beat if change_inside is set.
   task automatic send_record(input int record, input int style, input logic change_inside);
     logic [127:0] header;
     logic [7:0] tag;
@@ -779,9 +755,6 @@ module huambo_rbf_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Runs
-
-  // ------------------------------------------------------------------
   // Reset of the ring crossing at a chosen ring_clk edge of a frame
 
   localparam int RESET_CORE = 1;
@@ -802,13 +775,18 @@ module huambo_rbf_tb;
     return "both resets";
   endfunction
 
+  function automatic string access_name(input logic write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   function automatic int larger(input int a, input int b);
     return a > b ? a : b;
   endfunction
 
-  // Status of a frame for the block under the core reset rule: 1 when the node sees the core reset
-  // (ring_clk edges 4 after the fall to 3 after the rise) at an edge from its request edge to the edge
-  // that fixes its result (read 6 to 10, write 9 to 14 of the frame).
+  // Place the core reset against a frame for the block: 0 when the node sees the reset (ring_clk edges 4
+  // after the fall to 3 after the rise) at an edge from the request edge to the edge that fixes the result
+  // (read 6 to 10, write 9 to 14 of the frame), so the status is 0x01; -1 when the reset ended before, 1 after.
   function automatic int core_reset_overlap(input int edge_dut, input logic write);
     int first_seen;
     int last_seen;
@@ -851,7 +829,7 @@ module huambo_rbf_tb;
     after_value = next_random() | 32'h100;
     rise_order = random_range(0, 2);
     rise_delay = RING_PERIOD_NS * (0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0);
-    label = $sformatf("%s %s, reset at frame edge %0d + %0.2f ns", reset_name(kind), write ? "write" : "read", offset, phase);
+    label = $sformatf("%s %s, reset at frame edge %0d + %0.2f ns", reset_name(kind), access_name(write), offset, phase);
 
     ring_acquire();
     ring_cycles(1);
@@ -981,7 +959,7 @@ module huambo_rbf_tb;
     scratch = after_value;
   endtask
 
-  // Sweep the reset over every ring_clk edge of a read and a write, PHASES core_clk positions per edge.
+  // Sweep the reset over every ring_clk edge of a read and a write, at several positions within each edge.
   task automatic crossing_sweep(input int kind, input int phases);
     int count = 0;
     int failures;
@@ -992,12 +970,12 @@ module huambo_rbf_tb;
     for (int op = 0; op < 2; op++) begin
       for (int offset = -3; offset <= 15; offset++) begin
         for (int step = 0; step < phases; step++) begin
-          phase = RING_PERIOD_NS * (real'(step) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / real'(phases);
+          phase = 0.1 + (RING_PERIOD_NS - 0.5) * (real'(step) + real'(random_range(0, 999)) / 1000.0) / real'(phases);
           crossing_case(kind, op == 1, offset, phase);
           count++;
         end
       end
-      $display("crossing sweep: %s of SCRATCH at %0d reset positions done, %0d error(s) so far", op == 1 ? "write" : "read",
+      $display("crossing sweep: %s of SCRATCH at %0d reset positions done, %0d error(s) so far", access_name(op == 1),
                count, errors - failures);
     end
     $display("crossing sweep: %0d cases, %0d with the next access at the first allowed ring_clk edge", count, first_cycle_accesses);
@@ -1073,6 +1051,8 @@ module huambo_rbf_tb;
     $display("update interval: %0d to %0d cycles over %0d updates", interval_minimum, interval, launch_count);
     $display("FIGURE update_interval_cycles %0d", interval);
     if (interval > INTERVAL_MAXIMUM) fail($sformatf("update interval %0d cycles, the interface allows %0d", interval, INTERVAL_MAXIMUM));
+    if (interval != INTERVAL || interval_minimum != INTERVAL)
+      fail($sformatf("update interval %0d to %0d cycles, the algorithm gives %0d", interval_minimum, interval, INTERVAL));
     check_measured();
     check_counters();
     $display("FIGURE steady_start_ns %0.1f", steady_start_ns);
@@ -1184,7 +1164,7 @@ module huambo_rbf_tb;
     play_records(GAP_NONE, 1'b1, RESET_CORE);
     wait_updates_done();
     check_counters();
-    crossing_sweep(RESET_CORE, 4);
+    crossing_sweep(RESET_CORE, 8);
     configure();
     check_counters();
   endtask
@@ -1194,7 +1174,7 @@ module huambo_rbf_tb;
     play_records(GAP_NONE, 1'b1, RESET_BOTH);
     wait_updates_done();
     check_counters();
-    crossing_sweep(RESET_BOTH, 2);
+    crossing_sweep(RESET_BOTH, 4);
     configure();
     check_counters();
   endtask
@@ -1222,7 +1202,7 @@ module huambo_rbf_tb;
     register_check(ADDRESS_SQRT_LAMBDA, params[0], "SQRT_LAMBDA after ring resets");
     register_check(ADDRESS_CAL_WINDOW, params[1], "CAL_WINDOW after ring resets");
     check_counters();
-    crossing_sweep(RESET_RING, 4);
+    crossing_sweep(RESET_RING, 8);
     check_counters();
   endtask
 

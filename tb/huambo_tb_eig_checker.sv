@@ -15,13 +15,11 @@ module huambo_tb_eig_checker (
   input  logic [7:0]   eig_tag,
   input  int           latency_expected,
   output int           updates,
-  output int           launches,
   output int           lost,
   output int           pending,
   output int           errors,
   output int           latency_min,
-  output int           latency_max,
-  output int           launch_edge
+  output int           latency_max
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -42,13 +40,11 @@ module huambo_tb_eig_checker (
 
   initial begin
     updates = 0;
-    launches = 0;
     lost = 0;
     pending = 0;
     errors = 0;
     latency_min = 0;
     latency_max = 0;
-    launch_edge = 0;
     for (int k = 0; k < DEPTH; k++) begin
       queue_edge[k] = 0;
       queue_index[k] = 0;
@@ -86,8 +82,6 @@ module huambo_tb_eig_checker (
         queue_column0[slot] = expect_column0;
         queue_column1[slot] = expect_column1;
         pending++;
-        launches++;
-        launch_edge = edge_now;
       end
     end
 

@@ -6,8 +6,7 @@ module huambo_tb_ring_checker (
   input  logic [7:0] in_data,
   input  logic       out_valid,
   input  logic [7:0] out_data,
-  output int         errors,
-  output int         run_start_edge
+  output int         errors
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -41,7 +40,6 @@ module huambo_tb_ring_checker (
 
   initial begin
     errors = 0;
-    run_start_edge = 0;
     for (int k = 0; k < SLOTS; k++) begin
       sample_valid[k] = 1'b0;
       sample_data[k] = 8'h00;
@@ -92,7 +90,6 @@ module huambo_tb_ring_checker (
       run_length[run] = 0;
       run_done[run] = 1'b0;
       run_first[run] = in_data;
-      run_start_edge = edge_now;
       // input is ignored from edge 4 after the fall, and a run counts again only after an idle sample from edge 4 after the rise
       if (edge_now < fall_edge + 3) run_live = 1'b1;
       else run_live = rise_edge != NEVER && edge_now >= rise_edge + 4 && previous_edge_idle >= rise_edge + 3;

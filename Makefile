@@ -1,0 +1,150 @@
+# Huambo-RBF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Tools and kit
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS := 6
+export TMPDIR ?= /tmp
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Design
+export LANES := 3
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export MACROS := fakeram_256x64 fakeram7_256x32
+export FLOW_SDC ?= constraints/huambo_rbf_flow.sdc
+export FLOW_DIR := flow
+export FLOW_BUILD := build/flow
+export FLOW_LIBS := $(FLOW_BUILD)/lib
+B := $(FLOW_BUILD)
+
+# Synthesis
+export SYNTH_VT := LVT RVT SLVT
+export SLVT_MAX_PCT := 35
+export ABC_DELAY_PS := 1017
+export GATE_MIN_FLOPS := 3
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# Floorplan
+export CORE_UTIL := 54
+export ASPECT := 1.6
+export CORE_MARGIN := 1.08
+export MACRO_HALO := 2
+export CHANNEL_MIN := 5
+
+# Placement
+export PLACE_DENSITY := 0.65
+
+.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early function clean-flow FORCE
+all: place
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+scan: $(B)/4_scan.odb
+global_place: $(B)/5_1_global.odb
+place: $(B)/5_place.odb
+
+# Input fingerprints
+# A stage reruns when the content of its inputs or settings changes, not their dates, because the
+# build folder outlives the checkout. Each fingerprint file is rewritten only when it differs.
+define fingerprint
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
+endef
+
+$(B)/hash/libs: FORCE
+	$(call fingerprint,/dev/null,$(PLATFORM_DIR))
+$(B)/hash/synth: FORCE
+	$(call fingerprint,$(RTL_FILES) flow/synth.tcl,$(LANES) $(SYNTH_VT) $(SLVT_MAX_PCT) $(ABC_DELAY_PS) $(GATE_MIN_FLOPS) $(DONT_USE) $(shell $(YOSYS) -V))
+$(B)/hash/floorplan: FORCE
+	$(call fingerprint,flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(CORE_UTIL) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_MIN) $(shell openroad -version))
+$(B)/hash/pdn: FORCE
+	$(call fingerprint,flow/setup.tcl flow/pdn.tcl $(FLOW_SDC),)
+$(B)/hash/scan: FORCE
+	$(call fingerprint,flow/setup.tcl flow/scan.tcl $(FLOW_SDC),)
+$(B)/hash/global_place: FORCE
+	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY))
+$(B)/hash/place: FORCE
+	$(call fingerprint,flow/setup.tcl flow/place.tcl $(FLOW_SDC),)
+
+# Slow-corner Liberty unpacked for Yosys and ABC
+$(B)/lib/done: $(B)/hash/libs
+	@mkdir -p $(@D)
+	for vt in L R SL; do \
+	    for group in AO INVBUF OA SIMPLE; do \
+	        zcat $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}VT_SS_nldm_2*.lib.gz > $(@D)/$${group}_$${vt}VT_SS.lib; \
+	    done; \
+	    cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}VT_SS_nldm_220123.lib $(@D)/SEQ_$${vt}VT_SS.lib; \
+	done
+	touch $@
+
+# Stages
+$(B)/1_synth.v: $(B)/hash/synth $(B)/lib/done
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "Synthesis (LANES=$(LANES))"
+	$(YOSYS) -c flow/synth.tcl > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }
+	@cat $(B)/reports/1_synth_cells.txt
+
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(B)/hash/floorplan
+	@echo "Floorplan"
+	$(OPENROAD) flow/floorplan.tcl > $(B)/logs/2_floorplan.log 2>&1 || { tail -20 $(B)/logs/2_floorplan.log; exit 1; }
+
+$(B)/3_pdn.odb: $(B)/2_floorplan.odb $(B)/hash/pdn
+	@echo "Power grid"
+	$(OPENROAD) flow/pdn.tcl > $(B)/logs/3_pdn.log 2>&1 || { tail -20 $(B)/logs/3_pdn.log; exit 1; }
+
+$(B)/4_scan.odb: $(B)/3_pdn.odb $(B)/hash/scan
+	@echo "Scan flop swap"
+	$(OPENROAD) flow/scan.tcl > $(B)/logs/4_scan.log 2>&1 || { tail -20 $(B)/logs/4_scan.log; exit 1; }
+
+$(B)/5_1_global.odb: $(B)/4_scan.odb $(B)/hash/global_place
+	@echo "Global placement"
+	$(OPENROAD) flow/global_place.tcl > $(B)/logs/5_1_global.log 2>&1 || { tail -20 $(B)/logs/5_1_global.log; exit 1; }
+
+$(B)/5_place.odb: $(B)/5_1_global.odb $(B)/hash/place
+	@echo "Repair and detailed placement"
+	$(OPENROAD) flow/place.tcl > $(B)/logs/5_place.log 2>&1 || { tail -20 $(B)/logs/5_place.log; exit 1; }
+
+# Placed layout picture for the documents
+doc/images/placed.png: $(B)/5_place.odb
+	@mkdir -p $(@D)
+	cp $(B)/5_place.png $@
+
+# Floorplan and scan check on the placed design
+CHECK_ODB ?= $(B)/5_1_global.odb
+check-floorplan: $(CHECK_ODB) $(B)/2_floorplan.odb
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a layout with an SRAM turned wrongly and a pin on the wrong edge must fail.
+check-floorplan-fault: $(CHECK_ODB) $(B)/2_floorplan.odb
+	@mkdir -p $(B)/logs
+	@if CHECK_ODB=$(CHECK_ODB) CHECK_FAULT=1 $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_fault.log 2>&1; then \
+	    echo "check_floorplan passed a layout with a planted fault"; exit 1; \
+	fi
+	@grep -q "FAIL  SRAM .* is turned R180: R0" $(B)/logs/check_floorplan_fault.log
+	@grep -q "FAIL  snapshot pins on the northern half of the west edge" $(B)/logs/check_floorplan_fault.log
+	@echo "check_floorplan failed on the planted fault, as it must"
+
+# Sign-off runs
+SIGNOFF := signoff run signoff/huambo_rbf.toml -j $(THREADS)
+function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+early: $(B)/5_1_global.odb
+	$(SIGNOFF) --early $(B)/5_1_global.odb
+
+# Continuous integration
+ci:
+	$(MAKE) function
+	$(MAKE) global_place
+	$(MAKE) early
+	$(MAKE) check-floorplan-fault
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(B)

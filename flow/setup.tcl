@@ -1,0 +1,85 @@
+# Stage setup
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the slow and fast libraries
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt {L R SL} {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# Read a checkpoint with its constraints
+# The weakest cells, the delay cells and the flops without a scan twin stay out of repair.
+proc load_stage {odb sdc} {
+    read_db $odb
+    read_constraints $sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+}
+
+# Read constraints and stop at any name that matches nothing
+# OpenSTA only warns when a query finds nothing, which would let a stale name drop its constraint.
+proc read_constraints {sdc} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::strict_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} {
+        error "$sdc: $message"
+    }
+}
+
+# Stop on cells with an unconnected supply pin
+proc check_supplies {} {
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            set type [[$term getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                if {$open < 10} {
+                    puts "Unconnected supply: [$inst getName]/[[$term getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are unconnected"
+    }
+}
+
+# Stop on unconstrained endpoints
+proc check_constrained {} {
+    set lines [split [sta::redirect_string_begin; check_setup -verbose -unconstrained_endpoints; sta::redirect_string_end] "\n"]
+    set found [lsearch -all -inline -not -exact $lines ""]
+    if {[llength $found]} {
+        puts [join [lrange $found 0 20] "\n"]
+        error "check_setup reports unconstrained endpoints"
+    }
+}
+
+# Write a checkpoint
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    puts "Wrote $::build/$name.odb"
+}

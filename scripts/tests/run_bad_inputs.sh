@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Bad inputs for the sign-off scripts
+#
+# Usage: scripts/tests/run_bad_inputs.sh [CASE ...]
+#
+# Runs each script once on a good input, which must pass, and once on a bad input, which must fail
+# for the reason named here. Cases: fourstate gated_flops vt_share power_ratio clock_slew scan_shift.
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/scripts/tests
+fixture=$out/fixture
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one script and compare its verdict and reason with the expectation
+expect() {
+    local label=$1 verdict=$2 reason=$3
+    shift 3
+    local log=$out/$label.log
+    echo "== $label: expect $verdict"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+    echo "   $line"
+    if [[ $verdict == PASS && $status -eq 0 && $line == PASS* ]] ||
+       [[ $verdict == FAIL && $status -ne 0 && $line == FAIL* ]] && grep -qE -- "$reason" "$log"; then
+        echo "   as expected"
+        passed=$((passed + 1))
+    else
+        echo "   NOT as expected (exit $status), see $log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Make the fixtures
+fixtures() {
+    [[ -f $fixture/fixture_cts.odb && -f $fixture/activity/bad/idle.saif ]] && return
+    tclsh scripts/tests/make_scan_fixture.tcl $fixture || exit 1
+    tclsh scripts/tests/bypass_gates.tcl $fixture/fixture.v $fixture/fixture_bypassed.v || exit 1
+    tclsh scripts/tests/make_slvt.tcl $fixture/fixture.v $fixture/fixture_slvt.v || exit 1
+    tclsh scripts/tests/make_fixture_activity.tcl $fixture/fixture.v $fixture/activity || exit 1
+    FIXTURE=$fixture openroad -no_init -no_splash -threads 1 -exit scripts/tests/place_fixture.tcl \
+        > $fixture/place.log 2>&1 || { tail -5 $fixture/place.log; exit 1; }
+    printf '%s\n' 'create_clock -name core_clk -period 1000 [get_ports core_clk]' \
+        'create_clock -name ring_clk -period 8000 [get_ports ring_clk]' \
+        'set_case_analysis 0 [get_ports scan_en]' > $fixture/fixture_func.sdc
+    sed 's/set_case_analysis 0/set_case_analysis 1/' $fixture/fixture_func.sdc > $fixture/fixture_shift.sdc
+    { cat $fixture/fixture_func.sdc; echo 'set_max_transition 12 -clock_path [all_clocks]'; } > $fixture/fixture_tight.sdc
+}
+
+cases=${*:-fourstate gated_flops vt_share power_ratio clock_slew scan_shift}
+for case in $cases; do
+    case $case in
+    fourstate)
+        # A copy of the RTL in which eig_valid has no reset
+        expect fourstate_good PASS . tclsh scripts/fourstate.tcl --idle-cycles 2000 --build $out/fourstate_good
+        tclsh scripts/tests/remove_reset.tcl rtl $out/rtl_no_reset || exit 1
+        expect fourstate_no_reset FAIL "control output was unknown" \
+            tclsh scripts/fourstate.tcl --rtl $out/rtl_no_reset --idle-cycles 2000 --build $out/fourstate_no_reset
+        ;;
+    gated_flops)
+        # The fixture with its clock gates replaced by buffers
+        fixtures
+        expect gated_flops_good PASS . tclsh scripts/gated_flops.tcl --netlist $fixture/fixture.v --top scan_fixture
+        expect gated_flops_bypassed FAIL "behind a clock gate" \
+            tclsh scripts/gated_flops.tcl --netlist $fixture/fixture_bypassed.v --top scan_fixture
+        ;;
+    vt_share)
+        # The fixture with every cell moved to SLVT
+        fixtures
+        expect vt_share_good PASS . tclsh scripts/vt_share.tcl --netlist $fixture/fixture.v --top scan_fixture
+        expect vt_share_slvt FAIL "SLVT is" tclsh scripts/vt_share.tcl --netlist $fixture/fixture_slvt.v --top scan_fixture
+        ;;
+    power_ratio)
+        # An idle run that toggles like the workload
+        fixtures
+        expect power_ratio_good PASS . tclsh scripts/power_ratio.tcl --netlist $fixture/fixture.v --top scan_fixture \
+            --sdc $fixture/fixture_func.sdc --activity $fixture/activity/good --build $out/power_good
+        expect power_ratio_busy_idle FAIL "idle 100" tclsh scripts/power_ratio.tcl --netlist $fixture/fixture.v \
+            --top scan_fixture --sdc $fixture/fixture_func.sdc --activity $fixture/activity/bad --build $out/power_bad
+        ;;
+    clock_slew)
+        # A clock-path slew limit that the fixture's tree cannot meet
+        fixtures
+        expect clock_slew_good PASS . tclsh scripts/clock_slew.tcl --odb $fixture/fixture_cts.odb \
+            --mode func=$fixture/fixture_func.sdc --mode shift=$fixture/fixture_shift.sdc --build $out/slew_good
+        expect clock_slew_tight FAIL "pins over their limit" tclsh scripts/clock_slew.tcl --odb $fixture/fixture_cts.odb \
+            --mode func=$fixture/fixture_tight.sdc --build $out/slew_tight
+        ;;
+    scan_shift)
+        # A chain that skips a flop, a description one flop short, and unbalanced chains
+        fixtures
+        expect scan_shift_good PASS . tclsh scripts/scan_shift.tcl --netlist $fixture/fixture.v \
+            --chains $fixture/fixture.chains --top scan_fixture --build $out/scan_good
+        expect scan_shift_broken FAIL "the netlist shifts 4 flops" tclsh scripts/scan_shift.tcl \
+            --netlist $fixture/fixture_broken.v --chains $fixture/fixture.chains --top scan_fixture --build $out/scan_broken
+        grep -v 'u_unit1.chain9_reg\[2\]' $fixture/fixture.chains > $fixture/fixture_short.chains
+        expect scan_shift_miscounted FAIL "described as 3 flops" tclsh scripts/scan_shift.tcl \
+            --netlist $fixture/fixture.v --chains $fixture/fixture_short.chains --top scan_fixture --build $out/scan_short
+        expect scan_shift_unbalanced FAIL "not balanced" tclsh scripts/scan_shift.tcl --netlist $fixture/fixture_unbalanced.v \
+            --chains $fixture/fixture_unbalanced.chains --top scan_fixture --build $out/scan_unbalanced
+        ;;
+    *)
+        echo "unknown case $case"
+        failed=$((failed + 1))
+        ;;
+    esac
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
