@@ -51,12 +51,12 @@
       "+test=quarter",
       "+test=repeat",
       "+test=tags",
-      "+test=stalls",
+      "+test=stalls +seed=3",
       "+test=coef",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=fullscale"
     ]
   },

@@ -1,0 +1,266 @@
+Huambo-RBF verification plan
+============================
+
+The testbench ``huambo_rbf_tb`` checks ``huambo_rbf`` at its ports against the Huambo-RBF interface and
+the Huambo-RBF specification. It was written from those documents and not from the RTL. Every
+eigenvector beat is compared bit for bit with the vectors of the reference model, every ring answer with
+the register map, and every reset with the reset rules of the interface. The bench has twelve runs,
+selected with ``+test=NAME``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL`` on its last line.
+
+Bench structure
+---------------
+
+The design stands once, as ``dut``, with its default ``LANES``. Around it the bench has these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Part
+     - File
+     - Function
+   * - top, drivers and runs
+     - ``tb/huambo_rbf_tb.sv``
+     - clocks and resets, snapshot and loopback drivers, ring host, register accesses, the twelve runs
+   * - ring node model
+     - ``tb/huambo_tb_ring_node.sv``
+     - another node of the ring with 16 registers of its own, forwarding with the same delay and frame
+       rules
+   * - ring forwarding checker
+     - ``tb/huambo_tb_ring_checker.sv``
+     - compares the block's ``ring_out`` with its ``ring_in`` eight ``ring_clk`` edges earlier
+   * - eigenvector checker
+     - ``tb/huambo_tb_eig_checker.sv``
+     - queues each block at its fourth beat and checks its two output beats and its latency
+
+The ring runs from the bench's host through two modelled nodes, the block and two more modelled nodes
+back to the host. A frame reaches the block with a hop count of 2. Nodes 0 and 1 stand before the block,
+nodes 3 and 4 after it, and every frame returns to the host with its hop count lowered by 5.
+
+``core_clk`` has the period of ``+period_ns`` (1.01725 ns in sign-off). ``ring_clk`` has a period of
+8.138 ns and starts at a phase between 0.6 and 3.9 ns that depends on ``+seed``, so the two clocks keep no
+fixed relation. Every run starts with both resets low from time 0 for the minimum length of 4
+``ring_clk`` periods (32.552 ns). The bench changes a reset port only when no clock edge lies within
+30 ps, so its edge counts after a change are exact.
+
+Procedural code in the bench drives the ports 0.1 ns after a clock edge with blocking assignments.
+Verilator runs a non-blocking assignment in an initial block as a blocking one, so a drive at the edge
+would race with the design. The design's outputs are read 0.1 ns after an edge, which gives the value
+that the next edge samples.
+
+Test vectors
+------------
+
+The reference model writes the vectors with ``python3 -m model.vectors`` into ``tests/cases/RUN/``, one
+folder for each run, in the test-vector format of the reference model (``params.hex``, ``coefs.hex``,
+``blocks.hex``, ``expect.hex``, ``lb.hex`` and ``measured.hex``). The bench reads them from the
+repository root. Each record of ``blocks.hex`` names its coefficient source. Before the record's first
+beat, the bench writes that manual set into ``COEF1`` to ``COEF3`` with ``COEF_SOURCE`` = 0, or it
+calibrates on ``lb.hex`` and sets ``COEF_SOURCE`` = 1 for the measured set. A record with bit 20 set
+follows a core reset, after which the bench writes the configuration again. A missing or short vector
+file fails the run.
+
+Checks in every run
+-------------------
+
+========================================= ===========================================================================
+Check                                     Rule
+========================================= ===========================================================================
+eigenvector data                          both beats of each update equal ``expect.hex`` bit for bit, column 0 first
+``eig_tag``                               equals the tag of the block in both beats
+``eig_valid``                             high for exactly two consecutive cycles per update and never without an
+                                          update outstanding
+latency                                   from the edge that takes the fourth beat to the first edge with
+                                          ``eig_valid`` high, equal for every update of the run and equal to
+                                          285 cycles (Huambo-RBF algorithm, schedule figures for ``LANES`` = 3)
+``snap_ready`` in reset                   low from ``core_clk`` edge 4 after ``core_rst_n`` falls until 255 cycles
+                                          after it rises
+``snap_ready`` pacing                     low in the three cycles after every beat taken
+``eig_valid`` in reset                    low from edge 4 after ``core_rst_n`` falls, and updates in progress are lost
+ring forwarding at the block              every byte leaves 8 ``ring_clk`` edges after it arrived, runs keep their
+                                          lengths, byte 0 of every run is lowered by 1, and only bytes 3 to 7 of a
+                                          frame that the block executes may change
+ring during a ring reset                  forwarding stops at edge 4 after the fall, ``ring_out_valid`` is low and
+                                          ``ring_out_data`` is 0 until the first run after the reset, and runs cut by
+                                          the reset stay discarded to their end
+modelled nodes                            each node executes exactly the frames addressed to it
+counters at the end                       ``UPDATES`` and ``DROPPED`` match the updates and dropped blocks since the
+                                          last core reset, and ``OVERRUN`` is clear
+watchdog                                  300 us of simulated time, 600 us in the reset runs
+========================================= ===========================================================================
+
+Runs
+----
+
+The entries of the bench in ``design.json`` are the twelve lines below, in this order. Sign-off adds
+``+period_ns`` to each. The reset runs start every register at a random value
+(``+verilator+rand+reset+2``) so that the first reset acts on a random state.
+
+.. code-block:: text
+
+   +test=workload
+   +test=idle
+   +test=quarter
+   +test=repeat
+   +test=tags
+   +test=stalls +seed=3
+   +test=coef
+   +test=ring
+   +test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5
+   +test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6
+   +test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7
+   +test=fullscale
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 12 16
+
+   * - Run
+     - What it does and checks
+     - Covers
+     - Figures
+   * - ``workload``
+     - Configures, starts loopback and calibration, waits for ``CAL_COUNT``, checks ``MEAS1`` to ``MEAS3``,
+       selects the measured set, then sends 48 blocks on 12 tags as fast as ``snap_ready`` takes them while
+       loopback keeps running. Every interval between fourth beats after the first must be the algorithm's
+       286 cycles.
+     - 1, 2
+     - latency, interval, steady window
+   * - ``idle``
+     - Configures and runs 10,000 cycles with no snapshot, loopback or ring traffic. Nothing may leave the
+       block.
+     -
+     - steady window
+   * - ``quarter``
+     - One block every 4 x 286 cycles with a manual set, estimator idle.
+     - 1
+     - latency, steady window
+   * - ``repeat``
+     - 12 blocks of subband 9 back to back, each reading the context that the previous one wrote.
+     - 3
+     - latency
+   * - ``tags``
+     - Random tags with five partial blocks of 1 to 3 beats, each closed by a new tag. ``DROPPED`` is read
+       through the ring after every closure.
+     - 9
+     - latency
+   * - ``stalls``
+     - Starts from idle, with random gaps on ``snap_valid`` (short, medium and long enough for the engine
+       to go idle). Meanwhile ``CAL_ENABLE`` is set with no samples, then exactly one window of samples at
+       random spacing must give ``CAL_COUNT`` = 1 and the model's coefficients. This is done twice.
+     - 6
+     - latency
+   * - ``coef``
+     - Four manual sets changing between blocks while updates run. Where a record at an even position is
+       followed by another set, that set is written between the record's first and second beat, and the
+       block must still use the set of its first beat. The other changes are written after the fourth beat,
+       during the update.
+     - S4
+     - latency
+   * - ``ring``
+     - Reset values of every register, read-write patterns and unused bits, ``CAL_WINDOW`` limits, writes
+       to read-only registers, eight bad addresses, five bad opcodes, ``STATUS`` write-1-to-clear with a
+       calibration count and an overrun, reads and writes of every modelled node, frames with hop counts of
+       5 and more, runs of 7 and 9 bytes, eight frames at the minimum spacing to several nodes, then three
+       blocks.
+     - 8
+     - latency
+   * - ``reset_core``
+     - Core resets before records 3 and 6, the first inside the update in flight and the second after it,
+       each with an open block, a frame in flight and a beat held through the reset. Then the crossing
+       sweep of core resets.
+     - 5, 7, 9
+     - latency
+   * - ``reset_ring``
+     - Ring resets at random frame edges while 8 blocks run, which must all stay bit-exact. Then the
+       crossing sweep of ring resets.
+     - 5, 7
+     - latency
+   * - ``reset_both``
+     - Both resets before record 4, inside the update in flight, as in ``reset_core``. Then the crossing
+       sweep of both resets, rising together or in either order.
+     - 5, 7, 9
+     - latency
+   * - ``fullscale``
+     - Calibration with no snapshot traffic since the reset, which must complete and give the model's
+       coefficients. Then full-scale blocks on fresh contexts, coefficients near 2, a weak subband at
+       exponent -6 followed by samples near 0.5, and silence down to exponent -32.
+     - 4, S1, S2
+     - latency
+
+The Covers column names the findings of the Huambo-RBF design review (1 to 12 from the first review, S1
+to S5 from the second) that the run covers. Finding 1 is covered by the figures of every run, finding 2
+by every run that updates one subband twice, since the next update reads the stored R back.
+
+Figures
+~~~~~~~
+
+Every run with an update prints ``FIGURE latency_cycles N``. The workload prints
+``FIGURE update_interval_cycles N``, the largest interval between fourth beats after the first. The
+workload, idle and quarter runs print ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``, the window
+of their steady traffic, for the power measurement.
+
+Crossing sweeps
+~~~~~~~~~~~~~~~
+
+A sweep sends a read or a write of ``SCRATCH`` to the block and lets a reset fall at each ``ring_clk``
+edge from 3 before to 15 after the edge at which the block samples byte 0, at 8 positions within the
+edge (4 for both resets). That covers every cycle of the ring-to-core transfer of both a read (request at
+edge 6) and a write (request at edge 9), and every ``core_clk`` cycle of the core side of it. Each reset
+lasts exactly the minimum length. The bench then sends a read of ``SCRATCH`` at the first edge that the
+interface allows after the reset (edge 1 after ``core_rst_n`` rises, edge 6 after ``ring_rst_n`` rises)
+and a write at the minimum spacing after it.
+
+================ ================================================================================
+Reset            Expected result of the swept frame and of the read after it
+================ ================================================================================
+core             the frame returns complete, with status 0x01 exactly when the node sees the core
+                 reset (edges 4 after the fall to 3 after the rise) at a frame edge from 6 to 10
+                 for a read or 9 to 14 for a write; an aborted read leaves its data bytes as sent;
+                 the read after the reset gives the written value when the reset ended before the
+                 request, else the reset value 0
+ring             the frame returns with as many bytes as left the block up to edge 3 after the
+                 fall, complete with status 0 when its status byte left before; a complete or
+                 untouched access takes effect as sent, a cut write leaves the old or the new value
+both             as for the ring reset, and the read after the resets gives 0
+================ ================================================================================
+
+Results on the RTL
+------------------
+
+All twelve runs were built with Verilator 5.046 (``--binary --timing``) on the RTL with ``LANES`` = 3 and
+run with the plusargs above at 1.01725 ns. Each passed with these figures. The CPU time is the one that
+Verilator reports for the run, 3.9 s in all against the 40 s that sign-off allows.
+
+============== ================ ================= ======================
+Run            ``latency``      ``interval``      CPU time (s)
+============== ================ ================= ======================
+workload       285              286               0.15
+idle           none             none              0.06
+quarter        285              none              0.09
+repeat         285              none              0.04
+tags           285              none              0.04
+stalls         285              none              0.06
+coef           285              none              0.06
+ring           285              none              0.22
+reset_core     285              none              0.90
+reset_ring     285              none              1.73
+reset_both     285              none              0.47
+fullscale      285              none              0.08
+============== ================ ================= ======================
+
+The stalls, coef, ring, tags, workload and reset runs also passed with seeds 11 to 13 and random
+register starts. No gate-level run has been made.
+
+What the bench does not check
+-----------------------------
+
+* ``eig_data`` and ``eig_tag`` while ``eig_valid`` is low, since they have no meaning then.
+* ``scan_out``, which the RTL ties low and the flow connects to the scan chains.
+* Status 0x04 (busy), which needs ``core_clk`` below about 740 MHz.
+* A synchronizer stage that resolves late. The simulation has no metastability, so every reset takes
+  effect exactly at edge 4.
+* The rate of ``snap_ready`` beyond the three low cycles after a beat. The table of the fastest block is
+  not enforced, only the fixed interval between updates.
+* Loopback samples during a core reset. The reset runs carry no loopback sequence, so the estimator's
+  restart with ``CAL_ENABLE`` = 0 is not checked.
