@@ -37,7 +37,8 @@ The ring runs from the bench's host through two modelled nodes, the block and tw
 back to the host. A frame reaches the block with a hop count of 2. Nodes 0 and 1 stand before the block,
 nodes 3 and 4 after it, and every frame returns to the host with its hop count lowered by 5.
 
-``core_clk`` has the period of ``+period_ns`` (1.01725 ns in sign-off). ``ring_clk`` has a period of
+``core_clk`` has the period of ``+period_ns`` (1.01725 ns in sign-off), except in one part of the ``ring``
+run, which slows it to 12 ns. ``ring_clk`` has a period of
 8.138 ns and starts at a phase between 0.6 and 3.9 ns that depends on ``+seed``, so the two clocks keep no
 fixed relation. Every run starts with both resets low from time 0 for the minimum length of 4
 ``ring_clk`` periods (32.552 ns). The bench changes a reset port only when no clock edge lies within
@@ -147,28 +148,40 @@ The entries of the bench in ``design.json`` are the twelve lines below, in this 
    * - ``stalls``
      - Starts from idle, with random gaps on ``snap_valid`` (short, medium and long enough for the engine
        to go idle). Meanwhile ``CAL_ENABLE`` is set with no samples, then exactly one window of samples at
-       random spacing must give ``CAL_COUNT`` = 1 and the model's coefficients. This is done twice.
+       random spacing must give ``CAL_COUNT`` = 1 and the model's coefficients. This is done twice. The
+       loopback samples are full-scale pairs whose products cancel, plus two small samples, so every
+       correlation stays below 2^15. The estimator then normalizes without a shift, and an error in any
+       bit of any product changes the coefficients.
      - 6
      - latency
    * - ``coef``
      - Four manual sets changing between blocks while updates run. Where a record at an even position is
        followed by another set, that set is written between the record's first and second beat, and the
        block must still use the set of its first beat. The other changes are written after the fourth beat,
-       during the update.
+       during the update. Four records use a fifth set at odd multiples of 0.5 (0.5+0.5j, 1.5-0.5j and
+       -0.5+1.5j), which puts about half of the corrected components on an exact rounding tie, positive and
+       negative, and one of them has samples of at most 5 LSB.
      - S4
      - latency
    * - ``ring``
      - Reset values of every register, read-write patterns and unused bits, ``CAL_WINDOW`` limits, writes
        to read-only registers, eight bad addresses, five bad opcodes, ``STATUS`` write-1-to-clear with a
        calibration count and an overrun, reads and writes of every modelled node, frames with hop counts of
-       5 and more, runs of 7 and 9 bytes, eight frames at the minimum spacing to several nodes, then three
-       blocks.
+       5 and more, runs of 7 and 9 bytes, eight frames at the minimum spacing to several nodes. Then status
+       0x04 with ``core_clk`` slowed to 12 ns, where every answer comes too late: a read and a write, each
+       with the crossing free, and a write and a read at the minimum spacing, the read finding the crossing
+       in use. Every one must be busy, each read must leave with its data bytes as sent, and ``SCRATCH``
+       must afterwards hold its old value or one of the written values. Then three blocks at full speed.
      - 8
      - latency
    * - ``reset_core``
      - Core resets before records 3 and 6, the first inside the update in flight and the second after it,
        each with an open block, a frame in flight and a beat held through the reset. Then the crossing
-       sweep of core resets.
+       sweep of core resets. Then four core resets at random points of a calibration, with the loopback
+       samples running on. After each, ``CONTROL``, ``STATUS`` and ``MEAS1`` to ``MEAS3`` must read their
+       reset values, three windows of samples must leave ``STATUS`` at 0, and a new calibration must give
+       the model's coefficients. Last, a read and a write of ``SCRATCH`` during a core reset with
+       ``scan_mode`` = 1 must return status 0x01, since the reset then reaches the ring node directly.
      - 5, 7, 9
      - latency
    * - ``reset_ring``
@@ -228,39 +241,87 @@ both             as for the ring reset, and the read after the resets gives 0
 Results on the RTL
 ------------------
 
-All twelve runs were built with Verilator 5.046 (``--binary --timing``) on the RTL with ``LANES`` = 3 and
-run with the plusargs above at 1.01725 ns. Each passed with these figures. The CPU time is the one that
-Verilator reports for the run, 3.9 s in all against the 40 s that sign-off allows.
+The figures below come from the sign-off run ``signoff run signoff/huambo_rbf.toml --only
+design,bench,mutants,coverage``, in which Verilator 5.046 built the bench on the RTL with ``LANES`` = 3 and
+ran the plusargs above at 1.01725 ns. Every run passed. The CPU time is the one that Verilator reports for
+the run, 6.97 s in all against the 40 s that sign-off allows.
 
 ============== ================ ================= ======================
 Run            ``latency``      ``interval``      CPU time (s)
 ============== ================ ================= ======================
-workload       285              286               0.15
-idle           none             none              0.06
-quarter        285              none              0.09
-repeat         285              none              0.04
-tags           285              none              0.04
-stalls         285              none              0.06
-coef           285              none              0.06
-ring           285              none              0.22
-reset_core     285              none              0.90
-reset_ring     285              none              1.73
-reset_both     285              none              0.47
-fullscale      285              none              0.08
+workload       285              286               0.31
+idle           none             none              0.08
+quarter        285              none              0.17
+repeat         285              none              0.07
+tags           285              none              0.07
+stalls         285              none              0.11
+coef           285              none              0.17
+ring           285              none              0.42
+reset_core     285              none              2.49
+reset_ring     285              none              2.22
+reset_both     285              none              0.78
+fullscale      285              none              0.10
 ============== ================ ================= ======================
 
-The stalls, coef, ring, tags, workload and reset runs also passed with seeds 11 to 13 and random
-register starts. No gate-level run has been made.
+The same run caught 27 of the 30 mutants drawn over all modules (90 %, the bar is 85 %) and all 20 of the
+control draw, and reached 99.7 % of the lines (1212 of 1216) and 99.8 % of the branches (877 of 879). The
+stalls, coef, ring, tags, workload, reset and fullscale runs also passed with seeds 11 to 13 and random
+register starts, on the same build. No gate-level run has been made.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in the control logic, and a mutant counts as caught
+when a run fails or hangs. A mutant that no run catches gets a better test when a port can show it. The
+tests for earlier survivors are these:
+
+=============================================== ===========================================================
+Mutant                                          Test that catches it
+=============================================== ===========================================================
+a carry bit of the estimator multiplier         the loopback sequences of ``stalls`` and ``fullscale``,
+                                                whose sums the estimator takes without a shift
+the tie detection of the input correction       the tie set of ``coef``
+the scan bypass of the core reset in the ring   the ring accesses with ``scan_mode`` = 1 in ``reset_core``
+the load enable of the ring node's result       the busy answers at 12 ns in ``ring``
+=============================================== ===========================================================
+
+The mutants below survive every run, and no input within the interface can show them at a port.
+
+=============================================== ===========================================================
+Mutant                                          Why no port shows it
+=============================================== ===========================================================
+lane gate enable of lane 2 stuck at 1           The gate already opens in every cycle in which a lane
+(``huambo_engine``)                             register loads. An issue opens it directly, and the lane's
+                                                valid pipeline keeps it open until its last stage has
+                                                cleared. A gate that never closes loads the same values,
+                                                and only the power changes.
+``load_word`` taken as ``active | ~rst``        Outside a reset the word and address registers then load in
+(``huambo_sequencer``)                          idle steps too, with the first word and address 1 that the
+                                                last active step left in them. In a reset they hold instead.
+                                                Nothing issues during a reset or during the status clear
+                                                after it, and the first edge after the reset loads them.
+``rsq_ready`` loading ``est_rsq_valid`` in a    The result flag of the reciprocal square root is cleared
+reset (``huambo_mismatch_estimator``)           on the first reset edge, so from the second edge on both
+                                                designs load 0, and the formation stays idle throughout.
+                                                Only a core reset of one ``core_clk`` cycle would show it,
+                                                which the minimum reset length rules out.
+=============================================== ===========================================================
+
+Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
+argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below
+4. The rounding of a lane result that carries into 4.0 (``huambo_lane``) needs a written value within
+2^-16 of 4, which the bounds of the Huambo-RBF algorithm keep away. No coverage exclusion is used.
 
 What the bench does not check
 -----------------------------
 
 * ``eig_data`` and ``eig_tag`` while ``eig_valid`` is low, since they have no meaning then.
 * ``scan_out``, which the RTL ties low and the flow connects to the scan chains.
-* Status 0x04 (busy), which needs ``core_clk`` below about 740 MHz.
+* Status 0x04 (busy) near its limit of about 740 MHz. The ``ring`` run checks it only with ``core_clk``
+  at 12 ns, where every answer is late, so the frequency at which busy starts is not measured.
 * A synchronizer stage that resolves late. The simulation has no metastability, so every reset takes
   effect exactly at edge 4.
 * The rate of ``snap_ready`` beyond the three low cycles after a beat. The table of the fastest block is
   not enforced, only the fixed interval between updates.
-* Loopback samples during a core reset. The reset runs carry no loopback sequence, so the estimator's
-  restart with ``CAL_ENABLE`` = 0 is not checked.
+* Scan mode beyond the reset bypass. ``scan_mode`` is set only while ``core_rst_n`` is low and settled,
+  and ``scan_en`` stays 0 in every run.

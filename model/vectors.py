@@ -90,6 +90,65 @@ class Run:
                 word |= pack(quantize(0.8 * self.mismatch[chain] * tx + noise), 16) << (32 * (chain + 1))
             self.loopback.append(word)
 
+    def add_loopback_samples(self, samples):
+        """Explicit loopback samples, each (tx, [rx0, rx1, rx2, rx3]) as (I, Q) integer pairs."""
+        assert len(samples) == 1 << self.window_log2
+        for tx, rx in samples:
+            word = pack(tx, 16)
+            for chain in range(4):
+                word |= pack(rx[chain], 16) << (32 * (chain + 1))
+            self.loopback.append(word)
+
+    def add_cancelling_loopback(self, seed):
+        """Full-scale samples in pairs whose products cancel, and two small ones.
+
+        The sums then stay below 2^15, so the estimator normalizes with a shift of 0 and an error in
+        any bit of any product changes the coefficients.
+        """
+        rng = random.Random(seed)
+        size = 1 << self.window_log2
+        pairs = []
+        for _ in range(size // 2 - 1):
+            tx = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+            rx = [(rng.randint(-32767, 32767), rng.randint(-32767, 32767)) for _ in range(4)]
+            pairs.append((tx, rx))
+        samples = [(tx, rx) for tx, rx in pairs] + [(tx, [(-r, -i) for r, i in rx]) for tx, rx in pairs]
+        for _ in range(2):
+            tx = (rng.choice([-1, 1]) * rng.randint(10, 90), rng.choice([-1, 1]) * rng.randint(10, 90))
+            rx = [(rng.choice([-1, 1]) * rng.randint(10, 90), rng.choice([-1, 1]) * rng.randint(10, 90))
+                  for _ in range(4)]
+            samples.append((tx, rx))
+        rng.shuffle(samples)
+        self.add_loopback_samples(samples)
+
+    def add_edge_loopback(self, seed, weak_reference):
+        """Loopback that drives the estimator into its special cases.
+
+        With weak_reference clear, chain 1 is silent (rho_1 = 0, so c1 = 1.0), chain 2 correlates to a
+        single LSB (the shift n falls below -3 and c2 saturates) and chain 3 is an ordinary chain. With
+        weak_reference set, rho_0 is a single LSB, so chain 1 takes n above 32 (c1 = 0), chain 2 is silent
+        and chain 3 correlates to a few LSB (a small positive n).
+        """
+        rng = random.Random(seed)
+        samples = []
+        for index in range(1 << self.window_log2):
+            tx = quantize(cmath.rect(0.3, rng.choice([0.25, 0.75, 1.25, 1.75]) * math.pi))
+            usual = [quantize(0.8 * self.mismatch[chain] * complex(*tx) / 32768
+                              + complex(rng.gauss(0, 0.004), rng.gauss(0, 0.004))) for chain in range(4)]
+            silent = (0, 0)
+            if weak_reference:
+                rx = [silent, usual[1], silent, silent]
+                if index == 0:
+                    tx = (1, 0)
+                    rx = [(1, 0), usual[1], silent, (3, -2)]
+            else:
+                rx = [usual[0], silent, silent, usual[3]]
+                if index == 0:
+                    tx = (1, 0)
+                    rx = [usual[0], silent, (0, 1), usual[3]]
+            samples.append((tx, rx))
+        self.add_loopback_samples(samples)
+
     # Blocks
     def channel(self, tag, amplitude=0.2):
         if tag not in self.channels:
@@ -207,7 +266,7 @@ def run_tags():
 
 def run_stalls():
     run = Run("stalls", 106)
-    run.add_loopback()
+    run.add_cancelling_loopback(206)
     source = run.matched_set()
     tags = [run.rng.randrange(256) for _ in range(3)]
     for _ in range(8):
@@ -225,6 +284,15 @@ def run_coef():
     tags = [run.rng.randrange(256) for _ in range(3)]
     for source in order:
         run.block(run.rng.choice(tags), source)
+
+    # Coefficients at odd multiples of 0.5 put half of all corrected components on an exact tie
+    ties = run.add_set([complex(0.5, 0.5), complex(1.5, -0.5), complex(-0.5, 1.5)])
+    rng = random.Random(207)
+    small = [[(rng.randint(-5, 5), rng.randint(-5, 5)) for _ in range(4)] for _ in range(4)]
+    run.block(run.rng.choice(tags), ties)
+    run.block(run.rng.choice(tags), ties, samples=small)
+    run.block(run.rng.choice(tags), sets[0])
+    run.block(run.rng.choice(tags), ties)
     return run
 
 
@@ -246,7 +314,9 @@ def _reset_run(name, seed, reset_points):
 
 
 def run_reset_core():
-    return _reset_run("reset_core", 109, {3, 6})
+    run = _reset_run("reset_core", 109, {3, 6})
+    run.add_edge_loopback(209, weak_reference=True)
+    return run
 
 
 def run_reset_ring():
@@ -286,7 +356,7 @@ def run_fullscale():
         run.block(5, unity, samples=silence)
     run.block(5, unity, samples=corner)
     run.block(5, unity, samples=silence)
-    run.add_loopback()
+    run.add_edge_loopback(212, weak_reference=False)
     return run
 
 

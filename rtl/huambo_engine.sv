@@ -30,6 +30,7 @@ module huambo_engine #(
   localparam int CONTROL = 35 * LANES;
 
   // Sequence the schedule
+  logic running;
   logic start;
   logic context_step;
   logic clearing;
@@ -48,6 +49,7 @@ module huambo_engine #(
     .blk_valid      (blk_valid),
     .clearing       (clearing),
     .engine_idle    (engine_idle),
+    .running        (running),
     .start          (start),
     .context_step   (context_step),
     .word           (word),
@@ -91,6 +93,7 @@ module huambo_engine #(
     .LANES (LANES)
   ) u_working_file (
     .clk            (core_clk),
+    .rst            (rst),
     .load_address   (load_word),
     .next_address_a (next_address_a),
     .next_address_b (next_address_b),
@@ -178,15 +181,33 @@ module huambo_engine #(
   end
 
   // Select the lane read by each unit
-  logic [39:0] rsq_accumulator;
+  // The reciprocal square root takes its lane through a one-hot select registered a step ahead from
+  // the lookahead word, because its argument path continues into the normalization. Only a first word
+  // that issues a pass would add a select from the block handshake.
+  logic [LANES-1:0] rsq_select_next;
+  logic [LANES-1:0] rsq_select_ahead;
+  logic [LANES-1:0] rsq_select;
+  logic [39:0] rsq_argument;
   logic [39:0] exp_accumulator;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    assign rsq_select_next[lane] = next_word[CONTROL] & (next_word[CONTROL+3:CONTROL+1] == 3'(lane));
+    assign rsq_select[lane] = rsq_select_ahead[lane] | (~running & rsq_issue & (rsq_lane == 3'(lane)));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      rsq_select_ahead <= '0;
+    end else begin
+      rsq_select_ahead <= rsq_select_next;
+    end
+  end
+
   always_comb begin
-    rsq_accumulator = '0;
+    rsq_argument = (|rsq_select) ? 40'd0 : est_rsq_arg;
     exp_accumulator = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rsq_lane == 3'(lane))
-        rsq_accumulator = accumulator_i[lane];
+      rsq_argument = rsq_argument | ({40{rsq_select[lane]}} & accumulator_i[lane]);
       if (exp_lane == 3'(lane))
         exp_accumulator = accumulator_i[lane];
     end
@@ -222,7 +243,7 @@ module huambo_engine #(
     .start             (rsq_start),
     .start_estimator   (~rsq_issue),
     .start_slot        (rsq_slot),
-    .argument          (rsq_issue ? rsq_accumulator : est_rsq_arg),
+    .argument          (rsq_argument),
     .busy              (rsq_busy),
     .slot_m_r          (slot_m_r),
     .slot_m_q          (slot_m_q),

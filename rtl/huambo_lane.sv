@@ -86,7 +86,7 @@ module huambo_lane (
   logic write_back_2;
   logic [6:0] destination_2;
   logic [3:0] shift_select_2;
-  logic [4:0] shift_constant_2;
+  logic signed [9:0] shift_base_2;
 
   huambo_engine_booth_encode #(.WIDTH(18)) u_real_digits (
     .value  (b_real),
@@ -153,7 +153,7 @@ module huambo_lane (
       write_back_2 <= write_back_1;
       destination_2 <= destination_1;
       shift_select_2 <= shift_select_1;
-      shift_constant_2 <= shift_constant_1;
+      shift_base_2 <= 10'sd33 + 10'(signed'(shift_constant_1));
     end
   end
 
@@ -166,7 +166,7 @@ module huambo_lane (
   logic write_back_3;
   logic [6:0] destination_3;
   logic [3:0] shift_select_3;
-  logic [4:0] shift_constant_3;
+  logic signed [9:0] shift_base_3;
 
   huambo_engine_compressor #(.ROWS(3), .KEEP(2), .WIDTH(37)) u_real_pair (
     .rows_in  (real_2),
@@ -186,7 +186,7 @@ module huambo_lane (
       write_back_3 <= write_back_2;
       destination_3 <= destination_2;
       shift_select_3 <= shift_select_2;
-      shift_constant_3 <= shift_constant_2;
+      shift_base_3 <= shift_base_2;
     end
   end
 
@@ -216,7 +216,7 @@ module huambo_lane (
   logic write_back_4;
   logic [5:0] shift_amount;
 
-  assign shift_sum = 10'sd33 + 10'(signed'(shift_constant_3)) + 10'(signed'(next_shift[shift_select_3]));
+  assign shift_sum = shift_base_3 + 10'(signed'(next_shift[shift_select_3]));
 
   always_comb begin
     if (shift_sum < 10'sd0)

@@ -104,359 +104,332 @@ module huambo_rsqrt (
   assign busy = |valid;
 
   // Normalize the argument
-  logic [5:0] leading;
-  logic [4:0] shift_a;
-  logic [23:0] t_a;
-  logic [23:0] t_1;
-
-  always_comb begin
-    leading = '0;
-    for (int bit_index = 0; bit_index < 39; bit_index++) begin
-      if (argument[bit_index])
-        leading = 6'(bit_index);
+  // The shift is even, so the leading-zero count runs over bit pairs, in a tree of five levels.
+  function automatic logic [4:0] leading_pairs(logic [39:0] value);
+    logic [31:0] busy_pairs;
+    logic [31:0] found [6];
+    logic [4:0] count [6][32];
+    busy_pairs = '0;
+    for (int pair = 0; pair < 20; pair++)
+      busy_pairs[31 - pair] = value[39 - 2*pair] | value[38 - 2*pair];
+    for (int pair = 0; pair < 32; pair++) begin
+      found[0][pair] = busy_pairs[31 - pair];
+      count[0][pair] = '0;
     end
-  end
+    for (int level = 1; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        found[level][node] = found[level-1][2*node] | found[level-1][2*node+1];
+        count[level][node] = found[level-1][2*node] ? count[level-1][2*node]
+                             : count[level-1][2*node+1] + 5'(1 << (level - 1));
+      end
+    end
+    return count[5][0];
+  endfunction
 
-  assign shift_a = 5'((6'd39 - leading) >> 1);
-  assign t_a = 24'(({1'b0, argument[38:0]} << {shift_a, 1'b0}) >> 16);
+  logic [4:0] shift_a;
+  logic [38:0] value_1;
+
+  assign shift_a = leading_pairs(argument);
 
   always_ff @(posedge clk) begin
     if (start) begin
-      t_1 <= t_a;
+      value_1 <= argument[38:0];
       half_shift[1] <= shift_a;
       positive[1] <= ~argument[39] & (|argument[38:0]);
     end
   end
 
-  // Look up the seed and start K - t * s1 for the first Newton step
+  // Shift the argument and look up the seed
+  logic [23:0] t_b;
   logic [5:0] index_b;
-  logic [16:0] seed_b;
-  logic [23:0] square_b;
-  logic [12:0][2:0] t_digits_b;
-  logic [8:0][2:0] seed_digits_b;
-  logic [13:0][64:0] first_products_b;
-  logic [64:0] first_offset_b;
-  logic [14:0][64:0] first_rows_b;
-  logic [3:0][64:0] first_kept_b;
-  logic [3:0][64:0] first_2;
-  logic [16:0] seed_2;
-  logic [8:0][2:0] seed_digits_2;
-  logic [12:0][2:0] t_digits_2;
   logic [23:0] t_2;
+  logic [16:0] seed_2;
+  logic [23:0] square_2;
 
-  assign index_b = t_1[23:18];
-  assign seed_b = SEED_TABLE[index_b*17 +: 17];
-  assign square_b = SQUARE_TABLE[index_b*24 +: 24];
-
-  huambo_engine_booth_encode #(.WIDTH(25)) u_t_digits (
-    .value  ({1'b0, t_1}),
-    .digits (t_digits_b)
-  );
-
-  huambo_engine_booth_encode #(.WIDTH(18)) u_seed_digits (
-    .value  ({1'b0, seed_b}),
-    .digits (seed_digits_b)
-  );
-
-  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(65)) u_first_products (
-    .multiplicand ({1'b0, square_b}),
-    .digits       (t_digits_b),
-    .negate       (1'b1),
-    .rows         (first_products_b),
-    .offset       (first_offset_b)
-  );
-
-  // Constants sit above the correction bits, so they share the correction row
-  assign first_rows_b = {NEWTON_BIAS, first_products_b[13] | first_offset_b, first_products_b[12:0]};
-
-  huambo_engine_compressor #(.ROWS(15), .KEEP(4), .WIDTH(65)) u_first_compress (
-    .rows_in  (first_rows_b),
-    .rows_out (first_kept_b)
-  );
+  assign t_b = 24'(({1'b0, value_1} << {half_shift[1], 1'b0}) >> 16);
+  assign index_b = t_b[23:18];
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      first_2 <= first_kept_b;
-      seed_2 <= seed_b;
-      seed_digits_2 <= seed_digits_b;
-      t_digits_2 <= t_digits_b;
-      t_2 <= t_1;
+      t_2 <= t_b;
+      seed_2 <= SEED_TABLE[index_b*17 +: 17];
+      square_2 <= SQUARE_TABLE[index_b*24 +: 24];
+    end
+  end
+
+  // Start K - t * s1 for the first Newton step
+  logic [12:0][2:0] t_digits_c;
+  logic [8:0][2:0] seed_digits_c;
+  logic [13:0][64:0] first_products_c;
+  logic [64:0] first_offset_c;
+  logic [14:0][64:0] first_rows_c;
+  logic [1:0][64:0] first_pair_c;
+  logic [1:0][64:0] first_3;
+  logic [16:0] seed_3;
+  logic [8:0][2:0] seed_digits_3;
+  logic [12:0][2:0] t_digits_3;
+  logic [23:0] t_3;
+
+  huambo_engine_booth_encode #(.WIDTH(25)) u_t_digits (
+    .value  ({1'b0, t_2}),
+    .digits (t_digits_c)
+  );
+
+  huambo_engine_booth_encode #(.WIDTH(18)) u_seed_digits (
+    .value  ({1'b0, seed_2}),
+    .digits (seed_digits_c)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(65)) u_first_products (
+    .multiplicand ({1'b0, square_2}),
+    .digits       (t_digits_c),
+    .negate       (1'b1),
+    .rows         (first_products_c),
+    .offset       (first_offset_c)
+  );
+
+  // Constants sit above the correction bits, so they share the correction row
+  assign first_rows_c = {NEWTON_BIAS, first_products_c[13] | first_offset_c, first_products_c[12:0]};
+
+  huambo_engine_compressor #(.ROWS(15), .KEEP(2), .WIDTH(65)) u_first_compress (
+    .rows_in  (first_rows_c),
+    .rows_out (first_pair_c)
+  );
+
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      first_3 <= first_pair_c;
+      seed_3 <= seed_2;
+      seed_digits_3 <= seed_digits_c;
+      t_digits_3 <= t_digits_c;
+      t_3 <= t_2;
     end
   end
 
   // Apply the first Newton step to the correction in carry-save form
   // The correction d0 is floor((S + C) / 2^24), taken modulo 2^41 as S_hi + C_hi + carry, which is
   // exact because the product SEED * (2^23 + d0) + 2^16 is itself below 2^41.
-  logic [1:0][64:0] first_pair_c;
-  logic first_carry_c;
-  logic [9:0][40:0] sum_products_c;
-  logic [9:0][40:0] carry_products_c;
-  logic [40:0] sum_offset_c;
-  logic [40:0] carry_offset_c;
-  logic [18:0][40:0] estimate_rows_c;
-  logic [2:0][40:0] estimate_kept_c;
-  logic [2:0][40:0] estimate_3;
-  logic estimate_carry_3;
-  logic [16:0] seed_3;
-  logic [12:0][2:0] t_digits_3;
-  logic [23:0] t_3;
+  logic first_carry_d;
+  logic [9:0][40:0] sum_products_d;
+  logic [9:0][40:0] carry_products_d;
+  logic [40:0] sum_offset_d;
+  logic [40:0] carry_offset_d;
+  logic [18:0][40:0] estimate_rows_d;
+  logic [2:0][40:0] estimate_kept_d;
+  logic [2:0][40:0] estimate_4;
+  logic estimate_carry_4;
+  logic [16:0] seed_4;
+  logic [12:0][2:0] t_digits_4;
+  logic [23:0] t_4;
 
-  huambo_engine_compressor #(.ROWS(4), .KEEP(2), .WIDTH(65)) u_first_pair (
-    .rows_in  (first_2),
-    .rows_out (first_pair_c)
-  );
-
-  assign first_carry_c = 1'(({1'b0, first_pair_c[0][23:0]} + {1'b0, first_pair_c[1][23:0]}) >> 24);
+  assign first_carry_d = 1'(({1'b0, first_3[0][23:0]} + {1'b0, first_3[1][23:0]}) >> 24);
 
   huambo_engine_partial_products #(.WIDTH(41), .DIGITS(9), .OUT(41)) u_sum_products (
-    .multiplicand (first_pair_c[0][64:24]),
-    .digits       (seed_digits_2),
+    .multiplicand (first_3[0][64:24]),
+    .digits       (seed_digits_3),
     .negate       (1'b0),
-    .rows         (sum_products_c),
-    .offset       (sum_offset_c)
+    .rows         (sum_products_d),
+    .offset       (sum_offset_d)
   );
 
   huambo_engine_partial_products #(.WIDTH(41), .DIGITS(9), .OUT(41)) u_carry_products (
-    .multiplicand (first_pair_c[1][64:24]),
-    .digits       (seed_digits_2),
+    .multiplicand (first_3[1][64:24]),
+    .digits       (seed_digits_3),
     .negate       (1'b0),
-    .rows         (carry_products_c),
-    .offset       (carry_offset_c)
+    .rows         (carry_products_d),
+    .offset       (carry_offset_d)
   );
 
   // Both product sets share their digits, so their two correction rows add to one row shifted by one.
-  assign estimate_rows_c = {(sum_products_c[9] << 1) | {1'b0, seed_2, 23'd0} | 41'(65536),
-                            carry_products_c[8:0], sum_products_c[8:0]};
+  assign estimate_rows_d = {(sum_products_d[9] << 1) | {1'b0, seed_3, 23'd0} | 41'(65536),
+                            carry_products_d[8:0], sum_products_d[8:0]};
 
   logic estimate_unused;
 
   // Rows as wide as the result need no sign offset, so both offsets are zero here.
-  assign estimate_unused = ^{carry_products_c[9], sum_offset_c, carry_offset_c};
+  assign estimate_unused = ^{carry_products_d[9], sum_offset_d, carry_offset_d};
 
   huambo_engine_compressor #(.ROWS(19), .KEEP(3), .WIDTH(41)) u_estimate_compress (
-    .rows_in  (estimate_rows_c),
-    .rows_out (estimate_kept_c)
-  );
-
-  always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      estimate_3 <= estimate_kept_c;
-      estimate_carry_3 <= first_carry_c;
-      seed_3 <= seed_2;
-      t_digits_3 <= t_digits_2;
-      t_3 <= t_2;
-    end
-  end
-
-  // Resolve y after the first Newton step
-  logic [3:0][40:0] estimate_rows_d;
-  logic [1:0][40:0] estimate_pair_d;
-  logic [40:0] estimate_d;
-  logic [23:0] y_4;
-  logic [12:0][2:0] t_digits_4;
-  logic [23:0] t_4;
-
-  assign estimate_rows_d = {estimate_carry_3 ? {24'd0, seed_3} : 41'd0, estimate_3};
-
-  huambo_engine_compressor #(.ROWS(4), .KEEP(2), .WIDTH(41)) u_estimate_pair (
     .rows_in  (estimate_rows_d),
-    .rows_out (estimate_pair_d)
+    .rows_out (estimate_kept_d)
   );
-
-  assign estimate_d = estimate_pair_d[0] + estimate_pair_d[1];
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
-      y_4 <= 24'(estimate_d >> 17);
+      estimate_4 <= estimate_kept_d;
+      estimate_carry_4 <= first_carry_d;
+      seed_4 <= seed_3;
       t_digits_4 <= t_digits_3;
       t_4 <= t_3;
     end
   end
 
-  // Square y, and multiply it by t for the square root
-  logic [12:0][2:0] y_digits_e;
-  logic [13:0][58:0] square_rows_e;
-  logic [58:0] square_offset_e;
-  logic [1:0][58:0] square_pair_e;
-  logic [13:0][47:0] root_rows_e;
-  logic [47:0] root_offset_e;
-  logic [1:0][47:0] root_pair_e;
-  logic [1:0][58:0] square_5;
-  logic [1:0][47:0] root_5;
+  // Resolve y after the first Newton step
+  logic [3:0][40:0] estimate_rows_e;
+  logic [1:0][40:0] estimate_pair_e;
+  logic [40:0] estimate_e;
   logic [23:0] y_5;
   logic [12:0][2:0] t_digits_5;
   logic [23:0] t_5;
 
-  huambo_engine_booth_encode #(.WIDTH(25)) u_y_digits (
-    .value  ({1'b0, y_4}),
-    .digits (y_digits_e)
+  assign estimate_rows_e = {estimate_carry_4 ? {24'd0, seed_4} : 41'd0, estimate_4};
+
+  huambo_engine_compressor #(.ROWS(4), .KEEP(2), .WIDTH(41)) u_estimate_pair (
+    .rows_in  (estimate_rows_e),
+    .rows_out (estimate_pair_e)
   );
 
-  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(59)) u_square_products (
-    .multiplicand ({1'b0, y_4}),
-    .digits       (y_digits_e),
-    .negate       (1'b0),
-    .rows         (square_rows_e),
-    .offset       (square_offset_e)
-  );
-
-  // Fold the rounding constant 2^21 into the correction row, whose bits are even and below 25
-  logic [13:0][58:0] square_all_e;
-
-  assign square_all_e = {square_rows_e[13] | (square_offset_e + 59'(2097152)), square_rows_e[12:0]};
-
-  huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(59)) u_square_compress (
-    .rows_in  (square_all_e),
-    .rows_out (square_pair_e)
-  );
-
-  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(48)) u_root_products (
-    .multiplicand ({1'b0, y_4}),
-    .digits       (t_digits_4),
-    .negate       (1'b0),
-    .rows         (root_rows_e),
-    .offset       (root_offset_e)
-  );
-
-  logic [13:0][47:0] root_all_e;
-
-  assign root_all_e = {root_rows_e[13] | (root_offset_e + 48'(1073741824)), root_rows_e[12:0]};
-
-  huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(48)) u_root_compress (
-    .rows_in  (root_all_e),
-    .rows_out (root_pair_e)
-  );
+  assign estimate_e = estimate_pair_e[0] + estimate_pair_e[1];
 
   always_ff @(posedge clk) begin
     if (valid[4]) begin
-      square_5 <= square_pair_e;
-      root_5 <= root_pair_e;
-      y_5 <= y_4;
+      y_5 <= 24'(estimate_e >> 17);
       t_digits_5 <= t_digits_4;
       t_5 <= t_4;
     end
   end
 
-  // Start K - t * s1 for the second Newton step, with s1 in carry-save form
-  logic square_carry_f;
-  logic [13:0][36:0] sum_products_f;
-  logic [13:0][36:0] carry_products_f;
-  logic [36:0] sum_offset_f;
-  logic [36:0] carry_offset_f;
-  logic [27:0][36:0] second_rows_f;
-  logic [3:0][36:0] second_kept_f;
-  logic [3:0][36:0] second_6;
-  logic second_carry_6;
-  logic [47:0] square_6;
-  logic [47:0] root_6;
+  // Square y, and multiply it by t for the square root
+  logic [12:0][2:0] y_digits_f;
+  logic [13:0][58:0] square_rows_f;
+  logic [58:0] square_offset_f;
+  logic [1:0][58:0] square_pair_f;
+  logic [13:0][47:0] root_rows_f;
+  logic [47:0] root_offset_f;
+  logic [1:0][47:0] root_pair_f;
+  logic [1:0][58:0] square_6;
+  logic [1:0][47:0] root_6;
   logic [23:0] y_6;
+  logic [12:0][2:0] t_digits_6;
   logic [23:0] t_6;
 
-  assign square_carry_f = 1'(({1'b0, square_5[0][21:0]} + {1'b0, square_5[1][21:0]}) >> 22);
-
-  huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_sum (
-    .multiplicand (square_5[0][58:22]),
-    .digits       (t_digits_5),
-    .negate       (1'b1),
-    .rows         (sum_products_f),
-    .offset       (sum_offset_f)
+  huambo_engine_booth_encode #(.WIDTH(25)) u_y_digits (
+    .value  ({1'b0, y_5}),
+    .digits (y_digits_f)
   );
 
-  huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_carry (
-    .multiplicand (square_5[1][58:22]),
-    .digits       (t_digits_5),
-    .negate       (1'b1),
-    .rows         (carry_products_f),
-    .offset       (carry_offset_f)
+  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(59)) u_square_products (
+    .multiplicand ({1'b0, y_5}),
+    .digits       (y_digits_f),
+    .negate       (1'b0),
+    .rows         (square_rows_f),
+    .offset       (square_offset_f)
   );
 
-  assign second_rows_f = {37'(NEWTON_BIAS), sum_products_f[13] << 1, carry_products_f[12:0], sum_products_f[12:0]};
+  // Fold the rounding constant 2^21 into the correction row, whose bits are even and below 25
+  logic [13:0][58:0] square_all_f;
 
-  logic second_unused;
+  assign square_all_f = {square_rows_f[13] | (square_offset_f + 59'(2097152)), square_rows_f[12:0]};
 
-  assign second_unused = ^{carry_products_f[13], sum_offset_f, carry_offset_f};
+  huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(59)) u_square_compress (
+    .rows_in  (square_all_f),
+    .rows_out (square_pair_f)
+  );
 
-  huambo_engine_compressor #(.ROWS(28), .KEEP(4), .WIDTH(37)) u_second_compress (
-    .rows_in  (second_rows_f),
-    .rows_out (second_kept_f)
+  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(48)) u_root_products (
+    .multiplicand ({1'b0, y_5}),
+    .digits       (t_digits_5),
+    .negate       (1'b0),
+    .rows         (root_rows_f),
+    .offset       (root_offset_f)
+  );
+
+  logic [13:0][47:0] root_all_f;
+
+  assign root_all_f = {root_rows_f[13] | (root_offset_f + 48'(1073741824)), root_rows_f[12:0]};
+
+  huambo_engine_compressor #(.ROWS(14), .KEEP(2), .WIDTH(48)) u_root_compress (
+    .rows_in  (root_all_f),
+    .rows_out (root_pair_f)
   );
 
   always_ff @(posedge clk) begin
     if (valid[5]) begin
-      second_6 <= second_kept_f;
-      second_carry_6 <= square_carry_f;
-      square_6 <= square_5[0][47:0] + square_5[1][47:0];
-      root_6 <= root_5[0] + root_5[1];
+      square_6 <= square_pair_f;
+      root_6 <= root_pair_f;
       y_6 <= y_5;
+      t_digits_6 <= t_digits_5;
       t_6 <= t_5;
     end
   end
 
-  // Resolve the second correction, adding -t for the carry of the rounded square
-  logic [5:0][36:0] second_rows_g;
-  logic [1:0][36:0] second_pair_g;
-  logic [36:0] second_g;
-  logic signed [12:0] correction_7;
+  // Start K - t * s1 for the second Newton step, with s1 in carry-save form
+  logic square_carry_g;
+  logic [13:0][36:0] sum_products_g;
+  logic [13:0][36:0] carry_products_g;
+  logic [36:0] sum_offset_g;
+  logic [36:0] carry_offset_g;
+  logic [27:0][36:0] second_rows_g;
+  logic [3:0][36:0] second_kept_g;
+  logic [3:0][36:0] second_7;
+  logic second_carry_7;
   logic [47:0] square_7;
   logic [47:0] root_7;
   logic [23:0] y_7;
   logic [23:0] t_7;
 
-  assign second_rows_g = {second_carry_6 ? ~{13'd0, t_6} : 37'd0, 37'(second_carry_6), second_6};
+  assign square_carry_g = 1'(({1'b0, square_6[0][21:0]} + {1'b0, square_6[1][21:0]}) >> 22);
 
-  huambo_engine_compressor #(.ROWS(6), .KEEP(2), .WIDTH(37)) u_second_pair (
-    .rows_in  (second_rows_g),
-    .rows_out (second_pair_g)
+  huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_sum (
+    .multiplicand (square_6[0][58:22]),
+    .digits       (t_digits_6),
+    .negate       (1'b1),
+    .rows         (sum_products_g),
+    .offset       (sum_offset_g)
   );
 
-  assign second_g = second_pair_g[0] + second_pair_g[1];
+  huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_carry (
+    .multiplicand (square_6[1][58:22]),
+    .digits       (t_digits_6),
+    .negate       (1'b1),
+    .rows         (carry_products_g),
+    .offset       (carry_offset_g)
+  );
+
+  assign second_rows_g = {37'(NEWTON_BIAS), sum_products_g[13] << 1, carry_products_g[12:0], sum_products_g[12:0]};
+
+  logic second_unused;
+
+  assign second_unused = ^{carry_products_g[13], sum_offset_g, carry_offset_g};
+
+  huambo_engine_compressor #(.ROWS(28), .KEEP(4), .WIDTH(37)) u_second_compress (
+    .rows_in  (second_rows_g),
+    .rows_out (second_kept_g)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[6]) begin
-      correction_7 <= 13'(second_g >> 24);
-      square_7 <= square_6;
-      root_7 <= root_6;
+      second_7 <= second_kept_g;
+      second_carry_7 <= square_carry_g;
+      square_7 <= square_6[0][47:0] + square_6[1][47:0];
+      root_7 <= root_6[0] + root_6[1];
       y_7 <= y_6;
       t_7 <= t_6;
     end
   end
 
-  // Multiply y by the second correction
-  logic [6:0][2:0] correction_digits_h;
-  logic [7:0][36:0] change_rows_h;
-  logic [36:0] change_offset_h;
-  logic [1:0][36:0] change_pair_h;
-  logic [1:0][36:0] change_8;
+  // Resolve the second correction, adding -t for the carry of the rounded square
+  logic [5:0][36:0] second_rows_h;
+  logic [1:0][36:0] second_pair_h;
+  logic [36:0] second_h;
+  logic signed [12:0] correction_8;
   logic [47:0] square_8;
   logic [47:0] root_8;
   logic [23:0] y_8;
   logic [23:0] t_8;
 
-  huambo_engine_booth_encode #(.WIDTH(13)) u_correction_digits (
-    .value  (correction_7),
-    .digits (correction_digits_h)
+  assign second_rows_h = {second_carry_7 ? ~{13'd0, t_7} : 37'd0, 37'(second_carry_7), second_7};
+
+  huambo_engine_compressor #(.ROWS(6), .KEEP(2), .WIDTH(37)) u_second_pair (
+    .rows_in  (second_rows_h),
+    .rows_out (second_pair_h)
   );
 
-  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(37)) u_change_products (
-    .multiplicand ({1'b0, y_7}),
-    .digits       (correction_digits_h),
-    .negate       (1'b0),
-    .rows         (change_rows_h),
-    .offset       (change_offset_h)
-  );
-
-  logic [7:0][36:0] change_all_h;
-
-  assign change_all_h = {change_rows_h[7] | (change_offset_h + 37'(4194304)), change_rows_h[6:0]};
-
-  huambo_engine_compressor #(.ROWS(8), .KEEP(2), .WIDTH(37)) u_change_compress (
-    .rows_in  (change_all_h),
-    .rows_out (change_pair_h)
-  );
+  assign second_h = second_pair_h[0] + second_pair_h[1];
 
   always_ff @(posedge clk) begin
     if (valid[7]) begin
-      change_8 <= change_pair_h;
+      correction_8 <= 13'(second_h >> 24);
       square_8 <= square_7;
       root_8 <= root_7;
       y_8 <= y_7;
@@ -464,19 +437,42 @@ module huambo_rsqrt (
     end
   end
 
-  // Resolve the change c, so that y2 = y1 + c
-  logic [36:0] change_i;
-  logic signed [12:0] change_9;
+  // Multiply y by the second correction
+  logic [6:0][2:0] correction_digits_i;
+  logic [7:0][36:0] change_rows_i;
+  logic [36:0] change_offset_i;
+  logic [1:0][36:0] change_pair_i;
+  logic [1:0][36:0] change_9;
   logic [47:0] square_9;
   logic [47:0] root_9;
   logic [23:0] y_9;
   logic [23:0] t_9;
 
-  assign change_i = change_8[0] + change_8[1];
+  huambo_engine_booth_encode #(.WIDTH(13)) u_correction_digits (
+    .value  (correction_8),
+    .digits (correction_digits_i)
+  );
+
+  huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(37)) u_change_products (
+    .multiplicand ({1'b0, y_8}),
+    .digits       (correction_digits_i),
+    .negate       (1'b0),
+    .rows         (change_rows_i),
+    .offset       (change_offset_i)
+  );
+
+  logic [7:0][36:0] change_all_i;
+
+  assign change_all_i = {change_rows_i[7] | (change_offset_i + 37'(4194304)), change_rows_i[6:0]};
+
+  huambo_engine_compressor #(.ROWS(8), .KEEP(2), .WIDTH(37)) u_change_compress (
+    .rows_in  (change_all_i),
+    .rows_out (change_pair_i)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[8]) begin
-      change_9 <= 13'(change_i >> 23);
+      change_9 <= change_pair_i;
       square_9 <= square_8;
       root_9 <= root_8;
       y_9 <= y_8;
@@ -484,121 +480,131 @@ module huambo_rsqrt (
     end
   end
 
+  // Resolve the change c, so that y2 = y1 + c
+  logic [36:0] change_j;
+  logic signed [12:0] change_10;
+  logic [47:0] square_10;
+  logic [47:0] root_10;
+  logic [23:0] y_10;
+  logic [23:0] t_10;
+
+  assign change_j = change_9[0] + change_9[1];
+
+  always_ff @(posedge clk) begin
+    if (valid[9]) begin
+      change_10 <= 13'(change_j >> 23);
+      square_10 <= square_9;
+      root_10 <= root_9;
+      y_10 <= y_9;
+      t_10 <= t_9;
+    end
+  end
+
   // Form y2^2 = y1^2 + 2 c y1 + c^2 and t y2 = t y1 + t c in carry-save form
-  logic [6:0][2:0] change_digits_j;
-  logic [7:0][47:0] cross_rows_j;
-  logic [47:0] cross_offset_j;
-  logic [7:0][47:0] change_square_rows_j;
-  logic [47:0] change_square_offset_j;
-  logic [15:0][47:0] final_square_rows_j;
-  logic [1:0][47:0] final_square_pair_j;
-  logic [7:0][47:0] final_root_products_j;
-  logic [47:0] final_root_offset_j;
-  logic [9:0][47:0] final_root_rows_j;
-  logic [1:0][47:0] final_root_pair_j;
-  logic signed [5:0] root_shift_j;
-  logic [47:0] rounding_j;
-  logic [24:0] scale_j;
-  logic [1:0][47:0] final_square_10;
-  logic [1:0][47:0] final_root_10;
-  logic [16:0] m_r_10;
+  logic [6:0][2:0] change_digits_k;
+  logic [7:0][47:0] cross_rows_k;
+  logic [47:0] cross_offset_k;
+  logic [7:0][47:0] change_square_rows_k;
+  logic [47:0] change_square_offset_k;
+  logic [15:0][47:0] final_square_rows_k;
+  logic [1:0][47:0] final_square_pair_k;
+  logic [7:0][47:0] final_root_products_k;
+  logic [47:0] final_root_offset_k;
+  logic [9:0][47:0] final_root_rows_k;
+  logic [1:0][47:0] final_root_pair_k;
+  logic signed [5:0] root_shift_k;
+  logic [47:0] rounding_k;
+  logic [24:0] scale_k;
+  logic [1:0][47:0] final_square_11;
+  logic [1:0][47:0] final_root_11;
+  logic [16:0] m_r_11;
 
   huambo_engine_booth_encode #(.WIDTH(13)) u_change_digits (
-    .value  (change_9),
-    .digits (change_digits_j)
+    .value  (change_10),
+    .digits (change_digits_k)
   );
 
   huambo_engine_partial_products #(.WIDTH(26), .DIGITS(7), .OUT(48)) u_cross_products (
-    .multiplicand ({1'b0, y_9, 1'b0}),
-    .digits       (change_digits_j),
+    .multiplicand ({1'b0, y_10, 1'b0}),
+    .digits       (change_digits_k),
     .negate       (1'b0),
-    .rows         (cross_rows_j),
-    .offset       (cross_offset_j)
+    .rows         (cross_rows_k),
+    .offset       (cross_offset_k)
   );
 
   huambo_engine_partial_products #(.WIDTH(14), .DIGITS(7), .OUT(48)) u_change_square (
-    .multiplicand ({change_9[12], change_9}),
-    .digits       (change_digits_j),
+    .multiplicand ({change_10[12], change_10}),
+    .digits       (change_digits_k),
     .negate       (1'b0),
-    .rows         (change_square_rows_j),
-    .offset       (change_square_offset_j)
+    .rows         (change_square_rows_k),
+    .offset       (change_square_offset_k)
   );
 
   // Use the correction row of the cross products twice, since both product sets share their digits
   logic final_unused;
 
-  assign final_unused = ^change_square_rows_j[7];
+  assign final_unused = ^change_square_rows_k[7];
 
   // Replace the square's rounding 2^21 by 2^30, with the offsets, above the doubled shared corrections
-  assign final_square_rows_j = {(cross_rows_j[7] << 1) | (cross_offset_j + change_square_offset_j
-                                + 48'(1073741824 - 2097152)), square_9, change_square_rows_j[6:0], cross_rows_j[6:0]};
+  assign final_square_rows_k = {(cross_rows_k[7] << 1) | (cross_offset_k + change_square_offset_k
+                                + 48'(1073741824 - 2097152)), square_10, change_square_rows_k[6:0], cross_rows_k[6:0]};
 
   huambo_engine_compressor #(.ROWS(16), .KEEP(2), .WIDTH(48)) u_final_square (
-    .rows_in  (final_square_rows_j),
-    .rows_out (final_square_pair_j)
+    .rows_in  (final_square_rows_k),
+    .rows_out (final_square_pair_k)
   );
 
   huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(48)) u_final_root_products (
-    .multiplicand ({1'b0, t_9}),
-    .digits       (change_digits_j),
+    .multiplicand ({1'b0, t_10}),
+    .digits       (change_digits_k),
     .negate       (1'b0),
-    .rows         (final_root_products_j),
-    .offset       (final_root_offset_j)
+    .rows         (final_root_products_k),
+    .offset       (final_root_offset_k)
   );
 
   // Add the second rounding of the square root, 2^(n + 30) for n = j - 5 > 0
-  assign root_shift_j = signed'({1'b0, half_shift[9]}) - 6'sd5;
-  assign rounding_j = (root_shift_j > 0) ? (48'd1 << (6'd30 + 6'(root_shift_j))) : 48'd0;
-  assign final_root_rows_j = {rounding_j, root_9, final_root_products_j[7] | final_root_offset_j,
-                              final_root_products_j[6:0]};
+  assign root_shift_k = signed'({1'b0, half_shift[10]}) - 6'sd5;
+  assign rounding_k = (root_shift_k > 0) ? (48'd1 << (6'd30 + 6'(root_shift_k))) : 48'd0;
+  assign final_root_rows_k = {rounding_k, root_10, final_root_products_k[7] | final_root_offset_k,
+                              final_root_products_k[6:0]};
 
   huambo_engine_compressor #(.ROWS(10), .KEEP(2), .WIDTH(48)) u_final_root (
-    .rows_in  (final_root_rows_j),
-    .rows_out (final_root_pair_j)
+    .rows_in  (final_root_rows_k),
+    .rows_out (final_root_pair_k)
   );
 
-  assign scale_j = {1'b0, y_9} + 25'(change_9) + 25'd64;
-
-  always_ff @(posedge clk) begin
-    if (valid[9]) begin
-      final_square_10 <= final_square_pair_j;
-      final_root_10 <= final_root_pair_j;
-      m_r_10 <= 17'(scale_j >> 7);
-    end
-  end
-
-  // Resolve the squares and the root
-  logic [47:0] final_square_k;
-  logic [47:0] final_root_k;
-  logic [16:0] m_r_11;
-  logic [16:0] m_q_11;
-  logic [16:0] root_11;
-
-  assign final_square_k = final_square_10[0] + final_square_10[1];
-  assign final_root_k = final_root_10[0] + final_root_10[1];
+  assign scale_k = {1'b0, y_10} + 25'(change_10) + 25'd64;
 
   always_ff @(posedge clk) begin
     if (valid[10]) begin
-      m_r_11 <= m_r_10;
-      m_q_11 <= 17'(final_square_k >> 31);
-      root_11 <= 17'(final_root_k >> 31);
+      final_square_11 <= final_square_pair_k;
+      final_root_11 <= final_root_pair_k;
+      m_r_11 <= 17'(scale_k >> 7);
     end
   end
 
-  // Scale the square root by the normalization shift
+  // Resolve the squares and the root, and scale the root by the normalization shift
   // A positive shift was rounded ahead of the last addition, so only the truncating shift is left here.
+  logic [47:0] final_square_l;
+  logic [47:0] final_root_l;
+  logic [16:0] m_q_l;
+  logic [16:0] root_sum_l;
   logic signed [5:0] root_shift;
   logic [21:0] widened;
   logic [16:0] root_l;
   logic [7:0] shift_r_l;
   logic [7:0] shift_q_l;
 
+  assign final_square_l = final_square_11[0] + final_square_11[1];
+  assign final_root_l = final_root_11[0] + final_root_11[1];
+  assign m_q_l = 17'(final_square_l >> 31);
+  assign root_sum_l = 17'(final_root_l >> 31);
   assign root_shift = signed'({1'b0, half_shift[11]}) - 6'sd5;
-  assign widened = {5'd0, root_11} << 5'(-root_shift);
+  assign widened = {5'd0, root_sum_l} << 5'(-root_shift);
 
   always_comb begin
     if (root_shift > 0)
-      root_l = root_11 >> 5'(root_shift);
+      root_l = root_sum_l >> 5'(root_shift);
     else if (widened > 22'd131071)
       root_l = 17'd131071;
     else
@@ -617,7 +623,7 @@ module huambo_rsqrt (
     always_ff @(posedge clk) begin
       if (write_slot | rst) begin
         slot_m_r[slot] <= rst ? '0 : (positive[11] ? m_r_11 : 17'd0);
-        slot_m_q[slot] <= rst ? '0 : (positive[11] ? m_q_11 : 17'd0);
+        slot_m_q[slot] <= rst ? '0 : (positive[11] ? m_q_l : 17'd0);
         slot_sqrt[slot] <= rst ? '0 : (positive[11] ? root_l : 17'd0);
         slot_zero[slot] <= rst ? 1'b0 : ~positive[11];
         slot_shift_r[slot] <= rst ? '0 : shift_r_l;
@@ -645,7 +651,7 @@ module huambo_rsqrt (
   always_ff @(posedge clk) begin
     if (write_estimator | rst) begin
       estimator_m_r <= rst ? '0 : (positive[11] ? {1'b0, m_r_11} : 18'd0);
-      estimator_m_q <= rst ? '0 : (positive[11] ? {1'b0, m_q_11} : 18'd0);
+      estimator_m_q <= rst ? '0 : (positive[11] ? {1'b0, m_q_l} : 18'd0);
       estimator_shift_r <= rst ? '0 : shift_r_l;
       estimator_shift_q <= rst ? '0 : shift_q_l;
     end

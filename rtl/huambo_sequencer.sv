@@ -1,7 +1,7 @@
 // Update sequencer
 
 module huambo_sequencer #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   localparam int WIDTH = 35 * LANES + 14
 ) (
   input  logic                  clk,
@@ -9,6 +9,7 @@ module huambo_sequencer #(
   input  logic                  blk_valid,
   input  logic                  clearing,
   output logic                  engine_idle,
+  output logic                  running,
   output logic                  start,
   output logic                  context_step,
   output logic [WIDTH-1:0]      word,
@@ -19,7 +20,6 @@ module huambo_sequencer #(
   output logic [WIDTH-1:0]      next_word
 );
 
-  logic running;
   logic active;
   logic finish;
   logic next_running;

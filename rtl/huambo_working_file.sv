@@ -4,6 +4,7 @@ module huambo_working_file #(
   parameter int LANES = 3
 ) (
   input  logic                         clk,
+  input  logic                         rst,
   input  logic                         load_address,
   input  logic [LANES-1:0][6:0]        next_address_a,
   input  logic [LANES-1:0][6:0]        next_address_b,
@@ -28,10 +29,39 @@ module huambo_working_file #(
 
   logic [LAST:2][35:0] storage;
 
+  // Hold each lane result for one step before it reaches its entry
+  // A result lands in the file one step after the lane rounds it, so the rounding and the fanout to the
+  // entries fall in different steps. Reads in between take the held result, which keeps the file as
+  // the machine defines it.
+  logic [LANES-1:0] pending_valid;
+  logic [LANES-1:0][6:0] pending_address;
+  logic [LANES-1:0][35:0] pending_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= write_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (write_valid[lane]) begin
+        pending_address[lane] <= write_address[lane];
+        pending_data[lane] <= write_data[lane];
+      end
+    end
+  end
+
   // Select the source of each entry
+  // At most one source writes an entry in any step, and a block or context load comes after any
+  // result still held from the update before.
   for (genvar entry = 2; entry <= LAST; entry++) begin : g_entry
     logic load_enable;
     logic [35:0] load_value;
+    logic pending_hit;
+    logic [35:0] pending_value;
     logic write_enable;
     logic [35:0] write_value;
 
@@ -52,17 +82,20 @@ module huambo_working_file #(
       assign load_value = '0;
     end
 
-    // Merge the sources, of which at most one writes an entry in any step
     always_comb begin
-      write_enable = load_enable;
-      write_value = {36{load_enable}} & load_value;
+      pending_hit = 1'b0;
+      pending_value = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (write_valid[lane] && write_address[lane] == 7'(entry)) begin
-          write_enable = 1'b1;
-          write_value = write_value | write_data[lane];
+        if (pending_valid[lane] && pending_address[lane] == 7'(entry)) begin
+          pending_hit = 1'b1;
+          pending_value = pending_value | pending_data[lane];
         end
       end
     end
+
+    assign write_enable = load_enable | pending_hit;
+    assign write_value = load_enable ? load_value : pending_value;
+    assign entries[entry] = pending_hit ? pending_value : storage[entry];
 
     always_ff @(posedge clk) begin
       if (write_enable) begin
@@ -71,10 +104,9 @@ module huambo_working_file #(
     end
   end
 
-  // Expose the entries
+  // Expose the entries as the machine defines them
   assign entries[0] = '0;
   assign entries[1] = ONE;
-  assign entries[LAST:2] = storage;
   assign entries[95:LAST+1] = '0;
 
   // Map the read space
@@ -82,7 +114,8 @@ module huambo_working_file #(
 
   always_comb begin
     readable = '0;
-    readable[95:0] = entries;
+    readable[1] = ONE;
+    readable[LAST:2] = storage;
     for (int slot = 0; slot < 4; slot++) begin
       readable[96 + 4*slot] = {19'd0, slot_m_r[slot]};
       readable[97 + 4*slot] = {19'd0, slot_m_q[slot]};
@@ -93,7 +126,8 @@ module huambo_working_file #(
 
   // Read the operands through decoded selects
   // The address halves are decoded to one-hot selects a step ahead, from the word being loaded, so the
-  // read is an AND-OR of 16 entries and then of 8 groups, without a wide binary select tree.
+  // read is an AND-OR of 16 entries and then of 8 groups, without a wide binary select tree. A result
+  // held for its entry is matched against the address a step ahead too.
   function automatic logic [35:0] select_entry(logic [127:0][35:0] space, logic [7:0] high, logic [15:0] low);
     logic [35:0] value;
     logic [35:0] group;
@@ -112,6 +146,26 @@ module huambo_working_file #(
     logic [15:0] low_a;
     logic [7:0] high_b;
     logic [15:0] low_b;
+    logic [LANES-1:0] match_a;
+    logic [LANES-1:0] match_b;
+    logic [35:0] held_a;
+    logic [35:0] held_b;
+
+    always_ff @(posedge clk) begin
+      for (int source = 0; source < LANES; source++) begin
+        match_a[source] <= write_valid[source] && write_address[source] == next_address_a[lane];
+        match_b[source] <= write_valid[source] && write_address[source] == next_address_b[lane];
+      end
+    end
+
+    always_comb begin
+      held_a = '0;
+      held_b = '0;
+      for (int source = 0; source < LANES; source++) begin
+        held_a = held_a | ({36{match_a[source]}} & pending_data[source]);
+        held_b = held_b | ({36{match_b[source]}} & pending_data[source]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (load_address) begin
@@ -122,8 +176,8 @@ module huambo_working_file #(
       end
     end
 
-    assign read_data_a[lane] = select_entry(readable, high_a, low_a);
-    assign read_data_b[lane] = select_entry(readable, high_b, low_b);
+    assign read_data_a[lane] = (|match_a) ? held_a : select_entry(readable, high_a, low_a);
+    assign read_data_b[lane] = (|match_b) ? held_b : select_entry(readable, high_b, low_b);
   end
 
 endmodule

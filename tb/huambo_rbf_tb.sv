@@ -31,6 +31,10 @@ module huambo_rbf_tb;
   localparam logic [7:0] STATUS_RESET = 8'h01;
   localparam logic [7:0] STATUS_ADDRESS = 8'h02;
   localparam logic [7:0] STATUS_OPCODE = 8'h03;
+  localparam logic [7:0] STATUS_BUSY = 8'h04;
+
+  // A core_clk period at which the round trip of the ring crossing no longer fits a frame
+  localparam real SLOW_CORE_PERIOD_NS = 12.0;
 
   // Bench limits
   localparam int MAX_RECORDS = 512;
@@ -1159,12 +1163,65 @@ module huambo_rbf_tb;
     check_counters();
   endtask
 
+  // Core reset while the estimator calibrates. The estimator restarts with CAL_ENABLE clear, so samples
+  // that keep coming change nothing until calibration is enabled again.
+  task automatic loopback_reset(input int round);
+    if (loopback_length == 0) begin
+      fail($sformatf("run %s needs a loopback sequence (NL = 0 in params.hex)", test));
+      return;
+    end
+    register_write(ADDRESS_STATUS, 32'h0000_FF01);
+    calibrate();
+    core_cycles(random_range(0, 8 * loopback_length + 200));
+    $display("loopback: core reset %0d during calibration", round);
+    set_core_reset(1'b0);
+    #(RESET_MINIMUM_NS);
+    set_core_reset(1'b1);
+    note_core_reset();
+    wait_snap_ready();
+    register_check(ADDRESS_CONTROL, 32'h0, "CONTROL after a core reset during calibration");
+    register_check(ADDRESS_STATUS, 32'h0, "STATUS after a core reset during calibration");
+    for (int k = 0; k < 3; k++)
+      register_check(ADDRESS_MEAS1 + 8'(4 * k), 32'h4000, $sformatf("MEAS%0d after a core reset during calibration", k + 1));
+    core_cycles(3 * 8 * loopback_length);
+    register_check(ADDRESS_STATUS, 32'h0, "STATUS after three windows of samples with CAL_ENABLE clear");
+    configure();
+    calibrate();
+    write_control(32'h0);
+    loopback_stop();
+  endtask
+
+  // With scan_mode set, each reset port acts directly, so the ring node sees the core reset at once.
+  task automatic scan_mode_reset();
+    logic [31:0] data;
+    logic [7:0] status;
+    set_core_reset(1'b0);
+    ring_cycles(6);
+    away_from_edges();
+    scan_mode = 1'b1;
+    register_access(OPCODE_READ, ADDRESS_SCRATCH, FILLER, data, status);
+    if (status != STATUS_RESET || data != FILLER)
+      fail($sformatf("read in a core reset with scan_mode set: status %0d, data 0x%08h", status, data));
+    register_access(OPCODE_WRITE, ADDRESS_SCRATCH, 32'h600D_CAFE, data, status);
+    if (status != STATUS_RESET) fail($sformatf("write in a core reset with scan_mode set: status %0d", status));
+    away_from_edges();
+    scan_mode = 1'b0;
+    ring_cycles(2);
+    set_core_reset(1'b1);
+    note_core_reset();
+    wait_snap_ready();
+    register_check(ADDRESS_SCRATCH, 32'h0, "SCRATCH after a write in a core reset");
+    $display("scan_mode: ring accesses during a core reset checked");
+  endtask
+
   task automatic run_reset_core();
     configure();
     play_records(GAP_NONE, 1'b1, RESET_CORE);
     wait_updates_done();
     check_counters();
     crossing_sweep(RESET_CORE, 8);
+    for (int round = 1; round <= 4; round++) loopback_reset(round);
+    scan_mode_reset();
     configure();
     check_counters();
   endtask
@@ -1261,6 +1318,57 @@ module huambo_rbf_tb;
     end
     for (int k = 0; k < count; k++) ring_receive(answers[k], answer_lengths[k], RING_TIMEOUT);
     ring_release();
+  endtask
+
+  // Slow core_clk so that the block answers too late for the frame. A read then leaves with status busy
+  // and its data bytes as sent, and a frame that finds the crossing still in use is busy as well.
+  task automatic busy_check();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [95:0] runs [8];
+    int lengths [8];
+    logic [95:0] answers [8];
+    int answer_lengths [8];
+    real nominal;
+
+    nominal = core_period_ns;
+    value = next_random();
+    core_period_ns = SLOW_CORE_PERIOD_NS;
+    core_cycles(4);
+    $display("ring: core_clk slowed to %0.3f ns", core_period_ns);
+
+    // one read and one write, each with the crossing free
+    register_access(OPCODE_READ, ADDRESS_SCRATCH, FILLER, data, status);
+    if (status != STATUS_BUSY || data != FILLER)
+      fail($sformatf("read at a slow core_clk: status %0d, data 0x%08h, expected busy and 0x%08h", status, data, FILLER));
+    ring_cycles(40);
+    register_access(OPCODE_WRITE, ADDRESS_SCRATCH, value, data, status);
+    if (status != STATUS_BUSY || data != value)
+      fail($sformatf("write at a slow core_clk: status %0d, data 0x%08h, expected busy and 0x%08h", status, data, value));
+    ring_cycles(40);
+
+    // a write and a read at the minimum spacing, the read finding the crossing in use
+    runs[0] = frame(8'(DUT_HOP), OPCODE_WRITE, ADDRESS_SCRATCH, ~value);
+    runs[1] = frame(8'(DUT_HOP), OPCODE_READ, ADDRESS_SCRATCH, FILLER);
+    lengths[0] = 8;
+    lengths[1] = 8;
+    ring_batch(2, runs, lengths, answers, answer_lengths);
+    for (int k = 0; k < 2; k++)
+      if (answer_lengths[k] != 8 || answers[k][63:56] != STATUS_BUSY)
+        fail($sformatf("frame %0d of a pair at a slow core_clk came back as %0d bytes, status %0d", k, answer_lengths[k], answers[k][63:56]));
+    if (answers[1][55:24] != FILLER) fail($sformatf("busy read of a pair gives data 0x%08h", answers[1][55:24]));
+    ring_cycles(40);
+
+    // back at speed, a write answered busy has taken effect or not
+    core_period_ns = nominal;
+    core_cycles(8);
+    register_read(ADDRESS_SCRATCH, data);
+    if (data != scratch && data != value && data != ~value)
+      fail($sformatf("SCRATCH reads 0x%08h after busy writes of 0x%08h and 0x%08h", data, value, ~value));
+    scratch = data;
+    register_check(ADDRESS_ID, ID_VALUE, "ID after busy answers");
+    $display("ring: busy at a slow core_clk checked");
   endtask
 
   task automatic run_ring();
@@ -1438,6 +1546,8 @@ module huambo_rbf_tb;
     scratch = ~value;
     check_counters_nodes();
     $display("ring: frames at the minimum spacing checked");
+
+    busy_check();
 
     // blocks with the configuration written through the ring
     configure();
