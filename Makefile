@@ -39,7 +39,7 @@ export CHANNEL_MIN := 5
 # Placement
 export PLACE_DENSITY := 0.65
 
-.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early function clean-flow FORCE
+.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function clean-flow FORCE
 all: place
 
 synth: $(B)/1_synth.v
@@ -71,7 +71,7 @@ $(B)/hash/scan: FORCE
 $(B)/hash/global_place: FORCE
 	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY))
 $(B)/hash/place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/place.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),)
 
 # Slow-corner Liberty unpacked for Yosys and ABC
 $(B)/lib/done: $(B)/hash/libs
@@ -110,6 +110,10 @@ $(B)/5_1_global.odb: $(B)/4_scan.odb $(B)/hash/global_place
 $(B)/5_place.odb: $(B)/5_1_global.odb $(B)/hash/place
 	@echo "Repair and detailed placement"
 	$(OPENROAD) flow/place.tcl > $(B)/logs/5_place.log 2>&1 || { tail -20 $(B)/logs/5_place.log; exit 1; }
+	IMAGE_ODB=$@ IMAGE_PNG=$(B)/5_place.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
+	    openroad -no_init -no_splash -gui flow/image.tcl > $(B)/logs/5_place_image.log 2>&1 || { tail -5 $(B)/logs/5_place_image.log; exit 1; }
+	@test -s $(B)/5_place.png
+	@cat $(B)/reports/5_place.txt
 
 # Placed layout picture for the documents
 doc/images/placed.png: $(B)/5_place.odb
@@ -134,9 +138,14 @@ check-floorplan-fault: $(CHECK_ODB) $(B)/2_floorplan.odb
 # Sign-off runs
 SIGNOFF := signoff run signoff/huambo_rbf.toml -j $(THREADS)
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
 early: $(B)/5_1_global.odb
 	$(SIGNOFF) --early $(B)/5_1_global.odb
+
+# Static IR drop estimate with the timer's default activity
+ir: $(B)/5_place.odb
+	$(OPENROAD) flow/ir.tcl > $(B)/logs/ir.log 2>&1 || { tail -20 $(B)/logs/ir.log; exit 1; }
+	@grep -A8 "IR report" $(B)/logs/ir.log
 
 # Continuous integration
 ci:

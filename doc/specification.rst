@@ -227,3 +227,63 @@ Signal                              Bits  Meaning
 ``est_rsq_grant``                   1     the request is taken in this step
 ``est_rsq_*`` results               ...   m_r, m_q (18 bits), s_r, s_q (8 bits), 12 steps after the grant
 =================================== ===== =================================================================
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1 with its long axis west to east. The floorplan script sizes it from
+the synthesized netlist: the core holds the standard cells and the nine SRAMs at the starting utilization
+of 54%, and a margin of 1.08 um on every side gives room for the pins. The die height is put on the
+0.27 um row grid. __OUTLINE_SENTENCE__
+
+The nine SRAMs stand in one row, flush with the core's top edge: R banks 0 to 3 on the west half in R180,
+the status SRAM in the middle in MX, V banks 0 to 3 on the east half in MX. Each macro's pin edge faces the
+middle of the die, and the flip in Y brings ``clk``, ``ce_in``, ``we_in`` and ``addr_in`` to the lower end
+of the pin edge, near the logic. The width left over is shared equally by the eight channels between the
+macros. Each macro has a 2 um halo, and soft blockages cover the channels so that only repair and clock
+buffers go there. Nothing is rotated by 90 degrees.
+
+======================= ============================================================================
+Pins                    Place
+======================= ============================================================================
+``snap_*``              west edge, northern half, below the SRAM row
+``lb_*``                west edge, southern half
+``eig_*``               east edge, centred (16 um window)
+``core_clk``            middle of the south edge, on M5
+``ring_*``               south edge, 2 to 30 um west of the middle (``ring_clk`` and ``ring_rst_n``
+                        among them)
+``core_rst_n``,         south edge, 2 to 30 um east of the middle
+``scan_*``
+======================= ============================================================================
+
+Signals route on M2 to M7. The grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 straps
+every 5.4 um, sparse M7 straps every 21.6 um that join M6 to the mesh, and an M8 and M9 mesh every
+19.2 um. The block's supply pins are the M9 straps. The SRAMs' M4 supply pins are joined by M5 straps at
+a 2.7 um pitch over each macro, which the M6 straps cross. Static IR drop is limited to 2% of the supply
+per rail with 1.5 mW in each SRAM.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge, and its tree is built from there. Each coarse clock
+gate (one for each lane, the reciprocal square root, the estimator, the input stage, the output stage and
+each SRAM port) stands at the centre of the cells that it feeds, and the finer gates that synthesis infers
+from register enables hang below them. The SRAM clock pins are taken off the tree while it is built and
+hung on the register tree afterwards, each one level above the leaves, so that the SRAM clock arrives
+about 30 ps ahead of the registers, which eases the SRAMs' 50 ps input hold at no cost to the read path.
+``ring_clk`` has its own small tree for the ring node. In the ``shift`` mode both clocks run at 100 MHz
+from one tester edge.
+
+The clock tree is built against the clock-pin slew limit at the slow corner (SS, 0.63 V, 100 C), where the
+slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT
+and FF in both modes. The 60 ps limit of ASAP7 at typical binds the sign-off command's own check.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted output, so the chains invert at
+every stage). Sixteen chains, balanced to within one flip-flop, are stitched by location after global
+placement. A chain passes from one clock domain to the other only through a lockup latch
+(``DLLx1_ASAP7_75t_*``), and no chain ends on the first stage of a synchronizer. Every clock gate's test
+enable is ``scan_en``. The flow's constraints leave ``scan_en`` and ``scan_mode`` free so that shift paths
+get hold repair, and only the sign-off modes fix them by case analysis.

@@ -93,7 +93,11 @@ the full-load power.
 
 The script builds one gate-level simulation of the netlist with Verilator. Cell models come from the
 typical Liberty through Yosys, and the clock gates, which Liberty describes by a state table, get a
-latch model written by the script. A harness instantiates the testbench unchanged. Each run is
+latch model written by the script. A harness instantiates the testbench unchanged, and a wrapper of the
+top's name stands between the testbench and the netlist. The wrapper passes each input through a wire
+of its own, because Verilator 5.046 stops with an internal error (V3Localize) when it traces netlist
+signals that are the testbench's own variables. Tracing covers the netlist only. At about 100,000 cells
+the build takes about 20 minutes on three threads, and the runs take seconds. Each run is
 simulated twice. The first pass must end with ``BENCH PASS`` and gives the steady window that the run
 prints (``steady_start_ns`` to ``steady_end_ns``). The second pass records the activity of that window in
 SAIF and ends the simulation at its end. OpenSTA then reads the typical corner, the functional SDC, the
@@ -180,7 +184,7 @@ mix of threshold voltages. It also serves the gated-flop, threshold-voltage, pow
 ================= ================================================================ =========================
 Script            Bad input                                                        Result
 ================= ================================================================ =========================
-fourstate         RTL copy in which the ``eig_valid`` register has no reset          see below
+fourstate         RTL copy in which the ``eig_valid`` register has no reset          2,028 unknown samples, FAIL
 gated_flops       fixture with both clock gates replaced by buffers                0.00% gated, FAIL
 vt_share          fixture with every cell moved to SLVT                            100.00% SLVT, FAIL
 power_ratio       fixture activity with an idle run as busy as the workload        idle 100.00%, FAIL

@@ -169,7 +169,7 @@ set_io_pin_constraint -pin_names [concat [ports snap_*]] \
 set_io_pin_constraint -pin_names [ports lb_*] \
     -region [format "left:%.2f-%.2f" $margin [expr {$centre - 1.0}]]
 set_io_pin_constraint -pin_names [ports eig_*] \
-    -region [format "right:%.2f-%.2f" [expr {$centre - 18.0}] [expr {$centre + 18.0}]]
+    -region [format "right:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 8.0}]]
 set_io_pin_constraint -pin_names [concat [ports ring_*]] \
     -region [format "bottom:%.2f-%.2f" [expr {$middle - 30.0}] [expr {$middle - 2.0}]]
 set_io_pin_constraint -pin_names [concat core_rst_n [ports scan_*]] \

@@ -12,43 +12,75 @@ set_dont_touch $scan_en
 buffer_ports
 
 # Place for timing at the target density
+# The resizer's rebuffering walks a net's whole pin list to count it, and a cell's supply nets hold
+# 160,000 pins, so placement had not finished after half an hour. The cells' supply pins are let go during placement and
+# joined again by the stored global connections after it.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+                $term disconnect
+            }
+        }
+    }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_connect
 
 # Buffer scan_en by location
 # The loads are grouped by tile, at most 24 to a buffer at their centre, and the buffers of each
-# level are grouped again on tiles four times as wide, until one buffer beside the port drives the rest.
+# level are grouped again on tiles four times as wide, until one buffer beside the port drives the
+# rest. The tree is built in the database, since the resizer's incremental estimates of the whole
+# net after each insertion would take longer than placement.
 unset_dont_touch $scan_en
-proc buffer_loads {net pins x y} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
-        -buffer_name scan_en_buffer -net_name scan_en_tree
-}
-proc buffer_by_tile {net tile limit} {
-    set groups {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        lassign [sta::pin_location $pin] x y
-        dict lappend groups "[expr {int($x / $tile)}] [expr {int($y / $tile)}]" [list $pin $x $y]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set root [$block findNet scan_en]
+set buffers 0
+proc buffer_loads {loads x y} {
+    global block buffer_master root buffers
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$buffers]
+    set net [odb::dbNet_create $block scan_en_tree_$buffers]
+    incr buffers
+    foreach term $loads {
+        $term disconnect
+        $term connect $net
     }
-    set buffers 0
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+}
+proc buffer_by_tile {tile limit} {
+    global root dbu
+    set groups {}
+    foreach term [$root getITerms] {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend groups "[expr {int($x / $dbu / $tile)}] [expr {int($y / $dbu / $tile)}]" [list $term $x $y]
+    }
+    set count 0
     dict for {key members} $groups {
         for {set i 0} {$i < [llength $members]} {incr i $limit} {
             set chunk [lrange $members $i [expr {$i + $limit - 1}]]
-            set x [expr {[tcl::mathop::+ {*}[lmap member $chunk {lindex $member 1}]] / [llength $chunk]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap member $chunk {lindex $member 2}]] / [llength $chunk]}]
-            buffer_loads $net [lmap member $chunk {lindex $member 0}] $x $y
-            incr buffers
+            set x [expr {[tcl::mathop::+ {*}[lmap member $chunk {lindex $member 1}]] / double([llength $chunk])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $chunk {lindex $member 2}]] / double([llength $chunk])}]
+            buffer_loads [lmap member $chunk {lindex $member 0}] $x $y
+            incr count
         }
     }
-    return $buffers
+    return $count
 }
 set tile 12.0
-while {[llength [get_pins -of_objects $scan_en -filter "direction == input"]] > 24} {
-    puts "scan_en: [buffer_by_tile $scan_en $tile 24] buffers on $tile um tiles"
+while {[llength [$root getITerms]] > 24} {
+    puts "scan_en: [buffer_by_tile $tile 24] buffers on $tile um tiles"
     set tile [expr {4 * $tile}]
 }
-set port [[lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0] getBBox]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-buffer_loads $scan_en [get_pins -of_objects $scan_en -filter "direction == input"] \
-    [expr {[$port xCenter] / double($dbu)}] [expr {[$port yCenter] / double($dbu)}]
+set port [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+buffer_loads [$root getITerms] [expr {([$port xMin] + [$port xMax]) / 2}] [[$block getCoreArea] yMin]
+global_connect
 
 estimate_parasitics -placement
 check_supplies

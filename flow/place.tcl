@@ -25,16 +25,19 @@ report_checks -corner ss -path_delay max -fields {slew cap input fanout} -digits
 report_checks -corner ss -path_delay max -group_path_count 20 -digits 1 >> $build/reports/5_place_worst.txt
 set channel [open $report w]
 set cells 0
+set slvt 0
 set cell_area 0.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
         incr cells
+        incr slvt [string match *_SL [$master getName]]
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
 puts $channel [format "%-34s %10d" "placed cells (no taps)" $cells]
+puts $channel [format "%-34s %10.1f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
 puts $channel [format "%-34s %10.1f" "cell area (um2)" $cell_area]
 puts $channel [format "%-34s %s" "design area" [string trim [sta::redirect_string_begin; report_design_area; sta::redirect_string_end]]]
 puts $channel [format "%-34s %10.1f" "setup WNS at SS (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

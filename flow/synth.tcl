@@ -80,7 +80,8 @@ foreach vt $::env(SYNTH_VT) {
 foreach macro $::env(MACROS) {
     lappend stat_libs -liberty $platform/lib/NLDM/$macro.lib
 }
-tee -q -o $build/reports/1_synth_stat.txt stat {*}$stat_libs
+set statistics [tee -q -s result.string -o $build/reports/1_synth_stat.txt stat {*}$stat_libs]
+regexp {Chip area for module [^:]*: ([0-9.]+)} $statistics -> area
 
 # Count cells by kind and threshold voltage
 proc count {pattern} {
@@ -106,6 +107,7 @@ foreach {label pattern} {
 }
 set share [expr {100.0 * $slvt / $cells}]
 puts $report [format "%-24s %8.1f" "SLVT share (%)" $share]
+puts $report [format "%-24s %8.1f" "area with macros (um2)" $area]
 close $report
 log [exec cat $build/reports/1_synth_cells.txt]
 

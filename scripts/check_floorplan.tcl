@@ -1,11 +1,11 @@
 # Floorplan and scan check
 set build $::env(FLOW_BUILD)
-set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/5_1_global.odb"}]
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/5_place.odb"}]
 set failures 0
 set passes 0
 
 proc expect {condition label {detail ""}} {
-    if {$condition} {
+    if {[uplevel 1 [list expr $condition]]} {
         incr ::passes
         puts "ok    $label"
     } else {
@@ -123,20 +123,38 @@ foreach left [lrange $sram 0 end-1] right [lrange $sram 1 end] {
     }
     expect {$covered} "channel east of [$left getName] lies under a soft blockage"
 }
-set intruders {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
+set rows {}
+set halo [expr {round($target_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
     foreach macro $sram {
-        set halo [expr {round($target_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
         set keep [$macro getBBox]
         if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-            lappend intruders [$inst getName]
+            lappend rows [$row getName]
         }
     }
 }
-expect {![llength $intruders]} "no cell within $target_halo um of an SRAM" "[llength $intruders] cells, among them [lrange $intruders 0 2]"
+expect {![llength $rows]} "no row within $target_halo um of an SRAM" "[llength $rows] rows, among them [lrange $rows 0 2]"
+
+# Cells keep out of the halos once they are legalized; global placement leaves them where its
+# density model put them, so only the rows are judged there.
+set legal [expr {![string match *5_1_global* $placed]}]
+puts "note  cells judged against the halos: [expr {$legal ? "yes, legal placement" : "no, global placement (rows judged above)"}]"
+if {$legal} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        foreach macro $sram {
+            set keep [$macro getBBox]
+            if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    expect {![llength $intruders]} "no cell within $target_halo um of an SRAM" "[llength $intruders] cells, among them [lrange $intruders 0 2]"
+}
 
 # Pin sides
 proc pin_places {pattern} {
@@ -209,19 +227,43 @@ set taps [llength [lmap inst [$block getInsts] {expr {[string match TAPCELL* [[$
 expect {$taps > 0} "tap cells are placed" $taps
 
 # Scan flops
-# The chains are not stitched yet: every flop must be a scan flop with SE on scan_en and SI on its own QN.
+# The chains are not stitched yet: every flop must be a scan flop with SE on the scan_en tree and
+# SI on its own output.
 set scan_en [[$block findBTerm scan_en] getNet]
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+proc from_scan_en {net} {
+    return [expr {[source_net $net] eq $::scan_en}]
+}
 set plain {}
 set loose {}
 set flops 0
+set enables {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(DFF|ASYNC)} $name]} {
         lappend plain [$inst getName]
     } elseif {[string match SDFH* $name]} {
         incr flops
-        set si [[$inst findITerm SI] getNet]
-        if {[[$inst findITerm SE] getNet] ne $scan_en || ($si ne [[$inst findITerm QN] getNet] && $si ne [[$inst findITerm D] getNet])} {
+        set enable [[$inst findITerm SE] getNet]
+        if {![dict exists $enables $enable]} {
+            dict set enables $enable [from_scan_en $enable]
+        }
+        set si [source_net [[$inst findITerm SI] getNet]]
+        if {![dict get $enables $enable] || $si ni [list [source_net [[$inst findITerm QN] getNet]] [source_net [[$inst findITerm D] getNet]]]} {
             lappend loose [$inst getName]
         }
     }
@@ -230,7 +272,7 @@ expect {$flops > 0 && ![llength $plain]} "every flop is a scan flop" "$flops sca
 expect {![llength $loose]} "every scan flop has SE on scan_en and SI on its own output" "[llength $loose] do not, among them [lrange $loose 0 2]"
 set gates_off {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_en} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![from_scan_en [[$inst findITerm SE] getNet]]} {
         lappend gates_off [$inst getName]
     }
 }

@@ -60,7 +60,7 @@ proc write_saif {path run} {
     global pins ports duration
     set out [open $path w]
     puts $out "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n(TIMESCALE 1ps)\n(DURATION $duration)"
-    puts $out " (INSTANCE power_harness\n  (INSTANCE bench\n   (INSTANCE dut"
+    puts $out " (INSTANCE power_harness\n  (INSTANCE bench\n   (INSTANCE dut\n   (INSTANCE netlist"
     puts $out "    (NET"
     foreach {port net} $ports {
         set count [toggles $net $run]
@@ -73,7 +73,7 @@ proc write_saif {path run} {
         set high [expr {$count ? $duration / 2 : 0}]
         puts $out "    (INSTANCE $scope (NET ($pin (T0 [expr {$duration - $high}]) (T1 $high) (TZ 0) (TX 0) (TB 0) (TC $count))))"
     }
-    puts $out "   )\n  )\n )\n)"
+    puts $out "   )\n   )\n  )\n )\n)"
     close $out
 }
 foreach case {good bad} {

@@ -36,9 +36,12 @@ expect() {
     fi
 }
 
-# Make the fixtures
+# Make the fixtures, once a run
+made=0
 fixtures() {
-    [[ -f $fixture/fixture_cts.odb && -f $fixture/activity/bad/idle.saif ]] && return
+    [[ $made -eq 1 ]] && return
+    made=1
+    rm -rf $fixture
     tclsh scripts/tests/make_scan_fixture.tcl $fixture || exit 1
     tclsh scripts/tests/bypass_gates.tcl $fixture/fixture.v $fixture/fixture_bypassed.v || exit 1
     tclsh scripts/tests/make_slvt.tcl $fixture/fixture.v $fixture/fixture_slvt.v || exit 1
