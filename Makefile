@@ -157,3 +157,18 @@ ci:
 
 clean-flow:
 	rm -rf $(B)
+
+# Own checks that the sign-off command does not make
+.PHONY: fourstate own-checks-synth scripts-bad-inputs
+fourstate:
+	tclsh scripts/fourstate.tcl --build build/scripts/fourstate_rtl
+
+own-checks-synth: $(B)/1_synth.v
+	tclsh scripts/fourstate.tcl --build build/scripts/fourstate_rtl
+	tclsh scripts/fourstate.tcl --netlist $(B)/1_synth.v --build build/scripts/fourstate_synth
+	tclsh scripts/gated_flops.tcl --netlist $(B)/1_synth.v
+	tclsh scripts/vt_share.tcl --netlist $(B)/1_synth.v
+	tclsh scripts/power_ratio.tcl --netlist $(B)/1_synth.v --build build/scripts/power_ratio_synth
+
+scripts-bad-inputs:
+	scripts/tests/run_bad_inputs.sh

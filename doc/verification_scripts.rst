@@ -97,8 +97,9 @@ latch model written by the script. A harness instantiates the testbench unchange
 top's name stands between the testbench and the netlist. The wrapper passes each input through a wire
 of its own, because Verilator 5.046 stops with an internal error (V3Localize) when it traces netlist
 signals that are the testbench's own variables. Tracing covers the netlist only. At about 100,000 cells
-the build takes about 20 minutes on three threads, and the runs take seconds. Each run is
-simulated twice. The first pass must end with ``BENCH PASS`` and gives the steady window that the run
+the build takes about 20 minutes on three threads, and the runs take seconds.
+
+Each run is simulated twice. The first pass must end with ``BENCH PASS`` and gives the steady window that the run
 prints (``steady_start_ns`` to ``steady_end_ns``). The second pass records the activity of that window in
 SAIF and ends the simulation at its end. OpenSTA then reads the typical corner, the functional SDC, the
 SPEF when given and the activity of each run, and reports power. Standard-cell power is the total without
@@ -107,9 +108,13 @@ the macro and pad groups. At least 95% of the pins must take their activity from
 .. code-block:: sh
 
    tclsh scripts/power_ratio.tcl --netlist build/flow/1_synth.v
-   tclsh scripts/power_ratio.tcl --netlist build/flow/6_final.v --spef build/flow/6_final.spef
+   tclsh scripts/power_ratio.tcl --odb build/flow/6_final.odb --spef build/flow/6_final.spef
 
-Without a SPEF the result is an estimate without parasitics, and the script says so in its last line.
+With ``--odb`` the script writes the database's netlist first. The simulation and the power analysis
+read a copy of the netlist taken at the start, so a new netlist from the flow cannot come between them.
+Without a SPEF the result is an estimate without parasitics and with ideal clocks, and the script says so
+in its last line. The clock tree and its wires then come on top, mostly in the ungated trunk, so expect
+the idle ratio to rise on the final netlist.
 With ``--activity FOLDER`` the script reads ``workload.saif``, ``idle.saif`` and ``quarter.saif`` from that
 folder and simulates nothing.
 
@@ -121,7 +126,7 @@ Clock-network slew
 ------------------
 
 ``scripts/clock_slew.tcl`` reads the slew at every pin of the clock network, at the SS, TT and FF corners
-and in every mode. One OpenSTA session for each corner and mode reads the database, the corner's Liberty
+and in every mode. One OpenROAD session for each corner and mode reads the database, the corner's Liberty
 as the flow reads it, the SPEF and the mode's SDC, with the clocks propagated. The network is traced from
 each clock's sources through buffers, inverters, clock gates and any other logic to the clock pins of
 flip-flops, latches and macros. Every input and output pin on the way is checked.
@@ -167,7 +172,7 @@ instance names as in the netlist without Verilog escapes:
 
 .. code-block:: sh
 
-   tclsh scripts/scan_shift.tcl --odb build/flow/5_place.odb --chains build/flow/scan_chains.txt
+   tclsh scripts/scan_shift.tcl --odb build/flow/6_final.odb --chains build/flow/scan_chains.txt
 
 The bench ties every other input to 0. ``--hold PORT=VALUE`` changes the resets' values and
 ``--clocks`` the shifted clocks.
@@ -195,5 +200,15 @@ scan_shift        chain 5 skipping a flop, a description one flop short,        
 
 .. code-block:: sh
 
-   scripts/tests/run_bad_inputs.sh                 # every case
+   scripts/tests/run_bad_inputs.sh                 # every case, about one minute
    scripts/tests/run_bad_inputs.sh scan_shift      # one script
+
+The runner prints each command before its verdict and keeps the logs in ``build/scripts/tests/``. It
+ends with a line such as ``14 passed, 0 failed`` and exits non-zero when a case does not end as
+expected. For example, the gated-flop case runs:
+
+.. code-block:: sh
+
+   tclsh scripts/tests/bypass_gates.tcl build/scripts/tests/fixture/fixture.v \
+       build/scripts/tests/fixture/fixture_bypassed.v
+   tclsh scripts/gated_flops.tcl --netlist build/scripts/tests/fixture/fixture_bypassed.v --top scan_fixture

@@ -3,9 +3,6 @@
 #
 # Usage: tclsh scripts/clock_slew.tcl --odb FILE [--spef FILE] --mode NAME=SDC [--mode NAME=SDC ...]
 #            [--corners "ss tt ff"] [--default-limit PS] [--jobs N] [--build FOLDER]
-#
-# One OpenROAD session for each corner and mode reads the database, that corner's Liberty, the SPEF
-# and the mode's SDC, and reads the slew at every pin of the clock network.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -237,9 +234,10 @@ if {$spef eq ""} {
 
 # Run the sessions, a few at a time
 set pending {}
+set order 0
 foreach corner $corners {
     foreach {mode sdc} $modes {
-        lappend pending [dict create corner $corner mode $mode sdc $sdc odb $odb spef $spef \
+        lappend pending [dict create order [incr order] corner $corner mode $mode sdc $sdc odb $odb spef $spef \
             result $build/${corner}_$mode.txt log $build/${corner}_$mode.log]
     }
 }
@@ -282,7 +280,7 @@ while {[llength $pending] || [llength $running]} {
 # Without a clock-path limit in the SDC, the kit's clock slew limit applies at the typical corner.
 set failures 0
 set worst_all 0.0
-foreach task $finished {
+foreach task [lsort -command {apply {{a b} {expr {[dict get $a order] - [dict get $b order]}}}} $finished] {
     set corner [dict get $task corner]
     set mode [dict get $task mode]
     set label "$corner $mode"

@@ -3,10 +3,6 @@
 #
 # Usage: tclsh scripts/fourstate.tcl [--rtl FOLDER | --netlist FILE] [--models FILES]
 #            [--idle-cycles N] [--idle-data x|0] [--build FOLDER]
-#
-# Simulates huambo_rbf in Icarus Verilog from an all-unknown start with tb/fourstate_tb.sv. The
-# control outputs must be known from the fifth edge of their clock after the resets fall, through the
-# release and the idle cycles after it.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]

@@ -2,9 +2,6 @@
 # Clock-gated flip-flop share
 #
 # Usage: tclsh scripts/gated_flops.tcl (--netlist FILE [--top NAME] | --odb FILE) [--min PERCENT]
-#
-# Runs itself again inside OpenROAD, which reads the netlist against the kit's LEF or reads the
-# database as it is.
 
 set script [file normalize [info script]]
 

@@ -4,11 +4,6 @@
 # Usage: tclsh scripts/power_ratio.tcl (--netlist FILE | --odb FILE) [--top NAME] [--spef FILE] [--sdc FILE]
 #            [--activity FOLDER] [--bench FILES] [--models FILES] [--idle-max PCT] [--quarter-max PCT]
 #            [--jobs N] [--build FOLDER]
-#
-# Simulates the testbench runs workload, idle and quarter on the netlist with Verilator, records the
-# activity of each run's steady window in SAIF, and reads standard-cell power at the typical corner
-# in OpenSTA. With --activity the SAIF files FOLDER/workload.saif, idle.saif and quarter.saif are
-# taken as they are and nothing is simulated.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]

@@ -4,14 +4,6 @@
 # Usage: tclsh scripts/scan_shift.tcl (--netlist FILE | --odb FILE) --chains FILE [--top NAME]
 #            [--count CHAINS] [--clocks PORTS] [--hold PORT=VALUE,...] [--models FILES] [--extra BITS]
 #            [--build FOLDER]
-#
-# The chain description lists each chain from its scan input to its scan output:
-#   chain INDEX INPUT_PORT OUTPUT_PORT
-#   flop INSTANCE
-#   lockup INSTANCE
-#   end
-# OpenROAD first traces every chain in the netlist against the description, then Icarus Verilog
-# shifts a random pattern through all chains at once with the kit's cell models.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -523,7 +515,7 @@ foreach chain $chain_summary bits $patterns {
     }
     if {$wrong} {
         # Find the shift and polarity that the netlist does show, for the report
-        set seen "no shift of the pattern"
+        set seen "shows no copy of it"
         for {set shift 1} {$shift <= $longest + 2} {incr shift} {
             foreach polarity {0 1} {
                 set match 1
@@ -535,11 +527,11 @@ foreach chain $chain_summary bits $patterns {
                     }
                 }
                 if {$match} {
-                    set seen "$shift flops with [expr {$polarity ? {an inversion} : {no inversion}}]"
+                    set seen "shows it after $shift flops with [expr {$polarity ? {an inversion} : {no inversion}}]"
                 }
             }
         }
-        puts "scan_shift: chain $index ($input to $output): $wrong of $checked bits wrong; described as $length flops with [expr {$inversion ? {an inversion} : {no inversion}}], the netlist shifts $seen"
+        puts "scan_shift: chain $index ($input to $output): $wrong of $checked bits wrong; described as $length flops with [expr {$inversion ? {an inversion} : {no inversion}}], the netlist $seen"
         incr failures
     } else {
         incr passed

@@ -2,9 +2,6 @@
 # SLVT cell share
 #
 # Usage: tclsh scripts/vt_share.tcl (--netlist FILE [--top NAME] | --odb FILE) [--max PERCENT]
-#
-# Runs itself again inside OpenROAD, which reads the netlist against the kit's LEF or reads the
-# database as it is.
 
 set script [file normalize [info script]]
 

@@ -2,9 +2,6 @@
 # Clock gates bypassed in a netlist
 #
 # Usage: tclsh bypass_gates.tcl INPUT_NETLIST OUTPUT_NETLIST
-#
-# Replaces every ICG instance by a buffer from its CLK to its GCLK net, so that every flop that the
-# gate fed is clocked free.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: bypass_gates.tcl INPUT_NETLIST OUTPUT_NETLIST"

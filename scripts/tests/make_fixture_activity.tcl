@@ -2,10 +2,6 @@
 # Activity files for the scan fixture
 #
 # Usage: tclsh make_fixture_activity.tcl FIXTURE_NETLIST OUTPUT_FOLDER
-#
-# Writes SAIF files in the power script's layout (workload, idle and quarter under the scope
-# power_harness/bench/dut) for two cases: good/, where idle stops everything behind the clock gates,
-# and bad/, where the idle run toggles like the workload.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: make_fixture_activity.tcl FIXTURE_NETLIST OUTPUT_FOLDER"

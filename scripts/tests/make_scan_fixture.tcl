@@ -2,12 +2,6 @@
 # Scan fixture netlist and chain description
 #
 # Usage: tclsh make_scan_fixture.tcl OUTPUT_FOLDER
-#
-# Writes a small gate-level netlist of ASAP7 cells with 16 stitched chains (fixture.v) and the
-# chain description that goes with it (fixture.chains), together with bad variants:
-#   fixture_broken.v      chain 5 skips its second flop
-#   fixture_unbalanced.*  chain 0 takes two flops of chain 1
-# The same netlist serves the gated-flop, threshold-voltage and clock-slew scripts' tests.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: make_scan_fixture.tcl OUTPUT_FOLDER"

@@ -2,8 +2,6 @@
 # Netlist moved to SLVT
 #
 # Usage: tclsh make_slvt.tcl INPUT_NETLIST OUTPUT_NETLIST
-#
-# Swaps every LVT and RVT standard cell for its SLVT twin.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: make_slvt.tcl INPUT_NETLIST OUTPUT_NETLIST"

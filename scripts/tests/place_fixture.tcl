@@ -1,9 +1,6 @@
 # Placed scan fixture with a clock tree
 #
 # Usage: FIXTURE=FOLDER openroad -no_init -no_splash -threads 1 -exit scripts/tests/place_fixture.tcl
-#
-# Reads FOLDER/fixture.v from make_scan_fixture.tcl and writes FOLDER/fixture_cts.odb, placed and
-# with a clock tree, for the clock-slew script's tests.
 
 set folder $::env(FIXTURE)
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]

@@ -2,9 +2,6 @@
 # RTL copy with one reset removed
 #
 # Usage: tclsh remove_reset.tcl RTL_FOLDER OUTPUT_FOLDER [SIGNAL]
-#
-# Copies the RTL and, in the always_ff block that assigns SIGNAL (eig_valid by default), replaces
-# every use of rst by 0, so that the register keeps its unknown start value.
 
 if {[llength $argv] < 2 || [llength $argv] > 3} {
     puts stderr "usage: remove_reset.tcl RTL_FOLDER OUTPUT_FOLDER \[SIGNAL\]"

@@ -2,9 +2,6 @@
 # Bad inputs for the sign-off scripts
 #
 # Usage: scripts/tests/run_bad_inputs.sh [CASE ...]
-#
-# Runs each script once on a good input, which must pass, and once on a bad input, which must fail
-# for the reason named here. Cases: fourstate gated_flops vt_share power_ratio clock_slew scan_shift.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,6 +18,7 @@ expect() {
     shift 3
     local log=$out/$label.log
     echo "== $label: expect $verdict"
+    echo "   $*"
     "$@" > "$log" 2>&1
     local status=$?
     local line
@@ -99,7 +97,7 @@ for case in $cases; do
         fixtures
         expect scan_shift_good PASS . tclsh scripts/scan_shift.tcl --netlist $fixture/fixture.v \
             --chains $fixture/fixture.chains --top scan_fixture --build $out/scan_good
-        expect scan_shift_broken FAIL "the netlist shifts 4 flops" tclsh scripts/scan_shift.tcl \
+        expect scan_shift_broken FAIL "the netlist shows it after 4 flops" tclsh scripts/scan_shift.tcl \
             --netlist $fixture/fixture_broken.v --chains $fixture/fixture.chains --top scan_fixture --build $out/scan_broken
         grep -v 'u_unit1.chain9_reg\[2\]' $fixture/fixture.chains > $fixture/fixture_short.chains
         expect scan_shift_miscounted FAIL "described as 3 flops" tclsh scripts/scan_shift.tcl \
