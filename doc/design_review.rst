@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, and again by a second reading of
 the plan. Each row below is a failing case that the reviews could show, with the fix that went into the
 specification and the bench run or flow run that covers it. Run names are those of the testbench
-(Huambo-RBF verification plan). The status column says whether the covering test has been run on the
-current RTL and layout.
+(Huambo-RBF verification plan). The status column gives the state at the last landing. A run that passes was run on the committed RTL
+with ``signoff run --only design,bench,mutants,coverage``.
 
 Findings of the first review
 ----------------------------
@@ -28,7 +28,7 @@ Findings of the first review
        products, the next column applied first. The schedule table gives the real figures.
      - Schedule table (Huambo-RBF algorithm); ``workload`` prints ``update_interval_cycles``, every run
        prints ``latency_cycles``; placed timing of the reciprocal square root at SS.
-     - open
+     - schedule and bench met (latency 285, interval 286); placed timing open
    * - 2
      - R has 10 entries, four 64-bit banks hold 8 complex words, so a reflector with complex diagonals
        leaves two entries without storage.
@@ -37,7 +37,7 @@ Findings of the first review
        real and non-negative. Bank R0 holds the four diagonals.
      - Model assertion on every diagonal; memory map in the specification; every bit-exact run reads the
        stored R back through the next update of the subband.
-     - open
+     - passes
    * - 3
      - Beats aligned at intake to the old exponent, and a status read by the input stage colliding with
        the engine's, give three snapshot rows off by a factor of two for one subband twice in a row.
@@ -45,21 +45,21 @@ Findings of the first review
      - The intake keeps corrected, unshifted beats. Only the engine reads the context, and it shifts the
        snapshot rows after choosing the new exponent.
      - ``repeat``
-     - open
+     - passes
    * - 4
      - Lanes that saturate to Q1.15 before renormalizing clip r00 of a full-scale first update by 3 dB.
      - high
      - The exponent is chosen from the stacked column norms before the first reflector, working words
        carry two guard bits, and results saturate only at write-back to the context.
      - ``fullscale``; model against the floating-point reference
-     - open
+     - passes
    * - 5
      - Gate enables that reset to closed keep gated flops out of their synchronous reset.
      - high
      - Every gate enable register resets to open, and every coarse gate is forced open during reset.
      - ``reset_core``, ``reset_ring``, ``reset_both``; gate-level runs from random and all-ones starts;
        the four-state simulation
-     - open
+     - bench and four-state runs pass; gate-level runs not yet made
    * - 6
      - A gate opened by the sequencer cannot anticipate ``snap_valid``, so the first beat after idle is
        lost and latency depends on arrival.
@@ -67,7 +67,7 @@ Findings of the first review
      - Ungated boundary registers and ``snap_ready``, input and estimator gates opened from registered
        valids, one beat every four cycles, a fixed correction step for the fourth beat.
      - ``stalls``; ``bench_min_latency_cycles`` equal to ``bench_max_latency_cycles``
-     - open
+     - passes
    * - 7
      - A reset of one domain leaves the other side of a handshake set, so an access repeats or a phantom
        write lands after the reset.
@@ -75,32 +75,32 @@ Findings of the first review
      - Each reset is synchronized into the other domain and clears that side of the crossing; an aborted
        access returns an error status.
      - ``reset_core``, ``reset_ring``, ``reset_both``
-     - open
+     - passes
    * - 8
      - A target node that does not decrement the hop count lets every later node execute the frame.
      - high
      - Every node decrements; only a received count of 0 executes.
      - ``ring``
-     - open
+     - passes
    * - 9
      - Framing by count never recovers from a partial block.
      - medium
      - A tag change closes and drops a partial block, counted in ``DROPPED``; a core reset drops it too.
      - ``tags``
-     - open
+     - passes
    * - 10
      - An ungated reciprocal square root and reset-first registers leave about 13% of flops ungated.
      - medium
      - Coarse gate on the reciprocal square root, enable-outermost coding, the ungated registers listed.
      - Gated-flop count on the synthesized and final netlists; idle power ratio
-     - open
+     - 99.22% gated on the synthesized netlist; final netlist not yet built
    * - 11
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the ICGs, so shift hold on gated flops is
        never repaired by the flow.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only the sign-off modes set them.
      - ``signoff`` timing in ``shift`` at FF; scan shift simulation
-     - open
+     - constraints written; shift sign-off not yet run
    * - 12
      - SRAM control pins at the far end of the macro edge, behind a blockage, make the SRAM clock late and
        leave no room for hold buffers.
@@ -108,7 +108,7 @@ Findings of the first review
      - Macros flipped in Y, soft channel blockages, capture registers and hold buffers at the channel
        mouths, SRAM clock one level above the leaves.
      - Placement and clock-tree runs in runs/; floorplan check of macro orientation
-     - open
+     - orientation checked on the placed design; clock tree not yet built
 
 Cases of the second review
 --------------------------
@@ -130,7 +130,7 @@ Cases of the second review
      - The snapshot rows are loaded unshifted. The exponent unit takes the column norms of R and of the
        snapshot rows separately, picks the new exponent from both, and only then are both parts shifted.
      - ``fullscale``
-     - open
+     - passes
    * - S2
      - Calibration with no snapshot traffic never gets its reciprocal square root, because only the
        sequencer opens that unit's gate.
@@ -138,7 +138,7 @@ Cases of the second review
      - A pending estimator request opens the reciprocal-square-root gate, and the estimator's gate stays
        open from the end of its window until the coefficients are stored.
      - ``fullscale`` (calibration alone)
-     - open
+     - passes
    * - S3
      - In shift-mode sign-off the gates' test enable at 1 stops the clock at every ICG, so gated flops get
        no shift check.
@@ -146,7 +146,7 @@ Cases of the second review
      - The shift sign-off constraints time the flops behind the gates, and a missing clock on a scan flop
        fails sign-off.
      - ``signoff`` timing in ``shift``
-     - open
+     - constraints written; shift sign-off not yet run
    * - S4
      - Beats 1 to 3 corrected with one coefficient set and beat 4 with another when the estimator updates
        in between.
@@ -154,11 +154,11 @@ Cases of the second review
      - Coefficients are taken when a block's first beat is accepted and held until its fourth beat is
        corrected.
      - ``coef``
-     - open
+     - passes
    * - S5
      - Clock slew checked only at TT passes violations at SS.
      - medium
      - The tree is built against the slew limit at SS, and every clock-tree pin is measured at SS, TT and
        FF in both modes on the final layout.
      - Clock slew script in ``make signoff`` (after routing)
-     - open
+     - slew script written and seen failing on a bad input; no clock tree yet

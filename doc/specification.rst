@@ -96,7 +96,8 @@ Load paths outside the ROM:
 
 * Step 0 writes A rows 4 to 7 from the block: ``A[4+n][c] = conj(x[n][c])``, where x[n][c] is chain c of
   beat n (beat 0 is the first of the block), each Q1.15 component sign-extended to 18 bits, and
-  writes sqrt(lambda) to address 2.
+  writes sqrt(lambda) to address 2 as a real W value, the Q1.15 register sign-extended like the
+  samples.
 * Step 3 writes A rows 0 to 3 and V from the context read: ``A[i][i] = r_ii`` (real), ``A[i][j] = r_ij``
   for i < j, ``A[i][j] = 0`` for i > j, ``V[i][j]`` from the V banks. If the context's valid bit is clear,
   R = 0 and V = [e0 e1], with V[0][0] = V[1][1] = 1.0 (I = 32768 in W). Step 3 also sets
@@ -177,7 +178,8 @@ Control fields
 and writes all nine SRAMs at address ``blk_tag``, with the status word (E_NEW, valid, count + 1).
 ``out`` in step T reads V, saturates it to Q1.15 and hands both columns to the output stage, which drives
 ``eig_valid`` with column 0 in step T+1 and column 1 in step T+2. ``done`` marks the last word; the engine is
-idle from the next step.
+idle from the next step. ROM word 0 carries neither ``ctx_wr`` nor ``out``, because no earlier step can
+announce them to the SRAM and output gates.
 
 ROM word packing
 ~~~~~~~~~~~~~~~~

@@ -291,7 +291,7 @@ class Engine:
                     for c in range(4):
                         real, imag = snapshots[n][c]
                         write(a_address(4 + n, c), (_sign_extend(real), -_sign_extend(imag)), "block load")
-                write(ADDRESS_LAMBDA, (sqrt_lambda, 0), "block load")
+                write(ADDRESS_LAMBDA, (_sign_extend(sqrt_lambda), 0), "block load")
                 bound_r = bound_x = 0
             if step == 3:
                 self._context_load(context, write)

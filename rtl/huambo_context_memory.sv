@@ -48,6 +48,19 @@ module huambo_context_memory (
     end
   end
 
+  // Keep the subband of a write
+  // The write falls in the step after ctx_wr, which can be step 0 of the next update with a new tag.
+  logic [7:0] write_tag;
+  logic [7:0] bank_address;
+
+  always_ff @(posedge clk) begin
+    if (write_next) begin
+      write_tag <= tag;
+    end
+  end
+
+  assign bank_address = writing ? write_tag : tag;
+
   // Open the SRAM clocks only for accesses
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +94,7 @@ module huambo_context_memory (
       .clk   (bank_clk),
       .ce    (bank_select),
       .we    (writing),
-      .addr  (tag),
+      .addr  (bank_address),
       .wdata (write_banks[bank]),
       .rdata (bank_data[bank])
     );
@@ -99,7 +112,7 @@ module huambo_context_memory (
   assign status_clock_enable = status_gate | rst;
   assign status_select = (access | clearing) & ~scan_en;
   assign status_write = writing | clearing;
-  assign status_address = clearing ? clear_address : tag;
+  assign status_address = clearing ? clear_address : bank_address;
   assign status_wdata = clearing ? 32'd0 : write_status;
 
   huambo_clock_gate u_status_gate (

@@ -66,14 +66,14 @@ module huambo_engine #(
   logic [1:0] rsq_slot;
   logic [1:0] exp_operation;
   logic [2:0] exp_lane;
-  logic next_context_write;
+  logic context_write;
 
   assign rsq_issue = issue_word[CONTROL];
   assign rsq_lane = word[CONTROL+3:CONTROL+1];
   assign rsq_slot = word[CONTROL+5:CONTROL+4];
   assign exp_operation = issue_word[CONTROL+7:CONTROL+6];
   assign exp_lane = word[CONTROL+10:CONTROL+8];
-  assign next_context_write = next_word[CONTROL+11];
+  assign context_write = issue_word[CONTROL+11];
 
   // Working file
   logic [LANES-1:0][35:0] read_data_a;
@@ -88,6 +88,7 @@ module huambo_engine #(
   logic [3:0][16:0] slot_sqrt;
   logic [3:0] slot_zero;
   logic [95:0][35:0] entries;
+  logic [95:0][35:0] stored;
 
   huambo_working_file #(
     .LANES (LANES)
@@ -110,7 +111,8 @@ module huambo_engine #(
     .slot_m_q       (slot_m_q),
     .slot_sqrt      (slot_sqrt),
     .slot_zero      (slot_zero),
-    .entries        (entries)
+    .entries        (entries),
+    .stored         (stored)
   );
 
   // Shift sources as they stand in the next step
@@ -372,21 +374,30 @@ module huambo_engine #(
     return file[35 + 2*row + column];
   endfunction
 
-  // Write the context
+  // Write the context one step after ctx_wr
+  // The file's own entries in that step hold exactly the values of the ctx_wr step, because a result
+  // of that step is still held for its entry. The exponent is taken in the ctx_wr step itself.
   logic [7:0][63:0] write_banks;
   logic [31:0] write_status;
+  logic [5:0] write_exponent;
 
-  assign write_banks[0] = {narrow(diagonal_entry(entries, 3)), narrow(diagonal_entry(entries, 2)),
-                           narrow(diagonal_entry(entries, 1)), narrow(diagonal_entry(entries, 0))};
-  assign write_banks[1] = {narrow_complex(matrix_entry(entries, 0, 2)), narrow_complex(matrix_entry(entries, 0, 1))};
-  assign write_banks[2] = {narrow_complex(matrix_entry(entries, 1, 2)), narrow_complex(matrix_entry(entries, 0, 3))};
-  assign write_banks[3] = {narrow_complex(matrix_entry(entries, 2, 3)), narrow_complex(matrix_entry(entries, 1, 3))};
-  assign write_banks[4] = {narrow_complex(vector_entry(entries, 1, 0)), narrow_complex(vector_entry(entries, 0, 0))};
-  assign write_banks[5] = {narrow_complex(vector_entry(entries, 3, 0)), narrow_complex(vector_entry(entries, 2, 0))};
-  assign write_banks[6] = {narrow_complex(vector_entry(entries, 1, 1)), narrow_complex(vector_entry(entries, 0, 1))};
-  assign write_banks[7] = {narrow_complex(vector_entry(entries, 3, 1)), narrow_complex(vector_entry(entries, 2, 1))};
+  always_ff @(posedge core_clk) begin
+    if (context_write) begin
+      write_exponent <= exponent_new;
+    end
+  end
 
-  assign write_status = {16'd0, context_valid ? stored_count + 8'd1 : 8'd1, 2'b01, exponent_new};
+  assign write_banks[0] = {narrow(diagonal_entry(stored, 3)), narrow(diagonal_entry(stored, 2)),
+                           narrow(diagonal_entry(stored, 1)), narrow(diagonal_entry(stored, 0))};
+  assign write_banks[1] = {narrow_complex(matrix_entry(stored, 0, 2)), narrow_complex(matrix_entry(stored, 0, 1))};
+  assign write_banks[2] = {narrow_complex(matrix_entry(stored, 1, 2)), narrow_complex(matrix_entry(stored, 0, 3))};
+  assign write_banks[3] = {narrow_complex(matrix_entry(stored, 2, 3)), narrow_complex(matrix_entry(stored, 1, 3))};
+  assign write_banks[4] = {narrow_complex(vector_entry(stored, 1, 0)), narrow_complex(vector_entry(stored, 0, 0))};
+  assign write_banks[5] = {narrow_complex(vector_entry(stored, 3, 0)), narrow_complex(vector_entry(stored, 2, 0))};
+  assign write_banks[6] = {narrow_complex(vector_entry(stored, 1, 1)), narrow_complex(vector_entry(stored, 0, 1))};
+  assign write_banks[7] = {narrow_complex(vector_entry(stored, 3, 1)), narrow_complex(vector_entry(stored, 2, 1))};
+
+  assign write_status = {16'd0, context_valid ? stored_count + 8'd1 : 8'd1, 2'b01, write_exponent};
 
   huambo_context_memory u_context (
     .clk          (core_clk),
@@ -394,7 +405,7 @@ module huambo_engine #(
     .scan_en      (scan_en),
     .tag          (blk_tag),
     .read_next    (start),
-    .write_next   (next_context_write),
+    .write_next   (context_write),
     .write_banks  (write_banks),
     .write_status (write_status),
     .clearing     (clearing),

@@ -480,19 +480,29 @@ module huambo_rsqrt (
     end
   end
 
-  // Resolve the change c, so that y2 = y1 + c
+  // Resolve the change c, so that y2 = y1 + c, and encode it
   logic [36:0] change_j;
+  logic signed [12:0] change_value_j;
+  logic [6:0][2:0] change_digits_j;
   logic signed [12:0] change_10;
+  logic [6:0][2:0] change_digits_10;
   logic [47:0] square_10;
   logic [47:0] root_10;
   logic [23:0] y_10;
   logic [23:0] t_10;
 
   assign change_j = change_9[0] + change_9[1];
+  assign change_value_j = 13'(change_j >> 23);
+
+  huambo_engine_booth_encode #(.WIDTH(13)) u_change_digits (
+    .value  (change_value_j),
+    .digits (change_digits_j)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[9]) begin
-      change_10 <= 13'(change_j >> 23);
+      change_10 <= change_value_j;
+      change_digits_10 <= change_digits_j;
       square_10 <= square_9;
       root_10 <= root_9;
       y_10 <= y_9;
@@ -501,7 +511,6 @@ module huambo_rsqrt (
   end
 
   // Form y2^2 = y1^2 + 2 c y1 + c^2 and t y2 = t y1 + t c in carry-save form
-  logic [6:0][2:0] change_digits_k;
   logic [7:0][47:0] cross_rows_k;
   logic [47:0] cross_offset_k;
   logic [7:0][47:0] change_square_rows_k;
@@ -519,14 +528,9 @@ module huambo_rsqrt (
   logic [1:0][47:0] final_root_11;
   logic [16:0] m_r_11;
 
-  huambo_engine_booth_encode #(.WIDTH(13)) u_change_digits (
-    .value  (change_10),
-    .digits (change_digits_k)
-  );
-
   huambo_engine_partial_products #(.WIDTH(26), .DIGITS(7), .OUT(48)) u_cross_products (
     .multiplicand ({1'b0, y_10, 1'b0}),
-    .digits       (change_digits_k),
+    .digits       (change_digits_10),
     .negate       (1'b0),
     .rows         (cross_rows_k),
     .offset       (cross_offset_k)
@@ -534,7 +538,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(14), .DIGITS(7), .OUT(48)) u_change_square (
     .multiplicand ({change_10[12], change_10}),
-    .digits       (change_digits_k),
+    .digits       (change_digits_10),
     .negate       (1'b0),
     .rows         (change_square_rows_k),
     .offset       (change_square_offset_k)
@@ -556,7 +560,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(48)) u_final_root_products (
     .multiplicand ({1'b0, t_10}),
-    .digits       (change_digits_k),
+    .digits       (change_digits_10),
     .negate       (1'b0),
     .rows         (final_root_products_k),
     .offset       (final_root_offset_k)

@@ -21,7 +21,8 @@ module huambo_working_file #(
   input  logic [3:0][16:0]             slot_m_q,
   input  logic [3:0][16:0]             slot_sqrt,
   input  logic [3:0]                   slot_zero,
-  output logic [95:0][35:0]            entries
+  output logic [95:0][35:0]            entries,
+  output logic [95:0][35:0]            stored
 );
 
   localparam logic [35:0] ONE = 36'h000008000;
@@ -104,10 +105,14 @@ module huambo_working_file #(
     end
   end
 
-  // Expose the entries as the machine defines them
+  // Expose the entries as the machine defines them, and as they are stored
   assign entries[0] = '0;
   assign entries[1] = ONE;
   assign entries[95:LAST+1] = '0;
+  assign stored[0] = '0;
+  assign stored[1] = ONE;
+  assign stored[LAST:2] = storage;
+  assign stored[95:LAST+1] = '0;
 
   // Map the read space
   logic [127:0][35:0] readable;
