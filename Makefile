@@ -31,6 +31,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # Floorplan
 export CORE_UTIL := 54
+export DIE_SIZE :=
 export ASPECT := 1.6
 export CORE_MARGIN := 1.08
 export MACRO_HALO := 2
@@ -63,7 +64,7 @@ $(B)/hash/libs: FORCE
 $(B)/hash/synth: FORCE
 	$(call fingerprint,$(RTL_FILES) flow/synth.tcl,$(LANES) $(SYNTH_VT) $(SLVT_MAX_PCT) $(ABC_DELAY_PS) $(GATE_MIN_FLOPS) $(DONT_USE) $(shell $(YOSYS) -V))
 $(B)/hash/floorplan: FORCE
-	$(call fingerprint,flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(CORE_UTIL) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_MIN) $(shell openroad -version))
+	$(call fingerprint,flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(CORE_UTIL) $(DIE_SIZE) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_MIN) $(shell openroad -version))
 $(B)/hash/pdn: FORCE
 	$(call fingerprint,flow/setup.tcl flow/pdn.tcl $(FLOW_SDC),)
 $(B)/hash/scan: FORCE

@@ -45,6 +45,11 @@ set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin * $margin 
 set row 0.270
 set die_height [expr {$row * round(($die_height - 2 * $margin) / $row) + 2 * $margin}]
 set die_width [expr {round(1000 * $aspect * $die_height) / 1000.0}]
+
+# Take the frozen outline where one is given
+if {$::env(DIE_SIZE) ne ""} {
+    lassign $::env(DIE_SIZE) die_width die_height
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 puts [format "Cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -57,7 +62,6 @@ source $platform/openRoad/make_tracks.tcl
 
 # Find the SRAMs by master and bank index
 # Banks 0 to 3 hold R and banks 4 to 7 hold V; the status SRAM is the only 256x32.
-set row_order {}
 foreach kind {r v} {
     set found {}
     foreach inst $macros {
@@ -97,6 +101,7 @@ set channel [expr {($core_width - $widths) / 8.0}]
 if {$channel < $::env(CHANNEL_MIN)} {
     error [format "channels of %.2f um are under %.1f um" $channel $::env(CHANNEL_MIN)]
 }
+
 # Flipped SRAMs have their M4 pins on the tracks when their bottom edge is 0.024 um above a
 # multiple of the 0.048 um track pitch, so each is lowered by less than a pitch from the top.
 set core [$block getCoreArea]
@@ -164,13 +169,13 @@ proc ports {pattern} {
 set middle [expr {$die_width / 2.0}]
 set centre [expr {$die_height / 2.0}]
 set clear [expr {$macro_bottom - $halo - 1.0}]
-set_io_pin_constraint -pin_names [concat [ports snap_*]] \
+set_io_pin_constraint -pin_names [ports snap_*] \
     -region [format "left:%.2f-%.2f" $centre $clear]
 set_io_pin_constraint -pin_names [ports lb_*] \
     -region [format "left:%.2f-%.2f" $margin [expr {$centre - 1.0}]]
 set_io_pin_constraint -pin_names [ports eig_*] \
     -region [format "right:%.2f-%.2f" [expr {$centre - 8.0}] [expr {$centre + 8.0}]]
-set_io_pin_constraint -pin_names [concat [ports ring_*]] \
+set_io_pin_constraint -pin_names [ports ring_*] \
     -region [format "bottom:%.2f-%.2f" [expr {$middle - 30.0}] [expr {$middle - 2.0}]]
 set_io_pin_constraint -pin_names [concat core_rst_n [ports scan_*]] \
     -region [format "bottom:%.2f-%.2f" [expr {$middle + 2.0}] [expr {$middle + 30.0}]]

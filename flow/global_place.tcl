@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/4_scan.odb $::env(FLOW_SDC)
 
 # Keep scan_en whole until it is buffered by location
-# The resizer's estimates of a net with a load at every flop take hours, and a port buffer
-# would only move the problem to the next net.
+# The resizer's Steiner estimates of a net with a load at every flop did not finish in half an
+# hour, and a port buffer would only move the problem to the next net.
 set scan_en [get_nets scan_en]
 set_dont_touch $scan_en
 
@@ -12,9 +12,9 @@ set_dont_touch $scan_en
 buffer_ports
 
 # Place for timing at the target density
-# The resizer's rebuffering walks a net's whole pin list to count it, and a cell's supply nets hold
-# 160,000 pins, so placement had not finished after half an hour. The cells' supply pins are let go during placement and
-# joined again by the stored global connections after it.
+# The resizer's rebuffering walks a net's whole pin list to count it, and the supply nets hold a
+# pin of every cell, so placement had not finished after half an hour. The cells' supply pins are
+# let go during placement and joined again by the stored global connections after it.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         foreach term [$inst getITerms] {

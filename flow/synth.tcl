@@ -57,7 +57,9 @@ puts $constraints "set_driving_cell BUFx4_ASAP7_75t_R"
 puts $constraints "set_load 5.0"
 close $constraints
 setundef -zero
-abc -D $::env(ABC_DELAY_PS) -constr $build/abc.constr {*}$liberty {*}$dont_use
+# ABC's default script restructures with dc2, which turns the Kogge-Stone adders back into ripple
+# carries (a 34-bit add maps to 889 ps instead of 462 ps at SS), so map with dch and delay-oriented nf.
+abc -script "+strash;&get,-n;&st;&dch,-f;&nf,-D,$::env(ABC_DELAY_PS);&put" -constr $build/abc.constr {*}$liberty {*}$dont_use
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs

@@ -21,25 +21,36 @@ after 20 to 30 minutes:
 
 The last two are the 11,397 loads of ``scan_en`` and the 157,159 supply pins of ``VDD`` and ``VSS``,
 which the power grid stage connects. With the cells' supply pins disconnected during placement, the same
-run rebuffered 130,000 pins in under a minute and finished timing-driven placement in 11 minutes.
+run rebuffered 130,000 pins in under a minute, and the whole stage took 12 minutes.
 
 Fix
 ---
 
 The global placement stage now keeps ``scan_en`` out of repair, lets go of the cells' supply pins
 during placement and joins them again with ``global_connect`` afterwards. It then buffers ``scan_en`` by
-location in the database: 475 buffers on 12 um tiles, 20 on 48 um tiles and one beside the port.
+location in the database: 602 buffers on 12 um tiles, 34 on 48 um tiles, 2 on 192 um tiles and one
+beside the port.
 
 ============================== ================== ==================
 Figure                         before             after
 ============================== ================== ==================
-timing-driven placement        ended after 30 min 11 min
+global placement stage         ended after 30 min 12 min
 ``scan_en`` fanout             11,397             at most 24
 ============================== ================== ==================
 
-A wirelength-only placement of the same netlist took 2 minutes. After repair and detailed placement it
-gave a setup WNS of -959.3 ps and a TNS of -2,650 ns at SS over 5,245 endpoints (``place_plain_gp`` in
-``runs.csv``). Its worst paths run from the lane accumulators and shift amounts through rounding and
-saturation into the working-file registers. Its hold figure of -64 ns came from a multicycle exception
+Against a wirelength-only placement of the same netlist, both taken through repair and detailed
+placement (``place_plain_gp_lanes4`` and ``place_timing_gp_lanes4`` in ``runs.csv``):
+
+============================== ================== ==================
+Figure at SS                   wirelength only    timing-driven
+============================== ================== ==================
+setup WNS (ps)                 -959.3             -532.2
+setup TNS (ns)                 -2,650             -1,516
+failing setup endpoints        5,245              4,876
+placed cells                   160,916            167,469
+============================== ================== ==================
+
+The wirelength-only placement took 2 minutes. Its worst paths run from the lane accumulators and
+shift amounts through rounding and saturation into the working-file registers. Its hold figure of -64 ns came from a multicycle exception
 of the implementation constraints that set its hold multiplier on the launching clock, which has since
 been changed to count on the capturing clock.
