@@ -40,7 +40,7 @@ export CHANNEL_MIN := 5
 # Placement
 export PLACE_DENSITY := 0.65
 
-.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function clean-flow FORCE
+.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function model-test clean-flow FORCE
 all: place
 
 synth: $(B)/1_synth.v
@@ -148,8 +148,13 @@ ir: $(B)/5_place.odb
 	$(OPENROAD) flow/ir.tcl > $(B)/logs/ir.log 2>&1 || { tail -20 $(B)/logs/ir.log; exit 1; }
 	@grep -A8 "IR report" $(B)/logs/ir.log
 
+# Model unit tests
+model-test:
+	python3 -m pytest -q model/tests
+
 # Continuous integration
 ci:
+	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) global_place
 	$(MAKE) early

@@ -76,5 +76,6 @@ and M8 and M9 above the macro belong to it.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final
-netlist, the SPEF and the SDC of each mode under ``build/views``.
+The hand-off set is the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final netlist,
+the SPEF and the SDC of each mode. The flow does not build them yet, because it stops at placement; until
+then the SDC files of the ``func`` and ``shift`` modes in ``constraints/`` are the only views you can take.

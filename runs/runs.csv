@@ -2,3 +2,6 @@ run,stage,lanes,cells,cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,ho
 place_plain_gp_lanes4,detailed placement,4,160916,21342.6,62,-959.3,-2650398.1,-63984.3,,,global_placement.rst
 place_timing_gp_lanes4,detailed placement,4,167469,20503.8,60,-532.2,-1515729.5,-3.6,,,global_placement.rst
 place_lanes3,detailed placement,3,102858,14617.7,57,-316.3,-51205.6,-0.8,,,lanes3_placement.rst
+place_abc_default,detailed placement,3,102324,14611.4,57,-176.3,-30076.5,-10.2,,,synthesis_script.rst
+place_abc_dch_nf,detailed placement,3,96911,14339.2,58,-175.4,-6467.4,-6.0,,,synthesis_script.rst
+place_abc_dch_nf_repair,placement with setup repair,3,96934,,58,-3.1,-15.5,,,,synthesis_script.rst

@@ -10,18 +10,48 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed design (SRAM row along the north edge, standard cells below).
-__PICTURE_RUN__
+It comes from the full-flow run `place_final` in `runs/runs.csv` (SRAM row along the north edge, standard
+cells below, no wires drawn).
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass, and the
-flow reaches detailed placement. Setup timing at the slow corner is not met yet, and the clock tree,
-routing, GDS and the full sign-off run are still to come. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass, the
+mutants and coverage checks pass, and the flow reaches detailed placement with setup repair. The clock
+tree, scan stitching, routing, GDS, the hand-off views and the full `signoff` run are still to come, so no
+figure below comes from a routed layout.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-__TARGET_ROWS__
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | __WNS__ after placement (ideal clocks, placement parasitics) | `runs/`, run `place_final` |
+| hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | not measured: no clock tree yet | |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met after placement (worst ring path 4.4 ns of slack) | run `place_final` |
+| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff run --early`, CI |
+| latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
+| update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
+| bit-exact against the reference model | every update | every update of the twelve runs | bench, CI |
+| standard-cell idle power | <= 15% of full load | 3.7% (estimate) | `scripts/power_ratio.tcl` on the synthesized netlist, TT, no parasitics, ideal clocks |
+| quarter rate, estimator idle | <= 40% of full load | 23.2% (estimate) | same run |
+| flops behind clock gates | >= 90% | 99.22% | `scripts/gated_flops.tcl` on the synthesized netlist |
+| SLVT share of cells | <= 35% | __SLVT__ | run `place_final` |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | not run | |
+| starting utilization | 54% | 54.0% (core 241.056 x 149.850 um) | floorplan of `place_final`, `make check-floorplan` |
+| outline | 1.6:1, long axis west to east | die __DIE__ um | floorplan of `place_final` |
+| size | about 50,000 placed cells | __CELLS__ placed cells at `LANES` = 3 | run `place_final` |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage` |
+| scan | 16 balanced chains | every flop swapped to a scan flop; chains not stitched yet | |
+| DRC, LVS, routing, full sign-off | SIGNOFF PASS | not run: no routed layout yet | |
+
+## Open items
+
+* Clock tree, scan chain stitching, routing, fill, GDS, the ECO stage, the hand-off views and
+  `make signoff` are not built yet. Hold, clock slew, IR drop, DRC and LVS have not been measured.
+* The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
+  file with its six read ports and write merge (the largest unit), the three lanes and the pipelined
+  reciprocal square root with its 24-bit multipliers make up most of it. Neither padding nor a cut in
+  function was applied.
+* The power ratios are estimates from the synthesized netlist at TT without parasitics or clock tree.
+* Shift-mode timing has been read (every scan flop is clocked) but not run with a clock tree.
 
 ## Documents
 
@@ -51,10 +81,11 @@ ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`FLOW_HOM
 make ci
 ```
 
-`make ci` runs `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants`, the flow from
-synthesis through global placement, `signoff run --early` on the globally placed database, and the
-floorplan and scan check (which is also shown failing on a planted fault). `.ci/run` installs what it
-needs and calls it.
+`make ci` runs the reference model's unit tests,
+`signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants`, the flow from synthesis through
+global placement, `signoff run --early` on the globally placed database, and the floorplan and scan check
+(which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls it. On a
+clean copy of the work tree, `.ci/run` took 22 minutes.
 
 ## Building
 
