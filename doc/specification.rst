@@ -236,7 +236,10 @@ Floorplan
 The outline is a rectangle at 1.6:1 with its long axis west to east. The floorplan script sizes it from
 the synthesized netlist: the core holds the standard cells and the nine SRAMs at the starting utilization
 of 54%, and a margin of 1.08 um on every side gives room for the pins. The die height is put on the
-0.27 um row grid. __OUTLINE_SENTENCE__
+0.27 um row grid. In the run ``place_final`` (Huambo-RBF runs table) 12,946 um2 of cells
+and 5,969 um2 of SRAMs gave a die of 239.760 x 149.850 um and a core of 237.600 x 147.690 um, with
+channels of 11.9 um. The outline follows the synthesized area until RTL freeze, when it is fixed by the
+flow's ``DIE_SIZE`` setting.
 
 The nine SRAMs stand in one row, flush with the core's top edge: R banks 0 to 3 on the west half in R180,
 the status SRAM in the middle in MX, V banks 0 to 3 on the east half in MX. Each macro's pin edge faces the

@@ -1,14 +1,14 @@
 # Layout picture
 read_db $::env(IMAGE_ODB)
 
-# Show the SRAMs, channels and pins over the placement density
-# Single cells are under a pixel at this size and would only add noise.
+# Show cells and SRAMs without wires, grid or layers
+# Below about 1000 pixels across the viewer stops drawing standard cells, so the picture is that wide.
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement ShowLegend 1
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 800 $::env(IMAGE_PNG)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1000 $::env(IMAGE_PNG)
 exit

@@ -5,3 +5,5 @@ place_lanes3,detailed placement,3,102858,14617.7,57,-316.3,-51205.6,-0.8,,,lanes
 place_abc_default,detailed placement,3,102324,14611.4,57,-176.3,-30076.5,-10.2,,,synthesis_script.rst
 place_abc_dch_nf,detailed placement,3,96911,14339.2,58,-175.4,-6467.4,-6.0,,,synthesis_script.rst
 place_abc_dch_nf_repair,placement with setup repair,3,96934,,58,-3.1,-15.5,,,,synthesis_script.rst
+cts_tree_stage6,clock tree before repair,3,104056,15053.5,,-339.6,-77895.7,-139.2,,,cts.rst
+place_final,placement with setup repair,3,96211,14303.9,58,6.3,0.0,-6.9,,,place_final.rst

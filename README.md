@@ -14,29 +14,29 @@ It comes from the full-flow run `place_final` in `runs/runs.csv` (SRAM row along
 cells below, no wires drawn).
 
 **Status: not signed off.** The RTL, the reference model and the testbench are complete and pass, the
-mutants and coverage checks pass, and the flow reaches detailed placement with setup repair. The clock
-tree, scan stitching, routing, GDS, the hand-off views and the full `signoff` run are still to come, so no
-figure below comes from a routed layout.
+mutants and coverage checks pass, and the flow reaches detailed placement with setup met at the slow
+corner. The clock tree, scan stitching, routing, GDS, the hand-off views and the full `signoff` run are
+still to come, so no figure below comes from a routed layout.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | __WNS__ after placement (ideal clocks, placement parasitics) | `runs/`, run `place_final` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | WNS +6.3 ps, TNS 0 after placement (ideal clocks, placement parasitics) | `runs/`, run `place_final` |
 | hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | not measured: no clock tree yet | |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met after placement (worst ring path 4.4 ns of slack) | run `place_final` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met after placement (worst ring path 4.6 ns of slack) | run `place_final` |
 | port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff run --early`, CI |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
 | bit-exact against the reference model | every update | every update of the twelve runs | bench, CI |
-| standard-cell idle power | <= 15% of full load | 3.7% (estimate) | `scripts/power_ratio.tcl` on the synthesized netlist, TT, no parasitics, ideal clocks |
-| quarter rate, estimator idle | <= 40% of full load | 23.2% (estimate) | same run |
-| flops behind clock gates | >= 90% | 99.22% | `scripts/gated_flops.tcl` on the synthesized netlist |
-| SLVT share of cells | <= 35% | __SLVT__ | run `place_final` |
+| standard-cell idle power | <= 15% of full load | 2.82% (estimate) | `scripts/power_ratio.tcl` on the synthesized netlist of `place_final`, TT, no parasitics, ideal clocks |
+| quarter rate, estimator idle | <= 40% of full load | 22.61% (estimate) | same run |
+| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the synthesized netlist of `place_final` |
+| SLVT share of cells | <= 35% | 0.0% (synthesis maps to LVT and RVT) | run `place_final` |
 | static IR drop, 1.5 mW per SRAM | <= 2% per rail | not run | |
-| starting utilization | 54% | 54.0% (core 241.056 x 149.850 um) | floorplan of `place_final`, `make check-floorplan` |
-| outline | 1.6:1, long axis west to east | die __DIE__ um | floorplan of `place_final` |
-| size | about 50,000 placed cells | __CELLS__ placed cells at `LANES` = 3 | run `place_final` |
+| starting utilization | 54% | 54% (core 237.600 x 147.690 um) | floorplan of `place_final`, `make check-floorplan` |
+| outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um | floorplan of `place_final` |
+| size | about 50,000 placed cells | 96,211 placed cells (90,156 synthesized) at `LANES` = 3 | run `place_final` |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage` |
 | scan | 16 balanced chains | every flop swapped to a scan flop; chains not stitched yet | |
