@@ -85,7 +85,8 @@ make ci
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants`, the flow from synthesis through
 global placement, `signoff run --early` on the globally placed database, and the floorplan and scan check
 (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls it. On a
-clean copy of the work tree, `.ci/run` took 22 minutes.
+clean clone, `.ci/run` took 22 minutes on a quiet machine and 43 minutes while other runs shared it
+(run `place_final`).
 
 ## Building
 
