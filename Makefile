@@ -178,3 +178,27 @@ own-checks-synth: $(B)/1_synth.v
 
 scripts-bad-inputs:
 	scripts/tests/run_bad_inputs.sh
+
+# Scan chains and clock tree
+.PHONY: stitch cts
+stitch: $(B)/6_stitch.odb
+cts: $(B)/7_cts.odb
+
+$(B)/hash/stitch: FORCE
+	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),)
+$(B)/hash/cts: FORCE
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl $(FLOW_SDC),)
+
+$(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
+	@echo "Scan chain stitching"
+	$(OPENROAD) flow/stitch.tcl > $(B)/logs/6_stitch.log 2>&1 || { tail -20 $(B)/logs/6_stitch.log; exit 1; }
+	tclsh scripts/scan_shift.tcl --odb $@ --chains $(B)/scan_chains.txt > $(B)/logs/6_scan_shift.log 2>&1 || { tail -20 $(B)/logs/6_scan_shift.log; rm -f $@; exit 1; }
+	@tail -3 $(B)/logs/6_scan_shift.log
+
+$(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/hash/cts
+	@echo "Clock tree"
+	$(OPENROAD) flow/cts.tcl > $(B)/logs/7_cts.log 2>&1 || { tail -20 $(B)/logs/7_cts.log; exit 1; }
+	tclsh scripts/clock_slew.tcl --odb $@ --corners tt --jobs 2 --build $(B)/clock_slew \
+	    --mode func=constraints/huambo_rbf_func.sdc --mode shift=constraints/huambo_rbf_shift.sdc > $(B)/logs/7_clock_slew.log 2>&1 || { tail -20 $(B)/logs/7_clock_slew.log; exit 1; }
+	@cat $(B)/reports/7_cts.txt
+	@grep -E "FIGURE|PASS|FAIL" $(B)/logs/7_clock_slew.log

@@ -3,8 +3,9 @@ Scan stitching and first clock tree
 
 The three-lane placement (``5_place.odb`` of the main flow as it stood at 03:02, copied into
 ``build/stage6``) was stitched with ``flow/stitch.tcl`` and given a clock tree with ``flow/cts.tcl``.
-Every figure below comes from the run folder ``build/stage6`` unless a row names another folder. Timing
-uses placement parasitics with the clock wires on M5, SS for setup and FF for hold, 5% OCV.
+Every figure below comes from the run folder ``build/stage6`` unless the text or a row names a folder
+below it. Timing uses placement parasitics with the clock wires on M5, SS for setup and FF for hold,
+5% OCV.
 
 Scan chains
 -----------
@@ -22,7 +23,7 @@ latch moved cells by 0.6 um at most and raised HPWL by 1%.
    scan_shift: chains hold 682 to 683 flops
    PASS scan_shift: all 16 chains shift 747 bits with the described length and polarity
 
-The tie cell that drove ``scan_out`` also drives other constant inputs, so it stays in place.
+The tie net that drove ``scan_out`` keeps other loads, so its cell stays in place.
 
 Clock tree
 ----------
@@ -47,9 +48,9 @@ Fix
 
 ``flow/cts.tcl`` now hangs each SRAM gate on the net that feeds the nearest register gate. That cut the
 hold miss to 139 ps, but the SRAM clock still arrives late (743.6 ps at ``g_bank[3]``), since the gates
-themselves hang on delay buffers of the macro tree. The script also bounds
-the setup repair (``-max_passes 10 -max_iterations 300``). It also writes the tree before repair as
-``7_1_tree.odb``, with its skew and latency reports.
+themselves hang on delay buffers of the macro tree. The script also bounds the setup repair
+(``-max_passes 10 -max_iterations 300``) and writes the tree before repair as ``7_1_tree.odb``, with its
+skew and latency reports.
 
 Results
 ~~~~~~~
@@ -59,40 +60,52 @@ Step                                    setup WNS setup TNS  hold WNS  hold TNS
                                         SS (ps)   SS (ps)    FF (ps)   FF (ps)
 ======================================= ========= ========== ========= ===========
 stitched placement, ideal clocks        -241.8    -55,602.6  -7.3      -51.3
-tree, SRAM gates on a register leaf     -339.6    -78,207.6  -193.0    -180,956.9
+tree, SRAM gates on a leaf (``tree``)   -339.6    -78,207.6  -193.0    -180,956.9
 tree, SRAM gates beside register gates  -339.6    -77,895.7  -139.2    -132,875.9
-after setup repair                      -213.4    -7,189.3   see below see below
+after setup and hold repair             -204.7    -14,485.8  2.3       0.0
 ======================================= ========= ========== ========= ===========
 
-The setup repair resized 2,296 cells (2,177 by threshold voltage), inserted 24 buffers and left 281
-endpoints failing. Hold repair then started from 6,488 failing endpoints, -257.1 ps and -157,072 ps of
-TNS with its 10 ps margin.
-
-The tree itself is far from balanced (``7_1_tree``, 1,855 clock and delay buffers, 104,056 cells,
-15,053.5 um2 of cell area):
-
-========================= ============ ============ ================================
-Clock                     latency (ps) skew (ps)    worst pair
-========================= ============ ============ ================================
-``core_clk``              232.5-743.6  465.8 setup  ``u_core_reset.distribution_reg``
-                                                    against ``u_estimator.estimator_gate``
-``ring_clk``              118.6-259.6  129.4 setup  within ``u_ring_node``
-========================= ============ ============ ================================
-
-Building the same tree with ``-no_insertion_delay`` (``build/stage6/tree_noins``) gave 97.9 to
-524.0 ps of latency on ``core_clk``, 317.5 ps of setup skew and -144.8 ps of hold, so the latency
-balancing is not the cause. The spread follows the gating depth, which the tree builder balances
-only coarsely.
-
-The clock slew at TT on ``7_1_tree.odb`` (``scripts/clock_slew.tcl``, placement estimate, both modes)
-fails:
+The setup repair took WNS to -213.4 ps and TNS to -7,189.3 ps (281 endpoints), resizing 2,296 cells
+(2,177 by threshold voltage) and inserting 24 buffers. Hold repair started from 6,488 endpoints at
+-257.1 ps with its 10 ps margin, inserted 9,651 hold buffers (5.9% more area) and left no hold
+endpoint failing, but setup lost again to 490 failing endpoints. The repaired layout (``7_cts.odb``)
+has 121,219 cells, 16,308.3 um2 of cell area and 62% utilization. Its worst register path misses by
+183.5 ps:
 
 .. code-block:: text
 
-   clock_slew: tt func    16923 pins, worst  256.7 ps at u_engine.u_context.g_bank\[0\].u_gate.gate/GCLK (kit limit 60.0 ps, placement estimate)
+   u_register_file.updates[31]_reg/D (SDFHx1_ASAP7_75t_L) 1516.93 1700.43 -183.49 (VIOLATED)
+
+The tree itself is far from balanced. It has 1,855 clock and delay buffers. The skew and latency are
+as ``report_clock_skew`` and ``report_clock_latency`` print them:
+
+============= ===================== =================== ================ ===============
+Clock         Layout                latency (ps)        setup skew (ps)  hold skew (ps)
+============= ===================== =================== ================ ===============
+``core_clk``  tree, before repair   232.5 to 743.6      465.8            337.6
+``core_clk``  after repair          224.9 to 731.0      482.7            358.2
+``ring_clk``  tree, before repair   118.6 to 259.6      129.4            -79.5
+``ring_clk``  after repair          117.3 to 260.9      128.6            -79.7
+============= ===================== =================== ================ ===============
+
+The widest ``core_clk`` pair is ``u_core_reset.distribution_reg`` (ungated, 597.8 ps) against the
+clock pin of ``u_estimator.estimator_gate`` (145.1 ps), and the latest sink is an SRAM clock pin.
+
+Building the same tree with ``-no_insertion_delay`` (``build/stage6/tree_noins``) gave 97.9 to
+524.0 ps of latency on ``core_clk``, 317.5 ps of setup skew and -144.8 ps of hold, so leaving out the
+insertion delays does not cure it. The spread seems to follow the gating depth, which the tree builder
+balances only coarsely. That was not traced further.
+
+The clock slew at TT (``scripts/clock_slew.tcl``, placement estimate, both modes) fails on both
+layouts, with a worst of 256.7 ps on ``7_1_tree.odb`` (94 pins over) and 254.8 ps on ``7_cts.odb``:
+
+.. code-block:: text
+
+   clock_slew: tt func    16923 pins, worst  254.8 ps at u_engine.u_context.g_bank\[0\].u_gate.gate/GCLK (kit limit 60.0 ps, placement estimate)
+   clock_slew: tt func: 97 pins over their limit, worst first:
    FAIL clock_slew: 2 corner and mode pair(s) failed
 
-94 pins are over the limit, led by the nine SRAM gate outputs and the SRAM clock pins. The SRAM gates
+The pins over the limit are led by the nine SRAM gate outputs and the SRAM clock pins. The SRAM gates
 are ``ICGx1`` cells that drive the macro clock pins unbuffered, because those nets were off the tree
 while it was built.
 
@@ -106,5 +119,6 @@ Open problems
 - The skew of ``core_clk`` (about 470 ps) has to come down before hold repair makes sense. The gated
   branches need their own balancing.
 - The SRAM gates need a larger drive or a buffer on their output after they are hung.
-- Hold after repair, the skew and latency after repair and the final slew were not measured in this run
-  (see the note on the hold repair in the run log ``build/stage6/logs/7_cts.log``).
+- 9,651 hold buffers follow from that skew. They cost setup at SS, which ends at -204.7 ps.
+- The clock slew check was run on placement estimates only, at TT only. SS and FF slew, routing and
+  sign-off timing were not run.

@@ -1,0 +1,266 @@
+# Scan chain stitching
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $build/5_place.odb $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count 16
+set band_height [expr {round(4.32 * $dbu)}]
+
+# Find the clock port behind a clock pin
+# The trace follows buffers, inverters and clock gates back to the port, one net at a time.
+proc clock_port {net} {
+    global clock_of
+    set visited {}
+    while {$net ne "NULL"} {
+        if {[info exists clock_of($net)]} {
+            set port $clock_of($net)
+            break
+        }
+        lappend visited $net
+        set port ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+            }
+        }
+        if {$port ne ""} {
+            break
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    foreach seen $visited {
+        set clock_of($seen) $port
+    }
+    return $port
+}
+
+# Collect the scan flops with their domain and place
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {$domain ni {core_clk ring_clk}} {
+        error "[$inst getName]: clock pin traces to '$domain', not to a clock port"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend flops [list $inst $domain $x $y]
+}
+puts "stitch: [llength $flops] scan flops"
+
+# Order each domain in a serpentine of horizontal bands
+# The ring flops follow the core flops, so that at most one chain passes between the domains.
+proc serpentine {members} {
+    global band_height
+    set bands {}
+    foreach member $members {
+        dict lappend bands [expr {[lindex $member 3] / $band_height}] $member
+    }
+    set order {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set sorted [lsort -integer -index 2 [dict get $bands $band]]
+        if {$band % 2} {
+            set sorted [lreverse $sorted]
+        }
+        lappend order {*}$sorted
+    }
+    return $order
+}
+set order {}
+foreach domain {core_clk ring_clk} {
+    set members [lsearch -all -inline -index 1 -exact $flops $domain]
+    puts "stitch: [llength $members] flops on $domain"
+    lappend order {*}[serpentine $members]
+}
+
+# Cut the order into balanced chains
+set total [llength $order]
+set chains {}
+set start 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set length [expr {$total / $chain_count + ($index < $total % $chain_count)}]
+    lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+
+# Keep synchronizer first stages off the chain ends
+# The last flop is swapped with the nearest earlier one of its domain that is no first stage.
+set swapped 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set last [expr {[llength $chain] - 1}]
+    set tail [lindex $chain $last]
+    if {![string match *first_stage* [[lindex $tail 0] getName]]} {
+        continue
+    }
+    for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
+        set member [lindex $chain $position]
+        if {[lindex $member 1] eq [lindex $tail 1] && ![string match *first_stage* [[lindex $member 0] getName]]} {
+            lset chain $last $member
+            lset chain $position $tail
+            incr swapped
+            break
+        }
+    }
+    if {$position < 0} {
+        error "chain $index ends on [[lindex $tail 0] getName] and has no flop to swap it with"
+    }
+    lset chains $index $chain
+}
+puts "stitch: $swapped first stages moved off a chain end"
+
+# Net on an output pin, made when the pin is open
+proc output_net {term name} {
+    global block
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# Find the port's net inside its input buffers
+proc buffered_input {port} {
+    set net [[$::block findBTerm $port] getNet]
+    while 1 {
+        set next ""
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {[$term isInputSignal] && [string match BUF* [$master getName]] && [llength [$net getITerms]] == 1} {
+                set next [output_net [[$term getInst] findITerm Y] scan_input_net_[[$term getInst] getId]]
+            }
+        }
+        if {$next eq ""} {
+            return $net
+        }
+        set net $next
+    }
+}
+
+# Find the input pin that the output port's buffers start from
+proc buffered_output {port} {
+    set net [[$::block findBTerm $port] getNet]
+    while 1 {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            error "$port is not driven"
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set input [$inst findITerm A]
+        set previous [$input getNet]
+        set drivers [lsearch -all -inline [lmap term [$previous getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ?*]
+        if {![llength $drivers] || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+            return $input
+        }
+        set net $previous
+    }
+}
+
+# Stitch each chain
+# A flop's QN keeps its functional loads and also feeds the next SI. Where the chain passes
+# to the other clock, a latch that is open while the launching clock is low holds the bit
+# through the high phase, so the capturing domain sees it a half cycle later.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
+set ties {}
+set file [open $build/scan_chains.txt w]
+set report [open $build/reports/6_stitch.txt w]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    puts $file "chain $index scan_in\[$index\] scan_out\[$index\]"
+    set previous [buffered_input "scan_in\[$index\]"]
+    set previous_domain ""
+    set previous_inst ""
+    set latches 0
+    foreach member $chain {
+        lassign $member inst domain x y
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block scan_lockup_net_$lockups]
+            [$latch findITerm Q] connect $previous
+            set box [$previous_inst getBBox]
+            $latch setLocation [expr {([$box xMin] + $x) / 2}] [expr {([$box yMin] + $y) / 2}]
+            $latch setPlacementStatus PLACED
+            puts $file "lockup scan_lockup_$lockups"
+            incr lockups
+            incr latches
+        }
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous
+        puts $file "flop [string map {\\ ""} [$inst getName]]"
+        set previous [output_net [$inst findITerm QN] scan_chain_net_[$inst getId]]
+        set previous_domain $domain
+        set previous_inst $inst
+    }
+    puts $file "end"
+
+    # Replace the tie that drove the scan output
+    set input [buffered_output "scan_out\[$index\]"]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {$tie_net ne "NULL"} {
+        lappend ties $tie_net
+    }
+    puts $report [format "chain %2d %6d flops %2d lockup latches" $index [llength $chain] $latches]
+}
+close $file
+
+# Remove the tie cells left without loads
+set removed 0
+foreach net [lsort -unique $ties] {
+    set loads [lsearch -all -inline [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : ""}}] ?*]
+    if {![llength $loads] && ![llength [$net getBTerms]]} {
+        foreach term [$net getITerms] {
+            odb::dbInst_destroy [$term getInst]
+        }
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts $report [format "%-28s %8d" "lockup latches" $lockups]
+puts $report [format "%-28s %8d" "tie nets removed" $removed]
+close $report
+puts [exec cat $build/reports/6_stitch.txt]
+
+# Legalize the latches
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+check_supplies
+check_constrained
+
+save_stage 6_stitch

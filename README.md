@@ -15,15 +15,16 @@ cells below, no wires drawn).
 
 **Status: not signed off.** The RTL, the reference model and the testbench are complete and pass, the
 mutants and coverage checks pass, and the flow reaches detailed placement with setup met at the slow
-corner. The clock tree, scan stitching, routing, GDS, the hand-off views and the full `signoff` run are
-still to come, so no figure below comes from a routed layout.
+corner. Scan stitching and a first clock tree have run once but the tree does not close yet, and routing,
+GDS, the hand-off views and the full `signoff` run are still to come, so no figure below comes from a
+routed layout.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | WNS +6.3 ps, TNS 0 after placement (ideal clocks, placement parasitics) | `runs/`, run `place_final` |
-| hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | not measured: no clock tree yet | |
+| hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | +2.3 ps after the first clock tree and hold repair, on an earlier placement, with setup then at -204.7 ps | run `cts_stage6` |
 | `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met after placement (worst ring path 4.6 ns of slack) | run `place_final` |
 | port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff run --early`, CI |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
@@ -39,13 +40,15 @@ still to come, so no figure below comes from a routed layout.
 | size | about 50,000 placed cells | 96,211 placed cells (90,156 synthesized) at `LANES` = 3 | run `place_final` |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage` |
-| scan | 16 balanced chains | every flop swapped to a scan flop; chains not stitched yet | |
+| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes (on an earlier placement) | `scripts/scan_shift.tcl`, run `cts_stage6` |
 | DRC, LVS, routing, full sign-off | SIGNOFF PASS | not run: no routed layout yet | |
 
 ## Open items
 
-* Clock tree, scan chain stitching, routing, fill, GDS, the ECO stage, the hand-off views and
-  `make signoff` are not built yet. Hold, clock slew, IR drop, DRC and LVS have not been measured.
+* Scan stitching (`make stitch`) and a first clock tree (`make cts`) exist but the tree does not close:
+  about 480 ps of skew on `core_clk`, the SRAM clocks late instead of early, and 97 clock pins over the
+  60 ps slew limit at TT (`runs/cts.rst`). Routing, fill, GDS, the ECO stage, the hand-off views and
+  `make signoff` are not built yet. IR drop, DRC and LVS have not been measured.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge (the largest unit), the three lanes and the pipelined
   reciprocal square root with its 24-bit multipliers make up most of it. Neither padding nor a cut in
