@@ -101,6 +101,8 @@ clean clone, `.ci/run` took 22 minutes on a quiet machine and 43 minutes while o
 | `make scan` | scan flops in `build/flow/4_scan.odb` |
 | `make global_place` | global placement in `build/flow/5_1_global.odb` |
 | `make place` | repaired and legal placement in `build/flow/5_place.odb` with its timing report |
+| `make stitch` | scan chains by location in `build/flow/6_stitch.odb`, checked by the shift script |
+| `make cts` | clock tree with setup and hold repair in `build/flow/7_cts.odb`, checked for clock slew (fails today) |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
 | `make early` | sign-off of constraints and taps on the placed design |
 | `make ir` | static IR drop estimate of the placed design at the default activity |
