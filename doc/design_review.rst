@@ -108,7 +108,8 @@ Findings of the first review
      - Macros flipped in Y, soft channel blockages, capture registers and hold buffers at the channel
        mouths, SRAM clock one level above the leaves.
      - Placement and clock-tree runs in runs/; floorplan check of macro orientation
-     - orientation checked on the placed design; clock tree not yet built
+     - open: orientation checked on the placed design; the first clock tree brings the SRAM clock late,
+       not early (Huambo-RBF runs, clock tree record)
 
 Cases of the second review
 --------------------------
@@ -161,4 +162,5 @@ Cases of the second review
      - The tree is built against the slew limit at SS, and every clock-tree pin is measured at SS, TT and
        FF in both modes on the final layout.
      - Clock slew script in ``make signoff`` (after routing)
-     - slew script written and seen failing on a bad input; no clock tree yet
+     - open: the first clock tree fails the 60 ps limit at TT on 97 pins (Huambo-RBF runs, clock tree
+       record); SS and FF not measured yet
