@@ -166,7 +166,7 @@ position of the highest one plus 1, all read from the named lane's ACC I compone
   BR > 0, ``mX = ceil_half(BX - 29)`` if BX > 0; e is the larger of those defined, or E_OLD if neither
   is; ``E_NEW = clamp(e, -32, 31)``, ``SHR_R = E_NEW - E_OLD``, ``SHR_X = E_NEW``, written in that step.
 
-The schedule feeds EXPR with the column norms of the stored R (sum of |r_ij|^2, without lambda, which is at
+The schedule feeds EXPR with the column norms of the stored R (the sum of the squared magnitudes of r_ij, without lambda, which is at
 most 1) and EXPX with those of the snapshot rows, both unshifted, so the new exponent is chosen from both
 parts before either is scaled. Every column norm of the stacked matrix in the new scale is then below 1, and
 every entry of every intermediate column too, since reflections keep column norms.
@@ -255,10 +255,10 @@ Pins                    Place
 ``lb_*``                west edge, southern half
 ``eig_*``               east edge, centred (16 um window)
 ``core_clk``            middle of the south edge, on M5
-``ring_*``               south edge, 2 to 30 um west of the middle (``ring_clk`` and ``ring_rst_n``
-                        among them)
-``core_rst_n``,         south edge, 2 to 30 um east of the middle
-``scan_*``
+``ring_*``              south edge, 2 to 30 um west of the middle, ``ring_clk`` and ``ring_rst_n``
+                        among them
+``core_rst_n``          south edge, 2 to 30 um east of the middle
+``scan_*``              south edge, 2 to 30 um east of the middle
 ======================= ============================================================================
 
 Signals route on M2 to M7. The grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 straps
