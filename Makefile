@@ -31,7 +31,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # Floorplan
 export CORE_UTIL := 54
-export DIE_SIZE :=
+export DIE_SIZE := 239.760 149.850
 export ASPECT := 1.6
 export CORE_MARGIN := 1.08
 export MACRO_HALO := 2
@@ -39,6 +39,18 @@ export CHANNEL_MIN := 5
 
 # Placement
 export PLACE_DENSITY := 0.65
+
+# Clock tree: clock pins behind one clock gate after splitting
+export GATE_MAX_REGISTERS := 20
+export GATE_MAX_GATES := 8
+
+# Repair and routing
+export HOLD_MARGIN_PS := 10
+ROUTE_THREADS := 12
+KLAYOUT ?= klayout
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function model-test clean-flow FORCE
 all: place
@@ -139,7 +151,7 @@ check-floorplan-fault: $(CHECK_ODB) $(B)/2_floorplan.odb
 # Sign-off runs
 SIGNOFF := signoff run signoff/huambo_rbf.toml -j $(THREADS)
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 early: $(B)/5_1_global.odb
 	$(SIGNOFF) --early $(B)/5_1_global.odb
 
@@ -187,7 +199,7 @@ cts: $(B)/7_cts.odb
 $(B)/hash/stitch: FORCE
 	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),)
 $(B)/hash/cts: FORCE
-	$(call fingerprint,flow/setup.tcl flow/cts.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES))
 
 $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
 	@echo "Scan chain stitching"
@@ -202,3 +214,46 @@ $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/hash/cts
 	    --mode func=constraints/huambo_rbf_func.sdc --mode shift=constraints/huambo_rbf_shift.sdc > $(B)/logs/7_clock_slew.log 2>&1 || { tail -20 $(B)/logs/7_clock_slew.log; exit 1; }
 	@cat $(B)/reports/7_cts.txt
 	@grep -E "FIGURE|PASS|FAIL" $(B)/logs/7_clock_slew.log
+
+# Routing, ECO and hand-off files
+.PHONY: global_route route eco final
+global_route: $(B)/8_1_grt.odb
+route: $(B)/8_route.odb
+eco: $(B)/9_eco.odb
+final: $(B)/10_final.gds
+
+$(B)/hash/global_route: FORCE
+	$(call fingerprint,flow/setup.tcl flow/global_route.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS))
+$(B)/hash/detail_route: FORCE
+	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
+$(B)/hash/eco: FORCE
+	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(ROUTE_THREADS))
+$(B)/hash/final: FORCE
+	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
+
+$(B)/8_1_grt.odb: $(B)/7_cts.odb $(B)/hash/global_route
+	@echo "Global routing"
+	$(OPENROAD) flow/global_route.tcl > $(B)/logs/8_1_grt.log 2>&1 || { tail -20 $(B)/logs/8_1_grt.log; exit 1; }
+
+$(B)/8_route.odb: $(B)/8_1_grt.odb $(B)/hash/detail_route
+	@echo "Detailed routing ($(ROUTE_THREADS) threads)"
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(B)/logs/8_route.log 2>&1 || { tail -20 $(B)/logs/8_route.log; exit 1; }
+	@cat $(B)/reports/8_route.txt
+
+$(B)/9_eco.odb: $(B)/8_route.odb $(B)/hash/eco
+	@echo "ECO on the routed layout"
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_eco.log 2>&1 || { tail -20 $(B)/logs/9_eco.log; exit 1; }
+	@cat $(B)/reports/9_eco.txt
+
+$(B)/10_final.odb: $(B)/9_eco.odb $(B)/hash/final
+	@echo "Fill and hand-off files"
+	$(OPENROAD) flow/final.tcl > $(B)/logs/10_final.log 2>&1 || { tail -20 $(B)/logs/10_final.log; exit 1; }
+	@cat $(B)/reports/10_final.txt
+
+# The layer file names its LEFs relative to the DEF's folder
+$(B)/10_final.gds: $(B)/10_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(B)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(B) > $(B)/logs/10_gds.log 2>&1
+	$(KLAYOUT) -zz -rd design=huambo_rbf -rd def_file=$(B)/10_final.def -rd lyt=$(B)/klayout.lyt \
+	    -rd gds_files="$(GDS_FILES)" -rd out_file=$@ -r flow/gds.py >> $(B)/logs/10_gds.log 2>&1 || { tail -20 $(B)/logs/10_gds.log; exit 1; }
+	@grep "^gds:" $(B)/logs/10_gds.log

@@ -82,5 +82,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_ring_node.u_ac
 
 # Core to ring crossing
 # The acknowledgment passes a two-stage synchronizer and the read data and status are held until the request falls.
-set_max_delay 1017.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_ring_node.u_acknowledge_sync.first_stage*/D u_ring_node.result_data*/D u_ring_node.result_status*/D}]
+# The limit starts at the core_clk registers, not at the clock, so that paths from the free scan_en and scan_mode
+# ports keep their multicycle path above instead of taking this limit from the port's input delay.
+set_max_delay 1017.25 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_pins {u_ring_node.u_acknowledge_sync.first_stage*/D u_ring_node.result_data*/D u_ring_node.result_status*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ring_node.u_acknowledge_sync.first_stage*/D u_ring_node.result_data*/D u_ring_node.result_status*/D}]

@@ -18,101 +18,29 @@ proc record_timing {label} {
 }
 record_timing "stitched placement, ideal clocks"
 
-# Take the SRAM clocks off the tree
-# Where an SRAM's clock gate feeds nothing else, the gate's clock pin comes off, so that the
-# gate can hang one level above the register leaves after the tree is built.
-set hangs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set hang $pin
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
-            set macro_loads 1
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    set macro_loads 0
-                }
-            }
-            if {$macro_loads} {
-                set hang [[$term getInst] findITerm CLK]
-            }
-        }
-    }
-    if {[lsearch -exact [lmap item $hangs {lindex $item 0}] $hang] < 0} {
-        lappend hangs [list $hang [$hang getNet]]
-        $hang disconnect
-    }
-}
-puts "cts: [llength $hangs] SRAM clock pins taken off the tree"
+# Split the clock gates and give each clock port three roots by gating depth
+source $::env(FLOW_DIR)/gate_split.tcl
+source $::env(FLOW_DIR)/clock_roots.tcl
+split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES)
+set root_nets [make_roots {core_clk ring_clk} {early 0 mid 2 late 5}]
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 
-# Build the tree
-# The tree gets no non-default rule, because repair_timing on a tree with one stops with ODB-0445.
+# Build a tree below each root
+# The gated nets are single short nets after the split and get no tree of their own. The tree gets no
+# non-default rule, because repair_timing on a tree with one stops with ODB-0445.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -clk_nets $root_nets
 
-# Find the nets of the tree that feed clock gates
-# The search follows the tree's buffers from the root and stops at the gates, so an SRAM gate
-# stays in the branch that it came from.
-proc gate_nets {root} {
-    set found {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} {
-                continue
-            }
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match ICG* $master]} {
-                lappend found [list $net $inst]
-            } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend nets $output
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Hang the SRAM clocks on the register tree
-# Each SRAM gate joins the net of the nearest register gate, so the SRAM clock runs one gate
-# deep while the registers behind that gate see the buffers of their own subtree as well.
-# The tree builder puts the gates on its macro tree and balances the ungated registers to it,
-# so the nets at the ungated leaves arrive far later than the gated registers.
-set hung 0
-foreach item $hangs {
-    lassign $item pin root
-    set box [[$pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set target $root
-    set nearest ""
-    foreach found [gate_nets $root] {
-        lassign $found net gate
-        set gate_box [$gate getBBox]
-        set distance [expr {abs([$gate_box xMin] - $x) + abs([$gate_box yMin] - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set target $net
-        }
-    }
-    $pin connect $target
-    puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$target getName]"
-    incr hung
-}
-
-# Propagate the clocks
+# Propagate the clocks and balance the roots by their delay chains
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
+tune_chains {core_clk ring_clk} 13 6
+global_connect
+detailed_placement
 estimate_parasitics -placement
 record_timing "clock tree, before repair"
 save_stage 7_1_tree
@@ -155,10 +83,10 @@ foreach figures $summary {
 }
 set buffers 0
 foreach inst [$block getInsts] {
-    incr buffers [string match clkbuf* [$inst getName]]
+    incr buffers [regexp {^(clkbuf|clkroot|clkchain|delaybuf)} [$inst getName]]
 }
 puts $report [format "%-34s %9d" "clock buffers" $buffers]
-puts $report [format "%-34s %9d" "SRAM clock pins hung on the tree" $hung]
+puts $report [format "%-34s %9d" "clock gates after the split" [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^ICG}]]]
 puts $report [format "%-34s %9d" "setup endpoints failing" [sta::endpoint_violation_count max]]
 puts $report [format "%-34s %9d" "hold endpoints failing" [sta::endpoint_violation_count min]]
 puts $report [format "%-34s %s" "design area" [string trim [sta::redirect_string_begin; report_design_area; sta::redirect_string_end]]]

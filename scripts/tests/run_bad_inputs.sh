@@ -53,7 +53,7 @@ fixtures() {
     { cat $fixture/fixture_func.sdc; echo 'set_max_transition 12 -clock_path [all_clocks]'; } > $fixture/fixture_tight.sdc
 }
 
-cases=${*:-fourstate gated_flops vt_share power_ratio clock_slew scan_shift}
+cases=${*:-fourstate gated_flops vt_share power_ratio clock_slew clock_figures scan_shift}
 for case in $cases; do
     case $case in
     fourstate)
@@ -91,6 +91,17 @@ for case in $cases; do
             --mode func=$fixture/fixture_func.sdc --mode shift=$fixture/fixture_shift.sdc --build $out/slew_good
         expect clock_slew_tight FAIL "pins over their limit" tclsh scripts/clock_slew.tcl --odb $fixture/fixture_cts.odb \
             --mode func=$fixture/fixture_tight.sdc --build $out/slew_tight
+        ;;
+    clock_figures)
+        # A SPEF that is missing, and a database cut short
+        fixtures
+        expect clock_figures_good PASS . tclsh scripts/clock_figures.tcl --odb $fixture/fixture_cts.odb \
+            --sdc $fixture/fixture_func.sdc --build $out/figures_good
+        expect clock_figures_no_spef FAIL "SPEF .* does not exist" tclsh scripts/clock_figures.tcl \
+            --odb $fixture/fixture_cts.odb --spef $fixture/missing.spef --sdc $fixture/fixture_func.sdc --build $out/figures_no_spef
+        head -c 100000 $fixture/fixture_cts.odb > $fixture/fixture_cut.odb
+        expect clock_figures_cut_odb FAIL "could not be measured" tclsh scripts/clock_figures.tcl \
+            --odb $fixture/fixture_cut.odb --sdc $fixture/fixture_func.sdc --build $out/figures_cut
         ;;
     scan_shift)
         # A chain that skips a flop, a description one flop short, and unbalanced chains

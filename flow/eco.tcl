@@ -1,0 +1,60 @@
+# ECO on the routed layout: repair what the extracted timing still misses
+# Without a failing endpoint the routed database passes through unchanged.
+# Cells that were there before stay locked while the new and resized cells are legalized, the touched
+# nets are routed again incrementally, and detailed routing repairs the wires around them.
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $build/8_route.odb $::env(FLOW_SDC)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/timing_summary.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+record_timing "routed, extracted"
+set setup_fails [sta::endpoint_violation_count max]
+set hold_fails [sta::endpoint_violation_count min]
+puts "eco: $setup_fails setup and $hold_fails hold endpoints failing before the ECO"
+
+if {$setup_fails || $hold_fails} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    set before [llength [$block getInsts]]
+    global_route -start_incremental
+    if {$setup_fails} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterations 300
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    # Repair may have removed or resized some of them, so they are found again by name, and only
+    # those with their old master are locked
+    set kept {}
+    foreach {name master} $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    check_supplies
+    global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+    puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+    detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    puts "eco: [drt::detailed_route_num_drvs] router violations left"
+    # The database is written before extraction, which drops the router's patches
+    save_stage 9_eco
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    record_timing "after the ECO, extracted"
+} else {
+    file copy -force $build/8_route.odb $build/9_eco.odb
+}
+write_summary $build/reports/9_eco.txt

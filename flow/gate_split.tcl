@@ -1,0 +1,170 @@
+# Clock gate splitting
+
+# Clock gate drive by sink count
+proc gate_master {sinks} {
+    set db [ord::get_db]
+    foreach {limit name} {4 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L} {
+        if {$sinks <= $limit} {
+            return [$db findMaster $name]
+        }
+    }
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Gating depth: the number of clock gates ahead of this one
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![is_gate $driver]} {
+            break
+        }
+        incr depth
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $depth
+}
+
+proc term_location {term} {
+    set box [[$term getInst] getBBox]
+    if {[[[$term getInst] getMaster] isBlock]} {
+        # A macro's clock pin: use the pin itself, not the macro's centre
+        set found [$term getAvgXY]
+        if {[lindex $found 0]} {
+            return [lrange $found 1 2]
+        }
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of {term x y} into groups of at most max by recursive bisection
+proc bisect {items max} {
+    set count [llength $items]
+    if {$count <= $max} {
+        return [list $items]
+    }
+    set groups [expr {($count + $max - 1) / $max}]
+    set first_groups [expr {$groups / 2}]
+    set first_count [expr {int(round(double($count) * $first_groups / $groups))}]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    return [concat [bisect [lrange $sorted 0 [expr {$first_count - 1}]] $max] \
+                   [bisect [lrange $sorted $first_count end] $max]]
+}
+
+proc centre {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    set n [llength $items]
+    return [list [expr {$x / $n}] [expr {$y / $n}]]
+}
+
+# Put a gate with its centre at a point, on the core's rows
+proc place_gate {inst point} {
+    set master [$inst getMaster]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {[lindex $point 0] - [$master getWidth] / 2}]
+    set y [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Clone every clock gate with more sinks than the limits, and share its sinks among the clones
+# The tree builder balanced gated subtrees of 3 to 392 registers to within about 480 ps only. Once
+# each gate drives one short net, the gates' insertion delays differ only by their gating depth.
+# Gates behind other gates are split first, so that the clones of a coarse gate drive the clones of
+# the gates behind it.
+proc split_gates {max_sinks max_gate_sinks} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[is_gate $inst]} {
+            lappend gates [list $inst [gate_depth $inst]]
+        }
+    }
+    set before [llength $gates]
+    set clones 0
+    # Deepest gates first
+    foreach item [lsort -integer -decreasing -index 1 $gates] {
+        set gate [lindex $item 0]
+        set out [[$gate findITerm GCLK] getNet]
+        if {$out eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach term [$out getITerms] {
+            if {[$term isInputSignal]} {
+                lappend sinks [concat [list $term] [term_location $term]]
+            }
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        # Gates and registers go to separate clones, so that a clone's sinks all sit at one depth
+        set gate_sinks {}
+        set other_sinks {}
+        foreach sink $sinks {
+            if {[is_gate [[lindex $sink 0] getInst]]} {
+                lappend gate_sinks $sink
+            } else {
+                lappend other_sinks $sink
+            }
+        }
+        set groups {}
+        foreach part [list $gate_sinks $other_sinks] limit [list $max_gate_sinks $max_sinks] {
+            if {[llength $part]} {
+                lappend groups {*}[bisect $part $limit]
+            }
+        }
+        set inputs {}
+        foreach term [$gate getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [[$term getMTerm] getName] [$term getNet]
+            }
+        }
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set clone $gate
+                $clone swapMaster [gate_master [llength $group]]
+            } else {
+                set name "[$gate getName]_split_$index"
+                set clone [odb::dbInst_create $block [gate_master [llength $group]] $name]
+                dict for {pin net} $inputs {
+                    [$clone findITerm $pin] connect $net
+                }
+                set net [odb::dbNet_create $block "[$out getName]_split_$index"]
+                [$clone findITerm GCLK] connect $net
+                foreach sink $group {
+                    set term [lindex $sink 0]
+                    $term disconnect
+                    $term connect $net
+                }
+                incr clones
+            }
+            place_gate $clone [centre $group]
+            incr index
+        }
+    }
+    puts "gate_split: $before clock gates, $clones clones, at most $max_sinks registers or $max_gate_sinks gates behind a gate"
+    return $clones
+}
