@@ -166,29 +166,38 @@ proc mean_arrivals {port} {
 }
 
 # Tune the chains until each group's mean arrival is within a tolerance of the deepest group's
+# One chain buffer adds 25 to 40 ps at SS, so a chain can step across the target. Each chain ends at
+# the length that came closest.
 proc tune_chains {ports tolerance rounds} {
     global chains
     set depth_of {mid 1 late 0}
     foreach port $ports {
-        for {set round 0} {$round < $rounds} {incr round} {
+        set best {}
+        for {set round 0} {$round <= $rounds} {incr round} {
             estimate_parasitics -placement
             set means [mean_arrivals $port]
             set deepest [tcl::mathfunc::max {*}[dict keys $means]]
             set target [dict get $means $deepest]
-            set changed 0
             set line "clock_roots: $port round $round, mean arrival by gating depth:"
             foreach depth [lsort -integer [dict keys $means]] {
                 append line [format " %d: %.1f ps" $depth [dict get $means $depth]]
             }
             puts $line
+            set changed 0
             dict for {class depth} $depth_of {
                 if {$depth == $deepest || ![dict exists $means $depth] || ![dict exists $chains $port $class]} {
                     continue
                 }
                 set gap [expr {$target - [dict get $means $depth]}]
+                set length [llength [dict get $chains $port $class]]
+                if {![dict exists $best $class] || abs($gap) < [lindex [dict get $best $class] 1]} {
+                    dict set best $class [list $length [expr {abs($gap)}]]
+                }
+                if {$round == $rounds} {
+                    continue
+                }
                 if {$gap > $tolerance} {
-                    # One chain buffer adds about 26 ps at SS; grow by a little less than the gap
-                    for {set i 0} {$i < max(1, int($gap / 25.0))} {incr i} {
+                    for {set i 0} {$i < max(1, int($gap / 40.0))} {incr i} {
                         chain_grow $port $class
                     }
                     set changed 1
@@ -200,8 +209,18 @@ proc tune_chains {ports tolerance rounds} {
                 break
             }
         }
-        dict for {class list} [dict get $chains $port] {
-            puts "clock_roots: $port $class root behind [llength $list] buffers"
+
+        # Return each chain to its best length
+        dict for {class record} $best {
+            set length [lindex $record 0]
+            while {[llength [dict get $chains $port $class]] < $length} {
+                chain_grow $port $class
+            }
+            while {[llength [dict get $chains $port $class]] > $length} {
+                chain_shrink $port $class
+            }
+            puts [format "clock_roots: %s %s root behind %d buffers, %.1f ps from the deepest group" \
+                $port $class $length [lindex $record 1]]
         }
     }
 }

@@ -32,13 +32,19 @@ estimate_parasitics -placement
 # The gated nets are single short nets after the split and get no tree of their own. The tree gets no
 # non-default rule, because repair_timing on a tree with one stops with ODB-0445.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -clk_nets $root_nets
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+    -distance_between_buffers 40 -apply_ndr none -clk_nets $root_nets
+
+# Buffer the long clock wires
+# The tree builder left the clock pins of the coarse and SRAM gates at up to 163 ps of slew at TT;
+# buffering every clock wire over 40 um brought the worst pin to 64 ps on placement estimates.
+repair_clock_nets -max_wire_length 40
 
 # Propagate the clocks and balance the roots by their delay chains
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
-tune_chains {core_clk ring_clk} 13 6
+tune_chains {core_clk ring_clk} 13 4
 global_connect
 detailed_placement
 estimate_parasitics -placement

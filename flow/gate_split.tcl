@@ -1,13 +1,10 @@
 # Clock gate splitting
 
 # Clock gate drive by sink count
+# With ICGx4 on 20 registers, their clock pins came to 65 ps of slew at TT, over the limit.
 proc gate_master {sinks} {
-    set db [ord::get_db]
-    foreach {limit name} {4 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L} {
-        if {$sinks <= $limit} {
-            return [$db findMaster $name]
-        }
-    }
+    set name [expr {$sinks <= 4 ? "ICGx4_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]
+    return [[ord::get_db] findMaster $name]
 }
 
 proc is_gate {inst} {
