@@ -46,7 +46,7 @@ export GATE_MAX_GATES := 4
 
 # Repair and routing
 export HOLD_MARGIN_PS := 10
-ROUTE_THREADS := 12
+ROUTE_THREADS := 8
 KLAYOUT ?= klayout
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -233,13 +233,21 @@ Signal                              Bits  Meaning
 Floorplan
 ---------
 
-The outline is a rectangle at 1.6:1 with its long axis west to east. The floorplan script sizes it from
-the synthesized netlist: the core holds the standard cells and the nine SRAMs at the starting utilization
-of 54%, and a margin of 1.08 um on every side gives room for the pins. The die height is put on the
-0.27 um row grid. In the run ``place_final`` (Huambo-RBF runs table) 12,946 um2 of cells
-and 5,969 um2 of SRAMs gave a die of 239.760 x 149.850 um and a core of 237.600 x 147.690 um, with
-channels of 11.9 um. The outline follows the synthesized area until RTL freeze, when it is fixed by the
-flow's ``DIE_SIZE`` setting.
+The outline is fixed at RTL freeze:
+
+============================= =========================
+die                           239.760 x 149.850 um
+core                          237.600 x 147.690 um
+core area                     35,091.1 um2
+margin, every side            1.08 um
+aspect ratio                  1.6:1, long axis west to east
+============================= =========================
+
+It was sized from the synthesized netlist of the run ``place_final`` (Huambo-RBF runs table), whose
+12,946 um2 of cells and 5,969 um2 of SRAMs fill the core to the starting utilization of 54%, with the die
+height on the 0.27 um row grid. The flow's ``DIE_SIZE`` setting now holds it, and the floorplan script
+sizes the outline from the netlist only when that setting is empty. The channels between the SRAMs are
+11.9 um wide.
 
 The nine SRAMs stand in one row, flush with the core's top edge: R banks 0 to 3 on the west half in R180,
 the status SRAM in the middle in MX, V banks 0 to 3 on the east half in MX. Each macro's pin edge faces the

@@ -6,7 +6,7 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/8_route_drc.rpt -output_maze $build/logs/8_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+    -drc_report_iter_step 10 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts "detailed_route: $markers violations left"
 check_antennas -report_file $build/reports/8_route_antenna.rpt

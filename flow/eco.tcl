@@ -48,7 +48,7 @@ if {$setup_fails || $hold_fails} {
     check_supplies
     global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
     puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
-    detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] router violations left"
     # The database is written before extraction, which drops the router's patches
     save_stage 9_eco

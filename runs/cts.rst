@@ -1,5 +1,5 @@
-Scan stitching and first clock tree
-===================================
+Scan stitching and clock tree
+=============================
 
 The three-lane placement (``5_place.odb`` of the main flow as it stood at 03:02, copied into
 ``build/stage6``) was stitched with ``flow/stitch.tcl`` and given a clock tree with ``flow/cts.tcl``.
@@ -122,3 +122,76 @@ Open problems
 - 9,651 hold buffers follow from that skew. They cost setup at SS, which ends at -204.7 ps.
 - The clock slew check was run on placement estimates only, at TT only. SS and FF slew, routing and
   sign-off timing were not run.
+
+Split gates and roots by gating depth
+-------------------------------------
+
+Cause
+~~~~~
+
+A histogram of the clock arrival at every register of the first tree, sorted by the number of clock
+gates above it, showed two causes. Gated subtrees of 3 to 392 registers got 3 to 12 buffer levels of
+their own, and the tree builder then delayed the 66 ungated registers behind 16 buffers to match the
+deepest of them. And each clock gate adds about 50 ps at SS that the tree builder, which balances the
+gates' clock pins like register pins, does not see, so registers behind two gates came about 120 ps
+after those behind one. Splitting the gates alone (``build/stage6`` copy, 20 registers a gate) gave
+this spread at SS on placement parasitics:
+
+.. code-block:: text
+
+   core_clk registers, no gate      66  arrival 328 to 352 ps
+   core_clk registers, one gate   4836  arrival 251 to 338 ps (median 275)
+   core_clk registers, two gates  5841  arrival 311 to 435 ps (median 399)
+
+Fix
+~~~
+
+``flow/gate_split.tcl`` clones every clock gate down to 16 registers or 4 gates, by recursive bisection
+of its sinks' locations, with registers and gates on separate clones, and places each clone at the
+centre of its sinks. ``flow/clock_roots.tcl`` gives each clock port three roots, each with its own tree:
+gates that drive gates or an SRAM clock, gates that drive registers, and ungated registers. The second
+and third roots start behind delay chains, which are lengthened or shortened after the tree is built
+until the mean arrival of each group is within 13 ps of the deepest group's. The SRAM gates are on the
+first root, so an SRAM clock arrives about one gate delay ahead of the registers.
+
+The tree builder then left the clock pins of the coarse and SRAM gates at up to 401 ps of slew at TT.
+Eight trials of the tree stage alone on the stitched placement (scratch folders, not kept) set the rest: ICGx4 and
+ICGx5 for the gates, sink clusters of 12 within 30 um, and ``repair_clock_nets -max_wire_length 40``,
+which buffered 49 long clock wires. ``configure_cts_characterization -max_slew`` and the macro
+clustering options changed nothing.
+
+Results
+~~~~~~~
+
+Run ``cts_split_roots`` (``make cts`` on the placement of 06:15, commit 8be4450). Figures are at SS
+and FF on placement parasitics, with the clock wires on M5. The clock slew is the placement estimate
+of ``scripts/clock_slew.tcl`` with the platform's clock wire resistance, at TT.
+
+.. code-block:: text
+
+   clock_roots: core_clk round 1, mean arrival by gating depth: 0: 356.4 ps 1: 365.8 ps 2: 363.6 ps
+   clock_roots: core_clk mid root behind 2 buffers, 2.2 ps from the deepest group
+   clock_roots: core_clk late root behind 5 buffers, 7.2 ps from the deepest group
+
+=================================== ============ ============ ============ ============
+Step                                setup WNS SS setup TNS SS hold WNS FF  hold TNS FF
+=================================== ============ ============ ============ ============
+stitched placement, ideal clocks    -32.7        -360.3       -3.4         -24.7
+tree, before repair                 -262.5       -12,146.6    -71.7        -38,635.1
+after setup and hold repair         -24.2        -180.3       +7.2         0.0
+=================================== ============ ============ ============ ============
+
+================================= ================= ==================
+Figure                            first tree        split gates, roots
+================================= ================= ==================
+clock gates                       211               889
+hold buffers                      9,651             7,469
+clock pins over 60 ps at TT       97                10
+worst clock pin slew at TT        254.8 ps          62.8 ps
+setup WNS after repair            -204.7 ps         -24.2 ps
+================================= ================= ==================
+
+The nine failing setup endpoints are the enables of one gate's nine clones (``_161497_``), whose
+enable now fans out nine times; global routing repairs them. The slew estimate still fails on ten gate
+clock pins at 60 to 63 ps. ``report_clock_skew`` counts the gates' clock pins as registers and reads
+230 ps, so the register arrivals are measured by ``scripts/clock_figures.tcl`` on the final layout.

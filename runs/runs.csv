@@ -8,3 +8,4 @@ place_abc_dch_nf_repair,placement with setup repair,3,96934,,58,-3.1,-15.5,,,,sy
 cts_tree_stage6,clock tree before repair,3,104056,15053.5,,-339.6,-77895.7,-139.2,,,cts.rst
 place_final,placement with setup repair,3,96211,14303.9,58,6.3,0.0,-6.9,,,place_final.rst
 cts_stage6,clock tree with setup and hold repair,3,121219,16308.3,62,-204.7,-14485.8,2.3,,,cts.rst
+cts_split_roots,clock tree with setup and hold repair,3,,,61,-24.2,-180.3,7.2,,,cts.rst

@@ -48,13 +48,13 @@ if {[info commands ord::get_db] ne ""} {
                 lappend macros [$master getName]
                 read_liberty $platform/lib/NLDM/[$master getName].lib
             }
-            lappend sinks "[$inst getName]/clk"
+            lappend sinks [list "[$inst getName]/clk" macro]
         } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
             set cell_area [expr {$cell_area + $area}]
             if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [$master getName]]} {
                 foreach term [$inst getITerms] {
                     if {[[$term getMTerm] getName] eq "CLK" && [$term getNet] ne "NULL"} {
-                        lappend sinks "[$inst getName]/CLK"
+                        lappend sinks [list "[$inst getName]/CLK" register]
                     }
                 }
             }
@@ -79,7 +79,8 @@ if {[info commands ord::get_db] ne ""} {
     # Clock arrival at each register and SRAM clock pin
     set out [open $result w]
     puts $out [list area $cell_area $macro_area $core_area]
-    foreach name $sinks {
+    foreach sink $sinks {
+        lassign $sink name kind
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} {
             fail "clock pin $name is unknown to the timer"
@@ -92,7 +93,7 @@ if {[info commands ord::get_db] ne ""} {
         if {![string is double -strict $arrival]} {
             fail "clock pin $name has no arrival ($arrival)"
         }
-        puts $out [list sink $name [get_name [lindex $clocks 0]] $arrival]
+        puts $out [list $kind $name [get_name [lindex $clocks 0]] $arrival]
     }
     close $out
     exit 0
@@ -154,11 +155,13 @@ foreach corner $corners {
         continue
     }
     set arrivals {}
+    set macros {}
     set file [open $result r]
     while {[gets $file line] >= 0} {
         switch [lindex $line 0] {
             area {lassign $line - cell_area macro_area core_area}
-            sink {dict lappend arrivals [lindex $line 2] [lindex $line 3]}
+            register {dict lappend arrivals [lindex $line 2] [lindex $line 3]}
+            macro {dict lappend macros [lindex $line 2] [lindex $line 3]}
         }
     }
     close $file
@@ -184,6 +187,11 @@ foreach corner $corners {
             $corner $clock [llength $values] $low $high $mean [expr {$high - $low}]]
         puts [format "FIGURE insertion_delay_max_ps_%s_%s %.1f" $corner $clock $high]
         puts [format "FIGURE clock_skew_ps_%s_%s %.1f" $corner $clock [expr {$high - $low}]]
+        if {[dict exists $macros $clock]} {
+            set values [dict get $macros $clock]
+            puts [format "clock_figures: %s %-9s %6d SRAM clock pins, arrival %.1f to %.1f ps against the registers' mean of %.1f ps" \
+                $corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+        }
     }
 }
 if {$failures} {

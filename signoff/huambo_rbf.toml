@@ -3,10 +3,13 @@
 include = "signoff/huambo_rbf.limits.toml"
 design = "design.json"
 
+# About 120,000 cells and nine SRAMs: every tool's time-out is tripled
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/10_final.odb"
+gds = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
