@@ -1,10 +1,10 @@
 Huambo-RBF sign-off scripts
 ===========================
 
-Huambo-RBF is signed off by the ``signoff`` command and by six scripts of its own. The scripts cover
+Huambo-RBF is signed off by the ``signoff`` command and by seven scripts of its own. The scripts cover
 what the command does not measure: the four-state reset behaviour of the control outputs, the share of
 clock-gated flip-flops, the share of SLVT cells, the idle and quarter-load power ratios, the slew on
-every pin of the clock network and the scan chains. Each script prints its figures as
+every pin of the clock network, utilization with clock insertion delay and skew, and the scan chains. Each script prints its figures as
 ``FIGURE name value`` lines and ends with one ``PASS`` or ``FAIL`` line. It exits with a non-zero status
 on a failure, and it fails when an input is missing, a tool ends with an error or a report line cannot
 be read.
@@ -20,6 +20,7 @@ gated_flops    flip-flops clocked only through a clock gate     at least 90%    
 vt_share       SLVT cells among standard cells                  at most 35%          netlist or database
 power_ratio    standard-cell power of idle and quarter runs     15% and 40% of full  netlist, SPEF
 clock_slew     slew at every pin of the clock network           SDC or 60 ps at TT   database, SPEF, SDCs
+clock_figures  utilization, clock insertion delay and skew      reported only        database, SPEF, SDC
 scan_shift     shift through every chain, balance, coverage     16 chains, within 1  netlist, chain file
 ============== ================================================ ==================== =====================
 
@@ -65,7 +66,7 @@ port, and fails below 90%.
 .. code-block:: sh
 
    tclsh scripts/gated_flops.tcl --netlist build/flow/1_synth.v
-   tclsh scripts/gated_flops.tcl --odb build/flow/6_final.odb
+   tclsh scripts/gated_flops.tcl --odb build/flow/10_final.odb
 
 Flip-flops are recognized by their ASAP7 cell names (``DFF*``, ``SDF*``), clock gates by ``ICG*``, and
 the clock path passes ``BUF*``, ``HB*``, ``INV*`` and ``CKINV*``. Latches, such as the scan lockup latches,
@@ -81,7 +82,7 @@ left out. A cell of another name fails the check. The limit is 35% SLVT.
 .. code-block:: sh
 
    tclsh scripts/vt_share.tcl --netlist build/flow/1_synth.v
-   tclsh scripts/vt_share.tcl --odb build/flow/6_final.odb
+   tclsh scripts/vt_share.tcl --odb build/flow/10_final.odb
 
 Power ratios
 ------------
@@ -108,7 +109,7 @@ the macro and pad groups. At least 95% of the pins must take their activity from
 .. code-block:: sh
 
    tclsh scripts/power_ratio.tcl --netlist build/flow/1_synth.v
-   tclsh scripts/power_ratio.tcl --odb build/flow/6_final.odb --spef build/flow/6_final.spef
+   tclsh scripts/power_ratio.tcl --odb build/flow/10_final.odb --spef build/flow/6_final.spef
 
 With ``--odb`` the script writes the database's netlist first. The simulation and the power analysis
 read a copy of the netlist taken at the start, so a new netlist from the flow cannot come between them.
@@ -137,7 +138,7 @@ applies at the typical corner, and the other corners are reported without a limi
 
 .. code-block:: sh
 
-   tclsh scripts/clock_slew.tcl --odb build/flow/6_final.odb --spef build/flow/6_final.spef \
+   tclsh scripts/clock_slew.tcl --odb build/flow/10_final.odb --spef build/flow/6_final.spef \
        --mode func=constraints/huambo_rbf_func.sdc --mode shift=constraints/huambo_rbf_shift.sdc
 
 Without ``--spef`` the wire parasitics are estimated from placement, which the report says. On a database
@@ -172,10 +173,36 @@ instance names as in the netlist without Verilog escapes:
 
 .. code-block:: sh
 
-   tclsh scripts/scan_shift.tcl --odb build/flow/6_final.odb --chains build/flow/scan_chains.txt
+   tclsh scripts/scan_shift.tcl --odb build/flow/10_final.odb --chains build/flow/scan_chains.txt
 
 The bench ties every other input to 0. ``--hold PORT=VALUE`` changes the resets' values and
 ``--clocks`` the shifted clocks.
+
+Utilization, insertion delay and skew
+-------------------------------------
+
+``scripts/clock_figures.tcl`` reads the final database with its SPEF at SS, TT and FF, one OpenROAD
+session a corner, with the functional SDC and propagated clocks. It reports the utilization (standard
+cells and SRAMs over the core area, without fill) and, for each clock, the range and mean of the clock
+arrival at every register clock pin, the skew as the difference between the latest and the earliest
+arrival, and the arrival at the SRAM clock pins against the registers' mean. The specification sets no
+limit on these figures, so the script fails only when a corner cannot be measured.
+
+.. code-block:: sh
+
+   tclsh scripts/clock_figures.tcl --odb build/flow/10_final.odb --spef build/flow/10_final.spef \
+       --sdc constraints/huambo_rbf_func.sdc
+
+Without ``--spef`` the wires are estimated from placement.
+
+Running them together
+---------------------
+
+``make signoff`` runs ``scripts/own_checks.sh`` on the final layout after the ``signoff`` command. It runs
+each script, prints its figures and verdict, and reads ``signoff/pending``. A script that fails is open
+when that file has a row whose key is the script's name (``fourstate``, ``gated_flops``, ``slvt_share``,
+``power_ratio``, ``clock_slew``, ``clock_figures``, ``scan_shift``). The run fails when a script fails
+without such a row, or passes while its row is still there. ``make own-checks`` runs the scripts alone.
 
 Bad inputs
 ----------
@@ -194,6 +221,7 @@ gated_flops       fixture with both clock gates replaced by buffers             
 vt_share          fixture with every cell moved to SLVT                            100.00% SLVT, FAIL
 power_ratio       fixture activity with an idle run as busy as the workload        idle 100.00%, FAIL
 clock_slew        fixture tree against a clock-path limit of 12 ps                 124 pins over at SS, FAIL
+clock_figures     a SPEF that does not exist, and a database cut short             FAIL in each
 scan_shift        chain 5 skipping a flop, a description one flop short,           FAIL in each
                   and unbalanced chains
 ================= ================================================================ =========================

@@ -9,6 +9,8 @@ read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/timing_summary.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 record_timing "routed, extracted"
@@ -46,7 +48,9 @@ if {$setup_fails || $hold_fails} {
     }
     check_placement -verbose
     check_supplies
-    global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+    # Let the incremental route end with local overflow around the new buffers, which stopped it with
+    # GRT-0116; detailed routing must then clear those places, and its violation count is reported.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_eco_congestion.rpt
     puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
     detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] router violations left"

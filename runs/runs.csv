@@ -9,3 +9,5 @@ cts_tree_stage6,clock tree before repair,3,104056,15053.5,,-339.6,-77895.7,-139.
 place_final,placement with setup repair,3,96211,14303.9,58,6.3,0.0,-6.9,,,place_final.rst
 cts_stage6,clock tree with setup and hold repair,3,121219,16308.3,62,-204.7,-14485.8,2.3,,,cts.rst
 cts_split_roots,clock tree with setup and hold repair,3,,,61,-24.2,-180.3,7.2,,,cts.rst
+route_first_grt,global route with setup and hold repair,3,106154,,61,-42.6,-995.6,0.4,0,,route.rst
+route_first,detailed route,3,106154,,61,,,,0,0,route.rst

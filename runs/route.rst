@@ -1,0 +1,60 @@
+Routing
+=======
+
+Run ``route_first`` is the first routing of Huambo-RBF: ``make global_route`` and ``make route`` on the
+clock tree of run ``cts_split_roots`` (commit 2f97fdf), with signals on M2 to M7 and the clock on M4 to M7.
+
+Global routing
+--------------
+
+``flow/global_route.tcl`` reduces the routing resources by 45% on M2, which carries most of the pin
+access, and by 25% on M3 to M7, as the platform does. The first pass left overflow, and the router's
+extra iterations removed it after seven rounds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              547434        325786           59.51%             0 /  0 /  0
+   M3             1032135        482812           46.78%             0 /  0 /  0
+   M4              794187        355614           44.78%             0 /  0 /  0
+   M5              819907        201709           24.60%             0 /  0 /  0
+   M6              584180        164596           28.18%             0 /  0 /  0
+   M7              623300         48164            7.73%             0 /  0 /  0
+   Total          4401143       1578681           35.87%             0 /  0 /  0
+
+Global-route parasitics are much worse than the placement estimate that the tree stage repaired against.
+Setup repair brought the slow corner back to +0.06 ps, and the hold repair that followed (244 buffers, 10 ps
+margin) cost setup again:
+
+================================ ============ ============ ============ ============
+Step                             setup WNS SS setup TNS SS hold WNS FF  hold TNS FF
+================================ ============ ============ ============ ============
+clock tree, after repair         -24.2        -180.3       +7.2         0.0
+global route                     -180.7       -11,076.4    -19.0        -904.2
+global route, after repair       -42.6        -995.6       +0.4         0.0
+================================ ============ ============ ============ ============
+
+After repair the design has 106,154 cells without taps and fill, 8,814 of them hold buffers, 0.3% SLVT
+and 61% utilization. The 96 failing setup endpoints are lane operand registers, output-stage registers
+and the enables of split clock gates, the worst at ``u_engine.g_lane[0].u_lane.a_imag[12]_reg/D``
+(-42.6 ps). They are left to the ECO on the routed layout.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` ran on 8 threads for 37 minutes, at up to 19 GB. The violations fell from
+43,649 after the first pass to 486 after the fourth and to none after the ninth:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43649.
+   [INFO DRT-0199]   Number of violations = 11611.
+   [INFO DRT-0199]   Number of violations = 11020.
+   [INFO DRT-0199]   Number of violations = 486.
+   [INFO DRT-0199]   Number of violations = 24.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed layout has 925,734 um of wire and 1,415,144 vias. ASAP7 has no antenna rules, so the antenna
+check has nothing to find.
