@@ -45,7 +45,11 @@ export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
 
 # Repair and routing
-export HOLD_MARGIN_PS := 10
+# Global-route parasitics read hold at FF about 38 ps better than extraction of the routed layout
+# (run route_first), so the hold repair there keeps a 40 ps margin.
+export HOLD_MARGIN_PS := 40
+# In-place repair of the routed layout; off, since its detailed routing broke the rerouted nets
+export ECO_REPAIR := 0
 ROUTE_THREADS := 8
 KLAYOUT ?= klayout
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -228,7 +232,7 @@ $(B)/hash/global_route: FORCE
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
-	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(ROUTE_THREADS))
+	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
 	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
 

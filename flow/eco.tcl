@@ -18,7 +18,10 @@ set setup_fails [sta::endpoint_violation_count max]
 set hold_fails [sta::endpoint_violation_count min]
 puts "eco: $setup_fails setup and $hold_fails hold endpoints failing before the ECO"
 
-if {$setup_fails || $hold_fails} {
+if {($setup_fails || $hold_fails) && !$::env(ECO_REPAIR)} {
+    puts "eco: in-place repair is off (ECO_REPAIR = 0); the failing endpoints go to sign-off as they are"
+    file copy -force $build/8_route.odb $build/9_eco.odb
+} elseif {$setup_fails || $hold_fails} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -26,6 +29,16 @@ if {$setup_fails || $hold_fails} {
         }
     }
     set before [llength [$block getInsts]]
+
+    # Record each cell's master and place, and each net's pin count, to find what the repair touches
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
     global_route -start_incremental
     if {$setup_fails} {
         repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterations 300
@@ -48,6 +61,40 @@ if {$setup_fails || $hold_fails} {
     }
     check_placement -verbose
     check_supplies
+
+    # Remove the wires of every net that reaches a new, resized or moved cell or changed its pins
+    # The detailed router keeps old wires, and with them it broke the connectivity of such nets.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {POWER GROUND} &&
+            (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+            dict set touched $name $net
+        }
+    }
+    set unwired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "eco: wires of $unwired nets removed for rerouting"
+
     # Let the incremental route end with local overflow around the new buffers, which stopped it with
     # GRT-0116; detailed routing must then clear those places, and its violation count is reported.
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_eco_congestion.rpt
