@@ -132,10 +132,15 @@ $(B)/5_place.odb: $(B)/5_1_global.odb $(B)/hash/place
 	@test -s $(B)/5_place.png
 	@cat $(B)/reports/5_place.txt
 
-# Placed layout picture for the documents
+# Layout pictures for the documents
 doc/images/placed.png: $(B)/5_place.odb
 	@mkdir -p $(@D)
 	cp $(B)/5_place.png $@
+
+doc/images/routed.png: $(B)/10_final.odb flow/image_routed.tcl
+	@mkdir -p $(@D)
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
+	    openroad -no_init -no_splash -gui flow/image_routed.tcl > $(B)/logs/10_final_image.log 2>&1 || { tail -5 $(B)/logs/10_final_image.log; exit 1; }
 
 # Floorplan and scan check on the placed design
 CHECK_ODB ?= $(B)/5_1_global.odb

@@ -77,5 +77,22 @@ Hand-off views
 --------------
 
 The hand-off set is the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final netlist,
-the SPEF and the SDC of each mode. The flow does not build them yet, because it stops at placement; until
-then the SDC files of the ``func`` and ``shift`` modes in ``constraints/`` are the only views you can take.
+the SPEF and the SDC of each mode. ``make views`` writes them into ``build/flow/views/``:
+
+============================== ============================================================
+File                           Content
+============================== ============================================================
+``huambo_rbf.gds``             layout, SRAM cells as empty instances of the kit's abstracts
+``huambo_rbf.lef``             abstract with pins and obstructions (from the TT session)
+``huambo_rbf_ss.lib``          timing model at SS, written in a session with SS alone loaded
+``huambo_rbf_tt.lib``          timing model at TT
+``huambo_rbf_ff.lib``          timing model at FF
+``huambo_rbf.v``               final netlist without supply pins
+``huambo_rbf.spef``            parasitics from the kit's extraction rules
+``huambo_rbf_func.sdc``        functional constraints
+``huambo_rbf_shift.sdc``       scan shift constraints
+============================== ============================================================
+
+The timing models are written without the SDC's driving cells, so that no arc carries the delay of a
+driver outside the macro. Each corner comes from its own session, because with several corners loaded
+the fast model took the slow clock-to-output delays.

@@ -64,7 +64,7 @@ proc chain_grow {port class} {
     set port_net [[$block findBTerm $port] getNet]
     set index [incr ::chain_serial]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::chain_cell] "clkchain_${port}_${class}_$index"]
-    set net [odb::dbNet_create $block "clkchain_${port}_${class}_$index"]
+    set net [odb::dbNet_create $block "clknet_chain_${port}_${class}_$index"]
     $net setSigType CLOCK
     set head [lindex [dict get $chains $port $class] 0]
     set head_input [$head findITerm A]
@@ -123,7 +123,7 @@ proc make_roots {ports initial} {
                 continue
             }
             set root [odb::dbInst_create $block [[ord::get_db] findMaster $::chain_cell] "clkroot_${port}_$class"]
-            set net [odb::dbNet_create $block "clkroot_${port}_$class"]
+            set net [odb::dbNet_create $block "clknet_root_${port}_$class"]
             $net setSigType CLOCK
             [$root findITerm A] connect $port_net
             [$root findITerm Y] connect $net

@@ -1,5 +1,4 @@
 # ECO on the routed layout: repair what the extracted timing still misses
-# Without a failing endpoint the routed database passes through unchanged.
 # Cells that were there before stay locked while the new and resized cells are legalized, the touched
 # nets are routed again incrementally, and detailed routing repairs the wires around them.
 source $::env(FLOW_DIR)/setup.tcl
@@ -12,6 +11,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-M7 0.25
 
+# Rename nets that share their name with a cell
+# Verilog has one name space for both, and the tree stage of runs up to cts_split_roots named the
+# delay chains' nets after their buffers.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new_name "${name}_net"
+        while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+            append new_name _
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from cells"
+
+# The database is written before extraction, which drops the router's patches
+save_stage 9_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 record_timing "routed, extracted"
 set setup_fails [sta::endpoint_violation_count max]
@@ -20,7 +38,6 @@ puts "eco: $setup_fails setup and $hold_fails hold endpoints failing before the 
 
 if {($setup_fails || $hold_fails) && !$::env(ECO_REPAIR)} {
     puts "eco: in-place repair is off (ECO_REPAIR = 0); the failing endpoints go to sign-off as they are"
-    file copy -force $build/8_route.odb $build/9_eco.odb
 } elseif {$setup_fails || $hold_fails} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -105,7 +122,5 @@ if {($setup_fails || $hold_fails) && !$::env(ECO_REPAIR)} {
     save_stage 9_eco
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     record_timing "after the ECO, extracted"
-} else {
-    file copy -force $build/8_route.odb $build/9_eco.odb
 }
 write_summary $build/reports/9_eco.txt

@@ -6,7 +6,7 @@ read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
 # Filler cells only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies

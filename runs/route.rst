@@ -58,3 +58,34 @@ Detailed routing
 
 The routed layout has 925,734 um of wire and 1,415,144 vias. ASAP7 has no antenna rules, so the antenna
 check has nothing to find.
+
+Extracted timing and the ECO
+----------------------------
+
+The ECO stage (``flow/eco.tcl``) extracts the routed layout with the kit's rules. Setup at SS met by
+96.2 ps, far better than global routing had it, and hold at FF missed on 185 endpoints:
+
+.. code-block:: text
+
+   routed, extracted: setup WNS 96.2 TNS 0.0 ps at SS, hold WNS -27.5 TNS -1034.8 ps at FF
+
+Its repair then inserted 301 hold buffers with the older cells locked, and the incremental global route
+stopped at once:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With ``-allow_congestion`` the route went on, but the detailed router passed 4.4 million violations at 80%
+of its first pass, and in the clean-clone copy of the same stage it stopped on broken nets:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net _000013_
+
+Removing the wires of every net that reaches a new or moved cell first found no wires to remove (the
+repair had already dropped them) and ended the same way. The cause was not found. Both runs were stopped.
+
+The hold repair at global routing therefore keeps a margin of 40 ps instead of 10, from the 27.5 ps miss
+plus the 0.4 ps left at global routing and some spare, and the in-place repair runs only with
+``ECO_REPAIR = 1``. Otherwise the ECO stage records the extracted timing and passes the routed layout on.

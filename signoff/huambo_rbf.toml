@@ -6,10 +6,14 @@ design = "design.json"
 # About 120,000 cells and nine SRAMs: every tool's time-out is tripled
 patience = 3
 
+# Flow folder, which a run on a copied layout can change with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/10_final.odb"
-gds = "build/flow/10_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/10_final.odb"
+gds = "$flow/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -62,3 +66,16 @@ reason = "request fields, held from the request until the acknowledgment returns
 scheme = "qualified"
 from = ["u_register_file.acc_rdata*", "u_register_file.acc_status*"]
 reason = "read data and status, held until the request falls, captured once the synchronized acknowledgment is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain 15 ends on a ring_clk flop; scan_out is read only in shift mode, where the tester clocks both domains from one shift clock, and is static in functional mode"
+
+# Scan lockup latch between the ring_clk and core_clk parts of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch that the stitching places where a scan chain passes from ring_clk to core_clk flops"
