@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, and again by a second reading of
 the plan. Each row below is a failing case that the reviews could show, with the fix that went into the
 specification and the bench run or flow run that covers it. Run names are those of the testbench
-(Huambo-RBF verification plan). The status column gives the state at the last landing. A run that passes was run on the committed RTL
-with ``signoff run --only design,bench,mutants,coverage``.
+(Huambo-RBF verification plan). The status column gives the state at the last landing. Bench results come from
+``signoff run --only design,bench,mutants,coverage`` on the committed RTL, layout results from the
+sign-off run ``signoff_first`` (Huambo-RBF runs).
 
 Findings of the first review
 ----------------------------
@@ -28,7 +29,8 @@ Findings of the first review
        products, the next column applied first. The schedule table gives the real figures.
      - Schedule table (Huambo-RBF algorithm); ``workload`` prints ``update_interval_cycles``, every run
        prints ``latency_cycles``; placed timing of the reciprocal square root at SS.
-     - schedule and bench met (latency 285, interval 286); placed timing open
+     - schedule and bench met (latency 285, interval 286); sign-off setup misses by 173.6 ps on the
+       working-file to lane paths (run ``signoff_first``)
    * - 2
      - R has 10 entries, four 64-bit banks hold 8 complex words, so a reflector with complex diagonals
        leaves two entries without storage.
@@ -59,7 +61,8 @@ Findings of the first review
      - Every gate enable register resets to open, and every coarse gate is forced open during reset.
      - ``reset_core``, ``reset_ring``, ``reset_both``; gate-level runs from random and all-ones starts;
        the four-state simulation
-     - bench and four-state runs pass; gate-level runs not yet made
+     - passes: bench, four-state on the RTL and the final netlist, and all 24 gate-level runs of
+       ``signoff_first``
    * - 6
      - A gate opened by the sequencer cannot anticipate ``snap_valid``, so the first beat after idle is
        lost and latency depends on arrival.
@@ -93,23 +96,26 @@ Findings of the first review
      - medium
      - Coarse gate on the reciprocal square root, enable-outermost coding, the ungated registers listed.
      - Gated-flop count on the synthesized and final netlists; idle power ratio
-     - 99.22% gated on the synthesized netlist; final netlist not yet built
+     - passes: 99.22% gated on the final layout, idle power 14.16% of full load
    * - 11
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the ICGs, so shift hold on gated flops is
        never repaired by the flow.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only the sign-off modes set them.
      - ``signoff`` timing in ``shift`` at FF; scan shift simulation
-     - constraints written; shift sign-off not yet run
+     - shift timed in ``signoff_first``: every scan flop clocked, the misses come from the reset ports
+       (open in the sign-off pending list)
    * - 12
      - SRAM control pins at the far end of the macro edge, behind a blockage, make the SRAM clock late and
        leave no room for hold buffers.
      - medium
      - Macros flipped in Y, soft channel blockages, capture registers and hold buffers at the channel
        mouths, SRAM clock one level above the leaves.
-     - Placement and clock-tree runs in runs/; floorplan check of macro orientation
-     - open: orientation checked on the placed design; the first clock tree brings the SRAM clock late,
-       not early (Huambo-RBF runs, clock tree record)
+     - Placement and clock-tree runs in runs/; floorplan check of macro orientation;
+       ``scripts/clock_figures.tcl`` on the final layout
+     - partly: the SRAM gates hang on their own early clock root (run ``cts_split_roots``), but on the
+       globally routed layout the SRAM clocks arrive at 318 to 397 ps against the registers' mean of
+       368 ps at SS, so not all of them are early; hold at the SRAM inputs is left to repair
 
 Cases of the second review
 --------------------------
@@ -147,7 +153,7 @@ Cases of the second review
      - The shift sign-off constraints time the flops behind the gates, and a missing clock on a scan flop
        fails sign-off.
      - ``signoff`` timing in ``shift``
-     - constraints written; shift sign-off not yet run
+     - shift timed in ``signoff_first`` with the gated flops clocked; reset-port misses open
    * - S4
      - Beats 1 to 3 corrected with one coefficient set and beat 4 with another when the estimator updates
        in between.
@@ -162,5 +168,6 @@ Cases of the second review
      - The tree is built against the slew limit at SS, and every clock-tree pin is measured at SS, TT and
        FF in both modes on the final layout.
      - Clock slew script in ``make signoff`` (after routing)
-     - open: the first clock tree fails the 60 ps limit at TT on 97 pins (Huambo-RBF runs, clock tree
-       record); SS and FF not measured yet
+     - open: the tree builder takes no slew target (``configure_cts_characterization -max_slew``
+       changed nothing), and on the final layout the tree with its long wires buffered still has
+       77 pins over 60 ps at TT (worst 76.1 ps, SS 99.2 ps), in the sign-off pending list

@@ -266,7 +266,8 @@ fullscale      285              none              0.10
 The same run caught 27 of the 30 mutants drawn over all modules (90 %, the bar is 85 %) and all 20 of the
 control draw, and reached 99.7 % of the lines (1212 of 1216) and 99.8 % of the branches (877 of 879). The
 stalls, coef, ring, tags, workload, reset and fullscale runs also passed with seeds 11 to 13 and random
-register starts, on the same build. No gate-level run has been made.
+register starts, on the same build. The sign-off run ``signoff_first`` (Huambo-RBF runs) ran all 24
+runs of the bench on the final netlist of the first routed layout, and every one passed.
 
 Mutants and coverage
 --------------------
@@ -305,6 +306,19 @@ reset (``huambo_mismatch_estimator``)           on the first reset edge, so from
                                                 designs load 0, and the formation stays idle throughout.
                                                 Only a core reset of one ``core_clk`` cycle would show it,
                                                 which the minimum reset length rules out.
+=============================================== ===========================================================
+
+The run ``signoff_first`` drew a new set of mutants, still within the bars, and two more survived. No
+better test has been written for them yet, and neither has been shown unobservable:
+
+=============================================== ===========================================================
+Mutant                                          State
+=============================================== ===========================================================
+bit 3 of ``-shift`` stuck at 0 in the           open: not analysed
+estimator rounding (``huambo_estimator_round``)
+``write_next`` inverted as the condition of     open: not analysed
+``write_exponent <= exponent_new``
+(``huambo_engine``)
 =============================================== ===========================================================
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an

@@ -11,3 +11,4 @@ cts_stage6,clock tree with setup and hold repair,3,121219,16308.3,62,-204.7,-144
 cts_split_roots,clock tree with setup and hold repair,3,,,61,-24.2,-180.3,7.2,,,cts.rst
 route_first_grt,global route with setup and hold repair,3,106154,,61,-42.6,-995.6,0.4,0,,route.rst
 route_first,detailed route,3,106154,,61,,,,0,0,route.rst
+signoff_first,final layout with sign-off,3,106154,15257.8,61,-173.6,-13950.0,-11.1,0,0,signoff_first.rst

@@ -8,53 +8,79 @@ eigenvectors. A loopback estimator measures the per-chain phase and amplitude mi
 configuration ring reaches the register file. The block is one flat ASAP7 macro, `huambo_rbf`, clocked at
 983.04 MHz, with nine SRAMs (eight `fakeram_256x64`, one `fakeram7_256x32`).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-It comes from the full-flow run `place_final` in `runs/runs.csv` (SRAM row along the north edge, standard
-cells below, no wires drawn).
+It shows the layout of run `signoff_first` (`runs/`): the SRAM row along the north edge, standard cells
+below, and the signal wires on M1 to M7 without the M8 and M9 supply mesh.
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass, the
-mutants and coverage checks pass, and the flow reaches detailed placement with setup met at the slow
-corner. Scan stitching and a first clock tree have run once but the tree does not close yet, and routing,
-GDS, the hand-off views and the full `signoff` run are still to come, so no figure below comes from a
-routed layout.
+**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass,
+and the flow now runs from synthesis to a routed, filled GDS with its hand-off views. The first whole
+`signoff` run (`signoff_first`, on the first routed layout) ends in `SIGNOFF FAIL`: DRC, LVS, routing,
+IR drop, power, gate-level simulation, equivalence to the synthesized netlist, coverage and mutants pass,
+while timing, slew, clock slew and skew, and the register match against the RTL miss, and two
+configuration entries that the run asked for were added afterwards. Every miss stands in
+`signoff/pending` with its figure. `make signoff` has not yet run to a verdict from a clean checkout.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 8f0c710, the last commit that changed `rtl/`. From here on an RTL change
+needs a reason from a report, a review or a failing test, given in its commit message and in the run
+record of the run that shows it. The outline is fixed with it: die 239.760 x 149.850 um, core
+237.600 x 147.690 um (35,091.1 um2), held by the flow's `DIE_SIZE` setting and stated in the
+specification's floorplan section.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | WNS +6.3 ps, TNS 0 after placement (ideal clocks, placement parasitics) | `runs/`, run `place_final` |
-| hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | +2.3 ps after the first clock tree and hold repair, on an earlier placement, with setup then at -204.7 ps | run `cts_stage6` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met after placement (worst ring path 4.6 ns of slack) | run `place_final` |
-| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff run --early`, CI |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -173.6 ps in `func` on 360 of 23,352 endpoints (flow extraction of the same layout: +96.2 ps) | `signoff_first` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -11.1 ps in `func` (2 endpoints, from `scan_in[14]`); -70.1 ps in `shift` (reset ports) | `signoff_first` |
+| scan shift at 100 MHz | slack >= 0 | setup -3.564 ns (2 endpoints) and hold -108.9 ps (7 endpoints) at SS, the worst from the reset ports | `signoff_first` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_first` |
+| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff_first` |
+| slew and capacitance | Liberty limits | 559 pins over 320 ps at SS (worst 852.6 ps) | `signoff_first` |
+| clock pin slew | 60 ps at TT | 76.1 ps, 67 of 10,928 pins over (own script: 77 of 13,171 network pins) | `signoff_first` |
+| clock insertion delay and skew | reported | `core_clk` registers 313.5 to 492.1 ps, skew 178.7 ps at SS; `ring_clk` skew 22.6 ps; port-register skew 55.3 ps against 50.9 ps | `scripts/clock_figures.tcl`, `signoff_first` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the twelve runs | bench, CI |
-| standard-cell idle power | <= 15% of full load | 2.82% (estimate) | `scripts/power_ratio.tcl` on the synthesized netlist of `place_final`, TT, no parasitics, ideal clocks |
-| quarter rate, estimator idle | <= 40% of full load | 22.61% (estimate) | same run |
-| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the synthesized netlist of `place_final` |
-| SLVT share of cells | <= 35% | 0.0% (synthesis maps to LVT and RVT) | run `place_final` |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | not run | |
-| starting utilization | 54% | 54% (core 237.600 x 147.690 um) | floorplan of `place_final`, `make check-floorplan` |
-| outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um | floorplan of `place_final` |
-| size | about 50,000 placed cells | 96,211 placed cells (90,156 synthesized) at `LANES` = 3 | run `place_final` |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage` |
-| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes (on an earlier placement) | `scripts/scan_shift.tcl`, run `cts_stage6` |
-| DRC, LVS, routing, full sign-off | SIGNOFF PASS | not run: no routed layout yet | |
+| bit-exact against the reference model | every update | every update of the twelve runs, on the RTL and on the final netlist | bench, `gatesim` in `signoff_first` |
+| standard-cell idle power | <= 15% of full load | 14.16% (2.382 of 16.825 mW) | `scripts/power_ratio.tcl` on the final netlist with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 31.96% (5.378 mW) | same run |
+| total power, sustained workload | reported | 27.7 mW, 14.8 mW of it the SRAMs at 1.5 mW each | `signoff_first`, TT |
+| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the final layout |
+| SLVT share of cells | <= 35% | 0.34% (357 of 106,154) | `scripts/vt_share.tcl` on the final layout |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.674% (4.7 mV) | `signoff_first` |
+| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_first` |
+| starting utilization | 54% | 54% at the floorplan; 60.9% after the tree, repair and routing | floorplan, `signoff_first` |
+| outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE` |
+| size | about 50,000 placed cells | 106,154 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_first` |
+| mutants | 26 of 30, 14 of 20 in control logic | pass, with five survivors listed | `signoff_first` |
+| coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage`, CI |
+| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_first` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_first` |
 
 ## Open items
 
-* Scan stitching (`make stitch`) and a first clock tree (`make cts`) exist but the tree does not close:
-  about 480 ps of skew on `core_clk`, the SRAM clocks late instead of early, and 97 clock pins over the
-  60 ps slew limit at TT (`runs/cts.rst`). Routing, fill, GDS, the ECO stage, the hand-off views and
-  `make signoff` are not built yet. IR drop, DRC and LVS have not been measured.
+* Timing at sign-off misses (`signoff/pending`). In `func` at SS the working-file read registers reach
+  the lane operand registers 173.6 ps late through chains of placement buffers, while the flow's own
+  extraction of the same layout reads +96.2 ps. The difference between the two is not traced yet. In
+  `shift` the reset ports miss against the shift clock, which the shift constraints have to change.
+* 559 data pins exceed the 320 ps slew limit at SS, and 67 clock pins exceed 60 ps at TT. The routed
+  layout gets no repair, because the ECO stage's in-place repair (hold buffers, incremental global and
+  detailed route) broke nets in two tries (`runs/route.rst`) and is switched off (`ECO_REPAIR = 0`).
+* The hold repair at global routing now keeps a 40 ps margin, since extraction read hold 27.5 ps worse
+  than global routing. No layout has been routed with that margin yet; `signoff_first` is the layout
+  routed with 10 ps, whose final stage ran in `build/first` from the commit that follows it.
+* The register match against the RTL fails on 72 registers of the reciprocal square root, while
+  gate-level simulation of the same netlist passes every bench run. Not traced yet.
+* Five mutants survive (two more than before, numbers 7 and 113); their tests are not written yet.
+* The scan chain that holds the `ring_clk` flops ends on one of them, which the crossing check needs
+  listed; a stitch order with the `ring_clk` flops first would end every chain on `core_clk`.
+* `make signoff` has not run from a clean checkout: the clean clone was stopped at global routing when
+  the hold margin changed.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
-  file with its six read ports and write merge (the largest unit), the three lanes and the pipelined
-  reciprocal square root with its 24-bit multipliers make up most of it. Neither padding nor a cut in
-  function was applied.
-* The power ratios are estimates from the synthesized netlist at TT without parasitics or clock tree.
-* Shift-mode timing has been read (every scan flop is clocked) but not run with a clock tree.
+  file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
+  make up most of it. Neither padding nor a cut in function was applied.
 
 ## Documents
 
@@ -64,7 +90,7 @@ routed layout.
 | `doc/interface.rst` | Ports, streams, ring frames, register map, resets, requests that meet |
 | `doc/algorithm.rst` | The update algorithm in fixed point and its schedule, step by step |
 | `doc/units.rst` | Input stage, loopback estimator, output stage, clock gating |
-| `doc/integration.rst` | Integration notes for the modem |
+| `doc/integration.rst` | Integration notes for the modem, with the hand-off views |
 | `doc/verification.rst` | Test plan of the testbench |
 | `doc/verification_scripts.rst` | The project's own sign-off scripts |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
@@ -85,11 +111,10 @@ make ci
 ```
 
 `make ci` runs the reference model's unit tests,
-`signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants`, the flow from synthesis through
-global placement, `signoff run --early` on the globally placed database, and the floorplan and scan check
-(which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls it. On a
-clean clone, `.ci/run` took 22 minutes on a quiet machine and 43 minutes while other runs shared it
-(run `place_final`).
+`signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
+through global placement, `signoff run --early` on the globally placed database, and the floorplan and
+scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
+it. On a clean clone with an empty HOME, `.ci/run` passed in 2,250 s (37 minutes) while two flow runs shared the machine (commit a80c33f).
 
 ## Building
 
@@ -102,10 +127,16 @@ clean clone, `.ci/run` took 22 minutes on a quiet machine and 43 minutes while o
 | `make global_place` | global placement in `build/flow/5_1_global.odb` |
 | `make place` | repaired and legal placement in `build/flow/5_place.odb` with its timing report |
 | `make stitch` | scan chains by location in `build/flow/6_stitch.odb`, checked by the shift script |
-| `make cts` | clock tree with setup and hold repair in `build/flow/7_cts.odb`, checked for clock slew (fails today) |
+| `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
+| `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
+| `make route` | detailed routing in `build/flow/8_route.odb` |
+| `make eco` | extracted timing of the routed layout, and the ECO stage, in `build/flow/9_eco.odb` |
+| `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
+| `make views` | hand-off views in `build/flow/views/` |
+| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks |
+| `make own-checks` | the own checks alone, on the final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
 | `make early` | sign-off of constraints and taps on the placed design |
-| `make ir` | static IR drop estimate of the placed design at the default activity |
 | `make ci` | the test command |
 
 A stage runs again when the content of its scripts, constraints, sources or settings changes, because
