@@ -308,8 +308,9 @@ reset (``huambo_mismatch_estimator``)           on the first reset edge, so from
                                                 which the minimum reset length rules out.
 =============================================== ===========================================================
 
-The run ``signoff_first`` drew a new set of mutants, still within the bars, and two more survived. No
-better test has been written for them yet, and neither has been shown unobservable:
+The mutant runs on the frozen RTL (in ``signoff_first`` and in the CI function run) pass the bars but
+report two further survivors. No better test has been written for them yet, and neither has been shown
+unobservable:
 
 =============================================== ===========================================================
 Mutant                                          State
