@@ -21,7 +21,7 @@ Check                     Result
 lock, size, design        pass
 bench, coverage, mutants  pass; five surviving mutants noted (7, 8, 10, 28, 113)
 gatesim                   pass, 24 of 24 runs on the final netlist
-equiv                     pass (synthesized against final netlist, ``scan_en`` = 0)
+equiv                     pass, compared with ``scan_en`` = 0
 rtl                       fail: 72 of 11,324 registers not proved equal to the RTL
 structure                 fail: the lockup latch ``scan_lockup_0`` was not listed
 crossings                 fail: chain 15's last flop (``ring_clk``) to ``scan_out[15]`` (``core_clk``)

@@ -11,12 +11,12 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 ![Routed layout](doc/images/routed.png)
 
 It shows the layout of run `signoff_first` (`runs/`): the SRAM row along the north edge, standard cells
-below, and the signal wires on M1 to M7 without the M8 and M9 supply mesh.
+below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 
 **Status: not signed off.** The RTL, the reference model and the testbench are complete and pass,
 and the flow now runs from synthesis to a routed, filled GDS with its hand-off views. The first whole
 `signoff` run (`signoff_first`, on the first routed layout) ends in `SIGNOFF FAIL`: DRC, LVS, routing,
-IR drop, power, gate-level simulation, equivalence to the synthesized netlist, coverage and mutants pass,
+IR drop, power, gate-level simulation, the `equiv` check, coverage and mutants pass,
 while timing, slew, clock slew and skew, and the register match against the RTL miss, and two
 configuration entries that the run asked for were added afterwards. Every miss stands in
 `signoff/pending` with its figure. `make signoff` has not yet run to a verdict from a clean checkout.
