@@ -114,7 +114,7 @@ make ci
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
-it. On a clean clone with an empty HOME, `.ci/run` passed in 2,250 s (37 minutes) while two flow runs shared the machine (commit a80c33f).
+it. On a clean clone with an empty HOME, `.ci/run` passed in 2,607 s (43 minutes, commit c0332d1), the timing-driven global placement taking most of it.
 
 ## Building
 
