@@ -45,9 +45,11 @@ export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
 
 # Repair and routing
-# Global-route parasitics read hold at FF about 38 ps better than extraction of the routed layout
-# (run route_first), so the hold repair there keeps a 40 ps margin.
-export HOLD_MARGIN_PS := 40
+# Sign-off of the layout repaired with a 10 ps margin (run signoff_first) found hold met at every
+# register and missed only from a scan input port, which the flow constraints now cover with a
+# margin of their own. A margin of 40 ps put 14,996 endpoints into hold repair, which did not end in
+# 30 minutes.
+export HOLD_MARGIN_PS := 15
 # In-place repair of the routed layout; off, since its detailed routing broke the rerouted nets
 export ECO_REPAIR := 0
 ROUTE_THREADS := 8

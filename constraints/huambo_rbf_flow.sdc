@@ -26,17 +26,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# Input ports' hold is repaired against inputs that change 30 ps before the reference register's
+# clock: routing added 11 ps to a scan input's hold miss after repair at global route (run
+# signoff_first), and long port nets change the most.
+set port_hold_margin 30
+
 # Snapshot stream
 set snapshot [get_ports {snap_valid snap_data* snap_tag*}]
 set_input_delay {*}$core -max 410 $snapshot
-set_input_delay {*}$core -min 0 $snapshot
+set_input_delay {*}$core -min -$port_hold_margin $snapshot
 set_output_delay {*}$core -max 410 [get_ports snap_ready]
 set_output_delay {*}$core -min 0 [get_ports snap_ready]
 
 # Loopback stream
 set loopback [get_ports {lb_valid lb_data*}]
 set_input_delay {*}$core -max 510 $loopback
-set_input_delay {*}$core -min 0 $loopback
+set_input_delay {*}$core -min -$port_hold_margin $loopback
 
 # Eigenvector stream
 set eigenvectors [get_ports {eig_valid eig_data* eig_tag*}]
@@ -47,14 +52,14 @@ set_output_delay {*}$core -min 0 $eigenvectors
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring -max 3300 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min -$port_hold_margin $ring_inputs
 set_output_delay {*}$ring -max 3300 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports at 40% of the core period
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$core -max 406.9 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$core -min -$port_hold_margin $scan_inputs
 set_output_delay {*}$core -max 406.9 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

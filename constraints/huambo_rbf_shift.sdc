@@ -40,9 +40,12 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Every port at 40% of the shift period
-set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
+# In scan mode the reset ports drive the reset trees directly, the register-file side of the ring
+# access included, so both count as core inputs: ring_rst_n reaches core_clk registers as well as
+# ring_clk ones, and both clocks come from the one tester edge.
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set core_inputs [get_ports {core_rst_n snap_valid snap_data* snap_tag* lb_valid lb_data* scan_en scan_in*}]
+set core_inputs [get_ports {core_rst_n ring_rst_n snap_valid snap_data* snap_tag* lb_valid lb_data* scan_en scan_in*}]
 set core_outputs [get_ports {snap_ready eig_valid eig_data* eig_tag* scan_out*}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -52,6 +55,11 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# The crossing bounds below start at clocks, so they would also take in the reset ports' paths to
+# the synchronizers. A bound from the ports themselves takes precedence and gives those paths the
+# shift period that every other input path has.
+set_max_delay 10000 -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core crossing
 # Functional crossings carry no data in shift, so they keep their functional bounds here, with no

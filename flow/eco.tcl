@@ -30,7 +30,7 @@ puts "eco: $renamed nets renamed apart from cells"
 
 # The database is written before extraction, which drops the router's patches
 save_stage 9_eco
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_and_read $build/9_eco_routed.spef
 record_timing "routed, extracted"
 set setup_fails [sta::endpoint_violation_count max]
 set hold_fails [sta::endpoint_violation_count min]
@@ -120,7 +120,7 @@ if {($setup_fails || $hold_fails) && !$::env(ECO_REPAIR)} {
     puts "eco: [drt::detailed_route_num_drvs] router violations left"
     # The database is written before extraction, which drops the router's patches
     save_stage 9_eco
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_and_read $build/9_eco.spef
     record_timing "after the ECO, extracted"
 }
 write_summary $build/reports/9_eco.txt

@@ -20,7 +20,6 @@ write_sdc -no_timestamp $build/10_final.sdc
 
 # Extracted timing with the kit's extraction rules
 source $::env(FLOW_DIR)/timing_summary.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_final.spef
+extract_and_read $build/10_final.spef
 record_timing "final, extracted"
 write_summary $build/reports/10_final.txt

@@ -83,3 +83,13 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     puts "Wrote $::build/$name.odb"
 }
+
+# Extract the routed layout and time it from the written SPEF
+# With the two corners of these sessions loaded, extract_parasitics gives the slow corner almost no
+# wire load (run signoff_first: +96.2 ps of setup where the same layout's SPEF reads -173.6 ps), so the
+# SPEF is written and read back for every corner.
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
