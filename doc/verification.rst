@@ -241,33 +241,43 @@ both             as for the ring reset, and the read after the resets gives 0
 Results on the RTL
 ------------------
 
-The figures below come from the sign-off run ``signoff run signoff/huambo_rbf.toml --only
-design,bench,mutants,coverage``, in which Verilator 5.046 built the bench on the RTL with ``LANES`` = 3 and
-ran the plusargs above at 1.01725 ns. Every run passed. The CPU time is the one that Verilator reports for
-the run, 6.97 s in all against the 40 s that sign-off allows.
+The figures below come from run ``verify_frozen``, the sign-off run ``signoff run
+signoff/huambo_rbf.toml --only design,bench,mutants,coverage`` on the frozen RTL, in which Verilator 5.046 built the bench with
+``LANES`` = 3 and ran the plusargs above at 1.01725 ns. Every run passed. The CPU time is the one that
+Verilator reports for the run, 8.52 s in all against the 40 s that sign-off allows.
 
 ============== ================ ================= ======================
 Run            ``latency``      ``interval``      CPU time (s)
 ============== ================ ================= ======================
-workload       285              286               0.31
-idle           none             none              0.08
-quarter        285              none              0.17
-repeat         285              none              0.07
-tags           285              none              0.07
-stalls         285              none              0.11
-coef           285              none              0.17
-ring           285              none              0.42
-reset_core     285              none              2.49
-reset_ring     285              none              2.22
-reset_both     285              none              0.78
-fullscale      285              none              0.10
+workload       285              286               0.45
+idle           none             none              0.16
+quarter        285              none              0.32
+repeat         285              none              0.10
+tags           285              none              0.10
+stalls         285              none              0.18
+coef           285              none              0.28
+ring           285              none              0.59
+reset_core     285              none              2.80
+reset_ring     285              none              1.69
+reset_both     285              none              1.58
+fullscale      285              none              0.27
 ============== ================ ================= ======================
 
-The same run caught 27 of the 30 mutants drawn over all modules (90 %, the bar is 85 %) and all 20 of the
-control draw, and reached 99.7 % of the lines (1212 of 1216) and 99.8 % of the branches (877 of 879). The
-stalls, coef, ring, tags, workload, reset and fullscale runs also passed with seeds 11 to 13 and random
-register starts, on the same build. The sign-off run ``signoff_first`` (Huambo-RBF runs) ran all 24
-runs of the bench on the final netlist of the first routed layout, and every one passed.
+The same run reported these results for the mutants and coverage:
+
+================== ===================================================================================
+Check              Result as printed
+================== ===================================================================================
+mutants, all       86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+mutants, control   95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+lines              99.673 % (at least 90), 1220 of 1224 covered
+branches           99.774 % (at least 90), 883 of 885 covered
+================== ===================================================================================
+
+On the build of an earlier run of the same command, the stalls, coef, ring, tags, workload, reset and
+fullscale runs also passed with seeds 11 to 13 and random register starts. The sign-off run
+``signoff_first`` (Huambo-RBF runs) ran all 24 runs of the bench on the final netlist of the first routed
+layout, and every one passed.
 
 Mutants and coverage
 --------------------
@@ -286,7 +296,9 @@ the scan bypass of the core reset in the ring   the ring accesses with ``scan_mo
 the load enable of the ring node's result       the busy answers at 12 ns in ``ring``
 =============================================== ===========================================================
 
-The mutants below survive every run, and no input within the interface can show them at a port.
+The mutants below survive every run, and no input within the interface can show them at a port. Each
+argument covers the states that the ports can reach after a reset, since ``scan_out`` is tied low in the
+RTL.
 
 =============================================== ===========================================================
 Mutant                                          Why no port shows it
@@ -306,21 +318,26 @@ reset (``huambo_mismatch_estimator``)           on the first reset edge, so from
                                                 designs load 0, and the formation stays idle throughout.
                                                 Only a core reset of one ``core_clk`` cycle would show it,
                                                 which the minimum reset length rules out.
+bit 3 of ``-shift`` stuck at 0 in the rounding  The shift count is loaded only in the SCALE step of the
+of the imaginary part of an estimator           formation, limited to -3 to 32, and after a reset every
+coefficient (``huambo_estimator_round``)        ROUND step follows the SCALE step of its own chain. A left
+                                                shift is taken only for a count of 0 or below, so
+                                                ``-shift`` is 0 to 3 there and its bit 3 is already 0. A
+                                                reset sets the measured coefficients to 1.0, so a ROUND
+                                                step before the first reset leaves nothing behind.
+``write_next`` inverted as the load condition   The register is read only by the status write, in the step
+of ``write_exponent`` (``huambo_engine``)       after ``ctx_wr``. The mutant loads it in every step except
+                                                the ``ctx_wr`` step, so it writes the new exponent of the
+                                                step before. That exponent changes only at EXPSET, early in
+                                                the update, and at a reset edge. A reset edge clears
+                                                ``running``, and the first word of the schedule carries no
+                                                ``ctx_wr``, so no ``ctx_wr`` issues in the step after it.
+                                                Both designs write the same status word.
 =============================================== ===========================================================
 
-The mutant runs on the frozen RTL (in ``signoff_first`` and in the CI function run) pass the bars but
-report two further survivors. No better test has been written for them yet, and neither has been shown
-unobservable:
-
-=============================================== ===========================================================
-Mutant                                          State
-=============================================== ===========================================================
-bit 3 of ``-shift`` stuck at 0 in the           open: not analysed
-estimator rounding (``huambo_estimator_round``)
-``write_next`` inverted as the condition of     open: not analysed
-``write_exponent <= exponent_new``
-(``huambo_engine``)
-=============================================== ===========================================================
+Run ``verify_frozen`` reports these five survivors and no others, the last two as numbers 7 and 113 of
+its draws. Both of these were also run through the whole bench on mutated copies of the RTL, and every
+run passed. The arguments rest on the RTL as read, and no formal proof of them is kept with the project.
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below

@@ -54,7 +54,7 @@ specification's floorplan section.
 | starting utilization | 54% | 54% at the floorplan; 60.9% after the tree, repair and routing | floorplan, `signoff_first` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE` |
 | size | about 50,000 placed cells | 106,154 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_first` |
-| mutants | 26 of 30, 14 of 20 in control logic | pass, with five survivors listed | `signoff_first` |
+| mutants | 26 of 30, 19 of 20 in control logic | pass, with five survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_first` |
 | coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage`, CI |
 | scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_first` |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_first` |
@@ -73,7 +73,6 @@ specification's floorplan section.
   routed with 10 ps, whose final stage ran in `build/first` from the commit that follows it.
 * The register match against the RTL fails on 72 registers of the reciprocal square root, while
   gate-level simulation of the same netlist passes every bench run. Not traced yet.
-* Five mutants survive (two more than before, numbers 7 and 113); their tests are not written yet.
 * The scan chain that holds the `ring_clk` flops ends on one of them, which the crossing check needs
   listed; a stitch order with the `ring_clk` flops first would end every chain on `core_clk`.
 * `make signoff` has not run from a clean checkout: the clean clone was stopped at global routing when
