@@ -50,8 +50,11 @@ export GATE_MAX_GATES := 4
 # margin of their own. A margin of 40 ps put 14,996 endpoints into hold repair, which did not end in
 # 30 minutes.
 export HOLD_MARGIN_PS := 15
-# In-place repair of the routed layout; off, since its detailed routing broke the rerouted nets
-export ECO_REPAIR := 0
+# In-place repair of the routed layout, on its extracted parasitics
+# The ECO's hold margin is small, since it times the same SPEF as sign-off; 15 ps put 3,503
+# endpoints into hold repair there.
+export ECO_REPAIR := 1
+export ECO_HOLD_MARGIN_PS := 5
 ROUTE_THREADS := 8
 KLAYOUT ?= klayout
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -239,7 +242,7 @@ $(B)/hash/global_route: FORCE
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
-	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
+	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
 	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
 
