@@ -62,8 +62,10 @@ check has nothing to find.
 Extracted timing and the ECO
 ----------------------------
 
-The ECO stage (``flow/eco.tcl``) extracts the routed layout with the kit's rules. Setup at SS met by
-96.2 ps, far better than global routing had it, and hold at FF missed on 185 endpoints:
+The ECO stage (``flow/eco.tcl``) extracts the routed layout with the kit's rules. It read setup at SS met
+by 96.2 ps and hold at FF missed on 185 endpoints. The setup figure is wrong. In a session with two
+corners the extraction left the SS corner almost without wire load, and the same layout's SPEF, read back,
+gives sign-off's -173.6 ps (``runs/eco.rst``):
 
 .. code-block:: text
 
@@ -86,6 +88,8 @@ of its first pass, and in the clean-clone copy of the same stage it stopped on b
 Removing the wires of every net that reaches a new or moved cell first found no wires to remove (the
 repair had already dropped them) and ended the same way. The cause was not found. Both runs were stopped.
 
-The hold repair at global routing therefore keeps a margin of 40 ps instead of 10, from the 27.5 ps miss
-plus the 0.4 ps left at global routing and some spare, and the in-place repair runs only with
-``ECO_REPAIR = 1``. Otherwise the ECO stage records the extracted timing and passes the routed layout on.
+The hold repair at global routing was then given a margin of 40 ps instead of 10, from the 27.5 ps miss
+plus the 0.4 ps left at global routing and some spare, and the in-place repair was switched off. Sign-off
+of the same layout (``runs/signoff_first.rst``) found register hold met with 10 ps, and a 40 ps margin put
+14,996 endpoints into a hold repair that did not end in 30 minutes, so the margin went back to 15 ps, with
+30 ps on input ports. The in-place repair that followed is in ``runs/eco.rst``.

@@ -12,3 +12,4 @@ cts_split_roots,clock tree with setup and hold repair,3,,,61,-24.2,-180.3,7.2,,,
 route_first_grt,global route with setup and hold repair,3,106154,,61,-42.6,-995.6,0.4,0,,route.rst
 route_first,detailed route,3,106154,,61,,,,0,0,route.rst
 signoff_first,final layout with sign-off,3,106154,15257.8,61,-173.6,-13950.0,-11.1,0,0,signoff_first.rst
+eco_first,ECO with full reroute,3,106524,,61,-139.0,-5176.6,-42.7,0,0,eco.rst
