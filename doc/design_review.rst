@@ -6,7 +6,7 @@ the plan. Each row below is a failing case that the reviews could show, with the
 specification and the bench run or flow run that covers it. Run names are those of the testbench
 (Huambo-RBF verification plan). The status column gives the state at the last landing. Bench results come from
 ``signoff run --only design,bench,mutants,coverage`` on the committed RTL, layout results from the
-sign-off run ``signoff_first`` (Huambo-RBF runs).
+sign-off run ``signoff_clean``, which rebuilt the layout from a clean checkout (Huambo-RBF runs).
 
 Findings of the first review
 ----------------------------
@@ -29,8 +29,8 @@ Findings of the first review
        products, the next column applied first. The schedule table gives the real figures.
      - Schedule table (Huambo-RBF algorithm); ``workload`` prints ``update_interval_cycles``, every run
        prints ``latency_cycles``; placed timing of the reciprocal square root at SS.
-     - schedule and bench met (latency 285, interval 286); sign-off setup misses by 173.6 ps on the
-       working-file to lane paths (run ``signoff_first``)
+     - schedule and bench met (latency 285, interval 286); sign-off setup misses by 120.9 ps on the
+       working-file to lane paths (run ``signoff_clean``)
    * - 2
      - R has 10 entries, four 64-bit banks hold 8 complex words, so a reflector with complex diagonals
        leaves two entries without storage.
@@ -62,7 +62,7 @@ Findings of the first review
      - ``reset_core``, ``reset_ring``, ``reset_both``; gate-level runs from random and all-ones starts;
        the four-state simulation
      - passes: bench, four-state on the RTL and the final netlist, and all 24 gate-level runs of
-       ``signoff_first``
+       ``signoff_clean``
    * - 6
      - A gate opened by the sequencer cannot anticipate ``snap_valid``, so the first beat after idle is
        lost and latency depends on arrival.
@@ -103,8 +103,8 @@ Findings of the first review
      - medium
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only the sign-off modes set them.
      - ``signoff`` timing in ``shift`` at FF; scan shift simulation
-     - shift timed in ``signoff_first``: every scan flop clocked, the misses come from the reset ports
-       (open in the sign-off pending list)
+     - shift timed in ``signoff_clean``: every scan flop clocked, setup met; hold misses on scan-shift
+       paths after the ECO (open in the sign-off pending list)
    * - 12
      - SRAM control pins at the far end of the macro edge, behind a blockage, make the SRAM clock late and
        leave no room for hold buffers.
@@ -153,7 +153,7 @@ Cases of the second review
      - The shift sign-off constraints time the flops behind the gates, and a missing clock on a scan flop
        fails sign-off.
      - ``signoff`` timing in ``shift``
-     - shift timed in ``signoff_first`` with the gated flops clocked; reset-port misses open
+     - shift timed in ``signoff_clean`` with the gated flops clocked; setup met, hold misses open
    * - S4
      - Beats 1 to 3 corrected with one coefficient set and beat 4 with another when the estimator updates
        in between.

@@ -277,7 +277,8 @@ branches           99.774 % (at least 90), 883 of 885 covered
 On the build of an earlier run of the same command, the stalls, coef, ring, tags, workload, reset and
 fullscale runs also passed with seeds 11 to 13 and random register starts. The sign-off run
 ``signoff_first`` (Huambo-RBF runs) ran all 24 runs of the bench on the final netlist of the first routed
-layout, and every one passed.
+layout, and every one passed. So did all 24 in ``signoff_clean``, on the layout rebuilt from a clean
+checkout.
 
 Mutants and coverage
 --------------------

@@ -13,3 +13,9 @@ route_first_grt,global route with setup and hold repair,3,106154,,61,-42.6,-995.
 route_first,detailed route,3,106154,,61,,,,0,0,route.rst
 signoff_first,final layout with sign-off,3,106154,15257.8,61,-173.6,-13950.0,-11.1,0,0,signoff_first.rst
 eco_first,ECO with full reroute,3,106524,,61,-139.0,-5176.6,-42.7,0,0,eco.rst
+signoff_clean_place,placement with setup repair,3,96263,14306.6,58,2.5,0.0,-30.0,,,signoff_clean.rst
+signoff_clean_cts,clock tree with setup and hold repair,3,,,61,-39.6,-325.6,7.2,,,signoff_clean.rst
+signoff_clean_grt,global route with setup and hold repair,3,108339,,61,-169.9,-556.1,1.3,0,,signoff_clean.rst
+signoff_clean_route,detailed route extracted,3,108339,,61,-126.3,-5346.5,-3.5,0,0,signoff_clean.rst
+signoff_clean_eco,ECO with full reroute,3,108522,,61,-120.9,-6908.7,-52.2,0,0,signoff_clean.rst
+signoff_clean,final layout with sign-off,3,108522,15448.0,61,-120.9,-6931.0,-53.9,0,0,signoff_clean.rst

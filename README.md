@@ -10,16 +10,17 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the layout of run `signoff_first` (`runs/`): the SRAM row along the north edge, standard cells
+It shows the layout of run `signoff_clean` (`runs/`): the SRAM row along the north edge, standard cells
 below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass,
-and the flow now runs from synthesis to a routed, filled GDS with its hand-off views. The first whole
-`signoff` run (`signoff_first`, on the first routed layout) ends in `SIGNOFF FAIL`: DRC, LVS, routing,
-IR drop, power, gate-level simulation, the `equiv` check, coverage and mutants pass,
-while timing, slew, clock slew and skew, and the register match against the RTL miss, and two
-configuration entries that the run asked for were added afterwards. Every miss stands in
-`signoff/pending` with its figure. `make signoff` has not yet run to a verdict from a clean checkout.
+**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass.
+`make signoff` has run from a clean checkout (commit fe74095, run `signoff_clean`) through synthesis,
+scan, placement, clock tree, routing, the ECO, fill, GDS and the hand-off views to the sign-off verdict
+in both modes, `SIGNOFF FAIL`. DRC, LVS, the grid, gate-level simulation, `equiv`, coverage,
+mutants and crossings pass. Setup in `func`, hold in both modes, slew, clock slew and skew, and the
+register match against the RTL miss, and each stands in `signoff/pending` with its figure. The one
+check that failed outside that list is `record`, because `runs/signoff.csv` still held the figures of
+the earlier layout; it was renewed from the same layout with `signoff run --only ... --record`.
 
 ## RTL freeze and outline
 
@@ -33,50 +34,53 @@ specification's floorplan section.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -173.6 ps in `func` on 360 of 23,352 endpoints (flow extraction of the same layout: +96.2 ps) | `signoff_first` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -11.1 ps in `func` (2 endpoints, from `scan_in[14]`); -70.1 ps in `shift` (reset ports) | `signoff_first` |
-| scan shift at 100 MHz | slack >= 0 | setup -3.564 ns (2 endpoints) and hold -108.9 ps (7 endpoints) at SS, the worst from the reset ports | `signoff_first` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_first` |
-| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff_first` |
-| slew and capacitance | Liberty limits | 559 pins over 320 ps at SS (worst 852.6 ps) | `signoff_first` |
-| clock pin slew | 60 ps at TT | 76.1 ps, 67 of 10,928 pins over (own script: 77 of 13,171 network pins) | `signoff_first` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -120.9 ps in `func` on 223 of 23,352 endpoints (TNS -6.931 ns) | `signoff_clean` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -53.9 ps on 149 endpoints in both modes, mostly scan-shift paths (12 endpoints miss at SS) | `signoff_clean` |
+| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_clean` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_clean` |
+| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff_clean` |
+| slew and capacitance | Liberty limits | 186 pins over 320 ps at SS (73 at TT, 58 at FF), worst 840 ps | `signoff_clean` |
+| clock pin slew | 60 ps at TT | 106.5 ps, 100 of 10,928 pins over | `signoff_clean` |
 | clock insertion delay and skew | reported | `core_clk` registers 313.5 to 492.1 ps, skew 178.7 ps at SS; `ring_clk` skew 22.6 ps; port-register skew 55.3 ps against 50.9 ps | `scripts/clock_figures.tcl`, `signoff_first` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the twelve runs, on the RTL and on the final netlist | bench, `gatesim` in `signoff_first` |
+| bit-exact against the reference model | every update | every update of the twelve runs, on the RTL and on the final netlist | bench, `gatesim` in `signoff_clean` |
 | standard-cell idle power | <= 15% of full load | 14.16% (2.382 of 16.825 mW) | `scripts/power_ratio.tcl` on the final netlist with SPEF, TT |
 | quarter rate, estimator idle | <= 40% of full load | 31.96% (5.378 mW) | same run |
-| total power, sustained workload | reported | 27.7 mW, 14.8 mW of it the SRAMs at 1.5 mW each | `signoff_first`, TT |
-| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the final layout |
-| SLVT share of cells | <= 35% | 0.34% (357 of 106,154) | `scripts/vt_share.tcl` on the final layout |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.674% (4.7 mV) | `signoff_first` |
-| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_first` |
-| starting utilization | 54% | 54% at the floorplan; 60.9% after the tree, repair and routing | floorplan, `signoff_first` |
+| total power, sustained workload | reported | 28.0 mW, 14.8 mW of it the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_clean`, TT |
+| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the final layout of `signoff_clean` |
+| SLVT share of cells | <= 35% | 0.62% (674 of 108,522) | `scripts/vt_share.tcl` on the final layout of `signoff_clean` |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.674% (4.72 mV) on VSS, 0.547% on VDD (estimate, as above) | `signoff_clean` |
+| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_clean` |
+| starting utilization | 54% | 54% at the floorplan; 61% after the tree, repair, routing and the ECO | floorplan, `signoff_clean` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE` |
-| size | about 50,000 placed cells | 106,154 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_first` |
-| mutants | 26 of 30, 19 of 20 in control logic | pass, with five survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_first` |
+| size | about 50,000 placed cells | 108,522 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_clean` |
+| mutants | 26 of 30, 19 of 20 in control logic | pass, with five survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_clean` |
 | coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage`, CI |
 | scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_first` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_first` |
+| register match against the RTL | every register | 72 of 11,324 registers not proved, after synthesis set 60 constant register bits to constants | `signoff_clean` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_clean` |
 
 ## Open items
 
-* Timing at sign-off misses (`signoff/pending`). In `func` at SS the working-file read registers reach
-  the lane operand registers 173.6 ps late through chains of placement buffers, while the flow's own
-  extraction of the same layout reads +96.2 ps. The difference between the two is not traced yet. In
-  `shift` the reset ports miss against the shift clock, which the shift constraints have to change.
-* 559 data pins exceed the 320 ps slew limit at SS, and 67 clock pins exceed 60 ps at TT. The routed
-  layout gets no repair, because the ECO stage's in-place repair (hold buffers, incremental global and
-  detailed route) broke nets in two tries (`runs/route.rst`) and is switched off (`ECO_REPAIR = 0`).
-* The hold repair at global routing now keeps a 40 ps margin, since extraction read hold 27.5 ps worse
-  than global routing. No layout has been routed with that margin yet; `signoff_first` is the layout
-  routed with 10 ps, whose final stage ran in `build/first` from the commit that follows it.
-* The register match against the RTL fails on 72 registers of the reciprocal square root, while
-  gate-level simulation of the same netlist passes every bench run. Not traced yet.
+* Setup in `func` misses by 120.9 ps at SS on 223 endpoints. The working-file read registers sit about
+  100 um from the lane operand registers that they feed, and the repair after global routing and in
+  the ECO cannot buffer the distance away. The flow estimate before the ECO read -126.3 ps.
+* The ECO on the routed layout (`runs/eco.rst`, `runs/signoff_clean.rst`) made hold worse. Before it
+  the extracted layout missed hold on one endpoint by 3.5 ps; after it, sign-off finds -53.9 ps on 149
+  endpoints, mostly scan-shift paths into flops whose clock arrives about 90 ps after the launching
+  flop's. The ECO upsizes 40 clock drivers and reroutes every net, the clock nets included, because the
+  detailed router broke on kept wires. Which of the two moved the clock is not traced yet. Keeping the
+  clock wires through the reroute and timing hold after it are the next changes.
+* 186 data pins exceed the 320 ps slew limit at SS, most of them working-file read registers, and
+  clock pins exceed 60 ps at TT (`signoff/pending`).
+* The register match against the RTL fails on 72 registers of the reciprocal square root. Synthesis
+  (`opt -full`) proves 60 register bits constant and replaces them with their constants, while the
+  check starts those RTL registers from any value, so the registers that they feed differ.
+  Gate-level simulation of the same netlist passes every bench run. Keeping those flops in synthesis
+  or removing them from the RTL needs a full rebuild.
 * The scan chain that holds the `ring_clk` flops ends on one of them, which the crossing check needs
   listed; a stitch order with the `ring_clk` flops first would end every chain on `core_clk`.
-* `make signoff` has not run from a clean checkout: the clean clone was stopped at global routing when
-  the hold margin changed.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
