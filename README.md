@@ -40,13 +40,13 @@ specification's floorplan section.
 | `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_clean` |
 | port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff_clean` |
 | slew and capacitance | Liberty limits | 186 pins over 320 ps at SS (73 at TT, 58 at FF), worst 840 ps | `signoff_clean` |
-| clock pin slew | 60 ps at TT | 106.5 ps, 100 of 10,928 pins over | `signoff_clean` |
-| clock insertion delay and skew | reported | `core_clk` registers 313.5 to 492.1 ps, skew 178.7 ps at SS; `ring_clk` skew 22.6 ps; port-register skew 55.3 ps against 50.9 ps | `scripts/clock_figures.tcl`, `signoff_first` |
+| clock pin slew | 60 ps at TT | 106.5 ps, 100 of 10,928 register clock pins over; 169.2 ps at a clock gate, 131 of 13,171 network pins over (own script) | `signoff_clean`, `scripts/clock_slew.tcl` |
+| clock insertion delay and skew | reported | `core_clk` registers up to 491.2 ps, skew 174.3 ps at SS (140.3 ps at TT); `ring_clk` skew 20.1 ps; port-register skew 84.1 ps against 50.9 ps | `scripts/clock_figures.tcl`, `signoff_clean` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
 | bit-exact against the reference model | every update | every update of the twelve runs, on the RTL and on the final netlist | bench, `gatesim` in `signoff_clean` |
-| standard-cell idle power | <= 15% of full load | 14.16% (2.382 of 16.825 mW) | `scripts/power_ratio.tcl` on the final netlist with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 31.96% (5.378 mW) | same run |
+| standard-cell idle power | <= 15% of full load | 14.84% (2.543 of 17.132 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_clean` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 32.43% (5.556 mW) | same run |
 | total power, sustained workload | reported | 28.0 mW, 14.8 mW of it the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_clean`, TT |
 | flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the final layout of `signoff_clean` |
 | SLVT share of cells | <= 35% | 0.62% (674 of 108,522) | `scripts/vt_share.tcl` on the final layout of `signoff_clean` |
@@ -57,8 +57,8 @@ specification's floorplan section.
 | size | about 50,000 placed cells | 108,522 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_clean` |
 | mutants | 26 of 30, 19 of 20 in control logic | pass, with five survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_clean` |
 | coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage`, CI |
-| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_first` |
-| register match against the RTL | every register | 72 of 11,324 registers not proved, after synthesis set 60 constant register bits to constants | `signoff_clean` |
+| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_clean` |
+| register match against the RTL | every register | 72 of 11,324 registers not proved, after synthesis replaced 60 register bits by constants | `signoff_clean` |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_clean` |
 
 ## Open items
@@ -73,7 +73,8 @@ specification's floorplan section.
   detailed router broke on kept wires. Which of the two moved the clock is not traced yet. Keeping the
   clock wires through the reroute and timing hold after it are the next changes.
 * 186 data pins exceed the 320 ps slew limit at SS, most of them working-file read registers, and
-  clock pins exceed 60 ps at TT (`signoff/pending`).
+  131 clock-network pins exceed 60 ps at TT after the ECO, the worst 169.2 ps at a clock gate's clock
+  pin (`signoff/pending`). The slew there hardly changes between corners, so it comes from the wire.
 * The register match against the RTL fails on 72 registers of the reciprocal square root. Synthesis
   (`opt -full`) proves 60 register bits constant and replaces them with their constants, while the
   check starts those RTL registers from any value, so the registers that they feed differ.
@@ -117,7 +118,7 @@ make ci
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
-it. On a clean clone with an empty HOME, `.ci/run` passed in 2,607 s (43 minutes, commit c0332d1), the timing-driven global placement taking most of it.
+it. On a clean clone with an empty HOME, `.ci/run` passed in 2,751 s (46 minutes, commit fe74095), the timing-driven global placement taking most of it.
 
 ## Building
 
