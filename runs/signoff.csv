@@ -6,14 +6,14 @@ huambo_rbf,bench_update_interval_cycles,286
 huambo_rbf,cell_area_um2,15257.8
 huambo_rbf,core_area_um2,35091.1
 huambo_rbf,die_area_um2,35928
-huambo_rbf,excepted_endpoints,316
-huambo_rbf,exceptions,14
-huambo_rbf,hold_slack_ns,-0.108919
+huambo_rbf,excepted_endpoints,1537
+huambo_rbf,exceptions,15
+huambo_rbf,hold_slack_ns,-0.053914
 huambo_rbf,latency_spread_cycles,0
-huambo_rbf,max_delays_ns,1.01725
+huambo_rbf,max_delays_ns,11.0173
 huambo_rbf,period_ns,1.01725
 huambo_rbf,power_mw,27.7414
-huambo_rbf,setup_slack_ns,-3.56404
+huambo_rbf,setup_slack_ns,-0.120864
 huambo_rbf,synth_cells,90156
 huambo_rbf,timed_endpoints,47917
-huambo_rbf,wire_length_um,925734
+huambo_rbf,wire_length_um,957298
