@@ -21,7 +21,7 @@ detailed route                                                                  
                                                                                  the first pass, 0 after
                                                                                  56 minutes
 routed, extracted                         -126.3       -5,346.5     -3.5         589 slew limits over
-after the ECO, extracted 108,522  -120.9       -6,908.7     -52.2        0 router violations after
+after the ECO, extracted         108,522  -120.9       -6,908.7     -52.2        0 router violations after
                                                                                  a full reroute
 ================================ ======== ============ ============ ============ =========================
 
@@ -61,8 +61,10 @@ paths whose capturing flop's clock arrives about 90 ps after the launching flop'
 them, ``_162331_/SI``, has the worst clock pin slew that sign-off found (106.5 ps at TT). The stage
 removes the wires of every net that is not a supply, so the clock nets were rerouted as well, and the
 clock slew at TT went from 76.1 ps on 67 pins in ``signoff_first`` (no ECO) to 106.5 ps on 100 pins.
-This points at the rerouted clock nets rather than the 40 upsized clock drivers, but it was not traced
-further. The repair's own estimate (hold +5.0 ps) did not see it, because it timed the clock nets on
+The own clock slew script finds 169.2 ps at a clock gate's clock pin at TT, 181.7 ps at SS and
+168.7 ps at FF. A slew that hardly changes with the corner comes from the wire, so this points at the
+clock wires, rerouted or lengthened where legalization moved an upsized gate, rather than at drive
+strength. It was not traced further. The repair's own estimate (hold +5.0 ps) did not see it, because it timed the clock nets on
 their old wires.
 
 Verdict
@@ -89,8 +91,7 @@ slack                     open: setup -120.9 ps in ``func`` at SS on 223 endpoin
                           on 149 endpoints in both modes; shift setup met
 clocks                    open: clock pin slew 106.5 ps at TT on 100 pins, port-register skew 84.1 ps
 electrical                open: 186 pins over 320 ps of slew at SS
-sdc, constrained,         pass
-exceptions
+sdc, exceptions           pass, and ``constrained`` too
 record                    fail: ``runs/signoff.csv`` held the figures of ``signoff_first``
 ========================= =========================================================================
 
