@@ -61,7 +61,7 @@ Result
 ------
 
 =========================== ============ ============ ============ ============
-Layout                      setup WNS SS setup TNS SS setup ends  hold WNS FF
+Layout                      setup WNS SS setup TNS SS setup ends   hold WNS FF
 =========================== ============ ============ ============ ============
 routed, extracted           -173.6       not noted    360          -41.7
 after the ECO, extracted    -139.0       -5,176.6     150          -42.7
