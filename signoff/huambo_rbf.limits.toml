@@ -94,3 +94,9 @@ max = 400
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 239.760 x 149.850 um, 1.6:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35927
+max = 35929
