@@ -20,6 +20,11 @@ foreach macro $::env(MACROS) {
 read_slang -D SYNTHESIS --keep-hierarchy --top $top -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Keep register copies apart
+# Copies of a select or control register that drive different parts of a wide read are equal, and
+# opt_merge would fold them back into the one flop that missed setup.
+setattr -set keep 1 w:*_copy %ci1 {t:$*dff*} %i
+
 # Map to generic gates module by module
 synth -top $top -booth -noabc -run :check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
@@ -31,6 +36,7 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 flatten
 opt -full
 techmap
+setattr -set keep 1 w:*_copy %ci1 {t:$_*DFF*} %i
 opt -fast -purge
 
 # Infer fine clock gates ahead of flop mapping

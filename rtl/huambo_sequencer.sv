@@ -49,7 +49,24 @@ module huambo_sequencer #(
   // Qualify the word in force
   // While idle the word register holds the first word, a constant, so a field that the first word
   // leaves clear issues from the running flop alone and never waits for the block handshake.
-  assign issue_word = running ? word : first_word & {WIDTH{start}};
+  // Each eighth of the word takes its select from a copy of the running flop, because one flop fanned
+  // out to the whole word and every clock gate enable behind it and missed setup by 107 ps at the slow
+  // corner. Synthesis keeps the copies apart.
+  for (genvar copy = 0; copy < 8; copy++) begin : g_running
+    logic running_copy;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        running_copy <= 1'b0;
+      end else begin
+        running_copy <= next_running;
+      end
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_issue
+    assign issue_word[bit_index] = g_running[bit_index * 8 / WIDTH].running_copy ? word[bit_index] : first_word[bit_index] & start;
+  end
   assign finish = issue_word[WIDTH-1];
   assign next_running = active & ~finish;
   assign next_word = next_running ? rom_word : '0;

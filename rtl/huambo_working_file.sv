@@ -33,23 +33,24 @@ module huambo_working_file #(
   // Hold each lane result for one step before it reaches its entry
   // A result lands in the file one step after the lane rounds it, so the rounding and the fanout to the
   // entries fall in different steps. Reads in between take the held result, which keeps the file as
-  // the machine defines it.
-  logic [LANES-1:0] pending_valid;
-  logic [LANES-1:0][6:0] pending_address;
+  // the machine defines it. The held result's entry is decoded as it is taken, so each entry sees a
+  // flop of its own rather than a compare on a shared address.
+  logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_valid <= '0;
-    end else begin
-      pending_valid <= write_valid;
-    end
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
+    for (genvar entry = 2; entry <= LAST; entry++) begin : g_decode
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pending_entry[lane][entry] <= 1'b0;
+        end else begin
+          pending_entry[lane][entry] <= write_valid[lane] && write_address[lane] == 7'(entry);
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (write_valid[lane]) begin
-        pending_address[lane] <= write_address[lane];
         pending_data[lane] <= write_data[lane];
       end
     end
@@ -87,7 +88,7 @@ module huambo_working_file #(
       pending_hit = 1'b0;
       pending_value = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (pending_valid[lane] && pending_address[lane] == 7'(entry)) begin
+        if (pending_entry[lane][entry]) begin
           pending_hit = 1'b1;
           pending_value = pending_value | pending_data[lane];
         end
@@ -132,15 +133,17 @@ module huambo_working_file #(
   // Read the operands through decoded selects
   // The address halves are decoded to one-hot selects a step ahead, from the word being loaded, so the
   // read is an AND-OR of 16 entries and then of 8 groups, without a wide binary select tree. A result
-  // held for its entry is matched against the address a step ahead too.
-  function automatic logic [35:0] select_entry(logic [127:0][35:0] space, logic [7:0] high, logic [15:0] low);
+  // held for its entry is matched against the address a step ahead too. Each group of 16 entries has
+  // its own copy of the low select, because one copy fanned out to 288 gates across the file and
+  // missed setup by 121 ps at the slow corner. Synthesis keeps the copies apart.
+  function automatic logic [35:0] select_entry(logic [127:0][35:0] space, logic [7:0] high, logic [7:0][15:0] low);
     logic [35:0] value;
     logic [35:0] group;
     value = '0;
     for (int block = 0; block < 8; block++) begin
       group = '0;
       for (int entry = 0; entry < 16; entry++)
-        group = group | ({36{low[entry]}} & space[16*block + entry]);
+        group = group | ({36{low[block][entry]}} & space[16*block + entry]);
       value = value | ({36{high[block]}} & group);
     end
     return value;
@@ -148,9 +151,9 @@ module huambo_working_file #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
     logic [7:0] high_a;
-    logic [15:0] low_a;
+    logic [7:0][15:0] low_a_copy;
     logic [7:0] high_b;
-    logic [15:0] low_b;
+    logic [7:0][15:0] low_b_copy;
     logic [LANES-1:0] match_a;
     logic [LANES-1:0] match_b;
     logic [35:0] held_a;
@@ -175,14 +178,14 @@ module huambo_working_file #(
     always_ff @(posedge clk) begin
       if (load_address) begin
         high_a <= 8'd1 << next_address_a[lane][6:4];
-        low_a <= 16'd1 << next_address_a[lane][3:0];
+        low_a_copy <= {8{16'd1 << next_address_a[lane][3:0]}};
         high_b <= 8'd1 << next_address_b[lane][6:4];
-        low_b <= 16'd1 << next_address_b[lane][3:0];
+        low_b_copy <= {8{16'd1 << next_address_b[lane][3:0]}};
       end
     end
 
-    assign read_data_a[lane] = (|match_a) ? held_a : select_entry(readable, high_a, low_a);
-    assign read_data_b[lane] = (|match_b) ? held_b : select_entry(readable, high_b, low_b);
+    assign read_data_a[lane] = (|match_a) ? held_a : select_entry(readable, high_a, low_a_copy);
+    assign read_data_b[lane] = (|match_b) ? held_b : select_entry(readable, high_b, low_b_copy);
   end
 
 endmodule
