@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 puts "stitch: [llength $flops] scan flops"
 
 # Order each domain in a serpentine of horizontal bands
-# The ring flops follow the core flops, so that at most one chain passes between the domains.
+# The ring flops come ahead of the core flops, so that at most one chain passes between the domains
+# and every chain ends on a core_clk flop.
 proc serpentine {members} {
     global band_height
     set bands {}
@@ -87,7 +88,7 @@ proc serpentine {members} {
     return $order
 }
 set order {}
-foreach domain {core_clk ring_clk} {
+foreach domain {ring_clk core_clk} {
     set members [lsearch -all -inline -index 1 -exact $flops $domain]
     puts "stitch: [llength $members] flops on $domain"
     lappend order {*}[serpentine $members]

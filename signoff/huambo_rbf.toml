@@ -67,13 +67,6 @@ scheme = "qualified"
 from = ["u_register_file.acc_rdata*", "u_register_file.acc_status*"]
 reason = "read data and status, held until the request falls, captured once the synchronized acknowledgment is seen"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "chain 15 ends on a ring_clk flop; scan_out is read only in shift mode, where the tester clocks both domains from one shift clock, and is static in functional mode"
-
 # Scan lockup latch between the ring_clk and core_clk parts of a chain
 [[allow]]
 what = "latch"
