@@ -24,7 +24,7 @@ record_timing "global route"
 # Cells that move are rerouted incrementally.
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/8_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
