@@ -35,16 +35,25 @@ module huambo_working_file #(
   // entries fall in different steps. Reads in between take the held result, which keeps the file as
   // the machine defines it. The held result's entry is decoded as it is taken, so each entry sees a
   // flop of its own rather than a compare on a shared address.
+  // The decoded flops load only in reset and while a result arrives or is held, so they stay gated
+  // while idle.
+  logic [LANES-1:0] pending_valid;
   logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= write_valid;
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
     for (genvar entry = 2; entry <= LAST; entry++) begin : g_decode
       always_ff @(posedge clk) begin
-        if (rst) begin
-          pending_entry[lane][entry] <= 1'b0;
-        end else begin
-          pending_entry[lane][entry] <= write_valid[lane] && write_address[lane] == 7'(entry);
+        if (rst || write_valid[lane] || pending_valid[lane]) begin
+          pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
         end
       end
     end
