@@ -3,7 +3,7 @@
 #
 # Usage: tclsh scripts/power_ratio.tcl (--netlist FILE | --odb FILE) [--top NAME] [--spef FILE] [--sdc FILE]
 #            [--activity FOLDER] [--bench FILES] [--models FILES] [--idle-max PCT] [--quarter-max PCT]
-#            [--jobs N] [--build FOLDER]
+#            [--jobs N] [--build FOLDER] [--instances 0|1]
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -51,6 +51,64 @@ if {[info commands sta::design_power] ne "" && [info exists ::env(POWER_RATIO_TA
     report_activity_annotation > $result.annotation
     report_power -format json -digits 6 > $result.json
     report_power > $result.txt
+
+    # Power of each instance, with its group and its pins
+    # The group is the one that report_power counts the cell in. A macro goes by its cell, the clock
+    # network takes a cell whose every output carries a clock, and a register is a cell that holds state.
+    if {$instances} {
+        set file [open $result.instances.tmp w]
+        puts $file "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w"
+        if {$connections} {
+            set pins [open $result.pins.tmp w]
+            puts $pins "instance\tpin\tdirection\tnet"
+            # A top-level port's net carries the port's name
+            foreach port [get_ports *] {
+                set name [string map {\\ {}} [get_full_name $port]]
+                puts $pins [join [list $name port [get_property $port direction] $name] \t]
+            }
+        }
+        foreach inst [sta::network_leaf_instances] {
+            if {[$inst liberty_cell] eq "NULL"} {
+                continue
+            }
+            set name [string map {\\ {}} [get_full_name $inst]]
+            set cell [get_property $inst ref_name]
+            set outputs 0
+            set clocks 0
+            set iterator [$inst pin_iterator]
+            while {[$iterator has_next]} {
+                set pin [$iterator next]
+                set direction [get_property $pin direction]
+                if {$direction in {output tristate bidirect}} {
+                    incr outputs
+                    incr clocks [sta::is_clock $pin]
+                }
+                if {$connections && $direction ni {power ground internal}} {
+                    set net [$pin net]
+                    puts $pins [join [list $name [get_property $pin lib_pin_name] $direction \
+                        [expr {$net eq "NULL" ? "-" : [string map {\\ {}} [get_full_name $net]]}]] \t]
+                }
+            }
+            $iterator finish
+            if {[string match fakeram* $cell]} {
+                set group macro
+            } elseif {$outputs && $clocks == $outputs} {
+                set group clock
+            } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $cell]} {
+                set group register
+            } else {
+                set group combinational
+            }
+            lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage
+            puts $file [join [list $name $cell $group $internal $switching $leakage] \t]
+        }
+        close $file
+        file rename -force $result.instances.tmp $result.instances
+        if {$connections} {
+            close $pins
+            file rename -force $result.pins.tmp $result.pins
+        }
+    }
     exit 0
 }
 
@@ -59,12 +117,13 @@ proc usage {message} {
     puts "FAIL power_ratio: $message"
     puts "usage: power_ratio.tcl (--netlist FILE | --odb FILE) \[--top NAME\] \[--spef FILE\] \[--sdc FILE\] \[--activity FOLDER\]"
     puts "       \[--bench FILES\] \[--models FILES\] \[--idle-max PCT\] \[--quarter-max PCT\] \[--jobs N\] \[--build FOLDER\]"
+    puts "       \[--instances 0|1\]"
     exit 1
 }
 set options [dict create netlist "" odb "" top huambo_rbf spef "" sdc $root/constraints/huambo_rbf_func.sdc \
     activity "" bench [concat [lsort [glob -nocomplain $root/tb/huambo_tb_*.sv]] [list $root/tb/huambo_rbf_tb.sv]] \
     models [lsort [glob -nocomplain $root/models/fakeram*.v]] idle-max 15.0 quarter-max 40.0 jobs 3 \
-    build $root/build/scripts/power_ratio]
+    build $root/build/scripts/power_ratio instances 0]
 if {[llength $argv] % 2} {
     usage "option [lindex $argv end] has no value"
 }
@@ -94,6 +153,9 @@ foreach key {idle-max quarter-max} {
 }
 if {![string is integer -strict $jobs] || $jobs < 1} {
     usage "--jobs takes a positive integer"
+}
+if {$instances ni {0 1}} {
+    usage "--instances takes 0 or 1"
 }
 set sdc [file normalize $sdc]
 if {$spef ne ""} {
@@ -394,6 +456,13 @@ endmodule}
             fail "$build/${run}_raw.saif holds no activity"
         }
     }
+
+    # Keep the windows with the activity
+    set file [open $activity/windows.txt w]
+    foreach {label run} $runs {
+        puts $file "$run [join $window($run)]"
+    }
+    close $file
 }
 foreach {label run} $runs {
     if {![file readable $activity/$run.saif]} {
@@ -401,12 +470,42 @@ foreach {label run} $runs {
     }
 }
 
+# Read the length of each window from its SAIF, and its place from the window list when there is one
+array set placed {}
+if {[file readable $activity/windows.txt]} {
+    foreach line [split [string trim [read_file $activity/windows.txt]] \n] {
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+)$} $line -> run from to]} {
+            fail "cannot read the line '$line' of $activity/windows.txt"
+        }
+        set placed($run) [format "window %.1f to %.1f ns" $from $to]
+    }
+}
+foreach {label run} $runs {
+    set file [open $activity/$run.saif r]
+    set scale ""
+    set length ""
+    while {$length eq "" && [gets $file line] >= 0} {
+        if {[regexp {^\s*\(TIMESCALE\s+(\d+)\s*(fs|ps|ns)\)} $line -> number unit]} {
+            set scale [expr {$number * [dict get {fs 1e-6 ps 1e-3 ns 1.0} $unit]}]
+        } elseif {[regexp {^\s*\(DURATION\s+(\d+)\)} $line -> duration] && $scale ne ""} {
+            set length [expr {$duration * $scale}]
+        }
+    }
+    close $file
+    if {$length eq "" || $length <= 0} {
+        fail "$activity/$run.saif gives no time scale and duration"
+    }
+    puts [format "power_ratio: %-8s activity covers %.1f ns%s" $run $length \
+        [expr {[info exists placed($run)] ? ", $placed($run)" : ""}]]
+}
+
 # Read power in OpenSTA, one session for each run
 puts "power_ratio: reading power at the typical corner[expr {$spef eq "" ? ", without parasitics" : " with $spef"}]"
 set commands {}
 foreach {label run} $runs {
     set task [dict create netlist $netlist top $top sdc $sdc spef $spef scope $scope \
-        saif [file normalize $activity/$run.saif] result $build/${run}_power]
+        saif [file normalize $activity/$run.saif] result $build/${run}_power \
+        instances $instances connections [expr {$instances && $label eq "full"}]]
     lappend commands [list env POWER_RATIO_TASK=$task sta -no_splash -exit $script] $build/${run}_sta.log
 }
 set statuses [run_all $commands]

@@ -1,0 +1,268 @@
+Huambo-RBF power
+================
+
+Huambo-RBF runs its update engine, estimator and input and output stages from ``core_clk`` at
+983.04 MHz, each unit behind a coarse clock gate, and its ring node from ``ring_clk`` at 122.88 MHz. Its
+power is measured at the typical corner (TT) in three workloads. At full load the block takes snapshot
+blocks back to back while loopback calibration runs. Idle means configured with no traffic. At a quarter
+of the full update rate the estimator is idle. The standard-cell power when idle must stay at or below
+15% of the full-load power, and at a quarter of the rate at or below 40%. This note describes how the
+figures are made and gives them for the final layout of run ``signoff_clean``.
+
+Activity windows
+----------------
+
+The activity comes from the testbench itself, run on the final netlist. ``scripts/power_ratio.tcl``
+builds a gate-level simulation of the netlist with Verilator and runs the bench runs ``workload``,
+``idle`` and ``quarter`` (Huambo-RBF verification plan, section Runs). Each of them prints its steady
+window as ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``. The script runs each bench run once
+in full, which must end with ``BENCH PASS``, reads the window, and runs it again to record the activity
+of that window in SAIF.
+
+============ ============ ================================================================================
+Workload     Bench run    Window
+============ ============ ================================================================================
+Full load    ``workload`` Opens after the configuration and the first calibration, closes when the last of
+                          48 blocks sent back to back has left the block. Loopback runs throughout.
+Idle         ``idle``     Opens when ``snap_ready`` rises after the configuration and lasts 10,000
+                          ``core_clk`` cycles with no snapshot, loopback or ring traffic.
+Quarter rate ``quarter``  Opens when ``snap_ready`` rises after the configuration and the choice of a manual
+                          coefficient set. It holds 12 blocks, each started 4 x 286 cycles after the one
+                          before, and closes when the last has left. The estimator receives no samples.
+============ ============ ================================================================================
+
+In run ``signoff_clean`` the own check ``power_ratio`` recorded these windows on the final netlist, and
+every pin of the netlist took its activity from them.
+
+============ ============ ================= =========== ==================
+Workload     Bench run    Window (ns)       Length (ns) Annotated pins (%)
+============ ============ ================= =========== ==================
+Full load    ``workload`` 3987.3 to 18390.8 14403.5     100.0
+Idle         ``idle``     1286.3 to 11466.3 10180.0     100.0
+Quarter rate ``quarter``  2506.9 to 16490.2 13983.3     100.0
+============ ============ ================= =========== ==================
+
+Groups and units
+----------------
+
+``scripts/power_report.tcl`` gives the power of each workload by group and by unit, and both ratios
+against their limits. It runs ``scripts/power_ratio.tcl`` with ``--instances 1``, which writes the power
+of every instance and the netlist's connections from the same OpenSTA sessions that give the ratios. It
+reads the typical Liberty, the functional SDC with propagated clocks and the SPEF. The groups split the
+standard-cell power as follows.
+
+=================== ======================================================================================
+Group               What it holds
+=================== ======================================================================================
+clock network       internal and switching power of the clock gates and of the clock tree's buffers and
+                    inverters, the cells whose every output carries a clock, with the clock nets they drive
+registers           internal and switching power of the flip-flops and the scan lockup latch, their clock
+                    pins included
+combinational logic internal and switching power of every other standard cell, repair and hold buffers
+                    included
+leakage             leakage of every standard cell, whatever its group
+=================== ======================================================================================
+
+OpenSTA's ``report_power`` keeps each group's leakage within the group. Here it has a group of its own,
+and the first three groups hold dynamic power only. The script checks that the instances add up to the
+groups of ``report_power`` in every run.
+
+Synthesis flattens the design before it maps the logic, so only the registers and a few named cells keep
+their instance path. The script assigns every standard cell to one row by these rules, in this order.
+
+#. A cell in the clock network other than a clock gate goes to the clock tree buffers. A cell named
+   ``hold*`` goes to the hold buffers, a cell named ``place*``, ``rebuffer*``, ``wire*``,
+   ``max_length*``, ``load_slew*``, ``input*`` or ``output*`` to the other repair and port buffers, and
+   the ``scan_en`` buffers and the lockup latch to their own row.
+#. Any other cell whose instance path lies in a unit belongs to that unit, clock gates aside. The units are the lanes
+   (``u_engine.g_lane[N]``), the reciprocal square root (``u_engine.u_rsqrt``), the working file
+   (``u_engine.u_working_file``), the estimator (``u_estimator``), the input stage (``u_input_stage``), the
+   output stage (``u_output_stage``), the sequencer (``u_engine.u_sequencer``) and the ring node
+   (``u_ring_node``). The register file (``u_register_file``) and the context memory logic
+   (``u_engine.u_context``) have rows in the rest, and any other path goes to the engine and top-level
+   control.
+#. A cell without a path goes to the unit that drives most of its data inputs. The clock, scan enable and
+   scan inputs of registers do not count. The snapshot inputs count for the input stage, the loopback
+   inputs for the estimator and the ring inputs for the ring node. The assignment spreads in waves from the
+   registers and ports, so a cell joins the nearest unit upstream.
+#. A cell that no unit drives, such as a tie cell, goes to the unit of most of its loads.
+#. A clock gate goes to the unit whose registers it clocks, through the buffers and gates below it. The
+   SRAM port gates go with their SRAMs to the context memory logic.
+
+The buffers of rule 1 are assigned by rule 3 as well, and a separate table gives them by driving unit.
+The rules attribute the glue logic between units to the unit that drives it. The synthesis report of run
+``signoff_clean`` counts 4,396 generic gates at the level of ``u_engine`` itself, while the engine and
+top-level control row holds 490 cells, so most of the engine's own logic is counted in the units whose
+registers feed it. Read the unit figures as an attribution, and the group figures as exact.
+
+Results on the final layout
+---------------------------
+
+The figures below come from the final netlist and SPEF of run ``signoff_clean`` at TT, with the activity
+that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the section
+SRAMs and IR drop below.
+
+============================ ========= ====== ============
+Group (mW)                   Full load Idle   Quarter rate
+============================ ========= ====== ============
+clock network                3.603     2.244  2.518
+registers                    3.285     0.104  0.764
+combinational logic          10.106    0.007  2.121
+leakage                      0.139     0.189  0.153
+standard cells               17.132    2.543  5.556
+SRAMs, estimate (9 x 1.5 mW) 13.500    13.500 13.500
+total, estimate              30.632    16.043 19.056
+============================ ========= ====== ============
+
+Leakage depends on the state of each cell's inputs, which the activity gives, and is higher when idle
+(0.189 mW) than at full load (0.139 mW). Both ratios are of standard-cell power and pass.
+
+============ =================== ====================== ========= ======
+Workload     Standard cells (mW) Share of full load (%) Limit (%) Result
+============ =================== ====================== ========= ======
+Idle         2.543               14.84                  15.0      pass
+Quarter rate 5.556               32.43                  40.0      pass
+============ =================== ====================== ========= ======
+
+By unit, run ``signoff_clean`` gives the following.
+
+======================================= ====== ============== ========= ================= ================
+Unit                                    Cells  Full load (mW) Idle (mW) Quarter rate (mW) Idle of full (%)
+======================================= ====== ============== ========= ================= ================
+lane 0                                  7238   2.353          0.017     0.616             0.7
+lane 1                                  7259   1.871          0.017     0.487             0.9
+lane 2                                  7265   1.495          0.018     0.393             1.2
+reciprocal square root                  22715  1.120          0.059     0.304             5.3
+working file                            21059  2.383          0.205     0.755             8.6
+estimator                               10616  2.370          0.064     0.065             2.7
+input stage                             7702   0.252          0.047     0.097             18.6
+output stage                            569    0.010          0.005     0.006             48.2
+sequencer                               2477   0.471          0.018     0.136             3.8
+ring node                               708    0.016          0.016     0.016             98.9
+rest, register file                     1254   0.021          0.019     0.019             90.1
+rest, context memory logic              1482   0.038          0.030     0.032             78.5
+rest, engine and top-level control      490    0.025          0.015     0.017             60.1
+rest, clock tree buffers                228    2.072          1.994     2.014             96.3
+rest, hold buffers                      11067  0.307          0.003     0.044             0.9
+rest, other repair and port buffers     5808   2.328          0.015     0.553             0.6
+rest, scan enable tree and lockup latch 585    0.001          0.001     0.001             98.8
+standard cells                          108522 17.132         2.543     5.556             14.8
+======================================= ====== ============== ========= ================= ================
+
+The lanes differ because the schedule ROM starts 170 operations an update in lane 0, 135 in lane 1 and
+106 in lane 2. At full load the repair and hold buffers take 2.6 mW, half of it on the nets that the
+working file drives.
+
+============================ ===== ============== ========= =================
+Driving unit                 Cells Full load (mW) Idle (mW) Quarter rate (mW)
+============================ ===== ============== ========= =================
+lane 0                       463   0.278          0.001     0.071
+lane 1                       586   0.225          0.001     0.057
+lane 2                       476   0.175          0.001     0.044
+reciprocal square root       2135  0.122          0.002     0.030
+working file                 5127  1.295          0.009     0.338
+estimator                    2614  0.335          0.002     0.002
+input stage                  3147  0.050          0.001     0.013
+output stage                 589   0.002          0.000     0.001
+sequencer                    390   0.143          0.001     0.037
+ring node                    187   0.000          0.000     0.000
+register file                326   0.000          0.000     0.000
+context memory logic         514   0.003          0.000     0.001
+engine and top-level control 224   0.006          0.000     0.002
+unassigned                   97    0.000          0.000     0.000
+============================ ===== ============== ========= =================
+
+The 97 unassigned buffers lie on the paths from the scan inputs, which count for no unit.
+
+Idle power
+----------
+
+The clock tree dominates idle power. Its 228 buffers and inverters stand above the coarse gates, so they
+toggle whether or not a unit works, and they take 1.994 mW of the 2.543 mW. The clock gates themselves
+add 0.25 mW, 0.137 mW of it in the working file. Registers take 0.104 mW and leakage 0.189 mW.
+
+======================================= ============= ========= ============= ======= =====
+Unit, idle (mW)                         Clock network Registers Combinational Leakage Total
+======================================= ============= ========= ============= ======= =====
+lane 0                                  0.004         0.000     0.000         0.013   0.017
+lane 1                                  0.004         0.000     0.000         0.013   0.017
+lane 2                                  0.004         0.000     0.000         0.014   0.018
+reciprocal square root                  0.014         0.000     0.001         0.044   0.059
+working file                            0.137         0.026     0.001         0.041   0.205
+estimator                               0.022         0.023     0.000         0.019   0.064
+input stage                             0.021         0.011     0.000         0.014   0.047
+output stage                            0.003         0.001     0.000         0.001   0.005
+sequencer                               0.008         0.006     0.000         0.004   0.018
+ring node                               0.002         0.013     0.000         0.001   0.016
+rest, register file                     0.011         0.006     0.000         0.002   0.019
+rest, context memory logic              0.021         0.006     0.000         0.003   0.030
+rest, engine and top-level control      0.002         0.011     0.000         0.002   0.015
+rest, clock tree buffers                1.991         0.000     0.000         0.003   1.994
+rest, hold buffers                      0.000         0.000     0.000         0.003   0.003
+rest, other repair and port buffers     0.000         0.000     0.002         0.013   0.015
+rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.001
+standard cells                          2.244         0.104     0.007         0.189   2.543
+======================================= ============= ========= ============= ======= =====
+
+The margin is small. At 15% of the full load of run ``signoff_clean`` the idle limit is 2.570 mW, so the
+idle power may grow by 0.027 mW, about three of the clock tree's buffers at their mean of 8.7 uW. A fall
+of the full-load power by 0.178 mW (1.0%) fails the ratio as well. Because the clock tree takes 78% of
+the idle power, measure the ratio again after any change to the tree, such as the upsizing of clock
+drivers in the ECO.
+
+SRAMs and IR drop
+-----------------
+
+The nine SRAMs (eight ``fakeram_256x64`` and one ``fakeram7_256x32``) come with timing models only, and
+their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_clean``), which
+the script leaves out. Each SRAM is counted instead at 1.5 mW, the figure that the specification sets
+for the IR-drop limit (Huambo-RBF specification, section Floorplan). The same 13.5 mW stands in every
+workload, so the SRAM rows and the totals that include them are estimates, and the ratios leave them out.
+
+The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. In run ``signoff_clean``
+it found the figures below, which are estimates for the same reason.
+
+====== ================ ========= ======
+Rail   IR drop          Limit     Result
+====== ================ ========= ======
+VSS    0.674% (4.72 mV) 2%        pass
+VDD    0.547% (3.83 mV) 2%        pass
+====== ================ ========= ======
+
+The sign-off command's own power check reports 28.0 mW for the ``workload`` run of ``signoff_clean``.
+It takes its activity from its own simulation, so its standard-cell figure differs from the 17.132 mW
+here, and the two are not compared.
+
+Running the report
+------------------
+
+To reuse the activity of an earlier run of ``scripts/power_ratio.tcl``, give its activity folder. The
+figures above come from this command, run on the build folder of ``signoff_clean``.
+
+.. code-block:: sh
+
+   tclsh scripts/power_report.tcl --netlist build/flow/10_final.v --spef build/flow/10_final.spef \
+       --activity build/scripts/final/power_ratio_build/activity --run signoff_clean \
+       --rst build/scripts/power_report/tables.rst
+
+Without ``--activity`` the script builds the gate-level simulation and records the activity first. On the
+final netlist of ``signoff_clean`` that took 35 minutes on two threads, and the activity files came out
+identical to those of the own check, with the same figures.
+
+With ``--rst FILE`` it writes every table of this note, captioned with the run given by ``--run``, so that
+you can replace the tables here with those of a new layout. When the activity folder holds the windows
+list that ``scripts/power_ratio.tcl`` writes with the activity, the window table shows where each window
+lies, else only its length. The script prints each figure as a ``FIGURE`` line and ends with one
+``PASS`` or ``FAIL`` line. Besides a ratio over its limit, it fails when ``scripts/power_ratio.tcl``
+stops, when an instance or connection line cannot be read, when the instances do not add up to the
+groups of ``report_power``, when the limits give no figure for an SRAM, and when it stops on an error of
+its own. ``scripts/tests/run_bad_inputs.sh power_report`` shows it failing on a limits file without SRAM
+power and on an idle activity file cut short.
+
+Limits of the figures
+---------------------
+
+Verilator simulates two-state logic without delays, so the activity holds no glitches and no unknown
+values. Glitch power in the lanes' and the reciprocal square root's multipliers is therefore missing from
+the combinational figures. The unit rows are an attribution by connectivity, as described above, and the
+SRAM and IR-drop figures are estimates.
