@@ -299,16 +299,23 @@ the load enable of the ring node's result       the busy answers at 12 ns in ``r
 
 The mutants below survive every run, and no input within the interface can show them at a port. Each
 argument covers the states that the ports can reach after a reset, since ``scan_out`` is tied low in the
-RTL.
+RTL. Note that a mutant that only keeps a clock gate open changes the power and nothing else. The bench
+cannot see it, because sign-off does not let the bench reach inside the design, and that includes a
+monitor bound to the clock gate cells.
 
 =============================================== ===========================================================
 Mutant                                          Why no port shows it
 =============================================== ===========================================================
-lane gate enable of lane 2 stuck at 1           The gate already opens in every cycle in which a lane
-(``huambo_engine``)                             register loads. An issue opens it directly, and the lane's
-                                                valid pipeline keeps it open until its last stage has
-                                                cleared. A gate that never closes loads the same values,
-                                                and only the power changes.
+``lane_gate[2]`` stuck at 1, the gate enable    Every lane register loads only under its own enable
+of lane 2 (``huambo_engine``)                   (``issue`` or one of ``valid[1]`` to ``valid[3]``), except
+                                                the valid pipeline. The gate is open in every cycle in
+                                                which one of these enables is high, because an issue opens
+                                                it directly and the registered enable follows the valid
+                                                pipeline until its last stage has cleared. When the gate is
+                                                closed, ``issue`` and the valid pipeline are 0, so the
+                                                pipeline loads the zeros that it holds. A gate that never
+                                                closes therefore loads the same values, and only the power
+                                                changes.
 ``load_word`` taken as ``active | ~rst``        Outside a reset the word and address registers then load in
 (``huambo_sequencer``)                          idle steps too, with the first word and address 1 that the
                                                 last active step left in them. In a reset they hold instead.
@@ -317,8 +324,10 @@ lane gate enable of lane 2 stuck at 1           The gate already opens in every 
 ``rsq_ready`` loading ``est_rsq_valid`` in a    The result flag of the reciprocal square root is cleared
 reset (``huambo_mismatch_estimator``)           on the first reset edge, so from the second edge on both
                                                 designs load 0, and the formation stays idle throughout.
-                                                Only a core reset of one ``core_clk`` cycle would show it,
-                                                which the minimum reset length rules out.
+                                                Only a core reset of one ``core_clk`` edge would show it.
+                                                That needs ``scan_mode`` = 1, which bypasses the
+                                                synchronizer, and a pulse far below the minimum reset
+                                                length.
 bit 3 of ``-shift`` stuck at 0 in the rounding  The shift count is loaded only in the SCALE step of the
 of the imaginary part of an estimator           formation, limited to -3 to 32, and after a reset every
 coefficient (``huambo_estimator_round``)        ROUND step follows the SCALE step of its own chain. A left
@@ -329,16 +338,28 @@ coefficient (``huambo_estimator_round``)        ROUND step follows the SCALE ste
 ``write_next`` inverted as the load condition   The register is read only by the status write, in the step
 of ``write_exponent`` (``huambo_engine``)       after ``ctx_wr``. The mutant loads it in every step except
                                                 the ``ctx_wr`` step, so it writes the new exponent of the
-                                                step before. That exponent changes only at EXPSET, early in
-                                                the update, and at a reset edge. A reset edge clears
-                                                ``running``, and the first word of the schedule carries no
-                                                ``ctx_wr``, so no ``ctx_wr`` issues in the step after it.
-                                                Both designs write the same status word.
+                                                step before. That exponent changes only at EXPSET (step 17)
+                                                and at a reset edge, and ``ctx_wr`` comes in step 278. A
+                                                reset edge clears ``running``, and the first word of the
+                                                schedule carries no ``ctx_wr``, so no ``ctx_wr`` issues in
+                                                the step after it. Both designs write the same status word.
+``pending_entry[156]`` stuck at 0, the decoded  Each lane has 78 decoded flops, for entries 2 to 79, so bit
+flop of lane 2 for entry 2                      156 is lane 2, entry 2. The flop loads a 1 only when lane 2
+(``huambo_working_file``)                       writes a result back to entry 2, and a reset clears it. No
+                                                word of the schedule does that. Decoding the issue bit, the
+                                                ``write_back`` bit and the destination field of each lane
+                                                in all 279 words of ``huambo_schedule_rom`` gives lane 2
+                                                the destinations 3, 5, 6, 8, 10, 13, 37, 40, 41, 44 to 62,
+                                                64, 65 and 68, and no lane writes entries 0 to 2. So after
+                                                a reset the flop is 0 in both designs. Entry 2 holds
+                                                sqrt(lambda), which the block load writes at the start of
+                                                every update.
 =============================================== ===========================================================
 
-Run ``verify_frozen`` reports these five survivors and no others, the last two as numbers 7 and 113 of
-its draws. Both of these were also run through the whole bench on mutated copies of the RTL, and every
-run passed. The arguments rest on the RTL as read, and no formal proof of them is kept with the project.
+The mutants check on this revision catches 26 of 30 mutants over all modules and 18 of 20 in the control
+logic. It reports the six survivors above and no others, as numbers 8, 10, 31, 7, 114 and 104 of its draw
+in the order of the table. The arguments rest on the RTL as read, and no formal proof of them is kept with
+the project.
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below
