@@ -171,3 +171,42 @@ Cases of the second review
      - open: the tree builder takes no slew target (``configure_cts_characterization -max_slew``
        changed nothing), and on the final layout the tree with its long wires buffered still has
        77 pins over 60 ps at TT (worst 76.1 ps, SS 99.2 ps), in the sign-off pending list
+
+Review of the working-file and sequencer copies
+-----------------------------------------------
+
+The copies of the working file's read selects, its per-entry pending flops and the copies of the
+sequencer's running flop change the structure of two units after RTL freeze. They were read against the
+requirements and the specification in a reading independent of the change, which looked for failing
+cases only. The reading compared the old and new modules cycle by cycle in a Verilator harness over
+2,000,000 random cycles (resets of one cycle and in mid-traffic, addresses 0 to 127, two lanes writing one
+entry, reads of an entry being written) with no mismatch, and a planted fault in the harness was caught at
+cycle 4. A formal miter of the sequencer proved every output equal after a reset of two cycles (abc pdr).
+For the working file the induction step passed at depth 3, but the base case did not finish at step 2, so
+that part rests on the simulation. Neither harness is kept with the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The 234 per-entry pending flops and the eight running copies are clocked in every cycle, which
+       adds their clock power to idle, where the ratio stood 0.027 mW under its limit.
+     - medium
+     - The pending flops load only in reset and while a result arrives or is held, behind three clock
+       gates. The running copies stay ungated, as the running flop was.
+     - Own power check (``power_ratio``) on the final layout
+     - see the README's targets table
+   * - C2
+     - Synthesis merges the running flop into one of its copies, so that copy drives its part of the
+       issue word and all of the running flop's other loads.
+     - low
+     - None yet. Giving the running flop a kept copy of its own would separate the loads.
+     - Sign-off timing of the enables behind ``running``
+     - open

@@ -73,6 +73,14 @@ tree above the gates, which runs while the block is idle, would take about 4 mW 
 tree. The remaining spread is mostly the clock gates' delay against their load (about 20 ps for a gate
 with one register, 43 ps for sixteen).
 
+A further trial kept the gate split by count alone (889 gates) and took the other changes of the final
+trial: 67.5 ps of register skew at SS (58.0 ps at TT), insertion delay 320.8 to 388.3 ps, setup -25.6 ps
+and hold +7.8 ps after repair, and a clock group of 5.02 mW on the same measure. Its gate output nets are
+not split by span, so the clock slew at TT fails at 121.8 ps (``clock_slew.tcl``, placement estimate). The
+tree stage of the new netlist (commit 1abfc3d, run ``signoff_copies``) reads 5.93 mW on the same measure,
+with 934 gates and 700 more registers, so the measure follows the registers below the gates as well and
+does not stand for idle power.
+
 Next
 ----
 
