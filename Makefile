@@ -273,22 +273,45 @@ $(B)/10_final.gds: $(B)/10_final.odb
 	    -rd gds_files="$(GDS_FILES)" -rd out_file=$@ -r flow/gds.py >> $(B)/logs/10_gds.log 2>&1 || { tail -20 $(B)/logs/10_gds.log; exit 1; }
 	@grep "^gds:" $(B)/logs/10_gds.log
 
-# Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
-.PHONY: views
+# Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, and their checks
+# Sign-off extracts with the kit's one set of RC rules at every corner, so one SPEF serves SS, TT and FF.
+# The models may differ from the flat timing by 5 ps. The latest output arrivals, which the models are
+# not fitted to, came within 2.4 ps in run views; 5 ps stays under the 8 ps hold uncertainty, and the
+# smallest model fault that the check found there, the slowest-path hold tables at FF, was 17.7 ps.
+.PHONY: views views-bad-inputs
 VIEWS := $(B)/views
+VIEW_TOLERANCE_PS := 5
+VIEW_INPUTS := flow/views.tcl constraints/huambo_rbf_func.sdc constraints/huambo_rbf_shift.sdc \
+    scripts/check_lef.tcl scripts/check_liberty.tcl
 views: $(VIEWS)/done
-$(VIEWS)/done: $(B)/10_final.gds flow/views.tcl constraints/huambo_rbf_func.sdc
-	@mkdir -p $(VIEWS)
+$(VIEWS)/done: $(B)/10_final.gds $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS) $(B)/logs
+	rm -f $@
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	    mode=$${run%:*}; corner=$${run#*:}; log=$(B)/logs/views_$${mode}_$$corner.log; \
+	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^views:" $$log; \
+	done
 	for corner in ss tt ff; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(B)/logs/views_$$corner.log 2>&1 || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
+	    log=$(B)/logs/views_model_$$corner.log; \
+	    VIEW_STEP=model VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^views:" $$log; \
 	done
 	cp $(B)/10_final.gds $(VIEWS)/huambo_rbf.gds
-	cp $(B)/10_final.v $(VIEWS)/huambo_rbf.v
 	cp $(B)/10_final.spef $(VIEWS)/huambo_rbf.spef
-	cp constraints/huambo_rbf_func.sdc $(VIEWS)/huambo_rbf_func.sdc
-	cp constraints/huambo_rbf_shift.sdc $(VIEWS)/huambo_rbf_shift.sdc
+	tclsh scripts/check_lef.tcl --lef $(VIEWS)/huambo_rbf.lef --def $(B)/10_final.def \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(B)/logs/views_check_lef.log 2>&1 || { tail -20 $(B)/logs/views_check_lef.log; exit 1; }
+	@grep -E "^(FIGURE|PASS)" $(B)/logs/views_check_lef.log
+	tclsh scripts/check_liberty.tcl --views $(VIEWS) --spef $(VIEWS)/huambo_rbf.spef --tolerance $(VIEW_TOLERANCE_PS) \
+	    --build $(B)/views_check > $(B)/logs/views_check_liberty.log 2>&1 || { tail -20 $(B)/logs/views_check_liberty.log; exit 1; }
+	@grep -E "^(FIGURE|PASS)" $(B)/logs/views_check_liberty.log
 	touch $@
 	@ls $(VIEWS)
+
+# The two view checks on LEFs with a pin moved, a pin missing or the obstructions short of the outline,
+# and on a model with an arc scaled
+views-bad-inputs: $(VIEWS)/done
+	VIEW_BUILD=$(B) scripts/tests/run_bad_inputs.sh check_lef check_liberty
 
 # Sign-off: every check of the sign-off command in both modes, then the own checks
 .PHONY: signoff own-checks

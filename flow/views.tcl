@@ -1,36 +1,381 @@
-# Hand-off views of one corner
-# Each corner is written in a session of its own, since with several corners loaded the fast model
-# takes the slow clock-to-output delays and hides hold misses at the top level.
+# Hand-off views
+
+# One step a session
+# VIEW_STEP=constraints times the project SDC of VIEW_MODE at VIEW_CORNER and keeps its port figures,
+# and the fast-corner session then writes the hand-off SDC of the mode. VIEW_STEP=model writes the
+# timing model of VIEW_CORNER from the hand-off SDC, and at TT also the LEF abstract and the netlists.
+set step $::env(VIEW_STEP)
+set corner $::env(VIEW_CORNER)
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
-set corner $::env(VIEW_CORNER)
-set tag [string toupper $corner]
+set views $build/views
+set work $build/views_work
 set_thread_count $::env(THREADS)
+file mkdir $views $work
 
-# Read this corner's Liberty and the final layout
+# Libraries of this corner alone
+# With several corners loaded, the fast model took the slow clock-to-output delays.
+set tag [string toupper $corner]
+set libraries {}
 foreach vt {L R SL} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+        lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
     }
 }
 foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    lappend libraries $platform/lib/NLDM/$macro.lib
+}
+foreach library $libraries {
+    read_liberty $library
 }
 read_db $build/10_final.odb
-read_spef $build/10_final.spef
 
-# Read the functional constraints without their driving cells
-# The timing model would otherwise count the clock port's driving cell into every arc.
-set ::clock_tree_built 1
-rename ::set_driving_cell ::sdc_set_driving_cell
-proc ::set_driving_cell {args} {}
-read_sdc $::env(FLOW_DIR)/../constraints/huambo_rbf_func.sdc
-rename ::set_driving_cell {}
-rename ::sdc_set_driving_cell ::set_driving_cell
-
-file mkdir $build/views
-write_timing_model -library_name huambo_rbf_$corner -cell_name huambo_rbf $build/views/huambo_rbf_$corner.lib
-if {$corner eq "tt"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/huambo_rbf.lef
+# Complete SDC commands of a file written by write_sdc
+proc sdc_commands {path} {
+    set file [open $path r]
+    set commands {}
+    set command ""
+    while {[gets $file line] >= 0} {
+        if {$command eq "" && ([string match #* $line] || [string trim $line] eq "")} continue
+        append command [string trimright $line \\] " "
+        if {[info complete $command] && ![string match {*\\} $line]} {
+            lappend commands [regsub -all {\s+} [string trim $command] " "]
+            set command ""
+        }
+    }
+    close $file
+    if {$command ne ""} {
+        error "$path ends inside a command"
+    }
+    return $commands
 }
-puts "Wrote the $corner views"
+
+# OpenSTA gives INF for a port without a check, which Tcl would take for a number
+proc finite {value} {
+    return [regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
+}
+
+proc top_pin {port} {
+    return [sta::find_pin [get_full_name $port]]
+}
+
+if {$step eq "constraints"} {
+    set mode $::env(VIEW_MODE)
+    read_spef $build/10_final.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_DIR)/../constraints/huambo_rbf_$mode.sdc
+    # The SDC sets the port loads after the SPEF, which OpenSTA times wrongly until the SPEF is read again.
+    read_spef $build/10_final.spef
+    write_sdc -no_timestamp -digits 4 $work/${mode}_$corner.sdc
+
+    # Clock arrival at each reference register and the slew at each input
+    # Sign-off counts a -max budget from the late arrival at the reference pin and a -min budget from
+    # the early one; the slow corner gives the first, the fast corner the second.
+    set side [dict get {ss max tt max ff min} $corner]
+    set file [open $work/${mode}_$corner.sdc r]
+    set written [read $file]
+    close $file
+    set latencies {}
+    foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+        if {![dict exists $latencies $name]} {
+            dict set latencies $name [get_property [sta::find_pin $name] arrival_${side}_rise]
+        }
+    }
+    set slews {}
+    foreach port [all_inputs] {
+        dict set slews [get_full_name $port] [get_property [top_pin $port] slew_$side]
+    }
+    set file [open $work/${mode}_$corner.figures w]
+    puts $file [list latencies $latencies slews $slews]
+    close $file
+    puts "views: $mode at $corner, [dict size $latencies] reference registers, [dict size $slews] input slews"
+}
+
+# Hand-off SDC of a mode from its slow and fast figures
+# Only the block's boundary is written: budgets become numbers against the clock at its port, the
+# driving cell becomes the slew that it gives at each input, and constraints on inner pins, cells and
+# library cells are left out, since they act only inside the block, which was signed off with them.
+if {$step eq "constraints" && $corner eq "ff"} {
+    set slow [sdc_commands $work/${mode}_ss.sdc]
+    set fast [sdc_commands $work/${mode}_ff.sdc]
+    set file [open $work/${mode}_ss.figures r]
+    set slow_figures [read $file]
+    close $file
+    set file [open $work/${mode}_ff.figures r]
+    set fast_figures [read $file]
+    close $file
+    set sections {clocks {} cases {} derates {} loads {} slews {} inputs {} outputs {} exceptions {}}
+    set inner 0
+    foreach {commands figures side} [list $slow $slow_figures max $fast $fast_figures min] {
+        set latencies [dict get $figures latencies]
+        foreach command $commands {
+            regexp {^\S+} $command name
+            if {$name in {set_input_delay set_output_delay}} {
+                # A delay without -min or -max serves both sides
+                if {![regexp { -m(in|ax) } $command]} {
+                    regsub { -clock (\S+ \S+) } $command " -clock \\1 -$side " command
+                } elseif {![regexp " -$side " $command]} {
+                    continue
+                }
+                if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $command -> name value middle pin rest]} {
+                    set latency [dict get $latencies $pin]
+                    set value [expr {$name eq "set_input_delay" ? $value + $latency : $value - $latency}]
+                    set command "$name [format %.2f $value] $middle $rest"
+                }
+                dict lappend sections [expr {$name eq "set_input_delay" ? "inputs" : "outputs"}] $command
+                continue
+            }
+            if {$side eq "min"} continue
+            if {$name eq "set_driving_cell"} continue
+            if {[regexp {get_pins|get_cells|get_nets|get_lib_cells} $command]} {
+                incr inner
+                continue
+            }
+            switch -- $name {
+                current_design {}
+                create_clock - set_clock_uncertainty - set_propagated_clock - set_clock_groups { dict lappend sections clocks $command }
+                set_case_analysis { dict lappend sections cases $command }
+                set_timing_derate { dict lappend sections derates $command }
+                set_load { dict lappend sections loads $command }
+                set_max_delay - set_false_path - set_multicycle_path - set_min_delay { dict lappend sections exceptions $command }
+                default { error "views: no rule for the SDC command $name in the $mode constraints" }
+            }
+        }
+    }
+    if {$mode eq "shift"} {
+        dict lappend sections cases "# scan_en is 1 throughout shift. The block held it at 1 on the SE pins of its scan flops, since"
+        dict lappend sections cases "# OpenSTA passes no clock through a clock gate whose test enable is constant, so the port stays free."
+    }
+    dict for {port slew} [dict get $slow_figures slews] {
+        dict lappend sections slews "set_input_transition -max [format %.2f $slew] \[get_ports {$port}\]"
+    }
+    dict for {port slew} [dict get $fast_figures slews] {
+        dict lappend sections slews "set_input_transition -min [format %.2f $slew] \[get_ports {$port}\]"
+    }
+    set titles {
+        clocks Clocks
+        cases "Test controls"
+        derates "On-chip variation"
+        loads "Output loads"
+        slews "Input slews: the BUFx4_ASAP7_75t_R driver's, late at SS and early at FF"
+        inputs "Input budgets: the budget plus the mean clock arrival at the registers, late at SS for -max and early at FF for -min"
+        outputs "Output budgets: the budget less the mean clock arrival at the registers, late at SS for -max and early at FF for -min"
+        exceptions "Bounds from the ports"
+    }
+    set file [open $views/huambo_rbf_$mode.sdc w]
+    puts $file "# Huambo-RBF hand-off constraints, $mode mode"
+    puts $file "# Times in ps, loads in fF"
+    puts $file "#"
+    puts $file "# The block's boundary as signed off on its final layout. Budgets count from the clock edge at the"
+    puts $file "# clock port. $inner constraints on the block's inner pins and SRAM cells are not repeated here."
+    dict for {section lines} $sections {
+        if {![llength $lines]} continue
+        puts $file "\n# [dict get $titles $section]"
+        puts $file [join $lines "\n"]
+    }
+    close $file
+    puts "views: wrote huambo_rbf_$mode.sdc, [llength [dict get $sections inputs]] input and [llength [dict get $sections outputs]] output budgets, $inner inner constraints left out"
+}
+
+if {$step eq "model"} {
+    read_sdc $views/huambo_rbf_func.sdc
+    read_spef $build/10_final.spef
+    write_timing_model -library_name huambo_rbf_$corner -cell_name huambo_rbf $work/huambo_rbf_$corner.lib
+
+    # Netlist without the physical-only cells, and a wrapper with the block as its one cell
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $work/huambo_rbf_$corner.v
+    set directions {}
+    set indices {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set index ""
+        regexp {^(.*)\[(\d+)\]$} $name -> name index
+        dict set directions $name [string tolower [$bterm getIoType]]
+        dict lappend indices $name $index
+    }
+    set declarations {}
+    dict for {name direction} $directions {
+        set bits [dict get $indices $name]
+        set range [expr {[lindex $bits 0] eq "" ? "" : "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\]"}]
+        lappend declarations "  $direction $range $name;"
+    }
+    set file [open $work/wrapper.v w]
+    puts $file "module huambo_rbf_wrapper ([join [dict keys $directions] {, }]);"
+    puts $file [join $declarations "\n"]
+    puts $file "  huambo_rbf u_block ([join [lmap name [dict keys $directions] {string cat .$name ($name)}] {, }]);"
+    puts $file "endmodule"
+    close $file
+
+    # Port figures of the flat layout and of the written model, each in an OpenSTA session of its own
+    # This session's timing is not used: reading an arrival before write_timing_model crashes OpenSTA,
+    # and the model comes out 15 ps slower once the timing has been updated.
+    set figures {
+        proc port_figures {} {
+            set clocks {}
+            foreach clock [all_clocks] {
+                foreach source [get_property $clock sources] {
+                    lappend clocks [get_full_name $source]
+                }
+            }
+            set figures {}
+            foreach port [all_inputs] {
+                set name [get_full_name $port]
+                if {$name in $clocks} continue
+                foreach {side figure} {max setup min hold} {
+                    foreach edge {rise fall} {
+                        dict set figures "$name $figure $edge" [get_property [sta::find_pin $name] slack_${side}_$edge]
+                    }
+                }
+            }
+            foreach port [all_outputs] {
+                set name [get_full_name $port]
+                foreach {side figure} {max late min early} {
+                    foreach edge {rise fall} {
+                        dict set figures "$name $figure $edge" [get_property [sta::find_pin $name] arrival_${side}_$edge]
+                    }
+                }
+            }
+            return $figures
+        }
+        puts "FIGURES [port_figures]"
+    }
+    proc session_figures {label script} {
+        set path $::work/${label}_$::corner.tcl
+        set file [open $path w]
+        puts $file $script
+        close $file
+        set output [exec sta -no_init -no_splash -exit $path 2>@1]
+        if {![regexp -line {^FIGURES (.*)$} $output -> figures]} {
+            error "views: the $label session gave no figures: [string range $output end-2000 end]"
+        }
+        return $figures
+    }
+    set flat [session_figures flat [subst {
+        foreach library {$libraries} { read_liberty \$library }
+        read_verilog $work/huambo_rbf_$corner.v
+        link_design huambo_rbf
+        read_sdc $views/huambo_rbf_func.sdc
+        read_spef $build/10_final.spef
+        $figures
+    }]]
+    set model [session_figures model [subst {
+        read_liberty $work/huambo_rbf_$corner.lib
+        read_verilog $work/wrapper.v
+        link_design huambo_rbf_wrapper
+        read_sdc $views/huambo_rbf_func.sdc
+        $figures
+    }]]
+
+    # Calibrate the model against the flat timing
+    # write_timing_model leaves out the SDC's derates, which at the top level never reach a setup or
+    # hold arc, and the reset bounds ignore the clock latency that the model's reset arcs include. Each
+    # input's setup and hold constraints therefore take the model's excess slack at that input. The
+    # model's clock-to-output tables follow the slowest path, so the early model takes the earliest
+    # arrival at each output instead, for hold at the top level.
+    set early 1.0
+    set file [open $views/huambo_rbf_func.sdc r]
+    regexp -line {^set_timing_derate -early (\S+)$} [read $file] -> early
+    close $file
+    set shifts {}
+    set largest {setup 0.0 hold 0.0 early 0.0}
+    dict for {key value} $flat {
+        lassign $key port figure edge
+        set written [dict get $model $key]
+        if {$figure eq "late"} continue
+        if {[finite $value] && [finite $written]} {
+            set shift [expr {$figure eq "early" ? ($value - $written) / $early : $written - $value}]
+        } elseif {$value eq $written} {
+            set shift 0.0
+        } else {
+            error "views: $port has $figure $edge $value in the flat timing and $written in the model"
+        }
+        dict set shifts $port $figure $edge $shift
+        if {abs($shift) > abs([dict get $largest $figure])} {
+            dict set largest $figure $shift
+        }
+    }
+    proc calibrate {source target library figures shifts} {
+        set in [open $source r]
+        set out [open $target w]
+        set pin ""
+        set figure ""
+        set edge ""
+        set changed 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^library\s*\(} $line]} {
+                set line "library ($library) \{"
+            } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+                set figure ""
+            } elseif {[regexp {timing_type : (setup|hold)_} $line -> figure]} {
+            } elseif {[regexp {timing_type : rising_edge} $line]} {
+                set figure early
+            } elseif {[regexp {timing_type} $line]} {
+                set figure ""
+            } elseif {[regexp {^\s*(rise|fall)_constraint|^\s*cell_(rise|fall)} $line -> constraint delay]} {
+                set edge "$constraint$delay"
+            } elseif {[regexp {_transition} $line]} {
+                set edge ""
+            } elseif {$figure in $figures && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
+                if {![dict exists $shifts $pin $figure $edge]} {
+                    error "views: the model has a $figure arc on $pin, which the flat timing does not give"
+                }
+                set shift [dict get $shifts $pin $figure $edge]
+                set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ", "]
+                set line "$head$numbers$tail"
+                incr changed
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        return $changed
+    }
+    set tables [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_$corner.lib huambo_rbf_$corner {setup hold} $shifts]
+    set early_tables [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_${corner}_early.lib huambo_rbf_${corner}_early {setup hold early} $shifts]
+    puts "views: model at $corner, $tables constraint tables calibrated, largest shift setup [format %.2f [dict get $largest setup]] ps, hold [format %.2f [dict get $largest hold]] ps"
+    puts "views: early model at $corner, [expr {$early_tables - $tables}] delay tables moved to the earliest arrival, largest shift [format %.2f [dict get $largest early]] ps"
+
+    if {$corner eq "tt"} {
+        # Abstract with every routing layer obstructed over the whole outline
+        # write_abstract_lef obstructs only the extent of the shapes, which left a strip along the
+        # north edge open to the top-level router.
+        write_abstract_lef -bloat_occupied_layers $work/huambo_rbf.lef
+        set die [[ord::get_db_block] getDieArea]
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        set outline [format "RECT 0 0 %.3f %.3f ;" [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+        set in [open $work/huambo_rbf.lef r]
+        set out [open $views/huambo_rbf.lef w]
+        set obstructions 0
+        set layer ""
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set obstructions 1
+            } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
+                set obstructions 0
+            } elseif {$obstructions && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+                set filled 0
+            } elseif {$obstructions && [regexp {^(\s*)RECT} $line -> indent]} {
+                if {$filled} continue
+                set line "$indent$outline"
+                set filled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+
+        # Netlists with and without the physical-only cells
+        file copy -force $work/huambo_rbf_$corner.v $views/huambo_rbf.v
+        write_verilog -include_pwr_gnd $views/huambo_rbf_physical.v
+        puts "views: wrote the LEF abstract and the netlists, [llength $physical] physical-only masters left out of huambo_rbf.v"
+    }
+}

@@ -2,6 +2,9 @@
 # Bad inputs for the sign-off scripts
 #
 # Usage: scripts/tests/run_bad_inputs.sh [CASE ...]
+#
+# The cases check_lef and check_liberty are not in the default list: they take the hand-off views
+# of VIEW_BUILD (default build/flow), which make views writes.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -53,7 +56,19 @@ fixtures() {
     { cat $fixture/fixture_func.sdc; echo 'set_max_transition 12 -clock_path [all_clocks]'; } > $fixture/fixture_tight.sdc
 }
 
-cases=${*:-fourstate gated_flops vt_share power_ratio clock_slew clock_figures scan_shift}
+# The view checks need the hand-off views of a flow folder
+VIEW_BUILD=${VIEW_BUILD:-build/flow}
+export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+export MACROS=${MACROS:-fakeram_256x64 fakeram7_256x32}
+views_ready() {
+    if [[ ! -f $VIEW_BUILD/views/done ]]; then
+        echo "== views in $VIEW_BUILD are not built: run make views first"
+        failed=$((failed + 1))
+        return 1
+    fi
+}
+
+cases=${*:-fourstate gated_flops vt_share power_ratio power_report clock_slew clock_figures scan_shift}
 for case in $cases; do
     case $case in
     fourstate)
@@ -83,6 +98,22 @@ for case in $cases; do
             --sdc $fixture/fixture_func.sdc --activity $fixture/activity/good --build $out/power_good
         expect power_ratio_busy_idle FAIL "idle 100" tclsh scripts/power_ratio.tcl --netlist $fixture/fixture.v \
             --top scan_fixture --sdc $fixture/fixture_func.sdc --activity $fixture/activity/bad --build $out/power_bad
+        ;;
+    power_report)
+        # A limits file without SRAM power, and an idle activity cut short
+        fixtures
+        expect power_report_good PASS . tclsh scripts/power_report.tcl --netlist $fixture/fixture.v --top scan_fixture \
+            --sdc $fixture/fixture_func.sdc --activity $fixture/activity/good --build $out/report_good
+        grep -v '^macro_mw' signoff/huambo_rbf.limits.toml > $fixture/no_sram.limits.toml
+        expect power_report_no_sram FAIL "gives no SRAM power" tclsh scripts/power_report.tcl --netlist $fixture/fixture.v \
+            --top scan_fixture --sdc $fixture/fixture_func.sdc --activity $fixture/activity/good \
+            --limits $fixture/no_sram.limits.toml --build $out/report_no_sram
+        rm -rf $fixture/activity/cut
+        cp -r $fixture/activity/good $fixture/activity/cut
+        head -c 3000 $fixture/activity/good/idle.saif > $fixture/activity/cut/idle.saif
+        expect power_report_cut_activity FAIL "stopped before its figures" tclsh scripts/power_report.tcl \
+            --netlist $fixture/fixture.v --top scan_fixture --sdc $fixture/fixture_func.sdc --activity $fixture/activity/cut \
+            --build $out/report_cut
         ;;
     clock_slew)
         # A clock-path slew limit that the fixture's tree cannot meet
@@ -115,6 +146,37 @@ for case in $cases; do
             --netlist $fixture/fixture.v --chains $fixture/fixture_short.chains --top scan_fixture --build $out/scan_short
         expect scan_shift_unbalanced FAIL "not balanced" tclsh scripts/scan_shift.tcl --netlist $fixture/fixture_unbalanced.v \
             --chains $fixture/fixture_unbalanced.chains --top scan_fixture --build $out/scan_unbalanced
+        ;;
+    check_lef)
+        # The final LEF abstract with a pin moved along its edge, with a pin left out, and as
+        # write_abstract_lef gives it, with a strip along the north edge unobstructed
+        views_ready || continue
+        lef=$VIEW_BUILD/views/huambo_rbf.lef
+        lef_options="--def $VIEW_BUILD/10_final.def --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef"
+        expect check_lef_good PASS . tclsh scripts/check_lef.tcl --lef $lef $lef_options
+        awk '/PIN eig_data\[0\]$/ {pin = 1} pin && /^ *RECT / {$3 += 1.2; $5 += 1.2; pin = 0} {print}' $lef > $out/moved.lef
+        expect check_lef_moved FAIL "pin eig_data\[0\] is at" tclsh scripts/check_lef.tcl --lef $out/moved.lef $lef_options
+        awk '/PIN snap_valid$/ {skip = 1} !skip {print} /END snap_valid$/ {skip = 0}' $lef > $out/missing.lef
+        expect check_lef_missing FAIL "pin snap_valid of the DEF is missing from the LEF" \
+            tclsh scripts/check_lef.tcl --lef $out/missing.lef $lef_options
+        expect check_lef_open_strip FAIL "M9 obstructions leave" \
+            tclsh scripts/check_lef.tcl --lef $VIEW_BUILD/views_work/huambo_rbf.lef $lef_options
+        ;;
+    check_liberty)
+        # The FF model with the clock-to-output arcs of eig_valid made 10% slower
+        views_ready || continue
+        scaled=$out/views_scaled
+        rm -rf $scaled
+        mkdir -p $scaled
+        for file in $VIEW_BUILD/views/huambo_rbf.v $VIEW_BUILD/views/huambo_rbf_*.sdc $VIEW_BUILD/views/huambo_rbf_ff_early.lib; do
+            ln -s "$(realpath $file)" $scaled/
+        done
+        tclsh scripts/tests/scale_liberty_arc.tcl $VIEW_BUILD/views/huambo_rbf_ff.lib $scaled/huambo_rbf_ff.lib eig_valid 1.1 || exit 1
+        liberty_options="--spef $VIEW_BUILD/views/huambo_rbf.spef --corners ff"
+        expect check_liberty_good PASS . tclsh scripts/check_liberty.tcl --views $VIEW_BUILD/views \
+            $liberty_options --build $out/liberty_good
+        expect check_liberty_scaled FAIL "the model differs by .* \(eig_valid late" tclsh scripts/check_liberty.tcl \
+            --views $scaled $liberty_options --build $out/liberty_scaled
         ;;
     *)
         echo "unknown case $case"
