@@ -3,25 +3,41 @@ Huambo-RBF integration notes
 
 Huambo-RBF is a hard macro with one instance in the modem. It sits between the channel estimator, which
 sends snapshot blocks, and the precoder, which receives two eigenvectors per update. The radio interface
-feeds it loopback samples, and the configuration ring reaches its register file. This note lists what you
-need to connect and operate it. The port behaviour is specified in the Huambo-RBF interface, and the
-arithmetic in the Huambo-RBF specification.
+feeds it loopback samples, and the configuration ring reaches its register file. The port behaviour is
+specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
+
+Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
+They come from run ``signoff_clean``, which rebuilt the layout from a clean checkout, and from run
+``views``, which built the hand-off views from that layout (Huambo-RBF runs). **Run signoff_clean did not
+pass sign-off.** Setup, hold, slew, clock slew and port-register skew are open on its layout, so treat
+its views as preliminary.
 
 Clocks and resets
 -----------------
 
 Connect ``core_clk`` to the 983.04 MHz modem clock (32 times 30.72 Msps) and ``ring_clk`` to the
-122.88 MHz configuration clock. The two are treated as asynchronous, and both must run while either reset
-is asserted. Each reset port is synchronized inside the macro. Hold each reset low for at least four
-``ring_clk`` periods (32.6 ns), which the ring crossing needs, whichever of the two you reset.
+122.88 MHz configuration clock. The two are asynchronous to each other, and both must run while either
+reset is asserted.
 
-After ``core_rst_n`` rises, the macro clears the status word of every context in 256 cycles, keeps
-``snap_ready`` low meanwhile, and then starts from empty contexts. Every register returns to its reset
-value, so write the configuration again after a core reset. A ring reset alone leaves the registers and
-the core ports untouched.
+Both reset ports are active low and asynchronous. Each passes through a two-stage synchronizer inside the
+macro, so you can assert and release it at any time without timing it to a clock. Hold each reset low
+for at least four ``ring_clk`` periods (32.6 ns, or 32 ``core_clk`` periods), whichever of the two you
+reset, because the crossing between the clocks needs that long to clear on both sides. The Huambo-RBF
+interface, section Resets, gives the behaviour edge by edge.
 
-In scan test mode (``scan_mode`` = 1) each reset port drives its domain's reset directly, so the tester
-controls the resets. Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+To bring the macro up:
+
+1. Start both clocks.
+2. Assert ``core_rst_n`` and ``ring_rst_n`` for at least 32.6 ns. They can fall and rise in any order.
+3. After ``ring_rst_n`` rises, keep ``ring_in_valid`` low up to the fifth ``ring_clk`` edge and send the
+   first frame from the sixth.
+4. After ``core_rst_n`` rises, the macro clears the status word of every context in 256 ``core_clk``
+   cycles and holds ``snap_ready`` low meanwhile. It then starts from empty contexts.
+5. Write the configuration registers over the ring, then start the snapshot and loopback traffic.
+
+A core reset alone returns every register to its reset value, so write the configuration again after
+one. A ring reset alone leaves the registers and the core ports untouched, but a frame passing through
+the node at the time is lost.
 
 Snapshot source
 ---------------
@@ -34,8 +50,9 @@ counting it, so restart the source at a block boundary after a core reset.
 
 The first eigenvector beat of an update leaves exactly L = 285 ``core_clk`` cycles after the fourth beat
 is taken, whatever the traffic, and updates can start every 286 cycles when blocks are waiting. The
-precoder can schedule on both figures. They come from the schedule of the Huambo-RBF algorithm at three
-lanes, and the testbench measures them in every run.
+precoder can schedule on both figures. They follow from the schedule of the Huambo-RBF algorithm at three
+lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_clean`` on
+the final netlist.
 
 Eigenvector sink
 ----------------
@@ -61,38 +78,262 @@ runs without snapshot traffic as well.
 Configuration ring
 ------------------
 
-The ring node forwards every byte after eight ``ring_clk`` cycles and decrements the hop count of every
-frame. Address a frame to this node with the hop count equal to the number of nodes before it on the ring.
-The frame leaves with its status byte set, and with the register value in its data bytes for a read.
+The ring is a byte-wide daisy chain of 8-byte frames in ``ring_clk``, and it is the only way to the
+register file. Insert the macro's node anywhere on the modem's ring. The node forwards every byte after
+eight ``ring_clk`` cycles (65.1 ns) and decrements the hop count of every frame. Address a frame to this
+node with the hop count equal to the number of nodes before it on the ring. The frame leaves with its
+status byte set, and with the register value in its data bytes for a read. With both clocks at their
+specified frequencies the node never answers busy, however closely the frames follow one another.
+
+Timing at the boundary
+----------------------
+
+Each port is timed against the clock of its stream. Its budget is the part of the period that the logic
+outside the macro may use, counted from the clock edge at the macro's registers. The minimum budget of
+every port is 0. The macro was signed off with these budgets, a ``BUFx4_ASAP7_75t_R`` driving every
+input, 5 fF on every output, 5% OCV, and 30 ps of setup and 8 ps of hold uncertainty.
+
+Sign-off counts each budget from the register nearest the mean clock arrival of its clock. The hand-off
+SDCs therefore give each budget as a number against the edge at the macro's clock port. An input's
+``-max`` delay is its budget plus the latest arrival at that register at SS, and its ``-min`` delay is
+the earliest arrival at FF. An output's ``-max`` delay is its budget less the SS arrival, and its
+``-min`` delay is the FF arrival, negated. The arrivals were these:
+
+======== ========================== =========================== =========
+Clock    Latest arrival at SS (ps)  Earliest arrival at FF (ps) Run
+======== ========================== =========================== =========
+core_clk 379.26                     194.28                      views
+ring_clk 220.77                     111.14                      views
+======== ========================== =========================== =========
+
+In the functional mode the budgets and the delays of the hand-off SDC are the following, in ps.
+
+============================================= ======== ====== ======== ======= ======== ======= =====
+Ports                                         Clock    Budget Input    Input   Output   Output  Run
+                                                              -max     -min    -max     -min
+============================================= ======== ====== ======== ======= ======== ======= =====
+``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    789.26   194.28                   views
+``snap_ready``                                core_clk 410                     30.74    -194.28 views
+``lb_valid``, ``lb_data``                     core_clk 510    889.26   194.28                   views
+``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     80.74    -194.28 views
+``scan_in``                                   core_clk 406.9  786.16   194.28                   views
+``scan_out``                                  core_clk 406.9                   27.64    -194.28 views
+``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3520.77  111.14                   views
+``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3079.23  -111.14 views
+============================================= ======== ====== ======== ======= ======== ======= =====
+
+The scan budget is 40% of the ``core_clk`` period. ``scan_en`` and ``scan_mode`` are held at 0 by
+case analysis, so tie them to 0 at the top level in functional operation. Each reset port is bounded
+to 1017.25 ps from the port to its synchronizers, without clock latency and without a hold check, and
+needs no timing outside the macro.
+
+In the shift mode both clocks run at 100 MHz and every port has 40% of the period, 4000 ps.
+
+============================================================= ======== ======= ======= =====
+Ports                                                         Clock    -max    -min    Run
+============================================================= ======== ======= ======= =====
+inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4379.26 194.28  views
+inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4379.26 194.28  views
+outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3620.74 -194.28 views
+inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4220.77 111.14  views
+outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3779.23 -111.14 views
+============================================================= ======== ======= ======= =====
+
+In scan mode the reset ports drive the reset trees directly, so in shift they are timed as ``core_clk``
+inputs. The shift SDC holds ``scan_mode`` at 1 and leaves ``scan_en`` free, because OpenSTA passes no
+clock through an ASAP7 clock gate whose test enable is held. The macro held ``scan_en`` at 1 on the SE
+pins of its scan flip-flops instead.
+
+Run ``views`` measured the driver's slew at the inputs as 15.2 to 50.4 ps at SS and 6.6 to 21.7 ps at
+FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie between.
+
+Slack at the ports
+~~~~~~~~~~~~~~~~~~
+
+Sign-off found the following worst slack at the ports, in ps. Setup is taken at SS and hold at FF.
+
+============================================= ===== ======== ======== =============
+Ports                                         Mode  Setup    Hold     Run
+============================================= ===== ======== ======== =============
+``snap_valid``, ``snap_data``, ``snap_tag``   func  -37.1    +68.3    signoff_clean
+``snap_ready``                                func  +422.6   +61.2    signoff_clean
+``lb_valid``, ``lb_data``                     func  -14.9    +46.6    signoff_clean
+``eig_valid``, ``eig_data``, ``eig_tag``      func  +303.0   +48.4    signoff_clean
+``ring_in_valid``, ``ring_in_data``           func  +4455.0  +40.9    signoff_clean
+``ring_out_valid``, ``ring_out_data``         func  +4646.7  +46.5    signoff_clean
+``core_rst_n``, ``ring_rst_n``                func  +944.1            signoff_clean
+``scan_in``                                   shift +5638.5  +1.6     signoff_clean
+``scan_out``                                  shift +5621.3  +11.6    signoff_clean
+``core_rst_n``, ``ring_rst_n``                shift +5019.5  +11.9    signoff_clean
+============================================= ===== ======== ======== =============
+
+**In run signoff_clean the snapshot and loopback inputs miss their budgets at SS**, by 37.1 ps at
+``snap_tag[7]`` (into a clock gate enable of the input stage) and by 14.9 ps at ``lb_data[146]`` (into
+the estimator's sample register). Until a layout meets them, deliver those inputs that much earlier than
+their budgets, or time the top level with the timing models, which carry the misses.
+
+Timing models
+~~~~~~~~~~~~~
+
+Time the top level with the Liberty models. Read the model of a corner for setup and its early model for
+hold, as with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The models hold the macro's own
+OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode and
+agree with the flat timing within 5 ps at the SDC's input slews and 5 fF loads (Huambo-RBF runs, Hand-off
+views). Their constraint arcs are single values, so for an input driven with a much different slew, and
+for shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
+
+Clock balancing
+---------------
+
+Each clock has its own tree inside the macro. ``core_clk`` enters at the middle of the south edge, and
+its tree is built from there. Balance the macro's clock pins at the top level so that the macro's
+registers clock together with those of its neighbours, which means delivering the edge to the clock pin
+earlier by the mean insertion delay. The own check ``clock_figures`` reads the final layout with its SPEF
+and gives the latest arrival of the rising edge at every register clock pin. The skew is the spread of
+those arrivals inside the macro.
+
+====== ======== ============= ==================== ========== ========== =============
+Corner Clock    Clock pins    Insertion delay (ps) Mean (ps)  Skew (ps)  Run
+====== ======== ============= ==================== ========== ========== =============
+SS     core_clk 10,752        316.9 to 491.2       379.0      174.3      signoff_clean
+TT     core_clk 10,752        233.8 to 374.1       279.0      140.3      signoff_clean
+FF     core_clk 10,752        187.1 to 310.6       223.0      123.5      signoff_clean
+SS     ring_clk 176           209.3 to 229.4       220.7      20.1       signoff_clean
+TT     ring_clk 176           153.4 to 169.3       161.6      15.9       signoff_clean
+FF     ring_clk 176           121.4 to 134.0       127.7      12.7       signoff_clean
+====== ======== ============= ==================== ========== ========== =============
+
+Sign-off also checks the spread of the clock arrival over the 626 ``core_clk`` registers behind the
+ports, because every budget counts from one reference register. **In run signoff_clean the latest of
+them clocks 84.1 ps after their mean at SS** (68.8 ps at TT and 62.2 ps at FF), over the 50.9 ps that
+sign-off allows, and this check is open. The port slack above already includes that spread.
+
+The timing models carry the tree's delay on both clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, which a top-level clock tree tool can read. OpenROAD's
+``clock_tree_synthesis`` takes a macro's insertion delay into account unless it is given
+``-no_insertion_delay``. The arcs come from
+``write_timing_model`` and were not compared with the figures of the table.
 
 Physical integration
 --------------------
 
-The macro's outline, pin placement and power pins are given in the specification's floorplan section. The
-snapshot and loopback pins are on the west edge, the eigenvector pins on the east edge, and the clocks,
-resets, ring and scan pins on the south edge. Signals use M2 to M7. Power and ground enter on the M9 mesh,
-and M8 and M9 above the macro belong to it.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The macro is a rectangle of 239.760 x 149.850 um (35,928 um2), with its long axis west to east. The
+outline is fixed. The nine SRAMs stand along the north edge, which has no pins. Every signal pin lies on
+the outline, 0.084 um deep, and the pins of a group are two tracks apart (0.096 um on M4). The 492
+signal pins are 299 on the west edge, 137 on the east and 56 on the south, 436 of them on M4 and 56 on
+M5. The LEF check of run ``views`` found every pin of the LEF in the same place as in the DEF.
+
+================================================= ===== ===== ==== ==================== =====
+Ports                                             Edge  Layer Pins Span (um)            Run
+================================================= ===== ===== ==== ==================== =====
+``snap_*``                                        west  M4    138  y 74.928 to 88.104   views
+``lb_*``                                          west  M4    161  y 58.512 to 73.896   views
+``eig_*``                                         east  M4    137  y 68.400 to 81.480   views
+``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 views
+``core_clk``                                      south M5    1    x 119.856 to 119.880 views
+``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 views
+================================================= ===== ===== ==== ==================== =====
+
+The 299 west pins fill 29.6 um of the edge, so leave room outside the west edge for the top-level
+router to fan them out.
+
+Keep-outs
+~~~~~~~~~
+
+The macro routes its signals on M2 to M7, and M8 and M9 carry its supply mesh, so the whole metal stack
+above it belongs to the macro. The LEF obstructs M1 to M9 over the whole outline, and no top-level wire
+may cross the macro on those layers. Route top-level signals around it. The macro's cells and grid stay
+at least 1.071 um inside the outline. It defines no halo of its own, so set the top-level halo from what
+your placer and router need for pin access on the west, east and south edges.
+
+Power
+~~~~~
+
+``VDD`` and ``VSS`` enter only on M9. The supply pins of the LEF are the macro's top straps, which run
+north to south from y = 1.071 um to y = 148.779 um. Each ``VSS`` strap lies 3.2 um west of a ``VDD``
+strap.
+
+===== ====== ========== ========== ==================== ==================== =====
+Net   Straps Width (um) Pitch (um) First strap, x (um)  Last strap, x (um)   Run
+===== ====== ========== ========== ==================== ==================== =====
+VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     views
+VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     views
+===== ====== ========== ========== ==================== ==================== =====
+
+Under the straps the macro has an M8 mesh at the same width and pitch, sparse M7 straps every 21.6 um,
+M5 and M6 straps every 5.4 um and M1 and M2 rails on every row. Because M9 is obstructed everywhere
+outside the pins, including a 1.071 um strip at each end of every strap, a top-level M9 wire cannot run
+onto a pin from outside the outline. Connect the top-level grid from above instead, with Pad straps
+across the macro and V9 vias onto every M9 strap.
+
+Sign-off computes the macro's static IR drop at 0.7 V with an ideal supply along the whole length of the
+13 pin shapes of each net, and with the 28.0 mW that its power check gives for the workload run, each
+SRAM counted at 1.5 mW. The drops of the macro and of the top-level grid add, so the top level has what
+the macro leaves of the specification's 2% per rail, measured at the M9 straps.
+
+===== ====================== ======================= =============
+Rail  Macro                  Left for the top level  Run
+===== ====================== ======================= =============
+VSS   0.674% (4.72 mV)       1.326% (9.28 mV)        signoff_clean
+VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_clean
+===== ====================== ======================= =============
+
+**In run signoff_clean the macro draws 28.0 mW, about 40 mA at 0.7 V.** These figures are estimates,
+because the SRAM models give no power of their own (Huambo-RBF power, section SRAMs and IR drop). Since
+the macro's figure takes every point of a strap at the ideal supply, feed each strap along its length
+rather than at one end.
+
+Scan
+----
+
+Every flip-flop of the macro is on one of 16 scan chains, stitched by location after placement.
+``scan_in[i]`` starts chain i and ``scan_out[i]`` ends it. The scan flip-flops have only an inverted
+output, so take the polarity of each chain from the netlist, as the own check ``scan_shift`` does. The
+RTL ties ``scan_out`` low, and only the netlist holds the chains.
+
+To shift, drive both clocks at 100 MHz from one tester edge, hold ``scan_mode`` and ``scan_en`` at 1 and
+both reset ports high, and shift through ``scan_in`` and ``scan_out``. With ``scan_mode`` at 1 each reset
+port drives its domain's reset directly, bypassing the synchronizers, and the SRAMs stay deselected.
+``scan_en`` is the test enable of every clock gate. Shift is the only test mode that sign-off times.
+
+======== ================================ ============================================= =============
+Chains   Length                           Content                                       Run
+======== ================================ ============================================= =============
+0 to 14  683 flip-flops each              ``core_clk`` flip-flops                       signoff_clean
+15       682 flip-flops and one lockup    ``core_clk`` flip-flops, the lockup latch,    signoff_clean
+         latch                            then the ``ring_clk`` flip-flops
+======== ================================ ============================================= =============
+
+In run ``signoff_clean`` the chains hold 10,927 scan flip-flops, and ``scan_shift`` shifted 747 cycles
+through all 16 on the final layout with the described length and polarity. The chain order stands in
+``build/flow/scan_chains.txt``, which ``make stitch`` writes.
 
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final netlist,
-the SPEF and the SDC of each mode. ``make views`` writes them into ``build/flow/views/``:
+``make views`` builds the hand-off views from the final layout into ``build/flow/views/``. No view is
+committed. On a checkout without a final layout in ``build/`` it runs the whole flow first, which took
+about four hours on six to eight threads in run ``signoff_clean``. The view recipe itself took 18 minutes on two
+threads in run ``views``. It ends with two checks, of the LEF against the DEF and of each timing model
+against the flat netlist, and fails when either finds a difference.
 
-============================== ============================================================
+============================== ===================================================================
 File                           Content
-============================== ============================================================
-``huambo_rbf.gds``             layout, SRAM cells as empty instances of the kit's abstracts
-``huambo_rbf.lef``             abstract with pins and obstructions (from the TT session)
-``huambo_rbf_ss.lib``          timing model at SS, written in a session with SS alone loaded
-``huambo_rbf_tt.lib``          timing model at TT
-``huambo_rbf_ff.lib``          timing model at FF
-``huambo_rbf.v``               final netlist without supply pins
-``huambo_rbf.spef``            parasitics from the kit's extraction rules
-``huambo_rbf_func.sdc``        functional constraints
-``huambo_rbf_shift.sdc``       scan shift constraints
-============================== ============================================================
+============================== ===================================================================
+``huambo_rbf.gds``             layout, as the final stage writes it
+``huambo_rbf.lef``             abstract with signal pins, M9 supply pins and M1 to M9 obstructed
+``huambo_rbf_ss.lib``          timing model at SS, for setup, and likewise ``_tt`` and ``_ff``
+``huambo_rbf_ss_early.lib``    early timing model at SS, for hold, and likewise ``_tt`` and ``_ff``
+``huambo_rbf.v``               netlist without fill and tap cells and without supply pins
+``huambo_rbf_physical.v``      netlist with every cell and with supply pins, for LVS
+``huambo_rbf.spef``            parasitics from the kit's one set of extraction rules, for every corner
+``huambo_rbf_func.sdc``        boundary constraints of the functional mode
+``huambo_rbf_shift.sdc``       boundary constraints of scan shift
+============================== ===================================================================
 
-The timing models are written without the SDC's driving cells, so that no arc carries the delay of a
-driver outside the macro. Each corner comes from its own session, because with several corners loaded
-the fast model took the slow clock-to-output delays.
+The hand-off SDCs hold only the macro's boundary. The bounds of the crossings between the clocks and
+the derates of the SRAMs act inside the macro and are left out. The GDS and the physical netlist are
+written but not compared with anything by ``make views``.
