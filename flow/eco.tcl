@@ -26,14 +26,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from cells"
 
-# Find the clock buffers and gates whose loads see more than the given slew at SS
-proc slow_clock_drivers {target_ps} {
+# Clock buffers, inverters and gates, each with the net it drives
+proc clock_drivers {} {
     set block [ord::get_db_block]
     set nets {}
     foreach port {core_clk ring_clk} {
         lappend nets [[$block findBTerm $port] getNet]
     }
-    set slow {}
+    set drivers {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -51,108 +51,339 @@ proc slow_clock_drivers {target_ps} {
                 if {![$output isOutputSignal]} continue
                 set load_net [$output getNet]
                 if {$load_net eq "NULL"} continue
+                lappend drivers [list $inst $load_net]
                 lappend nets $load_net
-                set worst 0.0
-                foreach load [$load_net getITerms] {
-                    if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} continue
-                    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-                    set worst [expr {max($worst, [get_property $pin slew_max])}]
-                }
-                if {$worst > $target_ps} {
-                    lappend slow $inst
-                }
             }
+        }
+    }
+    return $drivers
+}
+
+# Find the clock drivers whose loads see more than the given slew at SS
+proc slow_clock_drivers {target_ps} {
+    set slow {}
+    foreach driver [clock_drivers] {
+        lassign $driver inst net
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $target_ps} {
+            lappend slow $inst
         }
     }
     return $slow
 }
 
-# Upsize the slow clock buffers and gates one step at a time
+# Figures that the ECO must not make worse
 # The kit's 60 ps clock slew limit is judged at TT, where slews came to 0.77 of those at SS on the
-# routed layout of run signoff_first.
-proc repair_clock_slew {target_ps} {
-    set ladders {
-        {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
-        {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+# routed layout of run signoff_first, hence 72 ps at SS.
+set classes {
+    "setup WNS SS (ps)"         slack
+    "setup endpoints failing"   count
+    "hold WNS FF (ps)"          slack
+    "hold endpoints failing"    count
+    "max slew violations"       count
+    "slow clock drivers"        count
+}
+proc timing_classes {} {
+    return [list \
+        "setup WNS SS (ps)" [sta::worst_slack -corner ss -max] \
+        "setup endpoints failing" [sta::endpoint_violation_count max] \
+        "hold WNS FF (ps)" [sta::worst_slack -corner ff -min] \
+        "hold endpoints failing" [sta::endpoint_violation_count min] \
+        "max slew violations" [sta::max_slew_violation_count] \
+        "slow clock drivers" [llength [slow_clock_drivers 72]]]
+}
+
+# Append the figures before and after the ECO to a report
+proc write_classes {file} {
+    set titles {before}
+    if {[info exists ::after]} {
+        lappend titles after
     }
-    set db [ord::get_db]
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        set changed 0
-        set slow [slow_clock_drivers $target_ps]
-        foreach inst $slow {
-            if {![regexp {^(.*)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavor]} continue
-            foreach ladder $ladders {
-                set step [lsearch -exact $ladder $size]
-                if {$step >= 0 && $step < [llength $ladder] - 1} {
-                    set master [$db findMaster [lindex $ladder [expr {$step + 1}]]$flavor]
-                    if {$master ne "NULL"} {
-                        $inst swapMaster $master
-                        incr changed
-                    }
-                }
-            }
+    set report [open $file a]
+    puts $report ""
+    puts $report [format "%-34s[string repeat { %9s} [llength $titles]]" "" {*}$titles]
+    foreach {name kind} $::classes {
+        set columns [list [dict get $::before $name]]
+        if {[info exists ::after]} {
+            lappend columns [dict get $::after $name]
         }
-        puts "eco: clock slew pass $pass, [llength $slow] slow drivers, $changed upsized"
-        if {!$changed} break
+        set format [expr {$kind eq "slack" ? "%9.1f" : "%9d"}]
+        puts $report [format "%-34s[string repeat " $format" [llength $columns]]" $name {*}$columns]
+    }
+    close $report
+}
+
+# Keep the routed layout from before the repair and give the reason first in the stage report
+proc reject {reason} {
+    puts "eco: REJECTED, $reason; the layout before the repair goes on"
+    set report [open $::build/reports/9_eco.txt w]
+    puts $report "ECO REJECTED: $reason (9_eco_failed.odb);\nthe routed layout before the repair goes on to the final stage"
+    puts $report [format "%-34s %9s %9s %9s %9s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    puts $report [format "%-34s %9s %9s %9s %9s" "" "SS (ps)" "SS (ps)" "FF (ps)" "FF (ps)"]
+    foreach figures $::summary {
+        puts $report [format "%-34s %9.1f %9.1f %9.1f %9.1f" {*}$figures]
+    }
+    close $report
+    write_classes $::build/reports/9_eco.txt
+    puts [exec cat $::build/reports/9_eco.txt]
+    exit 0
+}
+
+# Cell master without its Vt
+# The three Vt libraries of the kit differ only in their implant layers, so a Vt swap leaves every
+# pin and obstruction where it was.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
+# A cell that kept its footprint, place and orientation
+proc in_place {inst} {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+        return 0
+    }
+    lassign [dict get $::cells_before $name] master location orient
+    return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]] &&
+        $location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
+}
+
+# Signal nets with two or more pins and no wire
+proc unwired_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [$net getITermCount] + [$net getBTermCount] >= 2} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Pins of every signal net
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach term [$net getITerms] {
+            lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+        foreach term [$net getBTerms] {
+            lappend terms [$term getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# Copy every signal wire into its net's global wire, which extraction and routing ignore
+proc keep_wires {} {
+    set ::kept_entries 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} continue
+        set copy [odb::dbWire_create $net 1]
+        $copy append $wire
+        incr ::kept_entries [$copy length]
     }
 }
 
-# The database is written before extraction, which drops the router's patches
-save_stage 9_eco
-extract_and_read $build/9_eco_routed.spef
-record_timing "routed, extracted"
-set setup_fails [sta::endpoint_violation_count max]
-set hold_fails [sta::endpoint_violation_count min]
-set slew_fails [sta::max_slew_violation_count]
-set clock_slew_fails [llength [slow_clock_drivers 72]]
-puts "eco: $setup_fails setup and $hold_fails hold endpoints, $slew_fails slew limits and $clock_slew_fails slow clock drivers failing before the ECO"
+# Put the copied wires back, except on the given nets, and drop the copies
+# With only_missing set, a net that still has its wire keeps it.
+proc restore_wires {skip only_missing} {
+    set restored 0
+    set entries 0
+    foreach net [[ord::get_db_block] getNets] {
+        set copy [$net getGlobalWire]
+        if {$copy eq "NULL"} continue
+        set wire [$net getWire]
+        if {!([dict exists $skip [$net getName]] || ($only_missing && $wire ne "NULL"))} {
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            set wire [odb::dbWire_create $net]
+            $wire append $copy
+            $net setWireOrdered 0
+            incr restored
+        }
+        incr entries [$copy length]
+        odb::dbWire_destroy $copy
+    }
+    if {$entries != $::kept_entries} {
+        error "the copies of the router's wires hold $entries of $::kept_entries entries"
+    }
+    puts "eco: wires of $restored nets restored from their copies"
+}
 
-if {($setup_fails || $hold_fails || $slew_fails || $clock_slew_fails) && !$::env(ECO_REPAIR)} {
+# The routed layout goes on unchanged if the ECO is off or rejected
+file delete -force $build/9_eco_failed.odb $build/9_eco_repaired.odb
+save_stage 9_eco
+
+# Keep a copy of the router's wires through extraction
+# extract_parasitics rewrites every wire of the block in tree order: on the layout of signoff_clean
+# it dropped all 226,226 patches and turned 599,784 of 1,157,896 segments around, which the detailed
+# router then reads as degenerate ("Error2: bp.y() >= ep.y()").
+keep_wires
+extract_and_read $build/9_eco_routed.spef
+restore_wires {} 0
+
+# Timing before the ECO
+record_timing "routed, extracted"
+set before [timing_classes]
+set slow_before [lmap inst [slow_clock_drivers 72] {$inst getName}]
+puts [format "eco: before the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits and %d slow clock drivers failing" \
+    {*}[dict values $before]]
+set failing [expr {[dict get $before "setup endpoints failing"] || [dict get $before "hold endpoints failing"] ||
+    [dict get $before "max slew violations"] || [dict get $before "slow clock drivers"]}]
+
+if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: in-place repair is off (ECO_REPAIR = 0); the failing endpoints go to sign-off as they are"
-} elseif {$setup_fails || $hold_fails || $slew_fails || $clock_slew_fails} {
-    # Record each cell's master and place, and each net's pin count, to find what the repair touches
+} elseif {$failing} {
+    # Swap the slow clock drivers to a faster Vt, one step a pass
+    # A larger buffer or clock gate of the kit moves a pin of the clock net, so that the clock wire
+    # would no longer reach it; a Vt swap keeps the cell, its pins and the clock wires where they are.
+    set faster {R L L SL}
+    set db [ord::get_db]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set changed 0
+        set slow [slow_clock_drivers 72]
+        foreach inst $slow {
+            if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> base vt] || ![dict exists $faster $vt]} continue
+            set master [$db findMaster $base[dict get $faster $vt]]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                incr changed
+            }
+        }
+        puts "eco: clock slew pass $pass, [llength $slow] slow drivers, $changed swapped to a faster Vt"
+        if {!$changed} break
+    }
+
+    # Put a placement estimate under the extracted parasitics
+    # The resizer then estimates again every net it changes. Without it a net split by repair_design
+    # kept its extracted 21 fF, and a hold loss of 33 ps at an SRAM data pin showed only after
+    # rerouting. The estimate comes after the Vt swaps, which would otherwise replace the clock nets'
+    # extracted parasitics by estimates.
+    estimate_parasitics -placement
+    read_spef $build/9_eco_routed.spef
+    record_timing "clock drivers to a faster Vt"
+
+    # Record each cell's master, place and orientation, and each net's pins, to find what the repair touches
     set cells_before {}
     foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    set pins_before {}
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [llength [$net getITerms]]
-    }
-    set before [llength [$block getInsts]]
+    set pins_before [net_pins]
+    set before_count [llength [$block getInsts]]
 
-    # Repair on the extracted parasitics; nets that the repair changes are estimated from placement
-    repair_clock_slew 72
+    # Keep the clock network and its wires out of the repair
+    set clock_nets {}
+    foreach port {core_clk ring_clk} {
+        set net [[$block findBTerm $port] getNet]
+        if {$net ne "NULL"} {
+            dict set clock_nets [$net getName] $net
+        }
+    }
+    set clock_cells {}
+    foreach driver [clock_drivers] {
+        lassign $driver inst net
+        lappend clock_cells $inst
+        dict set clock_nets [$net getName] $net
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets [$net getName] $net
+        }
+    }
+    # A clock gate's enable is a data pin, and the resizer stops with an error (RSZ-3006) when it
+    # would buffer a net that loads a dont-touch cell, so the gates are put back after the repair
+    # instead.
+    set held {}
+    foreach inst $clock_cells {
+        if {![string match ICG* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            lappend held $inst
+        }
+    }
+    dict for {name net} $clock_nets {
+        if {![$net isDoNotTouch]} {
+            lappend held $net
+        }
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    puts "eco: [dict size $clock_nets] clock nets and [llength $clock_cells] clock cells kept out of the repair"
+
+    # Repair on the extracted parasitics under an incremental global route
+    if {![grt::have_routes]} {
+        error "8_route.odb holds no global routes"
+    }
+    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     if {[sta::endpoint_violation_count max]} {
         repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterations 300
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
     record_timing "after the ECO repair, estimated"
+    puts "eco: [llength [unwired_nets]] nets without wires after the repair"
 
-    # Legalize the new and resized cells with every unchanged cell locked
-    set kept {}
+    # The incremental global route removes the wires of every net that it reroutes, which includes
+    # the nets of cells that only changed their Vt or got their master back; those wires come back
+    # from copies afterwards.
+    keep_wires
+
+    # Put back the clock gates and any register or macro that the repair resized on a clock net
+    # A register's Vt swap keeps its clock pin in place and stays.
+    set clock_cell_names {}
+    foreach inst $clock_cells {
+        dict set clock_cell_names [$inst getName] 1
+    }
+    set restored_sizes 0
+    set restored_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {![dict exists $cells_before $name]} continue
+        set master [lindex [dict get $cells_before $name] 0]
+        set current [[$inst getMaster] getName]
+        if {$master eq $current ||
+            (![dict exists $clock_cell_names $name] && [footprint $master] eq [footprint $current])} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+                lappend restored_cells "[$inst getName] $current -> $master"
+                $inst swapMaster [$db findMaster $master]
+                incr restored_sizes
+                break
+            }
+        }
+    }
+    puts "eco: $restored_sizes cells on clock nets put back to their master"
+    foreach change [lrange $restored_cells 0 9] {
+        puts "  $change"
+    }
+
+    # Legalize the new and resized cells with every cell in place locked
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [in_place $inst]} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
         }
     }
-    # An upsized cell can find no room between locked neighbours: try without padding, then with
-    # every cell free
+    # An upsized cell can find no room between locked neighbours with padding
     set_placement_padding -global -left 1 -right 1
     if {[catch {detailed_placement} message]} {
-        puts "eco: legalization with the old cells locked failed ($message), trying without padding"
+        puts "eco: legalization with padding failed ($message), trying without padding"
         set_placement_padding -global -left 0 -right 0
         if {[catch {detailed_placement} message]} {
-            puts "eco: legalization without padding failed ($message), trying with every cell free"
-            foreach inst $kept {
-                $inst setPlacementStatus PLACED
-            }
-            set_placement_padding -global -left 1 -right 1
-            detailed_placement
+            write_db $build/9_eco_failed.odb
+            reject "legalization with the old cells locked failed ($message)"
         }
     }
     foreach inst $kept {
@@ -161,14 +392,18 @@ if {($setup_fails || $hold_fails || $slew_fails || $clock_slew_fails) && !$::env
     check_placement -verbose
     check_supplies
 
-    # Count the nets that reach a new, resized or moved cell or changed their pins
+    # Global routes for the changed nets
+    if {[catch {global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt} message]} {
+        write_db $build/9_eco_failed.odb
+        reject "incremental global routing failed ($message)"
+    }
+
+    puts "eco: [llength [unwired_nets]] nets without wires after the incremental global route"
+
+    # Nets that reach a new, resized or moved cell or changed their pins
     set touched {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
+        if {[in_place $inst]} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -176,54 +411,124 @@ if {($setup_fails || $hold_fails || $slew_fails || $clock_slew_fails) && !$::env
             }
         }
     }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] ni {POWER GROUND} &&
-            (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
             dict set touched $name 1
         }
     }
-    puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, [dict size $touched] nets touched"
+    set touched_clocks [lmap name [dict keys $touched] {
+        expr {[dict exists $clock_nets $name] ? $name : [continue]}
+    }]
+    if {[llength $touched_clocks]} {
+        write_db $build/9_eco_failed.odb
+        reject "the repair changed [llength $touched_clocks] clock nets ([join [lrange $touched_clocks 0 4] {, }])"
+    }
 
-    # Route every signal net again from new guides
-    # With the old wires kept, the detailed router read degenerate segments from them ("Error2:
-    # bp.y() >= ep.y()") and ended its first pass with 5 million violations, after removing only the
-    # touched nets' wires as well as after an incremental global route (runs route_first and eco_first).
+    # Remove the wires of the touched nets only
+    restore_wires $touched 1
+    set unwired_before [llength [unwired_nets]]
     set unwired 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr unwired
         }
     }
-    puts "eco: wires of $unwired nets removed"
-    pin_access
-    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $build/reports/9_eco_congestion.rpt} message]} {
-        write_db $build/9_eco_failed.odb
-        error "ECO global routing failed: $message"
+    puts "eco: [expr {[llength [$block getInsts]] - $before_count}] cells added, [dict size $touched] nets touched,\
+        $unwired_before nets without wires before and $unwired wires removed"
+
+    # Every net to route needs guides, and every clock net keeps its wire
+    set to_route [unwired_nets]
+    set unguided {}
+    set unwired_clocks {}
+    foreach net $to_route {
+        if {![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+        if {[dict exists $clock_nets [$net getName]]} {
+            lappend unwired_clocks [$net getName]
+        }
     }
-    detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+    puts "eco: [llength $to_route] nets to route, [llength $unguided] of them without guides"
+    if {[llength $unguided]} {
+        write_db $build/9_eco_failed.odb
+        reject "[llength $unguided] nets to route have no guides ([join [lrange $unguided 0 4] {, }])"
+    }
+    if {[llength $unwired_clocks]} {
+        write_db $build/9_eco_failed.odb
+        reject "[llength $unwired_clocks] clock nets lost their wires ([join [lrange $unwired_clocks 0 4] {, }])"
+    }
+
+    # Route the unrouted nets around the kept wires
+    set wires_before {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+        }
+    }
+    detailed_route -output_drc $build/reports/9_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
     set markers [drt::detailed_route_num_drvs]
     puts "eco: $markers router violations left"
-    if {$markers} {
-        # 9_eco.odb, written before the repair, keeps the routed layout as it was; the rejection is
-        # the first line of the stage report
-        write_db $build/9_eco_failed.odb
-        puts "eco: REJECTED, $markers router violations left after rerouting; the layout before the repair goes on"
-        set report [open $build/reports/9_eco.txt w]
-        puts $report "ECO REJECTED: $markers router violations left after rerouting (9_eco_failed.odb);\nthe routed layout before the repair goes on to the final stage"
-        foreach figures $::summary {
-            puts $report [format "%-34s %9.1f %9.1f %9.1f %9.1f" {*}$figures]
+
+    # Kept wires that the router changed while clearing its violations
+    set rerouted 0
+    set rerouted_clocks {}
+    dict for {name shape} $wires_before {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape} {
+            incr rerouted
+            if {[dict exists $clock_nets $name]} {
+                lappend rerouted_clocks $name
+            }
         }
-        close $report
-        exit 0
+    }
+    puts "eco: the router changed $rerouted kept wires, [llength $rerouted_clocks] of them on clock nets\
+        ([join [lrange $rerouted_clocks 0 4] {, }])"
+    if {$markers} {
+        write_db $build/9_eco_failed.odb
+        reject "$markers router violations left after rerouting"
+    }
+    if {![design_is_routed]} {
+        write_db $build/9_eco_failed.odb
+        reject "nets left unrouted after rerouting"
     }
     check_antennas -report_file $build/reports/9_eco_antenna.rpt
-    # The database is written before extraction, which drops the router's patches
-    save_stage 9_eco
+
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+
+    # Time the repaired layout; extraction rewrites the wires, so the database is written first
+    write_db $build/9_eco_repaired.odb
     extract_and_read $build/9_eco.spef
     record_timing "after the ECO, extracted"
+    set after [timing_classes]
+    puts [format "eco: after the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits and %d slow clock drivers failing" \
+        {*}[dict values $after]]
+
+    set slow_after [lmap inst [slow_clock_drivers 72] {$inst getName}]
+    set newly_slow [lmap name $slow_after {expr {$name in $slow_before ? [continue] : $name}}]
+    puts "eco: [llength $newly_slow] clock drivers newly over 72 ps: [join $newly_slow {, }]"
+
+    # Reject the ECO if any figure got worse
+    # Slacks are compared to the 0.1 ps of the report.
+    set worse {}
+    foreach {name kind} $classes {
+        set old [dict get $before $name]
+        set new [dict get $after $name]
+        if {($kind eq "slack" && $new < $old - 0.05) || ($kind eq "count" && $new > $old)} {
+            lappend worse [format [expr {$kind eq "slack" ? "%s from %.1f to %.1f" : "%s from %d to %d"}] $name $old $new]
+        }
+    }
+    if {[llength $worse]} {
+        file rename -force $build/9_eco_repaired.odb $build/9_eco_failed.odb
+        reject "worse after the ECO: [join $worse {; }]"
+    }
+    file rename -force $build/9_eco_repaired.odb $build/9_eco.odb
+    puts "Wrote $build/9_eco.odb"
 }
 write_summary $build/reports/9_eco.txt
+write_classes $build/reports/9_eco.txt
+puts [exec tail -8 $build/reports/9_eco.txt]
