@@ -142,6 +142,13 @@ doc/images/placed.png: $(B)/5_place.odb
 	@mkdir -p $(@D)
 	cp $(B)/5_place.png $@
 
+# Registers by unit: working file green, lanes 0 to 2 yellow, cyan and magenta, reciprocal square root
+# red, estimator dark green, input stage dark magenta, output stage blue
+doc/images/placed_units.png: $(B)/5_place.odb flow/image_units.tcl
+	@mkdir -p $(@D)
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
+	    openroad -no_init -no_splash -gui flow/image_units.tcl > $(B)/logs/5_place_units.log 2>&1 || { tail -5 $(B)/logs/5_place_units.log; exit 1; }
+
 doc/images/routed.png: $(B)/10_final.odb flow/image_routed.tcl
 	@mkdir -p $(@D)
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
