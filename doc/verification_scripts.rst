@@ -4,7 +4,9 @@ Huambo-RBF sign-off scripts
 Huambo-RBF is signed off by the ``signoff`` command and by seven scripts of its own. The scripts cover
 what the command does not measure: the four-state reset behaviour of the control outputs, the share of
 clock-gated flip-flops, the share of SLVT cells, the idle and quarter-load power ratios, the slew on
-every pin of the clock network, utilization with clock insertion delay and skew, and the scan chains. Each script prints its figures as
+every pin of the clock network, utilization with clock insertion delay and skew, and the scan chains.
+Three more scripts serve the hand-off: the power report by group and unit, and the checks of the LEF
+abstract and the timing models that ``make views`` runs. Each script prints its figures as
 ``FIGURE name value`` lines and ends with one ``PASS`` or ``FAIL`` line. It exits with a non-zero status
 on a failure, and it fails when an input is missing, a tool ends with an error or a report line cannot
 be read.
@@ -22,7 +24,15 @@ power_ratio    standard-cell power of idle and quarter runs     15% and 40% of f
 clock_slew     slew at every pin of the clock network           SDC or 60 ps at TT   database, SPEF, SDCs
 clock_figures  utilization, clock insertion delay and skew      reported only        database, SPEF, SDC
 scan_shift     shift through every chain, balance, coverage     16 chains, within 1  netlist, chain file
+power_report   power by group and unit, both ratios             15% and 40% of full  netlist, SPEF
+check_lef      LEF against the final DEF: outline, pins, supply exact                LEF, DEF
+               straps, obstructions
+check_liberty  timing models against flat timing per corner     5 ps                 views, SPEF
 ============== ================================================ ==================== =====================
+
+The power report is described in the Huambo-RBF power document, and the two view checks, with their
+tolerance, in the run record of the hand-off views. ``scripts/tests/run_bad_inputs.sh`` shows every
+script failing on a bad input, the view checks through ``make views-bad-inputs``.
 
 Four-state reset check
 ----------------------
