@@ -86,12 +86,30 @@ proc chain_shrink {port class} {
     set head [lindex $list 0]
     set next [lindex $list 1]
     set port_net [[[ord::get_db_block] findBTerm $port] getNet]
-    set net [[$head findITerm Y] getNet]
     set input [$next findITerm A]
+
+    # Take out the head with any repair buffers between it and the next chain buffer
+    # repair_clock_nets buffers the long chain nets, and a buffer left behind would float.
+    set removed {}
+    set inst $head
+    while {$inst ne $next} {
+        set net [[$inst findITerm Y] getNet]
+        lappend removed $inst $net
+        set loads [lsearch -all -inline -not [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : ""}}] {}]
+        if {[llength $loads] != 1} {
+            error "chain buffer [$inst getName] of $port $class drives [llength $loads] loads, not one"
+        }
+        set inst [lindex $loads 0]
+        if {$inst ne $next && ![string match BUF* [[$inst getMaster] getName]]} {
+            error "chain of $port $class passes through [$inst getName], which is no buffer"
+        }
+    }
     $input disconnect
     $input connect $port_net
-    odb::dbInst_destroy $head
-    odb::dbNet_destroy $net
+    foreach {inst net} $removed {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
     dict set chains $port $class [lrange $list 1 end]
     return 1
 }
