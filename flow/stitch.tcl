@@ -199,6 +199,21 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
     puts $file "chain $index scan_in\[$index\] scan_out\[$index\]"
     set previous [buffered_input "scan_in\[$index\]"]
+
+    # Buffer a scan input that has none
+    # The ports had no loads when the ports were buffered, and a chain that starts on a ring_clk flop
+    # gets no hold buffer either, so its first flop would meet the port directly.
+    set port_term [$block findBTerm "scan_in\[$index\]"]
+    if {$previous eq [$port_term getNet]} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+        set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $buffered
+        set pin [[lindex [$port_term getBPins] 0] getBBox]
+        $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+        set previous $buffered
+    }
     set previous_domain ""
     set previous_inst ""
     set latches 0
