@@ -7,7 +7,7 @@ power is measured at the typical corner (TT) in three workloads. At full load th
 blocks back to back while loopback calibration runs. Idle means configured with no traffic. At a quarter
 of the full update rate the estimator is idle. The standard-cell power when idle must stay at or below
 15% of the full-load power, and at a quarter of the rate at or below 40%. This note describes how the
-figures are made and gives them for the final layout of run ``signoff_clean``.
+figures are made and gives them for the final layout of run ``signoff_copies``.
 
 Activity windows
 ----------------
@@ -31,7 +31,7 @@ Quarter rate ``quarter``  Opens when ``snap_ready`` rises after the configuratio
                           before, and closes when the last has left. The estimator receives no samples.
 ============ ============ ================================================================================
 
-In run ``signoff_clean`` the own check ``power_ratio`` recorded these windows on the final netlist, and
+In run ``signoff_copies`` the own check ``power_ratio`` recorded these windows on the final netlist, and
 every pin of the netlist took its activity from them.
 
 ============ ============ ================= =========== ==================
@@ -91,163 +91,170 @@ their instance path. The script assigns every standard cell to one row by these 
 
 The buffers of rule 1 are assigned by rule 3 as well, and a separate table gives them by driving unit.
 The rules attribute the glue logic between units to the unit that drives it. The synthesis report of run
-``signoff_clean`` counts 4,396 generic gates at the level of ``u_engine`` itself, while the engine and
-top-level control row holds 490 cells, so most of the engine's own logic is counted in the units whose
-registers feed it. Read the unit figures as an attribution, and the group figures as exact.
+``signoff_copies`` counts 3,571 generic cells at the level of ``u_engine`` itself, 13 of them flip-flops,
+while the engine and top-level control row holds 475 cells, so most of the engine's own logic is counted
+in the units whose registers feed it. Read the unit figures as an attribution, and the group figures as
+exact.
 
 Results on the final layout
 ---------------------------
 
-The figures below come from the final netlist and SPEF of run ``signoff_clean`` at TT, with the activity
+The figures below come from the final netlist and SPEF of run ``signoff_copies`` at TT, with the activity
 that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the section
 SRAMs and IR drop below.
 
 ============================ ========= ====== ============
 Group (mW)                   Full load Idle   Quarter rate
 ============================ ========= ====== ============
-clock network                3.603     2.244  2.518
-registers                    3.285     0.104  0.764
-combinational logic          10.106    0.007  2.121
-leakage                      0.139     0.189  0.153
-standard cells               17.132    2.543  5.556
+clock network                3.685     2.111  2.440
+registers                    3.922     0.112  0.940
+combinational logic          9.915     0.006  2.080
+leakage                      0.137     0.186  0.150
+standard cells               17.659    2.416  5.610
 SRAMs, estimate (9 x 1.5 mW) 13.500    13.500 13.500
-total, estimate              30.632    16.043 19.056
+total, estimate              31.159    15.916 19.110
 ============================ ========= ====== ============
 
 Leakage depends on the state of each cell's inputs, which the activity gives, and is higher when idle
-(0.189 mW) than at full load (0.139 mW). Both ratios are of standard-cell power and pass.
+(0.186 mW) than at full load (0.137 mW). Both ratios are of standard-cell power and pass.
 
 ============ =================== ====================== ========= ======
 Workload     Standard cells (mW) Share of full load (%) Limit (%) Result
 ============ =================== ====================== ========= ======
-Idle         2.543               14.84                  15.0      pass
-Quarter rate 5.556               32.43                  40.0      pass
+Idle         2.416               13.68                  15.0      pass
+Quarter rate 5.610               31.77                  40.0      pass
 ============ =================== ====================== ========= ======
 
-By unit, run ``signoff_clean`` gives the following.
+By unit, run ``signoff_copies`` gives the following.
 
 ======================================= ====== ============== ========= ================= ================
 Unit                                    Cells  Full load (mW) Idle (mW) Quarter rate (mW) Idle of full (%)
 ======================================= ====== ============== ========= ================= ================
-lane 0                                  7238   2.353          0.017     0.616             0.7
-lane 1                                  7259   1.871          0.017     0.487             0.9
-lane 2                                  7265   1.495          0.018     0.393             1.2
-reciprocal square root                  22715  1.120          0.059     0.304             5.3
-working file                            21059  2.383          0.205     0.755             8.6
-estimator                               10616  2.370          0.064     0.065             2.7
-input stage                             7702   0.252          0.047     0.097             18.6
-output stage                            569    0.010          0.005     0.006             48.2
-sequencer                               2477   0.471          0.018     0.136             3.8
-ring node                               708    0.016          0.016     0.016             98.9
-rest, register file                     1254   0.021          0.019     0.019             90.1
-rest, context memory logic              1482   0.038          0.030     0.032             78.5
-rest, engine and top-level control      490    0.025          0.015     0.017             60.1
-rest, clock tree buffers                228    2.072          1.994     2.014             96.3
-rest, hold buffers                      11067  0.307          0.003     0.044             0.9
-rest, other repair and port buffers     5808   2.328          0.015     0.553             0.6
-rest, scan enable tree and lockup latch 585    0.001          0.001     0.001             98.8
-standard cells                          108522 17.132         2.543     5.556             14.8
+lane 0                                  7377   2.331          0.018     0.610             0.8
+lane 1                                  7400   1.895          0.018     0.494             0.9
+lane 2                                  7287   1.499          0.017     0.393             1.1
+reciprocal square root                  22654  1.125          0.060     0.306             5.3
+working file                            20876  3.213          0.211     0.979             6.6
+estimator                               10545  2.345          0.064     0.065             2.7
+input stage                             7816   0.250          0.047     0.097             19.0
+output stage                            561    0.010          0.005     0.006             49.6
+sequencer                               2282   0.499          0.021     0.145             4.3
+ring node                               709    0.016          0.016     0.016             98.8
+rest, register file                     1244   0.021          0.019     0.019             91.7
+rest, context memory logic              1315   0.038          0.030     0.032             78.4
+rest, engine and top-level control      475    0.026          0.016     0.018             61.9
+rest, clock tree buffers                197    1.889          1.857     1.861             98.3
+rest, hold buffers                      11122  0.289          0.002     0.047             0.6
+rest, other repair and port buffers     5848   2.210          0.014     0.518             0.6
+rest, scan enable tree and lockup latch 612    0.002          0.002     0.002             100.2
+standard cells                          108320 17.659         2.416     5.610             13.7
 ======================================= ====== ============== ========= ================= ================
 
 The lanes differ because the schedule ROM starts 170 operations an update in lane 0, 135 in lane 1 and
-106 in lane 2. At full load the repair and hold buffers take 2.6 mW, half of it on the nets that the
-working file drives.
+106 in lane 2. At full load the repair and hold buffers take 2.5 mW. Of these, 1.122 mW, nearly half, lie
+on the nets that the working file drives.
 
 ============================ ===== ============== ========= =================
 Driving unit                 Cells Full load (mW) Idle (mW) Quarter rate (mW)
 ============================ ===== ============== ========= =================
-lane 0                       463   0.278          0.001     0.071
-lane 1                       586   0.225          0.001     0.057
-lane 2                       476   0.175          0.001     0.044
-reciprocal square root       2135  0.122          0.002     0.030
-working file                 5127  1.295          0.009     0.338
-estimator                    2614  0.335          0.002     0.002
-input stage                  3147  0.050          0.001     0.013
-output stage                 589   0.002          0.000     0.001
-sequencer                    390   0.143          0.001     0.037
-ring node                    187   0.000          0.000     0.000
-register file                326   0.000          0.000     0.000
-context memory logic         514   0.003          0.000     0.001
-engine and top-level control 224   0.006          0.000     0.002
-unassigned                   97    0.000          0.000     0.000
+lane 0                       555   0.318          0.001     0.081
+lane 1                       450   0.233          0.001     0.059
+lane 2                       492   0.167          0.000     0.042
+reciprocal square root       1928  0.117          0.002     0.029
+working file                 5315  1.122          0.008     0.292
+estimator                    2538  0.314          0.001     0.001
+input stage                  3150  0.047          0.001     0.013
+output stage                 569   0.002          0.000     0.001
+sequencer                    555   0.165          0.001     0.043
+ring node                    199   0.000          0.000     0.000
+register file                319   0.000          0.000     0.000
+context memory logic         601   0.006          0.000     0.002
+engine and top-level control 206   0.007          0.000     0.002
+unassigned                   93    0.000          0.000     0.000
 ============================ ===== ============== ========= =================
 
-The 97 unassigned buffers lie on the paths from the scan inputs, which count for no unit.
+The 93 unassigned buffers lie on the paths from the scan inputs, which count for no unit.
 
 Idle power
 ----------
 
-The clock tree dominates idle power. Its 228 buffers and inverters stand above the coarse gates, so they
-toggle whether or not a unit works, and they take 1.994 mW of the 2.543 mW. The clock gates themselves
-add 0.25 mW, 0.137 mW of it in the working file. Registers take 0.104 mW and leakage 0.189 mW.
+The clock tree dominates idle power. Its 197 buffers and inverters stand above the coarse gates, so they
+toggle whether or not a unit works, and they take 1.857 mW of the 2.416 mW. The clock gates themselves
+add 0.26 mW, 0.144 mW of it in the working file. Registers take 0.112 mW and leakage 0.186 mW.
 
 ======================================= ============= ========= ============= ======= =====
 Unit, idle (mW)                         Clock network Registers Combinational Leakage Total
 ======================================= ============= ========= ============= ======= =====
-lane 0                                  0.004         0.000     0.000         0.013   0.017
-lane 1                                  0.004         0.000     0.000         0.013   0.017
-lane 2                                  0.004         0.000     0.000         0.014   0.018
-reciprocal square root                  0.014         0.000     0.001         0.044   0.059
-working file                            0.137         0.026     0.001         0.041   0.205
-estimator                               0.022         0.023     0.000         0.019   0.064
-input stage                             0.021         0.011     0.000         0.014   0.047
+lane 0                                  0.004         0.000     0.000         0.014   0.018
+lane 1                                  0.004         0.000     0.000         0.014   0.018
+lane 2                                  0.004         0.000     0.000         0.013   0.017
+reciprocal square root                  0.015         0.000     0.001         0.044   0.060
+working file                            0.144         0.026     0.001         0.039   0.211
+estimator                               0.022         0.024     0.000         0.019   0.064
+input stage                             0.022         0.011     0.000         0.014   0.047
 output stage                            0.003         0.001     0.000         0.001   0.005
-sequencer                               0.008         0.006     0.000         0.004   0.018
+sequencer                               0.004         0.014     0.000         0.004   0.021
 ring node                               0.002         0.013     0.000         0.001   0.016
 rest, register file                     0.011         0.006     0.000         0.002   0.019
 rest, context memory logic              0.021         0.006     0.000         0.003   0.030
-rest, engine and top-level control      0.002         0.011     0.000         0.002   0.015
-rest, clock tree buffers                1.991         0.000     0.000         0.003   1.994
-rest, hold buffers                      0.000         0.000     0.000         0.003   0.003
-rest, other repair and port buffers     0.000         0.000     0.002         0.013   0.015
-rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.001
-standard cells                          2.244         0.104     0.007         0.189   2.543
+rest, engine and top-level control      0.003         0.011     0.000         0.002   0.016
+rest, clock tree buffers                1.854         0.000     0.000         0.002   1.857
+rest, hold buffers                      0.000         0.000     0.000         0.002   0.002
+rest, other repair and port buffers     0.000         0.000     0.002         0.012   0.014
+rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.002
+standard cells                          2.111         0.112     0.006         0.186   2.416
 ======================================= ============= ========= ============= ======= =====
 
-The margin is small. At 15% of the full load of run ``signoff_clean`` the idle limit is 2.570 mW, so the
-idle power may grow by 0.027 mW, about three of the clock tree's buffers at their mean of 8.7 uW. A fall
-of the full-load power by 0.178 mW (1.0%) fails the ratio as well. Because the clock tree takes 78% of
-the idle power, measure the ratio again after any change to the tree, such as the upsizing of clock
-drivers in the ECO.
+In run ``signoff_clean`` the idle share was 14.84%, and in run ``signoff_copies`` it fell to 13.68%.
+Against the earlier run, the clock tree has 31 fewer buffers and takes 0.137 mW less when idle. The
+working file, which now holds copies of its read selects (Sign-off with the select copies, section Fix),
+takes 0.830 mW more at full load.
+
+The margin is 1.32 points. At 15% of the full load of 17.659 mW the idle limit is 2.649 mW, so the idle
+power may grow by 0.233 mW, about 25 of the clock tree's buffers at their mean of 9.4 uW. A fall of the
+full-load power by 1.55 mW (8.8%) fails the ratio as well. Because the clock tree takes 77% of the idle
+power, measure the ratio again after any change to the tree, such as the upsizing of clock drivers in
+the ECO.
 
 SRAMs and IR drop
 -----------------
 
 The nine SRAMs (eight ``fakeram_256x64`` and one ``fakeram7_256x32``) come with timing models only, and
-their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_clean``), which
+their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_copies``), which
 the script leaves out. Each SRAM is counted instead at 1.5 mW, the figure that the specification sets
 for the IR-drop limit (Huambo-RBF specification, section Floorplan). The same 13.5 mW stands in every
 workload, so the SRAM rows and the totals that include them are estimates, and the ratios leave them out.
 
-The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. In run ``signoff_clean``
-it found the figures below, which are estimates for the same reason.
+The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. It takes each rail's
+supply as ideal at its 13 pin shapes on M9. In run ``signoff_copies`` it found the figures below, which
+are estimates for the same reason.
 
 ====== ================ ========= ======
 Rail   IR drop          Limit     Result
 ====== ================ ========= ======
-VSS    0.674% (4.72 mV) 2%        pass
+VSS    0.673% (4.71 mV) 2%        pass
 VDD    0.547% (3.83 mV) 2%        pass
 ====== ================ ========= ======
 
-The sign-off command's own power check reports 28.0 mW for the ``workload`` run of ``signoff_clean``.
-It takes its activity from its own simulation, so its standard-cell figure differs from the 17.132 mW
+The sign-off command's own power check reports 28.3 mW for the ``workload`` run of ``signoff_copies``.
+It takes its activity from its own simulation, so its standard-cell figure differs from the 17.659 mW
 here, and the two are not compared.
 
 Running the report
 ------------------
 
 To reuse the activity of an earlier run of ``scripts/power_ratio.tcl``, give its activity folder. The
-figures above come from this command, run on the build folder of ``signoff_clean``.
+figures above come from this command, run on the build folder of ``signoff_copies``.
 
 .. code-block:: sh
 
    tclsh scripts/power_report.tcl --netlist build/flow/10_final.v --spef build/flow/10_final.spef \
-       --activity build/scripts/final/power_ratio_build/activity --run signoff_clean \
+       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run signoff_copies \
        --rst build/scripts/power_report/tables.rst
 
 Without ``--activity`` the script builds the gate-level simulation and records the activity first. On the
-final netlist of ``signoff_clean`` that took 35 minutes on two threads, and the activity files came out
-identical to those of the own check, with the same figures.
+final netlist of the earlier run ``signoff_clean`` that took 35 minutes on two threads, and the activity
+files came out identical to those of its own check, with the same figures.
 
 With ``--rst FILE`` it writes every table of this note, captioned with the run given by ``--run``, so that
 you can replace the tables here with those of a new layout. When the activity folder holds the windows

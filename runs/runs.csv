@@ -19,3 +19,9 @@ signoff_clean_grt,global route with setup and hold repair,3,108339,,61,-169.9,-5
 signoff_clean_route,detailed route extracted,3,108339,,61,-126.3,-5346.5,-3.5,0,0,signoff_clean.rst
 signoff_clean_eco,ECO with full reroute,3,108522,,61,-120.9,-6908.7,-52.2,0,0,signoff_clean.rst
 signoff_clean,final layout with sign-off,3,108522,15448.0,61,-120.9,-6931.0,-53.9,0,0,signoff_clean.rst
+eco_incremental,incremental ECO on signoff_clean's routed layout,3,108459,,61,-97.4,-2085.4,5.5,0,0,eco_incremental.rst
+cts_skew_final,clock tree trial (gates split at 20 um),3,,,,-26.4,-297.8,7.1,,,cts_skew.rst
+cts_skew_count_split,clock tree trial (gates split by count),3,,,60,-25.6,-207.4,7.8,,,cts_skew.rst
+signoff_copies_grt,global route after repair,3,108202,,62,-20.2,-24.0,-0.4,0,,signoff_copies.rst
+signoff_copies_route,detailed route extracted,3,108202,,62,-77.4,-3332.2,-10.3,0,0,signoff_copies.rst
+signoff_copies_eco,incremental ECO,3,108320,,62,-27.0,-232.7,-2.5,0,0,signoff_copies.rst
