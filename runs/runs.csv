@@ -25,3 +25,4 @@ cts_skew_count_split,clock tree trial (gates split by count),3,,,60,-25.6,-207.4
 signoff_copies_grt,global route after repair,3,108202,,62,-20.2,-24.0,-0.4,0,,signoff_copies.rst
 signoff_copies_route,detailed route extracted,3,108202,,62,-77.4,-3332.2,-10.3,0,0,signoff_copies.rst
 signoff_copies_eco,incremental ECO,3,108320,,62,-27.0,-232.7,-2.5,0,0,signoff_copies.rst
+signoff_copies,final layout with sign-off,3,108320,15602.0,62,-27.0,-232.7,-36.8,0,0,signoff_copies.rst

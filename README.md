@@ -10,81 +10,93 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the layout of run `signoff_clean` (`runs/`): the SRAM row along the north edge, standard cells
-below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+It shows the final layout of run `signoff_copies` (`runs/signoff_copies.rst`): the SRAM row along the
+north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+`doc/images/placed_units.png` shows the same run's placement with each unit's registers in a colour of
+its own.
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass.
-`make signoff` has run from a clean checkout (commit fe74095, run `signoff_clean`) through synthesis,
-scan, placement, clock tree, routing, the ECO, fill, GDS and the hand-off views to the sign-off verdict
-in both modes, `SIGNOFF FAIL`. DRC, LVS, the grid, gate-level simulation, `equiv`, coverage,
-mutants and crossings pass. Setup in `func`, hold in both modes, slew, clock slew and skew, and the
-register match against the RTL miss, and each stands in `signoff/pending` with its figure. The one
-check that failed outside that list is `record`, because `runs/signoff.csv` still held the figures of
-the earlier layout; it was renewed from the same layout with `signoff run --only ... --record`.
-
-## RTL freeze and outline
-
-The RTL is frozen at commit 8f0c710, the last commit that changed `rtl/`. From here on an RTL change
-needs a reason from a report, a review or a failing test, given in its commit message and in the run
-record of the run that shows it. The outline is fixed with it: die 239.760 x 149.850 um, core
-237.600 x 147.690 um (35,091.1 um2), held by the flow's `DIE_SIZE` setting and stated in the
-specification's floorplan section.
+**Status: not signed off.** Every figure below comes from run `signoff_copies` unless its row names
+another source. Its layout was built by the flow of commit 0b298d1 (the stages through detailed routing
+from 1abfc3d, whose inputs are the same) and signed off from that commit. The verdict is
+`SIGNOFF FAIL`. It reads 23 checks passed, `rtl`, `slack`, `clocks` and
+`electrical` open with their rows in `signoff/pending`, and two failures outside that list: `structure`,
+whose one undriven pin was found and listed while the run was going (its row reached the pending list
+after the check had run), and `record`, because `runs/signoff.csv` held the figures of run
+`signoff_clean`. DRC, LVS, the grid, IR drop, gate-level simulation, `equiv`, crossings, coverage,
+mutants and the port budgets pass.
+The commits after 0b298d1 change documents, records, the pending list, the placed picture's script,
+and two stage scripts with fixes for faults that this run found (a delay-chain buffer left without input
+in `flow/clock_roots.tcl`, a scan input without a port buffer in `flow/stitch.tcl`). No layout has yet
+been built with those two fixes, and each was checked only by rerunning its own stage on this run's
+database.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -120.9 ps in `func` on 223 of 23,352 endpoints (TNS -6.931 ns) | `signoff_clean` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -53.9 ps on 149 endpoints in both modes, mostly scan-shift paths (12 endpoints miss at SS) | `signoff_clean` |
-| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_clean` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_clean` |
-| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass | `signoff_clean` |
-| slew and capacitance | Liberty limits | 186 pins over 320 ps at SS (73 at TT, 58 at FF), worst 840 ps | `signoff_clean` |
-| clock pin slew | 60 ps at TT | 106.5 ps, 100 of 10,928 register clock pins over; 169.2 ps at a clock gate, 131 of 13,171 network pins over (own script) | `signoff_clean`, `scripts/clock_slew.tcl` |
-| clock insertion delay and skew | reported | `core_clk` registers up to 491.2 ps, skew 174.3 ps at SS (140.3 ps at TT); `ring_clk` skew 20.1 ps; port-register skew 84.1 ps against 50.9 ps | `scripts/clock_figures.tcl`, `signoff_clean` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -27.0 ps in `func` on 22 of 24,792 endpoints (TNS -0.233 ns), all at the working file's select copies | `signoff_copies` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func`; in `shift` -36.8 ps on one endpoint (`core_rst_n` to its synchronizer, -26.3 ps at FF) | `signoff_copies` |
+| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_copies` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_copies` |
+| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass; `scan_in[0]` has no port buffer | `signoff_copies` |
+| slew and capacitance | Liberty limits | 34 pins over 320 ps at SS (22 at TT and FF), worst 721 ps | `signoff_copies` |
+| clock pin slew | 60 ps at TT | 65.7 ps, 8 of 11,628 register clock pins over; 74.0 ps at a clock gate, 13 of 13,899 network pins over (own script) | `signoff_copies`, `scripts/clock_slew.tcl` |
+| clock insertion delay and skew | reported | `core_clk` registers up to 461.4 ps, skew 188.1 ps at SS (133.6 ps at TT, 102.4 ps at FF); `ring_clk` skew 22.6 ps at SS; port-register skew passes | `scripts/clock_figures.tcl`, `signoff_copies` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the twelve runs, on the RTL and on the final netlist | bench, `gatesim` in `signoff_clean` |
-| standard-cell idle power | <= 15% of full load | 14.84% (2.543 of 17.132 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_clean` with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 32.43% (5.556 mW) | same run |
-| total power, sustained workload | reported | 28.0 mW, 14.8 mW of it the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_clean`, TT |
-| flops behind clock gates | >= 90% | 99.22% (10,842 of 10,927) | `scripts/gated_flops.tcl` on the final layout of `signoff_clean` |
-| SLVT share of cells | <= 35% | 0.62% (674 of 108,522) | `scripts/vt_share.tcl` on the final layout of `signoff_clean` |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.674% (4.72 mV) on VSS, 0.547% on VDD (estimate, as above) | `signoff_clean` |
-| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_clean` |
-| starting utilization | 54% | 54% at the floorplan; 61% after the tree, repair, routing and the ECO | floorplan, `signoff_clean` |
-| outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE` |
-| size | about 50,000 placed cells | 108,522 placed cells (90,156 synthesized) at `LANES` = 3 | `signoff_clean` |
-| mutants | 26 of 30, 19 of 20 in control logic | pass, with five survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_clean` |
-| coverage | 90% of lines and branches | 99.67% lines, 99.77% branches | `signoff run --only coverage`, CI |
-| scan | 16 balanced chains | 16 chains of 682 or 683 flops, one lockup latch, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_clean` |
-| register match against the RTL | every register | 72 of 11,324 registers not proved, after synthesis replaced 60 register bits by constants | `signoff_clean` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_clean` |
+| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_copies` |
+| standard-cell idle power | <= 15% of full load | 13.68% (2.416 of 17.658 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_copies` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 31.77% (5.610 mW) | same run |
+| total power, sustained workload | reported | 28.3 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own); split in `doc/power.rst` | `signoff_copies`, TT |
+| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_copies` |
+| SLVT share of cells | <= 35% | 0.53% | `scripts/vt_share.tcl` on the final layout of `signoff_copies` |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% (3.83 mV) on VDD (estimate, as above) | `signoff_copies` |
+| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_copies` |
+| starting utilization | 54% | 54% at the floorplan; 61.9% final | floorplan, `scripts/clock_figures.tcl` |
+| outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
+| size | about 50,000 placed cells | 108,320 placed cells (89,819 synthesized) at `LANES` = 3 | `signoff_copies` |
+| mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20, with six survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_copies` |
+| coverage | 90% of lines and branches | 99.68% lines, 99.78% branches | `signoff_copies`, CI |
+| scan | 16 balanced chains | 16 chains of 726 or 727 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_copies` |
+| register match against the RTL | every register | 72 of 12,124 registers not proved, after synthesis tied 60 register bits to constants | `signoff_copies` |
+| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.14 ps (SS), 1.81 ps (TT), 2.03 ps (FF); LEF check passes | `make views` on `signoff_copies` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_copies` |
 
 ## Open items
 
-* Setup in `func` misses by 120.9 ps at SS on 223 endpoints. The working-file read registers sit about
-  100 um from the lane operand registers that they feed, and the repair after global routing and in
-  the ECO cannot buffer the distance away. The flow estimate before the ECO read -126.3 ps.
-* The ECO on the routed layout (`runs/eco.rst`, `runs/signoff_clean.rst`) made hold worse. Before it
-  the extracted layout missed hold on one endpoint by 3.5 ps; after it, sign-off finds -53.9 ps on 149
-  endpoints, mostly scan-shift paths into flops whose clock arrives about 90 ps after the launching
-  flop's. The ECO upsizes 40 clock drivers and reroutes every net, the clock nets included, because the
-  detailed router broke on kept wires. Which of the two moved the clock is not traced yet. Keeping the
-  clock wires through the reroute and timing hold after it are the next changes.
-* 186 data pins exceed the 320 ps slew limit at SS, most of them working-file read registers, and
-  131 clock-network pins exceed 60 ps at TT after the ECO, the worst 169.2 ps at a clock gate's clock
-  pin (`signoff/pending`). The slew there hardly changes between corners, so it comes from the wire.
-* The register match against the RTL fails on 72 registers of the reciprocal square root. Synthesis
-  (`opt -full`) proves 60 register bits constant and replaces them with their constants, while the
-  check starts those RTL registers from any value, so the registers that they feed differ.
-  Gate-level simulation of the same netlist passes every bench run. Keeping those flops in synthesis
-  or removing them from the RTL needs a full rebuild.
-* The scan chain that holds the `ring_clk` flops ends on one of them, which the crossing check needs
-  listed; a stitch order with the `ring_clk` flops first would end every chain on `core_clk`.
+* Setup in `func` misses by 27.0 ps at SS on 22 endpoints, and 34 pins exceed the slew limit. Both sit on
+  the decode of the next read address, which now drives six copies of each read select across the
+  working file. The copies removed the 120.9 ps miss of run `signoff_clean` on the read data. Buffering
+  the decode by location before routing, or decoding per group from a copied address, is the next step.
+* Hold misses by 36.8 ps at SS in `shift` on `core_rst_n` into its synchronizer's first stage. In `func`
+  hold is met. The cause is not traced yet.
+* Clock pin slew exceeds 60 ps at TT on 8 register clock pins (65.7 ps) and on 13 network pins
+  (74.0 ps), behind six slow clock drivers that the ECO's threshold-voltage swap did not fix.
+* `core_clk` skew is 188.1 ps at SS. Trials of the tree stage (`runs/cts_skew.rst`) brought it to
+  62.8 ps, but at twice the clock gates and about 4 mW more clock power at full rate, which the idle
+  ratio cannot carry. Gating each unit near the root is the proposed structure.
+* The register match against the RTL fails on 72 registers of the reciprocal square root. Yosys's
+  `opt_dff` ties 60 register bits that are only ever loaded with a constant to that constant, because
+  their start value is undefined, while the check starts the RTL registers from any value. The fix is to
+  trim those bits from the RTL. Two synthesis settings were tried and did not serve (`signoff/pending`).
+* Two faults of the flow were found in this run and fixed after it: a delay-chain buffer left without
+  input by the tree stage (`structure`), and a scan input without a port buffer. No layout has been built
+  with those fixes yet.
+* The placement estimate of wire parasitics is optimistic. `runs/rc_correlation.rst` derives calibrated
+  values, which no run has used yet.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
+
+## RTL freeze and outline
+
+The RTL was frozen at commit 8f0c710. Since then it changed once, with the sign-off report of run
+`signoff_clean` as the reason (commits f4e90d3 and 1abfc3d): the working file's read selects are copied
+per group of 16 entries, the held results are decoded per entry, and the running flop is copied for
+each eighth of the issue word. The cycle behaviour is unchanged, and the latency and interval are the
+same. The change and its independent reading are recorded in `doc/design_review.rst`. The outline is
+fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held by the flow's
+`DIE_SIZE` setting and stated in the specification's floorplan section.
 
 ## Documents
 
@@ -95,6 +107,8 @@ specification's floorplan section.
 | `doc/algorithm.rst` | The update algorithm in fixed point and its schedule, step by step |
 | `doc/units.rst` | Input stage, loopback estimator, output stage, clock gating |
 | `doc/integration.rst` | Integration notes for the modem, with the hand-off views |
+| `doc/power.rst` | Power by workload, group and unit, and the idle and quarter-rate ratios |
+| `doc/release_notes.rst` | Release 1.0: commit, run, views, verdict and open items |
 | `doc/verification.rst` | Test plan of the testbench |
 | `doc/verification_scripts.rst` | The project's own sign-off scripts |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
@@ -111,7 +125,7 @@ ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`FLOW_HOM
 ## Test command
 
 ```
-make ci
+make ci THREADS=15
 ```
 
 `make ci` runs the reference model's unit tests,
@@ -136,7 +150,10 @@ it. On a clean clone with an empty HOME, `.ci/run` passed in 2,751 s (46 minutes
 | `make route` | detailed routing in `build/flow/8_route.odb` |
 | `make eco` | extracted timing of the routed layout, and the ECO stage, in `build/flow/9_eco.odb` |
 | `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
-| `make views` | hand-off views in `build/flow/views/` |
+| `make views` | hand-off views in `build/flow/views/` (GDS, LEF, late and early Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a stand-alone SDC for each mode), checked against the DEF and the flat timing |
+| `make views-bad-inputs` | the two view checks shown failing on planted faults |
+| `make doc/images/placed_units.png` | placed picture with each unit's registers in its own colour |
+| `make doc/images/routed.png` | routed picture |
 | `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks |
 | `make own-checks` | the own checks alone, on the final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
