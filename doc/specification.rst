@@ -287,6 +287,18 @@ about 30 ps ahead of the registers, which eases the SRAMs' 50 ps input hold at n
 ``ring_clk`` has its own small tree for the ring node. In the ``shift`` mode both clocks run at 100 MHz
 from one tester edge.
 
+In the flow each clock gate is cloned down to 16 registers or 4 gates, every clone placed at the centre
+of its sinks, so that each gate drives one short net and the gates' insertion delays differ only by their
+gating depth. Each clock port then feeds three roots with a tree of their own: gates that drive gates or
+an SRAM, gates that drive registers, and ungated registers. The second and third roots start behind
+delay chains that are tuned after the trees are built until the mean arrival of each group lies within
+13 ps of the deepest group's. The structure was chosen because the tree builder balanced the gated
+branches only coarsely (465.8 ps of setup skew in the first tree). On the final layout of run
+``signoff_copies`` the ``core_clk`` registers see 461.4 ps of insertion delay at most and 188.1 ps of skew
+at SS (133.6 ps at TT, 102.4 ps at FF), and ``ring_clk`` 22.6 ps of skew at SS. That skew is the largest
+open figure of the tree. Most of it comes from the long-wire buffers that ``repair_clock_nets`` puts on
+some branches only, at about 27 ps each (Huambo-RBF runs, clock tree skew trials).
+
 The clock tree is built against the clock-pin slew limit at the slow corner (SS, 0.63 V, 100 C), where the
 slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT
 and FF in both modes. The 60 ps limit of ASAP7 at typical binds the sign-off command's own check.
@@ -296,7 +308,8 @@ Scan
 
 Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted output, so the chains invert at
 every stage). Sixteen chains, balanced to within one flip-flop, are stitched by location after global
-placement. A chain passes from one clock domain to the other only through a lockup latch
+placement, the ``ring_clk`` flops first, so that every chain ends on a ``core_clk`` flop. A chain passes
+from one clock domain to the other only through a lockup latch
 (``DLLx1_ASAP7_75t_*``), and no chain ends on the first stage of a synchronizer. Every clock gate's test
 enable is ``scan_en``. The flow's constraints leave ``scan_en`` and ``scan_mode`` free so that shift paths
 get hold repair, and only the sign-off modes fix them by case analysis.
