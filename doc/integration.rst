@@ -7,10 +7,11 @@ feeds it loopback samples, and the configuration ring reaches its register file.
 specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
 
 Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
-They come from run ``signoff_clean``, which rebuilt the layout from a clean checkout, and from run
-``views``, which built the hand-off views from that layout (Huambo-RBF runs). **Run signoff_clean did not
-pass sign-off.** Setup, hold, slew, clock slew and port-register skew are open on its layout, so treat
-its views as preliminary.
+They come from run ``signoff_copies``, which rebuilt the layout from synthesis with copies of the working
+file's read selects and built the hand-off views from it (Huambo-RBF runs, Sign-off with the select
+copies). **Run signoff_copies did not pass sign-off.** Setup misses by 27.0 ps at SS on 22 endpoints
+inside the macro, and hold misses by 36.8 ps on one reset input in shift. Slew and clock pin slew are open
+as well, and the structure check finds one undriven buffer input, so treat its views as preliminary.
 
 Clocks and resets
 -----------------
@@ -51,7 +52,7 @@ counting it, so restart the source at a block boundary after a core reset.
 The first eigenvector beat of an update leaves exactly L = 285 ``core_clk`` cycles after the fourth beat
 is taken, whatever the traffic, and updates can start every 286 cycles when blocks are waiting. The
 precoder can schedule on both figures. They follow from the schedule of the Huambo-RBF algorithm at three
-lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_clean`` on
+lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_copies`` on
 the final netlist.
 
 Eigenvector sink
@@ -99,28 +100,28 @@ SDCs therefore give each budget as a number against the edge at the macro's cloc
 the earliest arrival at FF. An output's ``-max`` delay is its budget less the SS arrival, and its
 ``-min`` delay is the FF arrival, negated. The arrivals were these:
 
-======== ========================== =========================== =========
+======== ========================== =========================== ==============
 Clock    Latest arrival at SS (ps)  Earliest arrival at FF (ps) Run
-======== ========================== =========================== =========
-core_clk 379.26                     194.28                      views
-ring_clk 220.77                     111.14                      views
-======== ========================== =========================== =========
+======== ========================== =========================== ==============
+core_clk 360.16                     184.42                      signoff_copies
+ring_clk 222.82                     112.12                      signoff_copies
+======== ========================== =========================== ==============
 
 In the functional mode the budgets and the delays of the hand-off SDC are the following, in ps.
 
-============================================= ======== ====== ======== ======= ======== ======= =====
+============================================= ======== ====== ======== ======= ======== ======= ==============
 Ports                                         Clock    Budget Input    Input   Output   Output  Run
                                                               -max     -min    -max     -min
-============================================= ======== ====== ======== ======= ======== ======= =====
-``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    789.26   194.28                   views
-``snap_ready``                                core_clk 410                     30.74    -194.28 views
-``lb_valid``, ``lb_data``                     core_clk 510    889.26   194.28                   views
-``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     80.74    -194.28 views
-``scan_in``                                   core_clk 406.9  786.16   194.28                   views
-``scan_out``                                  core_clk 406.9                   27.64    -194.28 views
-``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3520.77  111.14                   views
-``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3079.23  -111.14 views
-============================================= ======== ====== ======== ======= ======== ======= =====
+============================================= ======== ====== ======== ======= ======== ======= ==============
+``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    770.16   184.42                   signoff_copies
+``snap_ready``                                core_clk 410                     49.84    -184.42 signoff_copies
+``lb_valid``, ``lb_data``                     core_clk 510    870.16   184.42                   signoff_copies
+``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     99.84    -184.42 signoff_copies
+``scan_in``                                   core_clk 406.9  767.06   184.42                   signoff_copies
+``scan_out``                                  core_clk 406.9                   46.74    -184.42 signoff_copies
+``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3522.82  112.12                   signoff_copies
+``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3077.18  -112.12 signoff_copies
+============================================= ======== ====== ======== ======= ======== ======= ==============
 
 The scan budget is 40% of the ``core_clk`` period. ``scan_en`` and ``scan_mode`` are held at 0 by
 case analysis, so tie them to 0 at the top level in functional operation. Each reset port is bounded
@@ -129,48 +130,56 @@ needs no timing outside the macro.
 
 In the shift mode both clocks run at 100 MHz and every port has 40% of the period, 4000 ps.
 
-============================================================= ======== ======= ======= =====
+============================================================= ======== ======= ======= ==============
 Ports                                                         Clock    -max    -min    Run
-============================================================= ======== ======= ======= =====
-inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4379.26 194.28  views
-inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4379.26 194.28  views
-outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3620.74 -194.28 views
-inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4220.77 111.14  views
-outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3779.23 -111.14 views
-============================================================= ======== ======= ======= =====
+============================================================= ======== ======= ======= ==============
+inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4360.16 184.42  signoff_copies
+inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4360.16 184.42  signoff_copies
+outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3639.84 -184.42 signoff_copies
+inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4222.82 112.12  signoff_copies
+outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3777.18 -112.12 signoff_copies
+============================================================= ======== ======= ======= ==============
 
 In scan mode the reset ports drive the reset trees directly, so in shift they are timed as ``core_clk``
 inputs. The shift SDC holds ``scan_mode`` at 1 and leaves ``scan_en`` free, because OpenSTA passes no
 clock through an ASAP7 clock gate whose test enable is held. The macro held ``scan_en`` at 1 on the SE
 pins of its scan flip-flops instead.
 
-Run ``views`` measured the driver's slew at the inputs as 15.2 to 50.4 ps at SS and 6.6 to 21.7 ps at
-FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie between.
+Run ``signoff_copies`` measured the driver's slew at the inputs as 15.1 to 62.0 ps at SS and 6.6 to
+24.6 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
+between.
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
 Sign-off found the following worst slack at the ports, in ps. Setup is taken at SS and hold at FF.
 
-============================================= ===== ======== ======== =============
+============================================= ===== ======== ======== ==============
 Ports                                         Mode  Setup    Hold     Run
-============================================= ===== ======== ======== =============
-``snap_valid``, ``snap_data``, ``snap_tag``   func  -37.1    +68.3    signoff_clean
-``snap_ready``                                func  +422.6   +61.2    signoff_clean
-``lb_valid``, ``lb_data``                     func  -14.9    +46.6    signoff_clean
-``eig_valid``, ``eig_data``, ``eig_tag``      func  +303.0   +48.4    signoff_clean
-``ring_in_valid``, ``ring_in_data``           func  +4455.0  +40.9    signoff_clean
-``ring_out_valid``, ``ring_out_data``         func  +4646.7  +46.5    signoff_clean
-``core_rst_n``, ``ring_rst_n``                func  +944.1            signoff_clean
-``scan_in``                                   shift +5638.5  +1.6     signoff_clean
-``scan_out``                                  shift +5621.3  +11.6    signoff_clean
-``core_rst_n``, ``ring_rst_n``                shift +5019.5  +11.9    signoff_clean
-============================================= ===== ======== ======== =============
+============================================= ===== ======== ======== ==============
+``snap_valid``, ``snap_data``, ``snap_tag``   func  +3.5     +46.4    signoff_copies
+``snap_ready``                                func  +356.4   +85.0    signoff_copies
+``lb_valid``, ``lb_data``                     func  +44.5    +37.5    signoff_copies
+``eig_valid``, ``eig_data``, ``eig_tag``      func  +340.6   +53.9    signoff_copies
+``ring_in_valid``, ``ring_in_data``           func  +4473.7  +48.5    signoff_copies
+``ring_out_valid``, ``ring_out_data``         func  +4590.4  +59.8    signoff_copies
+``core_rst_n``, ``ring_rst_n``                func  +917.8            signoff_copies
+``scan_in``                                   shift +5657.2  +42.4    signoff_copies
+``scan_out``                                  shift +5664.8  +74.3    signoff_copies
+``core_rst_n``, ``ring_rst_n``                shift +5063.7  -26.3    signoff_copies
+============================================= ===== ======== ======== ==============
 
-**In run signoff_clean the snapshot and loopback inputs miss their budgets at SS**, by 37.1 ps at
-``snap_tag[7]`` (into a clock gate enable of the input stage) and by 14.9 ps at ``lb_data[146]`` (into
-the estimator's sample register). Until a layout meets them, deliver those inputs that much earlier than
-their budgets, or time the top level with the timing models, which carry the misses.
+In run ``signoff_copies`` every functional port meets its budget. The snapshot inputs have the least
+margin, 3.5 ps at ``snap_tag[7]`` into a clock gate enable of the input stage. The loopback inputs keep
+44.5 ps at ``lb_valid``, into a clock gate enable of the estimator. The setup misses of that run lie
+inside the macro, at the working file's select copies, and no port takes part in them.
+
+**In run signoff_copies core_rst_n misses hold in shift** at ``u_core_reset.u_sync.first_stage_reg``, by
+36.8 ps at SS, 30.7 ps at TT and 26.3 ps at FF. The clock of that synchronizer arrives later than that of
+the reference register. The shift procedure under Scan holds both reset ports high, so the miss matters
+only if your tester changes ``core_rst_n`` while it shifts. In that case make its earliest change come at
+least 36.8 ps after the ``-min`` delay of the shift SDC. The timing models cover only the functional mode
+and do not carry this miss.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -179,8 +188,9 @@ Time the top level with the Liberty models. Read the model of a corner for setup
 hold, as with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The models hold the macro's own
 OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode and
 agree with the flat timing within 5 ps at the SDC's input slews and 5 fF loads (Huambo-RBF runs, Hand-off
-views). Their constraint arcs are single values, so for an input driven with a much different slew, and
-for shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
+views). In run ``signoff_copies`` the largest difference was 2.1 ps. Their constraint arcs are single
+values, so for an input driven with a much different slew, and for shift, time the netlist with the SPEF
+and the hand-off SDC of the mode instead.
 
 Clock balancing
 ---------------
@@ -192,21 +202,22 @@ earlier by the mean insertion delay. The own check ``clock_figures`` reads the f
 and gives the latest arrival of the rising edge at every register clock pin. The skew is the spread of
 those arrivals inside the macro.
 
-====== ======== ============= ==================== ========== ========== =============
+====== ======== ============= ==================== ========== ========== ==============
 Corner Clock    Clock pins    Insertion delay (ps) Mean (ps)  Skew (ps)  Run
-====== ======== ============= ==================== ========== ========== =============
-SS     core_clk 10,752        316.9 to 491.2       379.0      174.3      signoff_clean
-TT     core_clk 10,752        233.8 to 374.1       279.0      140.3      signoff_clean
-FF     core_clk 10,752        187.1 to 310.6       223.0      123.5      signoff_clean
-SS     ring_clk 176           209.3 to 229.4       220.7      20.1       signoff_clean
-TT     ring_clk 176           153.4 to 169.3       161.6      15.9       signoff_clean
-FF     ring_clk 176           121.4 to 134.0       127.7      12.7       signoff_clean
-====== ======== ============= ==================== ========== ========== =============
+====== ======== ============= ==================== ========== ========== ==============
+SS     core_clk 11,451        273.3 to 461.4       360.6      188.1      signoff_copies
+TT     core_clk 11,451        205.4 to 339.0       265.7      133.6      signoff_copies
+FF     core_clk 11,451        168.4 to 270.8       212.8      102.4      signoff_copies
+SS     ring_clk 177           208.6 to 231.3       222.4      22.6       signoff_copies
+TT     ring_clk 177           153.1 to 169.6       162.9      16.4       signoff_copies
+FF     ring_clk 177           120.8 to 134.3       128.7      13.6       signoff_copies
+====== ======== ============= ==================== ========== ========== ==============
 
-Sign-off also checks the spread of the clock arrival over the 626 ``core_clk`` registers behind the
-ports, because every budget counts from one reference register. **In run signoff_clean the latest of
-them clocks 84.1 ps after their mean at SS** (68.8 ps at TT and 62.2 ps at FF), over the 50.9 ps that
-sign-off allows, and this check is open. The port slack above already includes that spread.
+Sign-off also checks the spread of the clock arrival over the 628 ``core_clk`` registers behind the
+ports, because every budget counts from one reference register. In run ``signoff_copies`` the register
+farthest from their mean clocks 39.4 ps before it at SS (29.6 ps at TT and 24.3 ps at FF). That is within
+the 50.9 ps that sign-off allows, and this check passes. The port slack above already includes that
+spread.
 
 The timing models carry the tree's delay on both clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, which a top-level clock tree tool can read. OpenROAD's
@@ -222,20 +233,21 @@ Outline and pins
 
 The macro is a rectangle of 239.760 x 149.850 um (35,928 um2), with its long axis west to east. The
 outline is fixed. The nine SRAMs stand along the north edge, which has no pins. Every signal pin lies on
-the outline, 0.084 um deep, and the pins of a group are two tracks apart (0.096 um on M4). The 492
-signal pins are 299 on the west edge, 137 on the east and 56 on the south, 436 of them on M4 and 56 on
-M5. The LEF check of run ``views`` found every pin of the LEF in the same place as in the DEF.
+the outline, 0.084 um deep except ``core_clk`` at 0.240 um, and the pins of a group are two tracks apart
+(0.096 um on M4). The 492 signal pins are 299 on the west edge, 137 on the east and 56 on the south, 436
+of them on M4 and 56 on M5. The LEF check of run ``signoff_copies`` found every pin of the LEF in the same
+place as in the DEF.
 
-================================================= ===== ===== ==== ==================== =====
+================================================= ===== ===== ==== ==================== ==============
 Ports                                             Edge  Layer Pins Span (um)            Run
-================================================= ===== ===== ==== ==================== =====
-``snap_*``                                        west  M4    138  y 74.928 to 88.104   views
-``lb_*``                                          west  M4    161  y 58.512 to 73.896   views
-``eig_*``                                         east  M4    137  y 68.400 to 81.480   views
-``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 views
-``core_clk``                                      south M5    1    x 119.856 to 119.880 views
-``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 views
-================================================= ===== ===== ==== ==================== =====
+================================================= ===== ===== ==== ==================== ==============
+``snap_*``                                        west  M4    138  y 74.928 to 88.104   signoff_copies
+``lb_*``                                          west  M4    161  y 58.512 to 73.896   signoff_copies
+``eig_*``                                         east  M4    137  y 68.400 to 81.480   signoff_copies
+``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 signoff_copies
+``core_clk``                                      south M5    1    x 119.856 to 119.880 signoff_copies
+``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 signoff_copies
+================================================= ===== ===== ==== ==================== ==============
 
 The 299 west pins fill 29.6 um of the edge, so leave room outside the west edge for the top-level
 router to fan them out.
@@ -256,12 +268,12 @@ Power
 north to south from y = 1.071 um to y = 148.779 um. Each ``VSS`` strap lies 3.2 um west of a ``VDD``
 strap.
 
-===== ====== ========== ========== ==================== ==================== =====
+===== ====== ========== ========== ==================== ==================== ==============
 Net   Straps Width (um) Pitch (um) First strap, x (um)  Last strap, x (um)   Run
-===== ====== ========== ========== ==================== ==================== =====
-VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     views
-VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     views
-===== ====== ========== ========== ==================== ==================== =====
+===== ====== ========== ========== ==================== ==================== ==============
+VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     signoff_copies
+VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     signoff_copies
+===== ====== ========== ========== ==================== ==================== ==============
 
 Under the straps the macro has an M8 mesh at the same width and pitch, sparse M7 straps every 21.6 um,
 M5 and M6 straps every 5.4 um and M1 and M2 rails on every row. Because M9 is obstructed everywhere
@@ -270,18 +282,18 @@ onto a pin from outside the outline. Connect the top-level grid from above inste
 across the macro and V9 vias onto every M9 strap.
 
 Sign-off computes the macro's static IR drop at 0.7 V with an ideal supply along the whole length of the
-13 pin shapes of each net, and with the 28.0 mW that its power check gives for the workload run, each
+13 pin shapes of each net, and with the 28.3 mW that its power check gives for the workload run, each
 SRAM counted at 1.5 mW. The drops of the macro and of the top-level grid add, so the top level has what
 the macro leaves of the specification's 2% per rail, measured at the M9 straps.
 
-===== ====================== ======================= =============
+===== ====================== ======================= ==============
 Rail  Macro                  Left for the top level  Run
-===== ====================== ======================= =============
-VSS   0.674% (4.72 mV)       1.326% (9.28 mV)        signoff_clean
-VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_clean
-===== ====================== ======================= =============
+===== ====================== ======================= ==============
+VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        signoff_copies
+VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_copies
+===== ====================== ======================= ==============
 
-**In run signoff_clean the macro draws 28.0 mW, about 40 mA at 0.7 V.** These figures are estimates,
+**In run signoff_copies the macro draws 28.3 mW, about 40 mA at 0.7 V.** These figures are estimates,
 because the SRAM models give no power of their own (Huambo-RBF power, section SRAMs and IR drop). Since
 the macro's figure takes every point of a strap at the ideal supply, feed each strap along its length
 rather than at one end.
@@ -299,26 +311,32 @@ both reset ports high, and shift through ``scan_in`` and ``scan_out``. With ``sc
 port drives its domain's reset directly, bypassing the synchronizers, and the SRAMs stay deselected.
 ``scan_en`` is the test enable of every clock gate. Shift is the only test mode that sign-off times.
 
-======== ================================ ============================================= =============
+======== ================================ ============================================= ==============
 Chains   Length                           Content                                       Run
-======== ================================ ============================================= =============
-0 to 14  683 flip-flops each              ``core_clk`` flip-flops                       signoff_clean
-15       682 flip-flops and one lockup    ``core_clk`` flip-flops, the lockup latch,    signoff_clean
-         latch                            then the ``ring_clk`` flip-flops
-======== ================================ ============================================= =============
+======== ================================ ============================================= ==============
+0        727 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup   signoff_copies
+         latch                            latch, then 551 ``core_clk`` flip-flops
+1 to 10  727 flip-flops each              ``core_clk`` flip-flops                       signoff_copies
+11 to 15 726 flip-flops each              ``core_clk`` flip-flops                       signoff_copies
+======== ================================ ============================================= ==============
 
-In run ``signoff_clean`` the chains hold 10,927 scan flip-flops, and ``scan_shift`` shifted 747 cycles
-through all 16 on the final layout with the described length and polarity. The chain order stands in
-``build/flow/scan_chains.txt``, which ``make stitch`` writes.
+Chain 0 starts with the ``ring_clk`` flip-flops, and every chain ends on a ``core_clk`` flip-flop. Earlier
+layouts put the ``ring_clk`` flip-flops at the end of chain 15, so patterns made for them do not fit this
+order. In run ``signoff_copies`` the chains hold 11,627 scan flip-flops, and ``scan_shift`` shifted 791
+cycles through all 16 on the final layout with the described length and polarity. In that run
+``scan_in[0]`` reaches the first flip-flop of chain 0 without an input buffer, which the electrical check
+of sign-off reports as open. The chain order stands in ``build/flow/scan_chains.txt``, which
+``make stitch`` writes.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final layout into ``build/flow/views/``. No view is
-committed. On a checkout without a final layout in ``build/`` it runs the whole flow first, which took
-about four hours on six to eight threads in run ``signoff_clean``. The view recipe itself took 18 minutes on two
-threads in run ``views``. It ends with two checks, of the LEF against the DEF and of each timing model
-against the flat netlist, and fails when either finds a difference.
+committed. On a checkout without a final layout in ``build/`` it runs the whole flow first. In run
+``signoff_copies`` the flow took a little over three hours from synthesis to the final layout on 6 to 12
+threads, and the view recipe itself took about 20 minutes on 12 threads. It ends with two checks, of the
+LEF against the DEF and of each timing model against the flat netlist, and fails when either finds a
+difference.
 
 ============================== ===================================================================
 File                           Content
