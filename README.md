@@ -132,7 +132,11 @@ make ci THREADS=15
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
-it. On a clean clone with an empty HOME, `.ci/run` passed in 2,751 s (46 minutes, commit fe74095), the timing-driven global placement taking most of it.
+it. It gives every stage the machine's 15 threads. On a clean clone of commit 1edd335 with an empty HOME,
+`.ci/run` passed in 2,945 s (83 checks of the floorplan script passed). That run went at low priority
+beside a sign-off run, so its time does not show what the 15 threads give on an idle machine; the run
+before, at 6 threads on an idle machine, took 2,751 s (commit fe74095), most of it in the
+timing-driven global placement and the mutants.
 
 ## Building
 
