@@ -22,7 +22,9 @@ from 1abfc3d, whose inputs are the same) and signed off from that commit. The ve
 `electrical` open with their rows in `signoff/pending`, and two failures outside that list: `structure`,
 whose one undriven pin was found and listed while the run was going (its row reached the pending list
 after the check had run), and `record`, because `runs/signoff.csv` held the figures of run
-`signoff_clean`. DRC, LVS, the grid, IR drop, gate-level simulation, `equiv`, crossings, coverage,
+`signoff_clean`. The record was renewed from the same layout afterwards with
+`signoff run signoff/huambo_rbf.toml --only slack,exceptions,sdc,constrained,routing,power,placement,size --record`
+(13 figures written). DRC, LVS, the grid, IR drop, gate-level simulation, `equiv`, crossings, coverage,
 mutants and the port budgets pass.
 The commits after 0b298d1 change documents, records, the pending list, the placed picture's script,
 and two stage scripts with fixes for faults that this run found (a delay-chain buffer left without input
