@@ -2,7 +2,8 @@
 
 module huambo_sequencer #(
   parameter int LANES = 3,
-  localparam int WIDTH = 35 * LANES + 14
+  localparam int WIDTH = 35 * LANES + 14,
+  localparam int CONTROL = 35 * LANES
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -28,6 +29,10 @@ module huambo_sequencer #(
   logic [WIDTH-1:0] rom_word;
   logic [WIDTH-1:0] first_word;
   logic [WIDTH-1:0] loading_word;
+  logic [WIDTH-1:0] ahead_word;
+  logic [WIDTH-1:0] restart_word;
+  logic [LANES-1:0][6:0] ahead_address_a;
+  logic [LANES-1:0][6:0] ahead_address_b;
 
   // Read the schedule one step ahead
   huambo_schedule_rom u_rom (
@@ -73,9 +78,31 @@ module huambo_sequencer #(
   assign loading_word = next_running ? rom_word : first_word;
   assign load_word = active | rst;
 
+  // Read the operand addresses a step early
+  // The operand addresses of the word being loaded come from a flop that holds them for the address in
+  // force, read from a second copy of the schedule a step ahead. The working file decodes its read
+  // selects from them, and a decode behind the ROM missed setup by 27 ps at the slow corner. The flop
+  // loads with the address, so it always holds the schedule's addresses for the address in force.
+  huambo_schedule_rom u_ahead (
+    .step (address + 9'd1),
+    .word (ahead_word)
+  );
+
+  huambo_schedule_rom u_restart (
+    .step (9'd1),
+    .word (restart_word)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_address
-    assign next_address_a[lane] = loading_word[35*lane+7:35*lane+1];
-    assign next_address_b[lane] = loading_word[35*lane+14:35*lane+8];
+    always_ff @(posedge clk) begin
+      if (load_word) begin
+        ahead_address_a[lane] <= next_running ? ahead_word[35*lane+7:35*lane+1] : restart_word[35*lane+7:35*lane+1];
+        ahead_address_b[lane] <= next_running ? ahead_word[35*lane+14:35*lane+8] : restart_word[35*lane+14:35*lane+8];
+      end
+    end
+
+    assign next_address_a[lane] = next_running ? ahead_address_a[lane] : first_word[35*lane+7:35*lane+1];
+    assign next_address_b[lane] = next_running ? ahead_address_b[lane] : first_word[35*lane+14:35*lane+8];
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +118,21 @@ module huambo_sequencer #(
   always_ff @(posedge clk) begin
     if (load_word) begin
       address <= next_running ? address + 9'd1 : 9'd1;
-      word <= loading_word;
+    end
+  end
+
+  // Store the word
+  // The top bit of the reciprocal square root's lane field is set only with five lanes, so with fewer
+  // it is not stored.
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_word
+    if (LANES < 5 && bit_index == CONTROL + 3) begin : g_unused
+      assign word[bit_index] = 1'b0;
+    end else begin : g_stored
+      always_ff @(posedge clk) begin
+        if (load_word) begin
+          word[bit_index] <= loading_word[bit_index];
+        end
+      end
     end
   end
 
