@@ -40,6 +40,13 @@ export CHANNEL_MIN := 5
 # Placement
 export PLACE_DENSITY := 0.65
 
+# Wire RC of the estimates before routing, in kohm/um and fF/um, calibrated in run rc_correlation
+export WIRE_R_SIGNAL := 0.0426
+export WIRE_C_SIGNAL := 0.224
+export WIRE_R_CLOCK := 0.0286
+export WIRE_C_CLOCK := 0.184
+WIRE_RC := $(WIRE_R_SIGNAL) $(WIRE_C_SIGNAL) $(WIRE_R_CLOCK) $(WIRE_C_CLOCK)
+
 # Clock tree: clock pins behind one clock gate after splitting
 export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
@@ -91,9 +98,9 @@ $(B)/hash/pdn: FORCE
 $(B)/hash/scan: FORCE
 	$(call fingerprint,flow/setup.tcl flow/scan.tcl $(FLOW_SDC),)
 $(B)/hash/global_place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY))
+	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY) $(WIRE_RC))
 $(B)/hash/place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),$(WIRE_RC))
 
 # Slow-corner Liberty unpacked for Yosys and ABC
 $(B)/lib/done: $(B)/hash/libs
@@ -220,7 +227,7 @@ cts: $(B)/7_cts.odb
 $(B)/hash/stitch: FORCE
 	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),)
 $(B)/hash/cts: FORCE
-	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES))
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(WIRE_RC))
 
 $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
 	@echo "Scan chain stitching"

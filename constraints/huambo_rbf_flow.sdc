@@ -74,7 +74,12 @@ set resets [get_ports {core_rst_n ring_rst_n}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1017.25 -ignore_clock_latency -from $resets -to [get_pins -hierarchical *_reset.u_sync.first_stage*/D]
-set_false_path -hold -from $resets
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Shift times core_rst_n as a core input at the reference register's clock, and its synchronizer
+# sits on the late root, so its hold is repaired here with the other core inputs' margin (run
+# signoff_copies: -36.8 ps at SS in shift).
+set_input_delay {*}$core -min -$port_hold_margin [get_ports core_rst_n]
 
 # In scan mode the reset ports drive the reset trees directly, at the shift rate.
 set_max_delay 10000 -ignore_clock_latency -from $resets

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/6_stitch.odb $::env(FLOW_SDC)
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+use_calibrated_rc
 estimate_parasitics -placement
 set summary {}
 
@@ -43,7 +43,7 @@ repair_clock_nets -max_wire_length 40
 # Propagate the clocks and balance the roots by their delay chains
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-set_wire_rc -clock -layer M5
+use_calibrated_rc
 tune_chains {core_clk ring_clk} 13 4
 global_connect
 detailed_placement

@@ -1,6 +1,7 @@
 # Global placement
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/4_scan.odb $::env(FLOW_SDC)
+use_calibrated_rc
 
 # Keep scan_en whole until it is buffered by location
 # The resizer's Steiner estimates of a net with a load at every flop did not finish in half an

@@ -1,6 +1,7 @@
 # Placement
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/5_1_global.odb $::env(FLOW_SDC)
+use_calibrated_rc
 set block [ord::get_db_block]
 estimate_parasitics -placement
 

@@ -48,6 +48,16 @@ proc read_constraints {sdc} {
     }
 }
 
+# Use the wire RC calibrated against extraction for estimates before routing
+# The values are the extracted totals of a routed layout over the Steiner length of its nets of 25 um
+# and more (runs/rc_correlation.rst), so they hold the detour and the vias. The platform values gave
+# 82% of the extracted capacitance and 70% of the resistance. The clock value is given without a
+# layer, because a layer given to set_wire_rc -clock also puts a via stack at every clock pin.
+proc use_calibrated_rc {} {
+    set_wire_rc -signal -resistance $::env(WIRE_R_SIGNAL) -capacitance $::env(WIRE_C_SIGNAL)
+    set_wire_rc -clock -resistance $::env(WIRE_R_CLOCK) -capacitance $::env(WIRE_C_CLOCK)
+}
+
 # Stop on cells with an unconnected supply pin
 proc check_supplies {} {
     global_connect
