@@ -48,6 +48,29 @@ tune_chains {core_clk ring_clk} 13 4
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Upsize the clock drivers whose clock pins see more than 68 ps at SS
+# The wire-length repair leaves some gate and leaf nets slow (run signoff_copies: 74.0 ps at TT on
+# the routed layout), and once they are routed only their Vt can change. The delay chains keep
+# their tuned cells.
+set larger {BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    set slow [slow_clock_drivers 68]
+    foreach inst $slow {
+        if {[string match clkchain* [$inst getName]]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt] || ![dict exists $larger $size]} continue
+        set master [[ord::get_db] findMaster "[dict get $larger $size]_ASAP7_75t_$vt"]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+            incr changed
+        }
+    }
+    puts "Clock slew pass $pass: [llength $slow] drivers over 68 ps at SS, $changed upsized"
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 record_timing "clock tree, before repair"
 save_stage 7_1_tree
 report_clock_skew -setup > $build/reports/7_1_tree_skew.txt

@@ -26,57 +26,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from cells"
 
-# Clock buffers, inverters and gates, each with the net it drives
-proc clock_drivers {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach port {core_clk ring_clk} {
-        lappend nets [[$block findBTerm $port] getNet]
-    }
-    set drivers {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq "NULL"} continue
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[$term isOutputSignal] || ![regexp {^(BUF|INV|ICG)} $master]} {
-                continue
-            }
-            if {[string match ICG* $master] && [[$term getMTerm] getName] ne "CLK"} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal]} continue
-                set load_net [$output getNet]
-                if {$load_net eq "NULL"} continue
-                lappend drivers [list $inst $load_net]
-                lappend nets $load_net
-            }
-        }
-    }
-    return $drivers
-}
-
-# Find the clock drivers whose loads see more than the given slew at SS
-proc slow_clock_drivers {target_ps} {
-    set slow {}
-    foreach driver [clock_drivers] {
-        lassign $driver inst net
-        set worst 0.0
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} continue
-            set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst > $target_ps} {
-            lappend slow $inst
-        }
-    }
-    return $slow
-}
-
 # Figures that the ECO must not make worse
 # The kit's 60 ps clock slew limit is judged at TT, where slews came to 0.77 of those at SS on the
 # routed layout of run signoff_first, hence 72 ps at SS.

@@ -122,10 +122,14 @@ module huambo_sequencer #(
   end
 
   // Store the word
-  // The top bit of the reciprocal square root's lane field is set only with five lanes, so with fewer
-  // it is not stored.
+  // The schedule issues the reciprocal square root from lanes 0 and 1 into slots 0 and 1, and the
+  // exponent unit from lanes 0 to 2, so no word sets these bits of the lane and slot fields, and they
+  // are not stored. A model test checks the list against the ROM.
+  localparam logic [WIDTH-1:0] UNSET = (WIDTH'(1) << (CONTROL + 2)) | (WIDTH'(1) << (CONTROL + 3))
+                                     | (WIDTH'(1) << (CONTROL + 5)) | (WIDTH'(1) << (CONTROL + 10));
+
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_word
-    if (LANES < 5 && bit_index == CONTROL + 3) begin : g_unused
+    if (UNSET[bit_index]) begin : g_unset
       assign word[bit_index] = 1'b0;
     end else begin : g_stored
       always_ff @(posedge clk) begin

@@ -1,11 +1,14 @@
 """Schedule hazard check and ROM execution."""
 
 import random
+import re
 
 import pytest
 
 from model import engine, schedule
 from model.engine import Engine, EngineError, a_address, empty_context, v_address
+
+SEQUENCER = schedule.REPOSITORY / "rtl" / "huambo_sequencer.sv"
 
 
 @pytest.fixture(scope="module")
@@ -110,3 +113,27 @@ def test_shifted_rom_fails(placed):
     except EngineError:
         return
     assert result != reference
+
+
+def _unset_bits(source):
+    """Bit positions that the sequencer leaves unstored, from its UNSET list."""
+    block = re.search(r"localparam logic \[WIDTH-1:0\] UNSET = (.*?);", source, re.S)
+    assert block, "the sequencer has no UNSET list"
+    offsets = [int(offset) for offset in re.findall(r"WIDTH'\(1\) << \(CONTROL \+ (\d+)\)", block.group(1))]
+    assert offsets, "the UNSET list has no bits"
+    control = 35 * schedule.LANES
+    return [control + offset for offset in offsets]
+
+
+def test_unstored_word_bits_never_set(placed):
+    _, rom = placed
+    bits = _unset_bits(SEQUENCER.read_text())
+    for bit in bits:
+        assert not any(word >> bit & 1 for word in rom), f"a schedule word sets bit {bit}, which the sequencer does not store"
+
+
+def test_unstored_word_bits_check_fails_on_a_used_bit(placed):
+    _, rom = placed
+    source = SEQUENCER.read_text().replace("(CONTROL + 2)", "(CONTROL + 1)", 1)
+    bits = _unset_bits(source)
+    assert any(word >> bit & 1 for bit in bits for word in rom)
