@@ -50,6 +50,7 @@ WIRE_RC := $(WIRE_R_SIGNAL) $(WIRE_C_SIGNAL) $(WIRE_R_CLOCK) $(WIRE_C_CLOCK)
 # Clock tree: clock pins behind one clock gate after splitting
 export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
+export GATE_MAX_SPAN := 45
 
 # Repair and routing
 # Sign-off of the layout repaired with a 10 ps margin (run signoff_first) found hold met at every
@@ -227,7 +228,7 @@ cts: $(B)/7_cts.odb
 $(B)/hash/stitch: FORCE
 	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),)
 $(B)/hash/cts: FORCE
-	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(WIRE_RC))
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(GATE_MAX_SPAN) $(WIRE_RC))
 
 $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
 	@echo "Scan chain stitching"

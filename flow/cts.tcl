@@ -21,7 +21,7 @@ record_timing "stitched placement, ideal clocks"
 # Split the clock gates and give each clock port three roots by gating depth
 source $::env(FLOW_DIR)/gate_split.tcl
 source $::env(FLOW_DIR)/clock_roots.tcl
-split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES)
+split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES) $::env(GATE_MAX_SPAN)
 set root_nets [make_roots {core_clk ring_clk} {early 0 mid 2 late 5}]
 global_connect
 set_placement_padding -global -left 1 -right 1
@@ -50,9 +50,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Upsize the clock drivers whose clock pins see more than 68 ps at SS
-# The wire-length repair leaves some gate and leaf nets slow (run signoff_copies: 74.0 ps at TT on
-# the routed layout), and once they are routed only their Vt can change. The delay chains keep
-# their tuned cells.
+# Leaf buffers of 12 or 13 gates over 40 to 60 um stay slow after the split, and once they are
+# routed only their Vt can change. The delay chains keep their tuned cells.
 set larger {BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 for {set pass 1} {$pass <= 3} {incr pass} {
     set changed 0
@@ -71,6 +70,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
 }
+
 record_timing "clock tree, before repair"
 save_stage 7_1_tree
 report_clock_skew -setup > $build/reports/7_1_tree_skew.txt

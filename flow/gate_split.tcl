@@ -44,22 +44,24 @@ proc term_location {term} {
 }
 
 # Split a list of {term x y} into groups of at most max by recursive bisection
-proc bisect {items max} {
+# A group whose sinks span more than span (dbu, half perimeter) is halved as well, since a gate
+# driving 12 to 16 registers over 50 to 70 um put up to 83 ps of slew on their clock pins at SS.
+proc bisect {items max span} {
     set count [llength $items]
-    if {$count <= $max} {
-        return [list $items]
-    }
-    set groups [expr {($count + $max - 1) / $max}]
-    set first_groups [expr {$groups / 2}]
-    set first_count [expr {int(round(double($count) * $first_groups / $groups))}]
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $max && $dx + $dy <= $span)} {
+        return [list $items]
+    }
+    set groups [expr {max(2, ($count + $max - 1) / $max)}]
+    set first_groups [expr {$groups / 2}]
+    set first_count [expr {int(round(double($count) * $first_groups / $groups))}]
     set index [expr {$dx >= $dy ? 1 : 2}]
     set sorted [lsort -integer -index $index $items]
-    return [concat [bisect [lrange $sorted 0 [expr {$first_count - 1}]] $max] \
-                   [bisect [lrange $sorted $first_count end] $max]]
+    return [concat [bisect [lrange $sorted 0 [expr {$first_count - 1}]] $max $span] \
+                   [bisect [lrange $sorted $first_count end] $max $span]]
 }
 
 proc centre {items} {
@@ -90,8 +92,9 @@ proc place_gate {inst point} {
 # each gate drives one short net, the gates' insertion delays differ only by their gating depth.
 # Gates behind other gates are split first, so that the clones of a coarse gate drive the clones of
 # the gates behind it.
-proc split_gates {max_sinks max_gate_sinks} {
+proc split_gates {max_sinks max_gate_sinks max_span} {
     set block [ord::get_db_block]
+    set span [expr {$max_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set gates {}
     foreach inst [$block getInsts] {
         if {[is_gate $inst]} {
@@ -129,7 +132,7 @@ proc split_gates {max_sinks max_gate_sinks} {
         set groups {}
         foreach part [list $gate_sinks $other_sinks] limit [list $max_gate_sinks $max_sinks] {
             if {[llength $part]} {
-                lappend groups {*}[bisect $part $limit]
+                lappend groups {*}[bisect $part $limit $span]
             }
         }
         set inputs {}
@@ -162,6 +165,6 @@ proc split_gates {max_sinks max_gate_sinks} {
             incr index
         }
     }
-    puts "gate_split: $before clock gates, $clones clones, at most $max_sinks registers or $max_gate_sinks gates behind a gate"
+    puts "gate_split: $before clock gates, $clones clones, at most $max_sinks registers or $max_gate_sinks gates within $max_span um behind a gate"
     return $clones
 }

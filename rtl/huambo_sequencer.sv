@@ -122,10 +122,12 @@ module huambo_sequencer #(
   end
 
   // Store the word
-  // The schedule issues the reciprocal square root from lanes 0 and 1 into slots 0 and 1, and the
-  // exponent unit from lanes 0 to 2, so no word sets these bits of the lane and slot fields, and they
-  // are not stored. A model test checks the list against the ROM.
-  localparam logic [WIDTH-1:0] UNSET = (WIDTH'(1) << (CONTROL + 2)) | (WIDTH'(1) << (CONTROL + 3))
+  // No word of the schedule sets these bits, so they are not stored: the top bit of each lane's shift
+  // select (sources 4 to 7 are never taken), and the bits that would issue the reciprocal square root
+  // from lane 2 or into slots 2 and 3, or the exponent unit from lanes over 3. A model test checks the
+  // list against the ROM.
+  localparam logic [WIDTH-1:0] UNSET = (WIDTH'(1) << 28) | (WIDTH'(1) << 63) | (WIDTH'(1) << 98)
+                                     | (WIDTH'(1) << (CONTROL + 2)) | (WIDTH'(1) << (CONTROL + 3))
                                      | (WIDTH'(1) << (CONTROL + 5)) | (WIDTH'(1) << (CONTROL + 10));
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_word

@@ -119,10 +119,10 @@ def _unset_bits(source):
     """Bit positions that the sequencer leaves unstored, from its UNSET list."""
     block = re.search(r"localparam logic \[WIDTH-1:0\] UNSET = (.*?);", source, re.S)
     assert block, "the sequencer has no UNSET list"
-    offsets = [int(offset) for offset in re.findall(r"WIDTH'\(1\) << \(CONTROL \+ (\d+)\)", block.group(1))]
-    assert offsets, "the UNSET list has no bits"
+    terms = re.findall(r"WIDTH'\(1\) << \(?(CONTROL \+ \d+|\d+)\)?\)", block.group(1))
+    assert terms, "the UNSET list has no bits"
     control = 35 * schedule.LANES
-    return [control + offset for offset in offsets]
+    return [int(term.replace("CONTROL +", "")) + (control if "CONTROL" in term else 0) for term in terms]
 
 
 def test_unstored_word_bits_never_set(placed):
