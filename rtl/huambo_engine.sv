@@ -185,16 +185,23 @@ module huambo_engine #(
   // Select the lane read by each unit
   // The reciprocal square root takes its lane through a one-hot select registered a step ahead from
   // the lookahead word, because its argument path continues into the normalization. Only a first word
-  // that issues a pass would add a select from the block handshake.
-  logic [LANES-1:0] rsq_select_next;
-  logic [LANES-1:0] rsq_select_ahead;
+  // that issues a pass would add a select from the block handshake. The schedule takes the argument
+  // from lanes 0 and 1 only, so the select of any other lane is not stored.
+  localparam int RSQ_LANES = 2;
+
+  logic [RSQ_LANES-1:0] rsq_select_next;
+  logic [RSQ_LANES-1:0] rsq_select_ahead;
   logic [LANES-1:0] rsq_select;
   logic [39:0] rsq_argument;
   logic [39:0] exp_accumulator;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    assign rsq_select_next[lane] = next_word[CONTROL] & (next_word[CONTROL+3:CONTROL+1] == 3'(lane));
-    assign rsq_select[lane] = rsq_select_ahead[lane] | (~running & rsq_issue & (rsq_lane == 3'(lane)));
+    if (lane < RSQ_LANES) begin : g_stored
+      assign rsq_select_next[lane] = next_word[CONTROL] & (next_word[CONTROL+3:CONTROL+1] == 3'(lane));
+      assign rsq_select[lane] = rsq_select_ahead[lane] | (~running & rsq_issue & (rsq_lane == 3'(lane)));
+    end else begin : g_unused
+      assign rsq_select[lane] = ~running & rsq_issue & (rsq_lane == 3'(lane));
+    end
   end
 
   always_ff @(posedge core_clk) begin

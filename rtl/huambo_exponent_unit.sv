@@ -62,14 +62,16 @@ module huambo_exponent_unit (
   // Take the stored exponent and the bounds of the shift that it leaves
   logic signed [6:0] exponent_old;
   logic signed [6:0] lowest;
-  logic signed [6:0] highest;
+  logic [5:0] highest;
   logic signed [6:0] inverse;
+  logic signed [6:0] upper;
 
+  // The highest shift is 0 to 63, so it is stored without sign
   always_ff @(posedge clk) begin
     if (load_old | rst) begin
       exponent_old <= rst ? '0 : 7'(signed'(old_value));
       lowest <= rst ? '0 : -7'sd32 - 7'(signed'(old_value));
-      highest <= rst ? '0 : 7'sd31 - 7'(signed'(old_value));
+      highest <= rst ? '0 : 6'(7'sd31 - 7'(signed'(old_value)));
       inverse <= rst ? '0 : -7'(signed'(old_value));
     end
   end
@@ -86,7 +88,8 @@ module huambo_exponent_unit (
   logic signed [6:0] shift_r;
   logic signed [6:0] shift_x;
 
-  assign stored_shift = (half_r < lowest) ? lowest : (half_r > highest) ? highest : half_r;
+  assign upper = signed'({1'b0, highest});
+  assign stored_shift = (half_r < lowest) ? lowest : (half_r > upper) ? upper : half_r;
   assign snapshot_shift = half_x + inverse;
   assign stored_exponent = (half_r + exponent_old < -7'sd32) ? -7'sd32
                          : (half_r + exponent_old > 7'sd31) ? 7'sd31 : half_r + exponent_old;

@@ -150,10 +150,16 @@ module huambo_input_stage (
     end
 
   // Load the stage words on every stage clock, since their operands only move while a beat is in work
+  // The two low bits of each carry word are always zero, so they are not stored.
   always_ff @(posedge stage_clk) begin
-    partial_real <= tree_real;
-    partial_imag <= tree_imag;
+    partial_real[0] <= tree_real[0];
+    partial_real[1][32:2] <= tree_real[1][32:2];
+    partial_imag[0] <= tree_imag[0];
+    partial_imag[1][32:2] <= tree_imag[1][32:2];
   end
+
+  assign partial_real[1][1:0] = 2'b00;
+  assign partial_imag[1][1:0] = 2'b00;
 
   // Resolve the carry-save words
   logic [1:0]  sum_chain;

@@ -44,9 +44,10 @@ module huambo_lane (
   logic accumulate_1;
   logic write_back_1;
   logic [6:0] destination_1;
-  logic [3:0] shift_select_1;
+  logic [2:0] shift_select_1;
   logic [4:0] shift_constant_1;
 
+  // The schedule selects no shift source from 4 to 7, so bit 2 of the select is not stored
   always_ff @(posedge clk) begin
     if (issue) begin
       a_real <= operand_a[17:0];
@@ -58,7 +59,7 @@ module huambo_lane (
       accumulate_1 <= accumulate;
       write_back_1 <= write_back;
       destination_1 <= destination;
-      shift_select_1 <= shift_select;
+      shift_select_1 <= {shift_select[3], shift_select[1:0]};
       shift_constant_1 <= shift_constant;
     end
   end
@@ -85,8 +86,8 @@ module huambo_lane (
   logic accumulate_2;
   logic write_back_2;
   logic [6:0] destination_2;
-  logic [3:0] shift_select_2;
-  logic signed [9:0] shift_base_2;
+  logic [2:0] shift_select_2;
+  logic [5:0] shift_base_2;
 
   huambo_engine_booth_encode #(.WIDTH(18)) u_real_digits (
     .value  (b_real),
@@ -145,15 +146,36 @@ module huambo_lane (
     .rows_out (imag_kept)
   );
 
+  // The base shift is 17 to 48, so it is stored without sign
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      real_2 <= real_kept;
-      imag_2 <= imag_kept;
       accumulate_2 <= accumulate_1;
       write_back_2 <= write_back_1;
       destination_2 <= destination_1;
       shift_select_2 <= shift_select_1;
-      shift_base_2 <= 10'sd33 + 10'(signed'(shift_constant_1));
+      shift_base_2 <= 6'(10'sd33 + 10'(signed'(shift_constant_1)));
+    end
+  end
+
+  // Store the live bits of the rows
+  // The top bit of the sum row is always one. The carry row's bit 0 and the pass-through row's low six
+  // bits and top bit are always zero.
+  localparam logic [2:0][36:0] ROW_LIVE = {37'h0fffffffc0, 37'h1ffffffffe, 37'h0fffffffff};
+  localparam logic [2:0][36:0] ROW_VALUE = {37'h0000000000, 37'h0000000000, 37'h1000000000};
+
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    for (genvar index = 0; index < 37; index++) begin : g_bit
+      if (ROW_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[1]) begin
+            real_2[row][index] <= real_kept[row][index];
+            imag_2[row][index] <= imag_kept[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign real_2[row][index] = ROW_VALUE[row][index];
+        assign imag_2[row][index] = ROW_VALUE[row][index];
+      end
     end
   end
 
@@ -165,8 +187,8 @@ module huambo_lane (
   logic accumulate_3;
   logic write_back_3;
   logic [6:0] destination_3;
-  logic [3:0] shift_select_3;
-  logic signed [9:0] shift_base_3;
+  logic [2:0] shift_select_3;
+  logic [5:0] shift_base_3;
 
   huambo_engine_compressor #(.ROWS(3), .KEEP(2), .WIDTH(37)) u_real_pair (
     .rows_in  (real_2),
@@ -216,7 +238,7 @@ module huambo_lane (
   logic write_back_4;
   logic [5:0] shift_amount;
 
-  assign shift_sum = shift_base_3 + 10'(signed'(next_shift[shift_select_3]));
+  assign shift_sum = signed'({4'd0, shift_base_3}) + 10'(signed'(next_shift[{shift_select_3[2], 1'b0, shift_select_3[1:0]}]));
 
   always_comb begin
     if (shift_sum < 10'sd0)

@@ -240,14 +240,20 @@ module huambo_mismatch_estimator (
     if (op_valid | partial_valid | rst)
       partial_valid <= ~rst & op_valid;
 
+  // The two low bits of each carry word are always zero, so they are not stored
   always_ff @(posedge estimator_clk)
     if (op_valid) begin
-      partial_accumulate <= op_accumulate;
-      partial_chain      <= op_chain;
-      partial_first      <= op_first;
-      partial_real       <= tree_real;
-      partial_imag       <= tree_imag;
+      partial_accumulate    <= op_accumulate;
+      partial_chain         <= op_chain;
+      partial_first         <= op_first;
+      partial_real[0]       <= tree_real[0];
+      partial_real[1][32:2] <= tree_real[1][32:2];
+      partial_imag[0]       <= tree_imag[0];
+      partial_imag[1][32:2] <= tree_imag[1][32:2];
     end
+
+  assign partial_real[1][1:0] = 2'b00;
+  assign partial_imag[1][1:0] = 2'b00;
 
   // Resolve the carry-save words over two cycles, the low 17 bits first
   logic               half_accumulate;

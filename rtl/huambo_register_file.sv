@@ -132,9 +132,13 @@ module huambo_register_file (
     if (acc_req & !acc_write)
       acc_rdata <= read_value;
 
+  // The two codes differ in bit 1 alone, so only that bit is stored
   always_ff @(posedge core_clk)
     if (acc_req)
-      acc_status <= (acc_write ? writable : readable) ? STATUS_OK : STATUS_BAD_ADDRESS;
+      acc_status[1] <= (acc_write ? writable : readable) ? STATUS_OK[1] : STATUS_BAD_ADDRESS[1];
+
+  assign acc_status[7:2] = STATUS_OK[7:2];
+  assign acc_status[0] = STATUS_OK[0];
 
   // write the control fields
   always_ff @(posedge core_clk)

@@ -204,11 +204,16 @@ module huambo_ring_node (
     if (start | answer | ring_rst)
       result_valid <= ring_rst ? 1'b0 : !start & access_launched & !core_reset_seen;
 
+  // The register file answers STATUS_OK or its bad address code, which differ in bit 1 alone, so
+  // only that bit is stored
   always_ff @(posedge ring_clk)
     if (answer) begin
       result_data <= acc_rdata;
-      result_status <= acc_status;
+      result_status[1] <= acc_status[1];
     end
+
+  assign result_status[7:2] = 6'd0;
+  assign result_status[0] = 1'b0;
 
   always_ff @(posedge ring_clk)
     if (start | core_reset_seen | ring_rst)
@@ -231,9 +236,12 @@ module huambo_ring_node (
   // fix a read's outcome at byte 3
   assign decided_status = (frame_read | frame_write) ? access_status : STATUS_BAD_OPCODE;
 
+  // Every status code is below 8, so the upper bits are not stored
   always_ff @(posedge ring_clk)
     if (phase[0])
-      frame_status <= decided_status;
+      frame_status[2:0] <= decided_status[2:0];
+
+  assign frame_status[7:3] = 5'd0;
 
   assign insert = frame_read & (phase[0] ? (access_status == STATUS_OK) : (frame_status == STATUS_OK));
 

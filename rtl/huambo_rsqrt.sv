@@ -66,11 +66,11 @@ module huambo_rsqrt (
   // Bias K such that (K - t * s1) >> 24 is h - 2^23, with the rounding of s2 folded in
   localparam logic [64:0] NEWTON_BIAS = (65'd1 << 46) + (65'd1 << 23) - 65'd1;
 
-  logic [3:0][7:0] slot_shift_r;
-  logic [3:0][7:0] slot_shift_q;
+  logic [1:0][7:0] slot_shift_r;
+  logic [1:0][7:0] slot_shift_q;
   logic [11:1] valid;
   logic estimator_tag [1:11];
-  logic [1:0] slot_tag [1:11];
+  logic slot_tag [1:11];
   logic [4:0] half_shift [1:11];
   logic positive [1:11];
 
@@ -83,10 +83,11 @@ module huambo_rsqrt (
     end
   end
 
+  // The schedule uses slots 0 and 1 only, so bit 1 of the slot is not stored
   always_ff @(posedge clk) begin
     if (start) begin
       estimator_tag[1] <= start_estimator;
-      slot_tag[1] <= start_slot;
+      slot_tag[1] <= start_slot[0];
     end
   end
 
@@ -166,8 +167,9 @@ module huambo_rsqrt (
   logic [1:0][64:0] first_pair_c;
   logic [1:0][64:0] first_3;
   logic [16:0] seed_3;
-  logic [8:0][2:0] seed_digits_3;
-  logic [12:0][2:0] t_digits_3;
+  logic [1:0] seed_top_3;
+  logic [7:0][2:0] seed_digits_3;
+  logic [11:0][2:0] t_digits_3;
   logic [23:0] t_3;
 
   huambo_engine_booth_encode #(.WIDTH(25)) u_t_digits (
@@ -196,13 +198,34 @@ module huambo_rsqrt (
     .rows_out (first_pair_c)
   );
 
+  // The top digits of t and the seed are never negative, so their signs are not stored. The top digit
+  // of t is bit 23 of t.
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      first_3 <= first_pair_c;
       seed_3 <= seed_2;
-      seed_digits_3 <= seed_digits_c;
-      t_digits_3 <= t_digits_c;
+      seed_top_3 <= seed_digits_c[8][1:0];
+      seed_digits_3 <= seed_digits_c[7:0];
+      t_digits_3 <= t_digits_c[11:0];
       t_3 <= t_2;
+    end
+  end
+
+  // Store the live bits of the pair
+  // Above bit 49 the sum is all ones and the carry all zeros, and the carry's two low bits are zero.
+  localparam logic [1:0][64:0] FIRST_LIVE = {65'h00007fffffffffffc, 65'h00003ffffffffffff};
+  localparam logic [1:0][64:0] FIRST_VALUE = {65'h00000000000000000, 65'h1fffc000000000000};
+
+  for (genvar row = 0; row < 2; row++) begin : g_first_3
+    for (genvar index = 0; index < 65; index++) begin : g_bit
+      if (FIRST_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[2]) begin
+            first_3[row][index] <= first_pair_c[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign first_3[row][index] = FIRST_VALUE[row][index];
+      end
     end
   end
 
@@ -219,14 +242,14 @@ module huambo_rsqrt (
   logic [2:0][40:0] estimate_4;
   logic estimate_carry_4;
   logic [16:0] seed_4;
-  logic [12:0][2:0] t_digits_4;
+  logic [11:0][2:0] t_digits_4;
   logic [23:0] t_4;
 
   assign first_carry_d = 1'(({1'b0, first_3[0][23:0]} + {1'b0, first_3[1][23:0]}) >> 24);
 
   huambo_engine_partial_products #(.WIDTH(41), .DIGITS(9), .OUT(41)) u_sum_products (
     .multiplicand (first_3[0][64:24]),
-    .digits       (seed_digits_3),
+    .digits       ({1'b0, seed_top_3, seed_digits_3}),
     .negate       (1'b0),
     .rows         (sum_products_d),
     .offset       (sum_offset_d)
@@ -234,7 +257,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(41), .DIGITS(9), .OUT(41)) u_carry_products (
     .multiplicand (first_3[1][64:24]),
-    .digits       (seed_digits_3),
+    .digits       ({1'b0, seed_top_3, seed_digits_3}),
     .negate       (1'b0),
     .rows         (carry_products_d),
     .offset       (carry_offset_d)
@@ -256,11 +279,28 @@ module huambo_rsqrt (
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
-      estimate_4 <= estimate_kept_d;
       estimate_carry_4 <= first_carry_d;
       seed_4 <= seed_3;
       t_digits_4 <= t_digits_3;
       t_4 <= t_3;
+    end
+  end
+
+  // Store the live bits of the rows
+  // The low bits of the carry rows and the pass-through row are always zero.
+  localparam logic [2:0][40:0] ESTIMATE_LIVE = {41'h1fffffffd40, 41'h1fffffffffc, 41'h1ffffffffff};
+
+  for (genvar row = 0; row < 3; row++) begin : g_estimate_4
+    for (genvar index = 0; index < 41; index++) begin : g_bit
+      if (ESTIMATE_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[3]) begin
+            estimate_4[row][index] <= estimate_kept_d[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign estimate_4[row][index] = 1'b0;
+      end
     end
   end
 
@@ -269,7 +309,7 @@ module huambo_rsqrt (
   logic [1:0][40:0] estimate_pair_e;
   logic [40:0] estimate_e;
   logic [23:0] y_5;
-  logic [12:0][2:0] t_digits_5;
+  logic [11:0][2:0] t_digits_5;
   logic [23:0] t_5;
 
   assign estimate_rows_e = {estimate_carry_4 ? {24'd0, seed_4} : 41'd0, estimate_4};
@@ -300,7 +340,7 @@ module huambo_rsqrt (
   logic [1:0][58:0] square_6;
   logic [1:0][47:0] root_6;
   logic [23:0] y_6;
-  logic [12:0][2:0] t_digits_6;
+  logic [11:0][2:0] t_digits_6;
   logic [23:0] t_6;
 
   huambo_engine_booth_encode #(.WIDTH(25)) u_y_digits (
@@ -328,7 +368,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(25), .DIGITS(13), .OUT(48)) u_root_products (
     .multiplicand ({1'b0, y_5}),
-    .digits       (t_digits_5),
+    .digits       ({2'b00, t_5[23], t_digits_5}),
     .negate       (1'b0),
     .rows         (root_rows_f),
     .offset       (root_offset_f)
@@ -345,11 +385,43 @@ module huambo_rsqrt (
 
   always_ff @(posedge clk) begin
     if (valid[5]) begin
-      square_6 <= square_pair_f;
-      root_6 <= root_pair_f;
       y_6 <= y_5;
       t_digits_6 <= t_digits_5;
       t_6 <= t_5;
+    end
+  end
+
+  // Store the live bits of both pairs
+  // Above bit 48 the square's sum is all ones and its carry zero, and the carries' low even bits are zero.
+  localparam logic [1:0][58:0] SQUARE_LIVE = {59'h003ffffffffffaa, 59'h001ffffffffffff};
+  localparam logic [1:0][58:0] SQUARE_VALUE = {59'h000000000000000, 59'h7fe000000000000};
+  localparam logic [1:0][47:0] ROOT_LIVE = {48'hffffffffffaa, 48'hffffffffffff};
+
+  for (genvar row = 0; row < 2; row++) begin : g_square_6
+    for (genvar index = 0; index < 59; index++) begin : g_bit
+      if (SQUARE_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[5]) begin
+            square_6[row][index] <= square_pair_f[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign square_6[row][index] = SQUARE_VALUE[row][index];
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_root_6
+    for (genvar index = 0; index < 48; index++) begin : g_bit
+      if (ROOT_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[5]) begin
+            root_6[row][index] <= root_pair_f[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign root_6[row][index] = 1'b0;
+      end
     end
   end
 
@@ -372,7 +444,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_sum (
     .multiplicand (square_6[0][58:22]),
-    .digits       (t_digits_6),
+    .digits       ({2'b00, t_6[23], t_digits_6}),
     .negate       (1'b1),
     .rows         (sum_products_g),
     .offset       (sum_offset_g)
@@ -380,7 +452,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(37), .DIGITS(13), .OUT(37)) u_second_carry (
     .multiplicand (square_6[1][58:22]),
-    .digits       (t_digits_6),
+    .digits       ({2'b00, t_6[23], t_digits_6}),
     .negate       (1'b1),
     .rows         (carry_products_g),
     .offset       (carry_offset_g)
@@ -399,12 +471,30 @@ module huambo_rsqrt (
 
   always_ff @(posedge clk) begin
     if (valid[6]) begin
-      second_7 <= second_kept_g;
       second_carry_7 <= square_carry_g;
       square_7 <= square_6[0][47:0] + square_6[1][47:0];
       root_7 <= root_6[0] + root_6[1];
       y_7 <= y_6;
       t_7 <= t_6;
+    end
+  end
+
+  // Store the live bits of the rows
+  // The low bits of the carry rows and the pass-through row are constant.
+  localparam logic [3:0][36:0] SECOND_LIVE = {37'h1fffffffa8, 37'h1ffffffffe, 37'h1ffffffffc, 37'h1fffffffff};
+  localparam logic [3:0][36:0] SECOND_VALUE = {37'h0000000000, 37'h0000000001, 37'h0000000000, 37'h0000000000};
+
+  for (genvar row = 0; row < 4; row++) begin : g_second_7
+    for (genvar index = 0; index < 37; index++) begin : g_bit
+      if (SECOND_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[6]) begin
+            second_7[row][index] <= second_kept_g[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign second_7[row][index] = SECOND_VALUE[row][index];
+      end
     end
   end
 
@@ -472,11 +562,28 @@ module huambo_rsqrt (
 
   always_ff @(posedge clk) begin
     if (valid[8]) begin
-      change_9 <= change_pair_i;
       square_9 <= square_8;
       root_9 <= root_8;
       y_9 <= y_8;
       t_9 <= t_8;
+    end
+  end
+
+  // Store the live bits of the pair
+  // The carry's low bits that meet no product bit are zero.
+  localparam logic [1:0][36:0] CHANGE_LIVE = {37'h1fffffffd4, 37'h1fffffffff};
+
+  for (genvar row = 0; row < 2; row++) begin : g_change_9
+    for (genvar index = 0; index < 37; index++) begin : g_bit
+      if (CHANGE_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[8]) begin
+            change_9[row][index] <= change_pair_i[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign change_9[row][index] = 1'b0;
+      end
     end
   end
 
@@ -485,7 +592,8 @@ module huambo_rsqrt (
   logic signed [12:0] change_value_j;
   logic [6:0][2:0] change_digits_j;
   logic signed [12:0] change_10;
-  logic [6:0][2:0] change_digits_10;
+  logic [1:0] change_top_10;
+  logic [5:0][2:0] change_digits_10;
   logic [47:0] square_10;
   logic [47:0] root_10;
   logic [23:0] y_10;
@@ -499,10 +607,12 @@ module huambo_rsqrt (
     .digits (change_digits_j)
   );
 
+  // The top digit of the change is never a double, so its double bit is not stored
   always_ff @(posedge clk) begin
     if (valid[9]) begin
       change_10 <= change_value_j;
-      change_digits_10 <= change_digits_j;
+      change_top_10 <= {change_digits_j[6][2], change_digits_j[6][0]};
+      change_digits_10 <= change_digits_j[5:0];
       square_10 <= square_9;
       root_10 <= root_9;
       y_10 <= y_9;
@@ -524,13 +634,16 @@ module huambo_rsqrt (
   logic signed [5:0] root_shift_k;
   logic [47:0] rounding_k;
   logic [24:0] scale_k;
+  logic [6:0][2:0] change_digits_k;
   logic [1:0][47:0] final_square_11;
   logic [1:0][47:0] final_root_11;
   logic [16:0] m_r_11;
 
+  assign change_digits_k = {change_top_10[1], 1'b0, change_top_10[0], change_digits_10};
+
   huambo_engine_partial_products #(.WIDTH(26), .DIGITS(7), .OUT(48)) u_cross_products (
     .multiplicand ({1'b0, y_10, 1'b0}),
-    .digits       (change_digits_10),
+    .digits       (change_digits_k),
     .negate       (1'b0),
     .rows         (cross_rows_k),
     .offset       (cross_offset_k)
@@ -538,7 +651,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(14), .DIGITS(7), .OUT(48)) u_change_square (
     .multiplicand ({change_10[12], change_10}),
-    .digits       (change_digits_10),
+    .digits       (change_digits_k),
     .negate       (1'b0),
     .rows         (change_square_rows_k),
     .offset       (change_square_offset_k)
@@ -560,7 +673,7 @@ module huambo_rsqrt (
 
   huambo_engine_partial_products #(.WIDTH(25), .DIGITS(7), .OUT(48)) u_final_root_products (
     .multiplicand ({1'b0, t_10}),
-    .digits       (change_digits_10),
+    .digits       (change_digits_k),
     .negate       (1'b0),
     .rows         (final_root_products_k),
     .offset       (final_root_offset_k)
@@ -581,9 +694,40 @@ module huambo_rsqrt (
 
   always_ff @(posedge clk) begin
     if (valid[10]) begin
-      final_square_11 <= final_square_pair_k;
-      final_root_11 <= final_root_pair_k;
       m_r_11 <= 17'(scale_k >> 7);
+    end
+  end
+
+  // Store the live bits of both pairs
+  // The carries' low bits that meet no product bit are zero.
+  localparam logic [1:0][47:0] FINAL_SQUARE_LIVE = {48'hfffffffffff8, 48'hffffffffffff};
+  localparam logic [1:0][47:0] FINAL_ROOT_LIVE = {48'hfffffffffffe, 48'hffffffffffff};
+
+  for (genvar row = 0; row < 2; row++) begin : g_final_square_11
+    for (genvar index = 0; index < 48; index++) begin : g_bit
+      if (FINAL_SQUARE_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[10]) begin
+            final_square_11[row][index] <= final_square_pair_k[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign final_square_11[row][index] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_final_root_11
+    for (genvar index = 0; index < 48; index++) begin : g_bit
+      if (FINAL_ROOT_LIVE[row][index]) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (valid[10]) begin
+            final_root_11[row][index] <= final_root_pair_k[row][index];
+          end
+        end
+      end else begin : g_constant
+        assign final_root_11[row][index] = 1'b0;
+      end
     end
   end
 
@@ -619,24 +763,36 @@ module huambo_rsqrt (
   assign shift_q_l = positive[11] ? 8'd9 - 8'({half_shift[11], 1'b0}) : 8'd0;
 
   // Write the slots
+  // The schedule uses slots 0 and 1 only, so slots 2 and 3 keep their reset value and are not stored.
+  localparam int USED_SLOTS = 2;
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic write_slot;
+    if (slot < USED_SLOTS) begin : g_used
+      logic write_slot;
 
-    assign write_slot = valid[11] & ~estimator_tag[11] & (slot_tag[11] == 2'(slot));
+      assign write_slot = valid[11] & ~estimator_tag[11] & (slot_tag[11] == 1'(slot));
 
-    always_ff @(posedge clk) begin
-      if (write_slot | rst) begin
-        slot_m_r[slot] <= rst ? '0 : (positive[11] ? m_r_11 : 17'd0);
-        slot_m_q[slot] <= rst ? '0 : (positive[11] ? m_q_l : 17'd0);
-        slot_sqrt[slot] <= rst ? '0 : (positive[11] ? root_l : 17'd0);
-        slot_zero[slot] <= rst ? 1'b0 : ~positive[11];
-        slot_shift_r[slot] <= rst ? '0 : shift_r_l;
-        slot_shift_q[slot] <= rst ? '0 : shift_q_l;
+      always_ff @(posedge clk) begin
+        if (write_slot | rst) begin
+          slot_m_r[slot] <= rst ? '0 : (positive[11] ? m_r_11 : 17'd0);
+          slot_m_q[slot] <= rst ? '0 : (positive[11] ? m_q_l : 17'd0);
+          slot_sqrt[slot] <= rst ? '0 : (positive[11] ? root_l : 17'd0);
+          slot_zero[slot] <= rst ? 1'b0 : ~positive[11];
+          slot_shift_r[slot] <= rst ? '0 : shift_r_l;
+          slot_shift_q[slot] <= rst ? '0 : shift_q_l;
+        end
       end
-    end
 
-    assign next_shift_r[slot] = write_slot ? shift_r_l : slot_shift_r[slot];
-    assign next_shift_q[slot] = write_slot ? shift_q_l : slot_shift_q[slot];
+      assign next_shift_r[slot] = write_slot ? shift_r_l : slot_shift_r[slot];
+      assign next_shift_q[slot] = write_slot ? shift_q_l : slot_shift_q[slot];
+    end else begin : g_unused
+      assign slot_m_r[slot] = '0;
+      assign slot_m_q[slot] = '0;
+      assign slot_sqrt[slot] = '0;
+      assign slot_zero[slot] = 1'b0;
+      assign next_shift_r[slot] = '0;
+      assign next_shift_q[slot] = '0;
+    end
   end
 
   // Return results to the estimator
@@ -652,13 +808,17 @@ module huambo_rsqrt (
     end
   end
 
+  // The top bits of both factors are always zero, so they are not stored
   always_ff @(posedge clk) begin
     if (write_estimator | rst) begin
-      estimator_m_r <= rst ? '0 : (positive[11] ? {1'b0, m_r_11} : 18'd0);
-      estimator_m_q <= rst ? '0 : (positive[11] ? {1'b0, m_q_l} : 18'd0);
+      estimator_m_r[16:0] <= rst ? '0 : (positive[11] ? m_r_11 : 17'd0);
+      estimator_m_q[16:0] <= rst ? '0 : (positive[11] ? m_q_l : 17'd0);
       estimator_shift_r <= rst ? '0 : shift_r_l;
       estimator_shift_q <= rst ? '0 : shift_q_l;
     end
   end
+
+  assign estimator_m_r[17] = 1'b0;
+  assign estimator_m_q[17] = 1'b0;
 
 endmodule
