@@ -194,10 +194,10 @@ model-test:
 	python3 -m pytest -q model/tests
 
 # Continuous integration
+# The bench runs beside synthesis and placement, which share no file with it.
 ci:
 	$(MAKE) model-test
-	$(MAKE) function
-	$(MAKE) global_place
+	$(MAKE) -j2 function global_place
 	$(MAKE) early
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-floorplan
