@@ -210,3 +210,44 @@ that part rests on the simulation. Neither harness is kept with the project.
      - None yet. Giving the running flop a kept copy of its own would separate the loads.
      - Sign-off timing of the enables behind ``running``
      - open
+
+Review of the sequencer's address lookahead
+-------------------------------------------
+
+The sequencer now loads the operand addresses of the next word from a flop that a second copy of the
+schedule ROM fills one step ahead, so that the working file's select decode starts at a flop. This
+changes the sequencer's structure after RTL freeze and was read the same way, independently of the
+change and for failing cases only. A Yosys miter of the old and new sequencer (``LANES`` = 3), with reset
+asserted in the first step and every register the two share starting equal, proved every output equal
+in every later step: the base case for 25 steps and the induction step at length 1, with the invariants
+that the new flops hold the address fields of the ROM word at the address in force and that the old
+``word[108]`` is zero. A copy with the restart word read from step 2 instead of step 1 failed the base
+case within 4 steps. A Verilator harness compared both modules over 6,000,000 random cycles (three
+densities of ``blk_valid``, ``clearing`` a sixteenth of the time, one-cycle resets) with no mismatch from
+the second cycle on. Neither harness is kept with the project.
+
+The reading covered the first form of the change, which left only ``word[108]`` unstored. The list of
+unstored word bits grew afterwards to the seven that no schedule word sets, which the model test
+``test_unstored_word_bits_never_set`` checks against the ROM; that part was not in the miter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C3
+     - After a single reset cycle with ``blk_valid`` high, or with ``running`` high at power-up, the
+       address keeps counting instead of returning to 1. The old sequencer behaves the same, so this is
+       not caused by the change.
+     - low
+     - None needed. The internal reset lasts at least 32 ``core_clk`` cycles (Huambo-RBF interface,
+       section Resets, Minimum lengths), and the input stage clears ``blk_valid`` in reset, so the address
+       is 1 from the second reset cycle on.
+     - Bench reset runs (``reset_core``, ``reset_both``)
+     - closed
+

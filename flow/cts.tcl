@@ -24,6 +24,12 @@ source $::env(FLOW_DIR)/clock_roots.tcl
 split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES) $::env(GATE_MAX_SPAN)
 set root_nets [make_roots {core_clk ring_clk} {early 0 mid 2 late 5}]
 global_connect
+
+# Buffer the gates' enables
+# Each enable drives every clone of its gate; one drove 9 clones at 248 ps of slew at SS, which the
+# setup repair after the tree left at -66 ps.
+estimate_parasitics -placement
+repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
