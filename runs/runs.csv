@@ -26,3 +26,6 @@ signoff_copies_grt,global route after repair,3,108202,,62,-20.2,-24.0,-0.4,0,,si
 signoff_copies_route,detailed route extracted,3,108202,,62,-77.4,-3332.2,-10.3,0,0,signoff_copies.rst
 signoff_copies_eco,incremental ECO,3,108320,,62,-27.0,-232.7,-2.5,0,0,signoff_copies.rst
 signoff_copies,final layout with sign-off,3,108320,15602.0,62,-27.0,-232.7,-36.8,0,0,signoff_copies.rst
+cts_span_t1,clock tree trial (calibrated RC),3,,,,-50.9,-504.8,6.5,,,cts_span.rst
+cts_span_t3,clock tree trial (gates split at 45 um),3,,,61,-93.9,-954.6,5.6,,,cts_span.rst
+cts_span_t4,clock tree trial (45 um split without clustering),3,,,61,-41.9,-332.9,5.0,,,cts_span.rst
