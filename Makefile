@@ -99,7 +99,7 @@ $(B)/hash/pdn: FORCE
 $(B)/hash/scan: FORCE
 	$(call fingerprint,flow/setup.tcl flow/scan.tcl $(FLOW_SDC),)
 $(B)/hash/global_place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY) $(WIRE_RC))
+	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY))
 $(B)/hash/place: FORCE
 	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),$(WIRE_RC))
 

@@ -1,7 +1,9 @@
 # Global placement
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/4_scan.odb $::env(FLOW_SDC)
-use_calibrated_rc
+
+# Global placement keeps the platform wire RC. Under the calibrated values its timing-driven
+# repair_design ran for over 40 minutes on one thread without finishing its first pass.
 
 # Keep scan_en whole until it is buffered by location
 # The resizer's Steiner estimates of a net with a load at every flop did not finish in half an
