@@ -137,7 +137,10 @@ The entries of the bench in ``design.json`` are the twelve lines below, in this 
      - 1
      - latency, steady window
    * - ``repeat``
-     - 12 blocks of subband 9 back to back, each reading the context that the previous one wrote.
+     - 12 blocks of subband 9 back to back, each reading the context that the previous one wrote. Then one
+       block on each of the fresh subbands 20 and 21, whose first column norms (4424762 and 4828211) leave
+       the first Newton estimate of the reciprocal square root next to a rounding step, and three blocks of
+       subband 22, whose first stores a column 2 of R with a squared norm just below 2^29.
      - 3
      - latency
    * - ``tags``
@@ -295,6 +298,12 @@ a carry bit of the estimator multiplier         the loopback sequences of ``stal
 the tie detection of the input correction       the tie set of ``coef``
 the scan bypass of the core reset in the ring   the ring accesses with ``scan_mode`` = 1 in ``reset_core``
 the load enable of the ring node's result       the busy answers at 12 ns in ``ring``
+bit 22 of entry 5 stuck at 1 in the read of     the last two blocks of subband 22 in ``repeat``. The norm
+operand b of lane 2 (``huambo_working_file``)   of column 2 in step 7 reads r02 there, and the set bit
+                                                raises the sum past 2^29 and so the block exponent.
+bit 11 of ``estimate_4`` row 0 never loaded     the blocks of subbands 20 and 21 in ``repeat``. With the
+(``huambo_rsqrt``)                              bit held at 0 the first block changes m_r by one LSB, and
+                                                with the bit held at 1 the second does.
 =============================================== ===========================================================
 
 The mutants below survive every run, and no input within the interface can show them at a port. Each
@@ -354,12 +363,23 @@ flop of lane 2 for entry 2                      156 is lane 2, entry 2. The flop
                                                 a reset the flop is 0 in both designs. Entry 2 holds
                                                 sqrt(lambda), which the block load writes at the start of
                                                 every update.
+bit 7 of ``second_7`` row 0 never loaded        After the first stage every value of a pass depends only on
+(``huambo_rsqrt``)                              its normalized argument t (2^22 to 2^24 - 1), except the
+                                                rounding of the square root by the shift. A simulation of
+                                                the module over all 12,582,912 values of t, with the bit
+                                                held at 0 and at 1, changes the correction c of the second
+                                                step for 25 and 31 values of t, and m_r and m_q for none.
+                                                Those values, at every shift that can carry them (516
+                                                arguments), give the same results in both designs. The bit
+                                                therefore changes no slot and no estimator result.
 =============================================== ===========================================================
 
-The mutants check on this revision catches 26 of 30 mutants over all modules and 18 of 20 in the control
-logic. It reports the six survivors above and no others, as numbers 8, 10, 31, 7, 114 and 104 of its draw
-in the order of the table. The arguments rest on the RTL as read, and no formal proof of them is kept with
-the project.
+An earlier mutants check caught 26 of 30 mutants over all modules and 18 of 20 in the control logic,
+and reported the first six survivors above. The latest check drew other mutants and caught 27 of 30 and 17
+of 20. Its survivors are the gate enable of lane 2, bit 3 of ``-shift`` and ``pending_entry[156]`` again,
+and the last three of the tables. The blocks of subbands 20 to 22 in ``repeat`` were added for two of
+them. Applied to the RTL by hand, each fails that run. The arguments rest on the RTL as read, and no formal
+proof of them is kept with the project.
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below

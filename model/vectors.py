@@ -246,6 +246,33 @@ def run_repeat():
     source = run.matched_set()
     for _ in range(12):
         run.block(9, source)
+    unity = run.add_set([1, 1, 1])
+
+    # Set the first norm of a fresh context to 4424762 and then to 4828211
+    # The first Newton step of the reciprocal square root leaves its estimate close to a rounding step for
+    # these two arguments, so an error in the low bits of its carry-save rows changes m_r or m_q.
+    first = [[(-394, -834), (350, -123), (176, -375), (-112, 385)],
+             [(-351, 464), (-253, 134), (355, -215), (274, 344)],
+             [(-590, 462), (0, 151), (175, 307), (366, -157)],
+             [(515, -1552), (-96, -192), (-40, 146), (137, -310)]]
+    second = [[(-865, 427), (282, -189), (114, -90), (-44, 3)],
+              [(-746, -343), (380, -226), (300, -33), (188, -100)],
+              [(854, 796), (59, -307), (39, 88), (-26, -149)],
+              [(8, 1364), (242, -201), (-346, -77), (273, -355)]]
+    run.block(20, unity, samples=first)
+    run.block(21, unity, samples=second)
+
+    # Store a column of R whose squared norm lies just below 2^29
+    # The stored r02 has a positive imaginary part with bit 4 clear, so setting that bit in one operand of
+    # the norm would carry the sum past 2^29 and raise the block exponent of the next update.
+    edge = [[(746, -1330), (1765, -2768), (-17890, -16335), (2631, -1395)],
+            [(1297, 1550), (1932, 690), (-16641, -16817), (849, 2079)],
+            [(727, -424), (1538, 429), (-15520, 16558), (514, -1332)],
+            [(590, -579), (-1566, 1634), (15554, -15611), (2439, 1976)]]
+    run.block(22, unity, samples=edge)
+    for _ in range(2):
+        small = [[(run.rng.randint(-300, 300), run.rng.randint(-300, 300)) for _ in range(4)] for _ in range(4)]
+        run.block(22, unity, samples=small)
     return run
 
 
