@@ -27,7 +27,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+
+# Let scan_en's loads go during placement as well
+# With its 11,825 loads on the net, the first timing-driven repair of the netlist of commit f4f6929
+# spent 30 minutes on one thread rebuilding Steiner trees of the largest nets; without them it took
+# seconds. The loads are joined again after placement.
+set scan_en_net [[ord::get_db_block] findNet scan_en]
+set scan_en_loads {}
+unset_dont_touch $scan_en
+foreach term [$scan_en_net getITerms] {
+    lappend scan_en_loads $term
+    $term disconnect
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach term $scan_en_loads {
+    $term connect $scan_en_net
+}
+set_dont_touch $scan_en
 global_connect
 
 # Buffer scan_en by location
