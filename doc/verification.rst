@@ -375,11 +375,12 @@ bit 7 of ``second_7`` row 0 never loaded        After the first stage every valu
 =============================================== ===========================================================
 
 An earlier mutants check caught 26 of 30 mutants over all modules and 18 of 20 in the control logic,
-and reported the first six survivors above. The latest check drew other mutants and caught 27 of 30 and 17
-of 20. Its survivors are the gate enable of lane 2, bit 3 of ``-shift`` and ``pending_entry[156]`` again,
-and the last three of the tables. The blocks of subbands 20 to 22 in ``repeat`` were added for two of
-them. Applied to the RTL by hand, each fails that run. The arguments rest on the RTL as read, and no formal
-proof of them is kept with the project.
+and reported the first six survivors above. On commit 45db7da the check drew other mutants and caught 27
+of 30 and 17 of 20, and the blocks of subbands 20 to 22 in ``repeat`` were added for two of its
+survivors. Applied to the RTL by hand, each fails that run. With those blocks, the check of the CI run on
+commit 3b0169d catches 28 of 30 and 18 of 20. Its survivors are the gate enable of lane 2, bit 3 of
+``-shift``, ``pending_entry[156]`` and bit 7 of ``second_7`` row 0, all in the table above. The arguments
+rest on the RTL as read, and no formal proof of them is kept with the project.
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below

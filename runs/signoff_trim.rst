@@ -1,0 +1,93 @@
+Layout with the trimmed registers and the address lookahead
+===========================================================
+
+Run ``signoff_trim`` rebuilt the layout from synthesis in a fresh clone (``make signoff THREADS=14
+ROUTE_THREADS=14``) to take the fixes for run ``signoff_copies``'s misses into one layout. Synthesis came
+from commit f4f6929, global placement from commit ec9960f and the later stages from commit 97ba030; the
+commits between them change only documents, the CI target and the global placement script. The run had
+not passed detailed routing when this record was written, so it has no sign-off verdict.
+
+Changes against ``signoff_copies``
+----------------------------------
+
+================================= ================================================================ ==========
+Miss of ``signoff_copies``        Change                                                           Commit
+================================= ================================================================ ==========
+setup -27.0 ps at the select      the sequencer loads the operand addresses from a flop that a     79c141c
+copies, from the address register second copy of the schedule ROM fills a step ahead, so the
+through the ROM and the decode    working file's decode starts at a flop
+72 registers not proved           the register bits that synthesis found constant are not stored   f4f6929,
+(``rtl``)                         (the 60 groups of the synthesis log, and the seven word bits     250dd87
+                                  that no schedule word sets)
+hold -36.8 ps in ``shift`` on     the flow constraints time the port's hold at the reference       a64ee73
+``core_rst_n``                    register's clock with the inputs' 30 ps margin, so the flow
+                                  repairs it
+placement estimate optimistic     placement repair and the clock tree use the calibrated wire RC   a64ee73
+                                  of run ``rc_correlation``
+clock pin slew 65.7 ps at TT      clock gates whose registers span more than 45 um are halved,     7c3ef44,
+                                  the gates' enables are buffered after the split, and clock       97ba030
+                                  drivers over 68 ps at SS are upsized (``runs/cts_span.rst``)
+dangling chain buffer, unbuffered fixed in the stage scripts                                       1edd335,
+``scan_in[0]``                                                                                     697b693
+================================= ================================================================ ==========
+
+The bench passes 16 of 16 runs on the new RTL with the same latency (285) and interval (286).
+Synthesis of commit f4f6929 reports no register that it sets to a constant (``grep "Setting constant"
+1_synth.log`` finds nothing, against 60 lines in ``signoff_copies``).
+
+Global placement
+----------------
+
+The first attempt used the calibrated RC in global placement too. Its timing-driven ``repair_design``
+did not end its first pass in 40 minutes, and a CI run of the same commit sat at the same place until it
+was stopped.
+With the platform RC (commit ec9960f) the same pass took 30 minutes on one thread, where
+``signoff_copies`` took a few. Backtraces showed the time in Steiner trees of the resizer's parasitic
+updates, and in 45 seconds two nets were estimated 20 times each. A trial on this run's ``4_scan.odb`` with
+``scan_en``'s 11,825 loads disconnected during placement ended the pass in seconds, so global placement
+now lets them go and joins them again after it (commit 3b0169d). This run's placement was made before
+that change.
+
+Stages
+------
+
+================================ ======== ============ ============ ============ =========================
+Stage                            cells    setup WNS SS setup TNS SS hold WNS FF  other
+================================ ======== ============ ============ ============ =========================
+synthesis                        89,332                                          11,610 flops, 213 gates
+global placement                          +8.2         0.0
+placement, after repair          95,167   +2.7         0.0          -29.7        58% utilization
+clock tree, before repair                 -110.2       -15,476.6    -80.3        1,025 gates, 103 buffers,
+                                                                                 10 slow drivers upsized
+clock tree, after repair                  -198.6       -4,975.1     +0.3         7,872 hold buffers
+global route, before repair               -108.5       -1,601.7     -24.6
+global route, after repair       107,365  -36.7        -349.7       -35.0        no overflow, 10,936 hold
+                                                                                 buffers, 244 of them new
+================================ ======== ============ ============ ============ =========================
+
+The clock tree's setup repair was undone by its hold repair. The worst endpoints after it are 20 of
+the estimator's ``sample`` registers, fed from ``lb_data``. On ``u_estimator.sample[109]_reg/D`` the hold
+repair put eight buffers between the port and the register, 234 ps at FF and 500 ps at SS. On the tree
+before repair (``7_1_tree.odb``), with the constraints read before the clock nets are estimated as the stage
+reads them, that path missed hold by 65.9 ps at FF:
+the port's budget refers to ``u_engine.g_lane[1].u_lane.accumulator_real[0]_reg`` on the early root
+(195.4 ps at FF), and the sample register sits on the middle root (229.9 ps), so the 30 ps margin, the
+uncertainty and the hold time come on top of 34.5 ps of skew between the roots. With the reference
+register chosen after the clock nets are estimated (``u_engine.u_rsqrt.t_digits_6[28]_reg``) the miss is
+74.3 ps. About three buffers would have met it, so the repair put in well over what the path needed;
+why was not traced. Global routing's setup repair then removed 91 buffers,
+which left 4 endpoints at -192.5 ps. Its hold repair found 3,172 endpoints under the 15 ps margin and
+spent 45 minutes routing each of its 244 hold buffers incrementally (``signoff_copies`` added 49).
+
+After global routing 26 endpoints miss setup and 11 miss hold. The setup misses are the ``sample``
+registers from ``lb_data`` (up to -36.7 ps) and one clock gate enable (-13.3 ps); the worst hold miss is
+``u_estimator.sample[38]_reg/D`` at -35.0 ps, so setup and hold now conflict on the same port paths. The
+next address decode into the select copies, which held the 22 setup misses of ``signoff_copies``, no
+longer appears among the 20 worst endpoints.
+
+Not done
+--------
+
+- Detailed routing, the ECO, the final database, the views, sign-off and the own checks had not ended
+  when this record was written. The run's build is kept, so that it can be continued.
+- The clock tree's skew and slew figures on this run come from the tree stage's reports only.

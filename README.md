@@ -26,11 +26,13 @@ after the check had run), and `record`, because `runs/signoff.csv` held the figu
 `signoff run signoff/huambo_rbf.toml --only slack,exceptions,sdc,constrained,routing,power,placement,size --record`
 (13 figures written). DRC, LVS, the grid, IR drop, gate-level simulation, `equiv`, crossings, coverage,
 mutants and the port budgets pass.
-The commits after 0b298d1 change documents, records, the pending list, the placed picture's script,
-and two stage scripts with fixes for faults that this run found (a delay-chain buffer left without input
-in `flow/clock_roots.tcl`, a scan input without a port buffer in `flow/stitch.tcl`). No layout has yet
-been built with those two fixes, and each was checked only by rerunning its own stage on this run's
-database.
+The commits after 0b298d1 change the RTL, the flow and the tests to remove this run's misses, and no
+layout built with all of them has been signed off yet. Run `signoff_trim` (`runs/signoff_trim.rst`)
+rebuilds the layout with them; when this README was written it had passed global routing, and its
+figures below are marked with its name. In that run the next-address decode no longer shows among the
+worst setup endpoints, and synthesis sets no register bit to a constant. Its new misses after global
+routing are on the loopback input paths into the estimator's `sample` registers, where setup (-36.7 ps)
+and hold (-35.0 ps) now conflict.
 
 ## Targets and measured results
 
@@ -57,46 +59,53 @@ database.
 | starting utilization | 54% | 54% at the floorplan; 61.9% final | floorplan, `scripts/clock_figures.tcl` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
 | size | about 50,000 placed cells | 108,320 placed cells (89,819 synthesized) at `LANES` = 3 | `signoff_copies` |
-| mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20, with six survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_copies` |
-| coverage | 90% of lines and branches | 99.68% lines, 99.78% branches | `signoff_copies`, CI |
+| mutants | 85% of all, 70% in control logic | 28 of 30 and 18 of 20, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage); 26 of 30 and 18 of 20 in `signoff_copies` | CI on commit 3b0169d, `signoff_copies` |
+| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | CI on commit 3b0169d |
 | scan | 16 balanced chains | 16 chains of 726 or 727 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_copies` |
-| register match against the RTL | every register | 72 of 12,124 registers not proved, after synthesis tied 60 register bits to constants | `signoff_copies` |
+| register match against the RTL | every register | 72 of 12,124 registers not proved, after synthesis tied 60 register bits to constants; those bits are trimmed from the RTL since, and synthesis ties none | `signoff_copies`; synthesis of `signoff_trim` |
 | hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.14 ps (SS), 1.81 ps (TT), 2.03 ps (FF); LEF check passes | `make views` on `signoff_copies` |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_copies` |
 
 ## Open items
 
-* Setup in `func` misses by 27.0 ps at SS on 22 endpoints, and 34 pins exceed the slew limit. Both sit on
-  the decode of the next read address, which now drives six copies of each read select across the
-  working file. The copies removed the 120.9 ps miss of run `signoff_clean` on the read data. Buffering
-  the decode by location before routing, or decoding per group from a copied address, is the next step.
-* Hold misses by 36.8 ps at SS in `shift` on `core_rst_n` into its synchronizer's first stage. In `func`
-  hold is met. The cause is not traced yet.
+* Setup in `func` misses by 27.0 ps at SS on 22 endpoints in `signoff_copies`, and 34 pins exceed the
+  slew limit, all on the decode of the next read address into the working file's select copies. The
+  sequencer now loads the operand addresses a step ahead from a second copy of the schedule ROM (commit
+  79c141c, read independently in `doc/design_review.rst`), and in `signoff_trim` the decode no longer
+  shows among the worst endpoints after global routing. That run's misses there are the loopback inputs
+  into the estimator's `sample` registers: setup -36.7 ps and hold -35.0 ps on the same paths. The hold
+  repair of the clock tree stage put up to eight buffers where about three would have done, and the
+  registers sit on another clock root than the reference register of the port budgets.
+* Hold misses by 36.8 ps at SS in `shift` on `core_rst_n` into its synchronizer's first stage in
+  `signoff_copies`. The flow constraints now time that hold as shift does (commit a64ee73); no signed-off
+  layout has it yet.
 * Clock pin slew exceeds 60 ps at TT on 8 register clock pins (65.7 ps) and on 13 network pins
-  (74.0 ps), behind six slow clock drivers that the ECO's threshold-voltage swap did not fix.
-* `core_clk` skew is 188.1 ps at SS. Trials of the tree stage (`runs/cts_skew.rst`) brought it to
-  62.8 ps, but at twice the clock gates and about 4 mW more clock power at full rate, which the idle
-  ratio cannot carry. Gating each unit near the root is the proposed structure.
-* The register match against the RTL fails on 72 registers of the reciprocal square root. Yosys's
-  `opt_dff` ties 60 register bits that are only ever loaded with a constant to that constant, because
-  their start value is undefined, while the check starts the RTL registers from any value. The fix is to
-  trim those bits from the RTL. Two synthesis settings were tried and did not serve (`signoff/pending`).
-* Two faults of the flow were found in this run and fixed after it: a delay-chain buffer left without
-  input by the tree stage (`structure`), and a scan input without a port buffer. No layout has been built
-  with those fixes yet.
-* The placement estimate of wire parasitics is optimistic. `runs/rc_correlation.rst` derives calibrated
-  values, which no run has used yet.
+  (74.0 ps) in `signoff_copies`. The tree stage now halves gate groups over 45 um and upsizes slow
+  drivers; in trials on `signoff_copies`'s placement the slow drivers fell from 34 to 1
+  (`runs/cts_span.rst`). No routed layout has been measured with it yet.
+* `core_clk` skew is 188.1 ps at SS in `signoff_copies`. The 45 um split brought the register spread from
+  175.3 to 113.3 ps at SS in trials; a tree without clustering reached 57.0 ps but 0.45 mW more tree power,
+  which the idle ratio (0.233 mW of margin) cannot carry. Gating each unit near the root is the proposed
+  structure.
+* The register match against the RTL fails on 72 registers in `signoff_copies`, because synthesis tied 60
+  register bits to constants. Those bits are now trimmed from the RTL (commits f4f6929 and 250dd87), and
+  synthesis reports none; the `rtl` check has not been run on a layout with them.
+* The wire RC of the estimates before routing is calibrated against extraction (`runs/rc_correlation.rst`)
+  and used by placement repair and the clock tree since commit a64ee73. Global placement keeps the
+  platform values, under which its repair ends (`runs/signoff_trim.rst`).
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 8f0c710. Since then it changed once, with the sign-off report of run
-`signoff_clean` as the reason (commits f4e90d3 and 1abfc3d): the working file's read selects are copied
-per group of 16 entries, the held results are decoded per entry, and the running flop is copied for
-each eighth of the issue word. The cycle behaviour is unchanged, and the latency and interval are the
-same. The change and its independent reading are recorded in `doc/design_review.rst`. The outline is
+The RTL was frozen at commit 8f0c710. Since then it changed twice, each time with a sign-off report as
+the reason. After run `signoff_clean` (commits f4e90d3 and 1abfc3d) the working file's read selects were
+copied per group of 16 entries, the held results decoded per entry, and the running flop copied for each
+eighth of the issue word. After run `signoff_copies` the sequencer reads the operand addresses a step
+ahead (commit 79c141c), and the register bits that synthesis found constant are no longer stored
+(commits f4f6929 and 250dd87). The cycle behaviour is unchanged, and the latency and interval are the
+same. The changes and their independent readings are recorded in `doc/design_review.rst`. The outline is
 fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held by the flow's
 `DIE_SIZE` setting and stated in the specification's floorplan section.
 
@@ -134,11 +143,11 @@ make ci THREADS=15
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
-it. It gives every stage the machine's 15 threads. On a clean clone of commit 1edd335 with an empty HOME,
-`.ci/run` passed in 2,945 s (83 checks of the floorplan script passed). That run went at low priority
-beside a sign-off run, so its time does not show what the 15 threads give on an idle machine; the run
-before, at 6 threads on an idle machine, took 2,751 s (commit fe74095), most of it in the
-timing-driven global placement and the mutants.
+it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
+synthesis and global placement. On a clean clone of commit 3b0169d with an empty HOME, `.ci/run` passed
+in 1,084 s, at low priority beside a layout run on 14 threads. Global placement lets `scan_en`'s loads go
+while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
+netlist (`runs/signoff_trim.rst`).
 
 ## Building
 
