@@ -287,17 +287,23 @@ about 30 ps ahead of the registers, which eases the SRAMs' 50 ps input hold at n
 ``ring_clk`` has its own small tree for the ring node. In the ``shift`` mode both clocks run at 100 MHz
 from one tester edge.
 
-In the flow each clock gate is cloned down to 16 registers or 4 gates, every clone placed at the centre
-of its sinks, so that each gate drives one short net and the gates' insertion delays differ only by their
-gating depth. Each clock port then feeds three roots with a tree of their own: gates that drive gates or
-an SRAM, gates that drive registers, and ungated registers. The second and third roots start behind
-delay chains that are tuned after the trees are built until the mean arrival of each group lies within
-13 ps of the deepest group's. The structure was chosen because the tree builder balanced the gated
-branches only coarsely (465.8 ps of setup skew in the first tree). On the final layout of run
-``signoff_copies`` the ``core_clk`` registers see 461.4 ps of insertion delay at most and 188.1 ps of skew
-at SS (133.6 ps at TT, 102.4 ps at FF), and ``ring_clk`` 22.6 ps of skew at SS. That skew is the largest
-open figure of the tree. Most of it comes from the long-wire buffers that ``repair_clock_nets`` puts on
-some branches only, at about 27 ps each (Huambo-RBF runs, clock tree skew trials).
+In the flow each clock gate is cloned down to 16 registers or 4 gates, and a group whose sinks span more
+than 45 um (half perimeter) is halved again, every clone placed at the centre of its sinks, so that each
+gate drives one short net and the gates' insertion delays differ only by their gating depth. Each clock
+port then feeds three roots with a tree of their own: gates that drive gates or an SRAM, gates that drive
+registers, and ungated registers. The second and third roots start behind delay chains that are tuned
+after the trees are built until the mean arrival of each group lies within 13 ps of the deepest group's.
+Clock buffers and gates whose clock pins see more than 68 ps of slew at SS are then upsized. The
+structure was chosen because the tree builder balanced the gated branches only coarsely (465.8 ps of
+setup skew in the first tree). On the final layout of run ``signoff_copies``, built before the 45 um split,
+the ``core_clk`` registers see 461.4 ps of insertion delay at most and 188.1 ps of skew at SS (133.6 ps at
+TT, 102.4 ps at FF), and ``ring_clk`` 22.6 ps of skew at SS. Most of that skew comes from the long-wire
+buffers that ``repair_clock_nets`` puts on some branches only, at about 27 ps each (Huambo-RBF runs, clock
+tree skew trials). On the placement estimate, the 45 um split took the register spread of that run's
+placement from 175.3 to 113.3 ps at SS and the slow clock drivers from 34 to 1 (Huambo-RBF runs, clock
+gates split by span). A tree without sink clustering and long-wire repair reached 57.0 ps, but its tree
+above the gates, which runs while the block is idle, took about 0.45 mW more, beyond the idle power
+margin.
 
 The clock tree is built against the clock-pin slew limit at the slow corner (SS, 0.63 V, 100 C), where the
 slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT
