@@ -29,3 +29,8 @@ signoff_copies,final layout with sign-off,3,108320,15602.0,62,-27.0,-232.7,-36.8
 cts_span_t1,clock tree trial (calibrated RC),3,,,,-50.9,-504.8,6.5,,,cts_span.rst
 cts_span_t3,clock tree trial (gates split at 45 um),3,,,61,-93.9,-954.6,5.6,,,cts_span.rst
 cts_span_t4,clock tree trial (45 um split without clustering),3,,,61,-41.9,-332.9,5.0,,,cts_span.rst
+signoff_trim_place,placement with setup repair,3,95167,14358.0,58,2.7,0.0,-29.7,,,signoff_trim.rst
+signoff_trim_cts,clock tree with setup and hold repair,3,,,61,-198.6,-4975.1,0.3,,,signoff_trim.rst
+signoff_trim_grt,global route after repair,3,107365,,62,-36.7,-349.7,-35.0,0,,signoff_trim.rst
+signoff_trim_route,detailed route extracted,3,,,62,-59.4,-1088.9,-30.5,0,0,signoff_trim.rst
+signoff_trim_eco,incremental ECO,3,107486,,62,-26.2,-88.4,3.6,0,0,signoff_trim.rst

@@ -63,6 +63,17 @@ clock tree, after repair                  -198.6       -4,975.1     +0.3        
 global route, before repair               -108.5       -1,601.7     -24.6
 global route, after repair       107,365  -36.7        -349.7       -35.0        no overflow, 10,936 hold
                                                                                  buffers, 244 of them new
+detailed route                                                                   39,560 violations after
+                                                                                 the first pass, 0 after
+                                                                                 43 minutes on 14 threads
+routed, extracted                         -59.4        -1,088.9     -30.5        50 setup and 19 hold
+                                                                                 endpoints, 41 slew limits,
+                                                                                 6 slow clock drivers
+after the ECO, extracted         107,486  -26.2        -88.4        +3.6         6 setup endpoints, 4 slew
+                                                                                 limits, 1 slow driver;
+                                                                                 349 nets rerouted
+final, extracted                 107,486  -26.2        -77.3        -11.4        4 setup and 14 hold
+                                                                                 endpoints
 ================================ ======== ============ ============ ============ =========================
 
 The clock tree's setup repair was undone by its hold repair. The worst endpoints after it are 20 of
@@ -84,6 +95,21 @@ registers from ``lb_data`` (up to -36.7 ps) and one clock gate enable (-13.3 ps)
 ``u_estimator.sample[38]_reg/D`` at -35.0 ps, so setup and hold now conflict on the same port paths. The
 next address decode into the select copies, which held the 22 setup misses of ``signoff_copies``, no
 longer appears among the 20 worst endpoints.
+
+Against ``signoff_copies``, the routed layout before the ECO misses setup by 59.4 ps on 50 endpoints
+instead of 77.4 ps on 163, with 41 slew limits over instead of 177 and 6 slow clock drivers instead of
+12. After the ECO the worst setup path runs from ``u_engine.u_sequencer.g_running[7].running_copy_reg``
+through the issue word and three buffers of 16 to 48 loads into the enables of two clock gates and their
+clones (``_159271__split_1/ENA``, -26.2 ps), and two ``sample`` registers miss by 9.6 and 1.4 ps.
+
+The final stage's own extraction reads hold -11.4 ps on 14 endpoints at FF under the flow constraints,
+where the ECO's read +3.6 ps on the same wires; the misses are scan inputs of flops (``SI``), the
+``lb_data`` paths and the reset synchronizer's port path, whose flow budgets carry the 30 ps port margin.
+The difference between the two extractions was not traced.
+
+The own clock slew script on the ECO database at TT in ``func`` found 4 of 14,072 clock-network pins over
+60 ps, all of them clock pins of clock gates (worst 69.2 ps at ``u_engine.u_rsq_gate.gate_split_30/CLK``),
+against 13 pins and 74.0 ps in ``signoff_copies``.
 
 Not done
 --------
