@@ -36,11 +36,10 @@ Sign-off verdict
 ``rtl``, ``slack``, ``clocks`` and ``electrical`` open, and ``structure`` and ``record`` failed. The
 run with the release bars (``--release``) on the same build is recorded below.
 
-``signoff run signoff/huambo_rbf.toml --release`` was started on the same build at 01:47 and had not
-ended when this release was landed, so it gave no verdict line. Of the checks that it had finished by
-02:37, ``structure``, ``rtl``, ``electrical`` and ``slack`` failed, as items that are open or failed in the
-sign-off run must under the release bars, and 19 passed. The verdict of a release run stays to be
-recorded.
+``signoff run signoff/huambo_rbf.toml --release`` on the same build, from the same commit with the renewed
+``runs/signoff.csv``, gave ``SIGNOFF FAIL`` with 24 checks passed and ``rtl``, ``structure``, ``slack``,
+``clocks`` and ``electrical`` failed, since the release bars let no item stay open. ``record`` passed there,
+on the renewed figures. It ran for 4,633 s on 6 cores.
 
 What stays open
 ---------------
