@@ -4,8 +4,10 @@ Layout with the trimmed registers and the address lookahead
 Run ``signoff_trim`` rebuilt the layout from synthesis in a fresh clone (``make signoff THREADS=14
 ROUTE_THREADS=14``) to take the fixes for run ``signoff_copies``'s misses into one layout. Synthesis came
 from commit f4f6929, global placement from commit ec9960f and the later stages from commit 97ba030; the
-commits between them change only documents, the CI target and the global placement script. The run had
-not passed detailed routing when this record was written, so it has no sign-off verdict.
+commits between them change only documents, the CI target and the global placement script. The views,
+the sign-off command and the own checks ran from commit 656fb73, whose stage inputs are those of 97ba030,
+with the pending list written for this run. Synthesis started at 04:07 (global placement again at 05:02)
+and the layout was final at 07:59.
 
 Changes against ``signoff_copies``
 ----------------------------------
@@ -107,13 +109,56 @@ where the ECO's read +3.6 ps on the same wires; the misses are scan inputs of fl
 ``lb_data`` paths and the reset synchronizer's port path, whose flow budgets carry the 30 ps port margin.
 The difference between the two extractions was not traced.
 
-The own clock slew script on the ECO database at TT in ``func`` found 4 of 14,072 clock-network pins over
-60 ps, all of them clock pins of clock gates (worst 69.2 ps at ``u_engine.u_rsq_gate.gate_split_30/CLK``),
-against 13 pins and 74.0 ps in ``signoff_copies``.
+On the final layout the own clock slew script finds 4 of 14,072 clock-network pins over 60 ps at TT in
+both modes, all of them clock pins of clock gates (worst 69.2 ps at
+``u_engine.u_rsq_gate.gate_split_30/CLK``; 85.7 ps at SS), against 13 pins and 74.0 ps in
+``signoff_copies``. The clock figures script gives the tree below.
 
-Not done
+================================= ================== ==================
+``core_clk`` registers            ``signoff_copies`` ``signoff_trim``
+================================= ================== ==================
+insertion delay at SS (ps)        273.3 to 461.4     287.5 to 410.8
+skew at SS / TT / FF (ps)         188.1 / 133.6 /    123.3 / 89.8 /
+                                  102.4              72.8
+``ring_clk`` skew at SS (ps)      22.6               18.1
+================================= ================== ==================
+
+Sign-off
 --------
 
-- Detailed routing, the ECO, the final database, the views, sign-off and the own checks had not ended
-  when this record was written. The run's build is kept, so that it can be continued.
-- The clock tree's skew and slew figures on this run come from the tree stage's reports only.
+The sign-off command (``-j 14``) passes ``rtl`` on this layout, 7 of 7 items, where ``signoff_copies``
+left 72 registers unproved, and ``structure``, 7 of 7. DRC, LVS, the grid, gate-level simulation (24 of 24),
+``equiv``, crossings, coverage, mutants, parasitics and corners pass. Two classes stay open:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst u_engine.u_rsqrt.first_3[115]_reg/D 0.3337 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed
+         fail setup/func/SS: -0.026165 ns, u_engine.u_sequencer.g_running[7].running_copy_reg/QN to
+              _159271__split_1/ENA; 5 of 24856 endpoints miss, by 0.07814 ns in all
+         fail hold/shift/SS: -0.005459 ns, ring_rst_n to u_ring_node.u_access.u_ring_reset.u_sync.first_stage_reg/D
+         fail hold/shift/TT: -0.00859 ns, same endpoint
+
+The shift hold miss is ``core_rst_n``'s of ``signoff_copies`` on the other reset port: ``ring_rst_n`` also
+reaches a ``core_clk`` synchronizer in shift, and the flow constraints still leave its hold unrepaired.
+The remaining checks had not ended when this record was written; their results are in the run's
+``report.json``.
+
+The own checks on the final layout: fourstate, gated flops (99.21%), SLVT share (0.45%), power ratios,
+clock figures and scan shift pass, and clock slew is open as above. Standard-cell power at TT is
+17.811 mW at full load, 2.603 mW idle (14.62%, limit 15%) and 5.784 mW at quarter rate (32.48%, limit
+40%). Idle power rose by 0.187 mW against ``signoff_copies`` (2.416 mW), which leaves 0.069 mW of margin.
+The view checks pass: the Liberty models come within 2.12 ps of the flat timing at SS, 1.96 ps at TT and
+1.79 ps at FF, and the LEF agrees with the DEF.
+
+Next
+----
+
+- Give ``ring_rst_n`` the port hold repair that ``core_rst_n`` has in the flow constraints.
+- Give the running flop's loads their own copy (case C2) or pipeline the issue word's gate enables, and
+  buffer the two slow ``first_3`` nets before routing.
+- Find why the tree stage's hold repair over-buffers the port paths, or refer each port budget to a
+  register on the same root as the port's registers.
+- Measure the idle power that the 45 um split and the upsized drivers added, before any further tree
+  change, since the margin is now 0.069 mW.

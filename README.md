@@ -10,89 +10,74 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `signoff_copies` (`runs/signoff_copies.rst`): the SRAM row along the
-north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+It shows the final layout of run `signoff_trim` (`runs/signoff_trim.rst`): the SRAM row along the north
+edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 `doc/images/placed_units.png` shows the same run's placement with each unit's registers in a colour of
 its own.
 
-**Status: not signed off.** Every figure below comes from run `signoff_copies` unless its row names
-another source. Its layout was built by the flow of commit 0b298d1 (the stages through detailed routing
-from 1abfc3d, whose inputs are the same) and signed off from that commit. The verdict is
-`SIGNOFF FAIL`. It reads 23 checks passed, `rtl`, `slack`, `clocks` and
-`electrical` open with their rows in `signoff/pending`, and two failures outside that list: `structure`,
-whose one undriven pin was found and listed while the run was going (its row reached the pending list
-after the check had run), and `record`, because `runs/signoff.csv` held the figures of run
-`signoff_clean`. The record was renewed from the same layout afterwards with
-`signoff run signoff/huambo_rbf.toml --only slack,exceptions,sdc,constrained,routing,power,placement,size --record`
-(13 figures written). DRC, LVS, the grid, IR drop, gate-level simulation, `equiv`, crossings, coverage,
-mutants and the port budgets pass.
-The commits after 0b298d1 change the RTL, the flow and the tests to remove this run's misses, and no
-layout built with all of them has been signed off yet. Run `signoff_trim` (`runs/signoff_trim.rst`)
-rebuilds the layout with them; when this README was written it had passed global routing, and its
-figures below are marked with its name. In that run the next-address decode no longer shows among the
-worst setup endpoints, and synthesis sets no register bit to a constant. Its new misses after global
-routing are on the loopback input paths into the estimator's `sample` registers, where setup (-36.7 ps)
-and hold (-35.0 ps) now conflict.
+**Status: not signed off.** Every figure below comes from run `signoff_trim` unless its row names another
+source. Its layout was built by `make signoff THREADS=14 ROUTE_THREADS=14` in a fresh clone: synthesis
+from commit f4f6929, global placement from commit ec9960f and the later stages from commit 97ba030, whose
+inputs to those stages are the same as those of commit 656fb73, from which it was signed off. Since then,
+global placement lets `scan_en`'s loads go while it places (commit 3b0169d), so a rebuild from the landed
+commit places anew. In that run `rtl`, `structure`, DRC, LVS, the grid, gate-level simulation, `equiv`,
+crossings, coverage and mutants pass, and `slack` and `electrical` stay open with their rows in
+`signoff/pending`. The verdict and the remaining checks are in `runs/signoff_trim.rst`. The layout before
+it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the release run on its build
+(`--release`) gave `SIGNOFF FAIL` with 24 passed (`doc/release_notes.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -27.0 ps in `func` on 22 of 24,792 endpoints (TNS -0.233 ns), all at the working file's select copies | `signoff_copies` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func`; in `shift` -36.8 ps on one endpoint (`core_rst_n` to its synchronizer, -26.3 ps at FF) | `signoff_copies` |
-| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_copies` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_copies` |
-| port budgets, drivers, loads, exceptions | the specification's limits | `sdc`, `constrained`, `exceptions` pass; `scan_in[0]` has no port buffer | `signoff_copies` |
-| slew and capacitance | Liberty limits | 34 pins over 320 ps at SS (22 at TT and FF), worst 721 ps | `signoff_copies` |
-| clock pin slew | 60 ps at TT | 65.7 ps, 8 of 11,628 register clock pins over; 74.0 ps at a clock gate, 13 of 13,899 network pins over (own script) | `signoff_copies`, `scripts/clock_slew.tcl` |
-| clock insertion delay and skew | reported | `core_clk` registers up to 461.4 ps, skew 188.1 ps at SS (133.6 ps at TT, 102.4 ps at FF); `ring_clk` skew 22.6 ps at SS; port-register skew passes | `scripts/clock_figures.tcl`, `signoff_copies` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -26.2 ps in `func` on 5 of 24,856 endpoints (TNS -0.078 ns), at clock gate enables behind the sequencer's running copy | `signoff_trim` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func`; in `shift` -5.5 ps at SS (-8.6 ps at TT) on one endpoint, `ring_rst_n` into the core-side synchronizer of the ring reset | `signoff_trim` |
+| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_trim` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_trim` |
+| slew and capacitance | Liberty limits | 4 pins over 320 ps at SS, TT and FF, worst 333.7 ps (`u_engine.u_rsqrt.first_3[115]_reg/D`) | `signoff_trim` |
+| clock pin slew | 60 ps at TT | own script: 69.2 ps at a clock gate's clock pin, 4 of 14,072 network pins over, all clock gate pins; the sign-off check of register clock pins is in the run record | `scripts/clock_slew.tcl`, `signoff_trim` |
+| clock insertion delay and skew | reported | `core_clk` registers 287.5 to 410.8 ps, skew 123.3 ps at SS (89.8 ps at TT, 72.8 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_trim` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_copies` |
-| standard-cell idle power | <= 15% of full load | 13.68% (2.416 of 17.658 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_copies` with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 31.77% (5.610 mW) | same run |
-| total power, sustained workload | reported | 28.3 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own); split in `doc/power.rst` | `signoff_copies`, TT |
-| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_copies` |
-| SLVT share of cells | <= 35% | 0.53% | `scripts/vt_share.tcl` on the final layout of `signoff_copies` |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% (3.83 mV) on VDD (estimate, as above) | `signoff_copies` |
-| DRC, LVS, routing, antennas | no violation | pass (DRC on 72 of 360 windows; ASAP7 has no antenna rules) | `signoff_copies` |
-| starting utilization | 54% | 54% at the floorplan; 61.9% final | floorplan, `scripts/clock_figures.tcl` |
+| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_trim` |
+| standard-cell idle power | <= 15% of full load | 14.62% (2.603 of 17.811 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_trim` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 32.48% (5.784 mW) | same run |
+| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_trim` |
+| SLVT share of cells | <= 35% | 0.45% | `scripts/vt_share.tcl` on the final layout of `signoff_trim` |
+| DRC, LVS, grid | no violation | pass (ASAP7 has no antenna rules) | `signoff_trim` |
+| starting utilization | 54% | 54% at the floorplan; 61.7% final | floorplan, `scripts/clock_figures.tcl` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
-| size | about 50,000 placed cells | 108,320 placed cells (89,819 synthesized) at `LANES` = 3 | `signoff_copies` |
-| mutants | 85% of all, 70% in control logic | 28 of 30 and 18 of 20, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage); 26 of 30 and 18 of 20 in `signoff_copies` | CI on commit 3b0169d, `signoff_copies` |
-| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | CI on commit 3b0169d |
-| scan | 16 balanced chains | 16 chains of 726 or 727 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_copies` |
-| register match against the RTL | every register | 72 of 12,124 registers not proved, after synthesis tied 60 register bits to constants; those bits are trimmed from the RTL since, and synthesis ties none | `signoff_copies`; synthesis of `signoff_trim` |
-| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.14 ps (SS), 1.81 ps (TT), 2.03 ps (FF); LEF check passes | `make views` on `signoff_copies` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff_copies` |
+| size | about 50,000 placed cells | 107,486 placed cells (89,332 synthesized) at `LANES` = 3 | `signoff_trim` |
+| mutants | 85% of all, 70% in control logic | pass; 28 of 30 and 18 of 20 in CI on commit 3b0169d, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_trim`, CI |
+| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | CI on commit 3b0169d, `signoff_trim` |
+| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_trim` |
+| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `signoff_trim` |
+| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.12 ps (SS), 1.96 ps (TT), 1.79 ps (FF); LEF check passes | `make views` on `signoff_trim` |
+| full sign-off | SIGNOFF PASS | not signed off, see Status | `signoff_trim` |
+
+The figures of run `signoff_copies` that this table replaced, and the hand-off views built from that
+layout, are in `runs/signoff_copies.rst`, `doc/power.rst`, `doc/integration.rst` and
+`doc/release_notes.rst`; those documents have not yet been rebuilt from `signoff_trim`.
 
 ## Open items
 
-* Setup in `func` misses by 27.0 ps at SS on 22 endpoints in `signoff_copies`, and 34 pins exceed the
-  slew limit, all on the decode of the next read address into the working file's select copies. The
-  sequencer now loads the operand addresses a step ahead from a second copy of the schedule ROM (commit
-  79c141c, read independently in `doc/design_review.rst`), and in `signoff_trim` the decode no longer
-  shows among the worst endpoints after global routing. That run's misses there are the loopback inputs
-  into the estimator's `sample` registers: setup -36.7 ps and hold -35.0 ps on the same paths. The hold
-  repair of the clock tree stage put up to eight buffers where about three would have done, and the
-  registers sit on another clock root than the reference register of the port budgets.
-* Hold misses by 36.8 ps at SS in `shift` on `core_rst_n` into its synchronizer's first stage in
-  `signoff_copies`. The flow constraints now time that hold as shift does (commit a64ee73); no signed-off
-  layout has it yet.
-* Clock pin slew exceeds 60 ps at TT on 8 register clock pins (65.7 ps) and on 13 network pins
-  (74.0 ps) in `signoff_copies`. The tree stage now halves gate groups over 45 um and upsizes slow
-  drivers; in trials on `signoff_copies`'s placement the slow drivers fell from 34 to 1
-  (`runs/cts_span.rst`). No routed layout has been measured with it yet.
-* `core_clk` skew is 188.1 ps at SS in `signoff_copies`. The 45 um split brought the register spread from
-  175.3 to 113.3 ps at SS in trials; a tree without clustering reached 57.0 ps but 0.45 mW more tree power,
-  which the idle ratio (0.233 mW of margin) cannot carry. Gating each unit near the root is the proposed
-  structure.
-* The register match against the RTL fails on 72 registers in `signoff_copies`, because synthesis tied 60
-  register bits to constants. Those bits are now trimmed from the RTL (commits f4f6929 and 250dd87), and
-  synthesis reports none; the `rtl` check has not been run on a layout with them.
-* The wire RC of the estimates before routing is calibrated against extraction (`runs/rc_correlation.rst`)
-  and used by placement repair and the clock tree since commit a64ee73. Global placement keeps the
-  platform values, under which its repair ends (`runs/signoff_trim.rst`).
+* Setup in `func` misses by 26.2 ps at SS on 5 endpoints, the enables of two clock gates and their
+  clones behind the sequencer's running copy, which drives its part of the issue word through buffers of
+  16 to 48 loads. This is the path that the independent reading listed as C2 (`doc/design_review.rst`).
+  The next-address decode that missed in `signoff_copies` is met since the sequencer reads the addresses
+  a step ahead.
+* Hold in `shift` misses by 5.5 ps at SS on `ring_rst_n` into the core-side synchronizer of the ring
+  reset. The flow constraints repair the port hold of `core_rst_n` since commit a64ee73 (met now) but not
+  yet that of `ring_rst_n`.
+* 4 pins exceed the 320 ps slew limit by up to 13.7 ps, at two registers of the reciprocal square root.
+* Own clock slew script: 4 clock pins of clock gates exceed 60 ps at TT (69.2 ps), against 13 pins and
+  74.0 ps in `signoff_copies`.
+* `core_clk` skew is 123.3 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
+  57.0 ps in trials, but its tree above the gates took about 0.45 mW more, and the idle ratio stands at
+  14.62% against 15%, 0.069 mW under its limit. Gating each unit near the root is the proposed
+  structure (`runs/cts_span.rst`).
+* The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
+  port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
