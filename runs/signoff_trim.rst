@@ -128,7 +128,9 @@ Sign-off
 
 The sign-off command (``-j 14``) passes ``rtl`` on this layout, 7 of 7 items, where ``signoff_copies``
 left 72 registers unproved, and ``structure``, 7 of 7. DRC, LVS, the grid, gate-level simulation (24 of 24),
-``equiv``, crossings, coverage, mutants, parasitics and corners pass. Two classes stay open:
+``equiv``, crossings, coverage, mutants, parasitics, corners, ``sdc``, ``constrained``, ``exceptions`` and
+``clocks`` (16 of 16: every register clock pin within 60 ps at TT, and the port-register skew) pass. Two
+classes stay open:
 
 .. code-block:: text
 

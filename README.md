@@ -20,8 +20,8 @@ source. Its layout was built by `make signoff THREADS=14 ROUTE_THREADS=14` in a 
 from commit f4f6929, global placement from commit ec9960f and the later stages from commit 97ba030, whose
 inputs to those stages are the same as those of commit 656fb73, from which it was signed off. Since then,
 global placement lets `scan_en`'s loads go while it places (commit 3b0169d), so a rebuild from the landed
-commit places anew. In that run `rtl`, `structure`, DRC, LVS, the grid, gate-level simulation, `equiv`,
-crossings, coverage and mutants pass, and `slack` and `electrical` stay open with their rows in
+commit places anew. In that run `rtl`, `structure`, `clocks`, DRC, LVS, the grid, gate-level simulation, `equiv`,
+crossings, the port budgets, coverage and mutants pass, and `slack` and `electrical` stay open with their rows in
 `signoff/pending`. The verdict and the remaining checks are in `runs/signoff_trim.rst`. The layout before
 it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the release run on its build
 (`--release`) gave `SIGNOFF FAIL` with 24 passed (`doc/release_notes.rst`).
@@ -35,7 +35,7 @@ it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the rel
 | scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_trim` |
 | `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_trim` |
 | slew and capacitance | Liberty limits | 4 pins over 320 ps at SS, TT and FF, worst 333.7 ps (`u_engine.u_rsqrt.first_3[115]_reg/D`) | `signoff_trim` |
-| clock pin slew | 60 ps at TT | own script: 69.2 ps at a clock gate's clock pin, 4 of 14,072 network pins over, all clock gate pins; the sign-off check of register clock pins is in the run record | `scripts/clock_slew.tcl`, `signoff_trim` |
+| clock pin slew | 60 ps at TT | register clock pins within the limit (`clocks` passes, 16 of 16 items, port-register skew included); own script: 69.2 ps at a clock gate's clock pin, 4 of 14,072 network pins over, all clock gate pins | `signoff_trim`, `scripts/clock_slew.tcl` |
 | clock insertion delay and skew | reported | `core_clk` registers 287.5 to 410.8 ps, skew 123.3 ps at SS (89.8 ps at TT, 72.8 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_trim` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
