@@ -34,3 +34,4 @@ signoff_trim_cts,clock tree with setup and hold repair,3,,,61,-198.6,-4975.1,0.3
 signoff_trim_grt,global route after repair,3,107365,,62,-36.7,-349.7,-35.0,0,,signoff_trim.rst
 signoff_trim_route,detailed route extracted,3,,,62,-59.4,-1088.9,-30.5,0,0,signoff_trim.rst
 signoff_trim_eco,incremental ECO,3,107486,,62,-26.2,-88.4,3.6,0,0,signoff_trim.rst
+signoff_trim,final layout with sign-off,3,107486,15533.2,62,-26.2,-77.3,-9.5,0,0,signoff_trim.rst

@@ -144,8 +144,19 @@ classes stay open:
 
 The shift hold miss is ``core_rst_n``'s of ``signoff_copies`` on the other reset port: ``ring_rst_n`` also
 reaches a ``core_clk`` synchronizer in shift, and the flow constraints still leave its hold unrepaired.
-The remaining checks had not ended when this record was written; their results are in the run's
-``report.json``.
+In shift the same endpoint misses by 9.5 ps at FF. Power, IR drop (0.673% on VSS, 4.71 mV, with 1.5 mW
+per SRAM), macros, routing and the goals pass. The verdict is ``SIGNOFF FAIL`` with 26 checks passed,
+because ``record`` compares with the figures of ``signoff_copies`` in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       17 of 20 items passed
+         fail excepted_endpoints: 1789, recorded as 1823 (within 0.02)
+         fail hold_slack_ns: -0.009495, recorded as -0.036754 (within 0.0203)
+         fail wire_length_um: 8.8587e+05, recorded as 9.1727e+05 (within 1.83e+04)
+   SIGNOFF FAIL huambo_rbf (not signed off): 26 passed; failed: record; open: slack, electrical
+
+The sign-off's last check ended after 3,533 s on 14 cores. ``runs/signoff.csv`` was not renewed from this layout.
 
 The own checks on the final layout: fourstate, gated flops (99.21%), SLVT share (0.45%), power ratios,
 clock figures and scan shift pass, and clock slew is open as above. Standard-cell power at TT is

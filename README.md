@@ -22,7 +22,9 @@ inputs to those stages are the same as those of commit 656fb73, from which it wa
 global placement lets `scan_en`'s loads go while it places (commit 3b0169d), so a rebuild from the landed
 commit places anew. In that run `rtl`, `structure`, `clocks`, DRC, LVS, the grid, gate-level simulation, `equiv`,
 crossings, the port budgets, coverage and mutants pass, and `slack` and `electrical` stay open with their rows in
-`signoff/pending`. The verdict and the remaining checks are in `runs/signoff_trim.rst`. The layout before
+`signoff/pending`. The verdict is `SIGNOFF FAIL` with 26 checks passed: `record` fails, because
+`runs/signoff.csv` still holds the figures of run `signoff_copies` (hold, wire length and excepted
+endpoints differ by more than 2%). The layout before
 it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the release run on its build
 (`--release`) gave `SIGNOFF FAIL` with 24 passed (`doc/release_notes.rst`).
 
@@ -31,7 +33,7 @@ it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the rel
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -26.2 ps in `func` on 5 of 24,856 endpoints (TNS -0.078 ns), at clock gate enables behind the sequencer's running copy | `signoff_trim` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func`; in `shift` -5.5 ps at SS (-8.6 ps at TT) on one endpoint, `ring_rst_n` into the core-side synchronizer of the ring reset | `signoff_trim` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func` (+4.9 ps at FF); in `shift` -9.5 ps at FF (-8.6 ps at TT, -5.5 ps at SS) on one endpoint, `ring_rst_n` into the core-side synchronizer of the ring reset | `signoff_trim` |
 | scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_trim` |
 | `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_trim` |
 | slew and capacitance | Liberty limits | 4 pins over 320 ps at SS, TT and FF, worst 333.7 ps (`u_engine.u_rsqrt.first_3[115]_reg/D`) | `signoff_trim` |
@@ -44,7 +46,9 @@ it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the rel
 | quarter rate, estimator idle | <= 40% of full load | 32.48% (5.784 mW) | same run |
 | flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_trim` |
 | SLVT share of cells | <= 35% | 0.45% | `scripts/vt_share.tcl` on the final layout of `signoff_trim` |
-| DRC, LVS, grid | no violation | pass (ASAP7 has no antenna rules) | `signoff_trim` |
+| total power, sustained workload | reported | 28.5 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_trim`, TT |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV), estimate as above | `signoff_trim` |
+| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `signoff_trim` |
 | starting utilization | 54% | 54% at the floorplan; 61.7% final | floorplan, `scripts/clock_figures.tcl` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
 | size | about 50,000 placed cells | 107,486 placed cells (89,332 synthesized) at `LANES` = 3 | `signoff_trim` |
@@ -53,7 +57,7 @@ it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the rel
 | scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_trim` |
 | register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `signoff_trim` |
 | hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.12 ps (SS), 1.96 ps (TT), 1.79 ps (FF); LEF check passes | `make views` on `signoff_trim` |
-| full sign-off | SIGNOFF PASS | not signed off, see Status | `signoff_trim` |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, `slack` and `electrical` open, `record` failed | `signoff_trim` |
 
 The figures of run `signoff_copies` that this table replaced, and the hand-off views built from that
 layout, are in `runs/signoff_copies.rst`, `doc/power.rst`, `doc/integration.rst` and
@@ -66,7 +70,7 @@ layout, are in `runs/signoff_copies.rst`, `doc/power.rst`, `doc/integration.rst`
   16 to 48 loads. This is the path that the independent reading listed as C2 (`doc/design_review.rst`).
   The next-address decode that missed in `signoff_copies` is met since the sequencer reads the addresses
   a step ahead.
-* Hold in `shift` misses by 5.5 ps at SS on `ring_rst_n` into the core-side synchronizer of the ring
+* Hold in `shift` misses by 9.5 ps at FF (5.5 ps at SS) on `ring_rst_n` into the core-side synchronizer of the ring
   reset. The flow constraints repair the port hold of `core_rst_n` since commit a64ee73 (met now) but not
   yet that of `ring_rst_n`.
 * 4 pins exceed the 320 ps slew limit by up to 13.7 ps, at two registers of the reciprocal square root.
