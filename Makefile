@@ -63,6 +63,13 @@ export HOLD_MARGIN_PS := 15
 # endpoints into hold repair there.
 export ECO_REPAIR := 1
 export ECO_HOLD_MARGIN_PS := 5
+# The ECO's setup margin covers what rerouting adds to its estimate of the nets that it changes.
+export ECO_SETUP_MARGIN_PS := 10
+# Clock loads over 64 ps at SS whose slew exceeds their driver's by 20 ps are slowed by their wire,
+# which does not scale with the corner, and get a copy of their driver (0 turns this off).
+export ECO_CLOCK_SPLIT := 1
+export ECO_CLOCK_SLEW_PS := 64
+export ECO_CLOCK_WIRE_PS := 20
 ROUTE_THREADS := 8
 KLAYOUT ?= klayout
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -249,7 +256,7 @@ $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/hash/cts
 .PHONY: global_route route eco final
 global_route: $(B)/8_1_grt.odb
 route: $(B)/8_route.odb
-eco: $(B)/9_eco.odb
+eco: $(B)/9_2_eco.odb
 final: $(B)/10_final.gds
 
 $(B)/hash/global_route: FORCE
@@ -257,7 +264,7 @@ $(B)/hash/global_route: FORCE
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
-	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
+	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
 	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
 
@@ -270,12 +277,18 @@ $(B)/8_route.odb: $(B)/8_1_grt.odb $(B)/hash/detail_route
 	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(B)/logs/8_route.log 2>&1 || { tail -20 $(B)/logs/8_route.log; exit 1; }
 	@cat $(B)/reports/8_route.txt
 
+# Two rounds: the second repairs what the first one's estimate missed, on its extracted result
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/hash/eco
-	@echo "ECO on the routed layout"
-	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_eco.log 2>&1 || { tail -20 $(B)/logs/9_eco.log; exit 1; }
+	@echo "ECO on the routed layout, first round"
+	ECO_INPUT=8_route ECO_OUTPUT=9_eco THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_eco.log 2>&1 || { tail -20 $(B)/logs/9_eco.log; exit 1; }
 	@cat $(B)/reports/9_eco.txt
 
-$(B)/10_final.odb: $(B)/9_eco.odb $(B)/hash/final
+$(B)/9_2_eco.odb: $(B)/9_eco.odb $(B)/hash/eco
+	@echo "ECO on the routed layout, second round"
+	ECO_INPUT=9_eco ECO_OUTPUT=9_2_eco THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_2_eco.log 2>&1 || { tail -20 $(B)/logs/9_2_eco.log; exit 1; }
+	@cat $(B)/reports/9_2_eco.txt
+
+$(B)/10_final.odb: $(B)/9_2_eco.odb $(B)/hash/final
 	@echo "Fill and hand-off files"
 	$(OPENROAD) flow/final.tcl > $(B)/logs/10_final.log 2>&1 || { tail -20 $(B)/logs/10_final.log; exit 1; }
 	@cat $(B)/reports/10_final.txt

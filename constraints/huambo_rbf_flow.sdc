@@ -72,14 +72,16 @@ set_multicycle_path -hold -end 9 -from [get_ports {scan_en scan_mode}]
 # The reset ports are sampled by two-stage synchronizers, so their paths are bounded, not timed to an edge.
 set resets [get_ports {core_rst_n ring_rst_n}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_input_delay 0 -clock ring_clk -max [get_ports ring_rst_n]
 set_max_delay 1017.25 -ignore_clock_latency -from $resets -to [get_pins -hierarchical *_reset.u_sync.first_stage*/D]
-set_false_path -hold -from [get_ports ring_rst_n]
 
-# Shift times core_rst_n as a core input at the reference register's clock, and its synchronizer
-# sits on the late root, so its hold is repaired here with the other core inputs' margin (run
-# signoff_copies: -36.8 ps at SS in shift).
+# Shift times both reset ports as core inputs at the reference register's clock, and their core_clk
+# synchronizers sit on the late root, so their hold is repaired here with the other core inputs'
+# margin (run signoff_copies: core_rst_n -36.8 ps at SS in shift; run signoff_trim: ring_rst_n
+# -9.5 ps at FF in shift). ring_rst_n keeps its ring_clk arrival for the bounds above and gets only
+# this earliest arrival against core_clk, so its hold is never timed from ring_clk's ideal edge.
 set_input_delay {*}$core -min -$port_hold_margin [get_ports core_rst_n]
+set_input_delay {*}$core -min -$port_hold_margin -add_delay [get_ports ring_rst_n]
 
 # In scan mode the reset ports drive the reset trees directly, at the shift rate.
 set_max_delay 10000 -ignore_clock_latency -from $resets

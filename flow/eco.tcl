@@ -1,6 +1,12 @@
 # ECO on the routed layout: repair what the extracted timing still misses
+# One round reads ECO_INPUT and writes ECO_OUTPUT (checkpoint names without .odb). A second round
+# starts from the first one's extracted result, since the repair judges the nets that it changes by
+# an estimate: in the first round on run signoff_trim's layout the estimate read +10.1 ps of setup
+# and extraction -10.3 ps, on one clock gate enable.
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $build/8_route.odb $::env(FLOW_SDC)
+set input $::env(ECO_INPUT)
+set out $::env(ECO_OUTPUT)
+load_stage $build/$input.odb $::env(FLOW_SDC)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
@@ -36,6 +42,7 @@ set classes {
     "hold endpoints failing"    count
     "max slew violations"       count
     "slow clock drivers"        count
+    "wire-slow clock loads"     count
 }
 proc timing_classes {} {
     return [list \
@@ -44,7 +51,8 @@ proc timing_classes {} {
         "hold WNS FF (ps)" [sta::worst_slack -corner ff -min] \
         "hold endpoints failing" [sta::endpoint_violation_count min] \
         "max slew violations" [sta::max_slew_violation_count] \
-        "slow clock drivers" [llength [slow_clock_drivers 72]]]
+        "slow clock drivers" [llength [slow_clock_drivers 72]] \
+        "wire-slow clock loads" [tcl::mathop::+ 0 {*}[lmap split [wire_slow_clock_loads $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_WIRE_PS)] {llength [lindex $split 2]}]]]
 }
 
 # Append the figures before and after the ECO to a report
@@ -70,16 +78,16 @@ proc write_classes {file} {
 # Keep the routed layout from before the repair and give the reason first in the stage report
 proc reject {reason} {
     puts "eco: REJECTED, $reason; the layout before the repair goes on"
-    set report [open $::build/reports/9_eco.txt w]
-    puts $report "ECO REJECTED: $reason (9_eco_failed.odb);\nthe routed layout before the repair goes on to the final stage"
+    set report [open $::build/reports/$::out.txt w]
+    puts $report "ECO REJECTED: $reason (${::out}_failed.odb);\nthe routed layout before the repair goes on to the final stage"
     puts $report [format "%-34s %9s %9s %9s %9s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     puts $report [format "%-34s %9s %9s %9s %9s" "" "SS (ps)" "SS (ps)" "FF (ps)" "FF (ps)"]
     foreach figures $::summary {
         puts $report [format "%-34s %9.1f %9.1f %9.1f %9.1f" {*}$figures]
     }
     close $report
-    write_classes $::build/reports/9_eco.txt
-    puts [exec cat $::build/reports/9_eco.txt]
+    write_classes $::build/reports/$::out.txt
+    puts [exec cat $::build/reports/$::out.txt]
     exit 0
 }
 
@@ -100,6 +108,88 @@ proc in_place {inst} {
     lassign [dict get $::cells_before $name] master location orient
     return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]] &&
         $location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
+}
+
+# Clock loads whose slew comes from the wire rather than from their driver
+# The slew that a clock wire adds does not scale with the corner, so such a load that is slow at SS
+# is nearly as slow at TT, where the kit's 60 ps limit is judged: run signoff_trim's gate clock pins
+# read 69.2 ps at TT against 74.4 ps at SS, while loads slow from their driver read 0.66 to 0.81 of
+# their SS slew at TT. Each driver with such loads, if they are not all of its loads, gets a copy of
+# itself beside it that drives them alone, so they keep the same number of stages.
+proc wire_slow_clock_loads {target_ps wire_ps} {
+    set found {}
+    foreach driver [clock_drivers] {
+        lassign $driver inst net
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set drive [get_property [sta::find_pin "[$inst getName]/Y"] slew_max]
+        set slow {}
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} continue
+            incr loads
+            if {[[[$load getInst] getMaster] getType] eq "BLOCK"} continue
+            set slew [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+            if {$slew > $target_ps && $slew - $drive > $wire_ps} {
+                lappend slow $load
+            }
+        }
+        if {[llength $slow] && [llength $slow] < $loads} {
+            lappend found [list $inst $net $slow]
+        }
+    }
+    return $found
+}
+
+# Give each listed driver a copy that drives its slow loads, a third of the way towards them
+proc split_clock_loads {splits} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach split $splits {
+        lassign $split inst net loads
+        set name "[$inst getName]_wire_split"
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+            append name _
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            if {!$ok} {
+                set box [[$load getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set x [expr {int($driver_x + (double($sum_x) / [llength $loads] - $driver_x) / 3)}]
+        set y [expr {int($driver_y + (double($sum_y) / [llength $loads] - $driver_y) / 3)}]
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        $copy setLocation $x $y
+        $copy setOrient [$inst getOrient]
+        $copy setPlacementStatus PLACED
+        # The supplies follow the driver's: global_connect has no rules in a checkpoint
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] ne "NULL"} {
+                [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            }
+        }
+        set input_net [[$inst findITerm A] getNet]
+        [$copy findITerm A] connect $input_net
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        [$copy findITerm Y] connect $new_net
+        foreach load $loads {
+            $load disconnect
+            $load connect $new_net
+        }
+        foreach changed [list $input_net $net $new_net] {
+            dict set nets [$changed getName] 1
+        }
+        puts "eco: [$inst getName] copied to $name for [llength $loads] loads"
+    }
+    return $nets
 }
 
 # Signal nets with two or more pins and no wire
@@ -171,25 +261,26 @@ proc restore_wires {skip only_missing} {
 }
 
 # The routed layout goes on unchanged if the ECO is off or rejected
-file delete -force $build/9_eco_failed.odb $build/9_eco_repaired.odb
-save_stage 9_eco
+file delete -force $build/${out}_failed.odb $build/${out}_repaired.odb
+save_stage $out
 
 # Keep a copy of the router's wires through extraction
 # extract_parasitics rewrites every wire of the block in tree order: on the layout of signoff_clean
 # it dropped all 226,226 patches and turned 599,784 of 1,157,896 segments around, which the detailed
 # router then reads as degenerate ("Error2: bp.y() >= ep.y()").
 keep_wires
-extract_and_read $build/9_eco_routed.spef
+extract_and_read $build/${out}_routed.spef
 restore_wires {} 0
 
 # Timing before the ECO
 record_timing "routed, extracted"
 set before [timing_classes]
 set slow_before [lmap inst [slow_clock_drivers 72] {$inst getName}]
-puts [format "eco: before the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits and %d slow clock drivers failing" \
+puts [format "eco: before the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits, %d slow clock drivers and %d wire-slow clock loads failing" \
     {*}[dict values $before]]
 set failing [expr {[dict get $before "setup endpoints failing"] || [dict get $before "hold endpoints failing"] ||
-    [dict get $before "max slew violations"] || [dict get $before "slow clock drivers"]}]
+    [dict get $before "max slew violations"] || [dict get $before "slow clock drivers"] ||
+    ($::env(ECO_CLOCK_SPLIT) && [dict get $before "wire-slow clock loads"])}]
 
 if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: in-place repair is off (ECO_REPAIR = 0); the failing endpoints go to sign-off as they are"
@@ -214,14 +305,12 @@ if {$failing && !$::env(ECO_REPAIR)} {
         if {!$changed} break
     }
 
-    # Put a placement estimate under the extracted parasitics
-    # The resizer then estimates again every net it changes. Without it a net split by repair_design
-    # kept its extracted 21 fF, and a hold loss of 33 ps at an SRAM data pin showed only after
-    # rerouting. The estimate comes after the Vt swaps, which would otherwise replace the clock nets'
-    # extracted parasitics by estimates.
-    estimate_parasitics -placement
-    read_spef $build/9_eco_routed.spef
-    record_timing "clock drivers to a faster Vt"
+    # Clock drivers whose loads are slowed by their wire, judged on the extracted parasitics
+    set splits {}
+    if {$::env(ECO_CLOCK_SPLIT)} {
+        set splits [wire_slow_clock_loads $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_WIRE_PS)]
+    }
+    puts "eco: [llength $splits] clock drivers with loads slowed by their wire"
 
     # Record each cell's master, place and orientation, and each net's pins, to find what the repair touches
     set cells_before {}
@@ -230,6 +319,34 @@ if {$failing && !$::env(ECO_REPAIR)} {
     }
     set pins_before [net_pins]
     set before_count [llength [$block getInsts]]
+
+    # Repair on the extracted parasitics under an incremental global route
+    if {![grt::have_routes]} {
+        error "$input.odb holds no global routes"
+    }
+    global_route -start_incremental
+
+    # One tie cell drove 24 constant inputs across the die in run signoff_trim, 333.7 ps of slew at
+    # SS; each constant input gets a tie cell of its own beside it. This and the clock drivers' copies
+    # come before the estimate below: after it, the resizer stops on its parasitics (EST-0104).
+    foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+        repair_tie_fanout -separation 1 $library/$cell/$port
+    }
+    set split_nets [split_clock_loads $splits]
+
+    # Put a placement estimate under the extracted parasitics
+    # The resizer then estimates again every net it changes. Without it a net split by repair_design
+    # kept its extracted 21 fF, and a hold loss of 33 ps at an SRAM data pin showed only after
+    # rerouting. The estimate comes after the Vt swaps, which would otherwise replace the clock nets'
+    # extracted parasitics by estimates. The nets that the tie cells and the drivers' copies changed
+    # keep their estimate, apart from the stale extracted parasitics of the clock nets that lost loads.
+    # The estimate uses the wire RC calibrated against extraction, as placement and the tree do; run
+    # signoff_trim's ECO estimated +1.4 ps with the platform's values and read -26.2 ps once extracted.
+    use_calibrated_rc
+    estimate_parasitics -placement
+    read_spef $build/${out}_routed.spef
+    record_timing "clock drivers to a faster Vt, ties and clock loads split"
 
     # Keep the clock network and its wires out of the repair
     set clock_nets {}
@@ -269,14 +386,10 @@ if {$failing && !$::env(ECO_REPAIR)} {
     }
     puts "eco: [dict size $clock_nets] clock nets and [llength $clock_cells] clock cells kept out of the repair"
 
-    # Repair on the extracted parasitics under an incremental global route
-    if {![grt::have_routes]} {
-        error "8_route.odb holds no global routes"
-    }
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    if {[sta::endpoint_violation_count max]} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterations 300
+    # The repair leaves buffers in place: removing one joins two routed nets under an estimate.
+    if {[sta::endpoint_violation_count max] || [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN_PS)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal -repair_tns 100 -max_passes 10 -max_iterations 300
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
     record_timing "after the ECO repair, estimated"
@@ -331,7 +444,7 @@ if {$failing && !$::env(ECO_REPAIR)} {
         puts "eco: legalization with padding failed ($message), trying without padding"
         set_placement_padding -global -left 0 -right 0
         if {[catch {detailed_placement} message]} {
-            write_db $build/9_eco_failed.odb
+            write_db $build/${out}_failed.odb
             reject "legalization with the old cells locked failed ($message)"
         }
     }
@@ -342,8 +455,8 @@ if {$failing && !$::env(ECO_REPAIR)} {
     check_supplies
 
     # Global routes for the changed nets
-    if {[catch {global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt} message]} {
-        write_db $build/9_eco_failed.odb
+    if {[catch {global_route -end_incremental -congestion_report_file $build/reports/${out}_congestion.rpt} message]} {
+        write_db $build/${out}_failed.odb
         reject "incremental global routing failed ($message)"
     }
 
@@ -366,10 +479,10 @@ if {$failing && !$::env(ECO_REPAIR)} {
         }
     }
     set touched_clocks [lmap name [dict keys $touched] {
-        expr {[dict exists $clock_nets $name] ? $name : [continue]}
+        expr {[dict exists $clock_nets $name] && ![dict exists $split_nets $name] ? $name : [continue]}
     }]
     if {[llength $touched_clocks]} {
-        write_db $build/9_eco_failed.odb
+        write_db $build/${out}_failed.odb
         reject "the repair changed [llength $touched_clocks] clock nets ([join [lrange $touched_clocks 0 4] {, }])"
     }
 
@@ -401,11 +514,12 @@ if {$failing && !$::env(ECO_REPAIR)} {
     }
     puts "eco: [llength $to_route] nets to route, [llength $unguided] of them without guides"
     if {[llength $unguided]} {
-        write_db $build/9_eco_failed.odb
+        write_db $build/${out}_failed.odb
         reject "[llength $unguided] nets to route have no guides ([join [lrange $unguided 0 4] {, }])"
     }
+    set unwired_clocks [lmap name $unwired_clocks {expr {[dict exists $split_nets $name] ? [continue] : $name}}]
     if {[llength $unwired_clocks]} {
-        write_db $build/9_eco_failed.odb
+        write_db $build/${out}_failed.odb
         reject "[llength $unwired_clocks] clock nets lost their wires ([join [lrange $unwired_clocks 0 4] {, }])"
     }
 
@@ -417,7 +531,7 @@ if {$failing && !$::env(ECO_REPAIR)} {
             dict set wires_before [$net getName] [list [$wire length] [$wire count]]
         }
     }
-    detailed_route -output_drc $build/reports/9_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    detailed_route -output_drc $build/reports/${out}_drc.rpt -drc_report_iter_step 10 -verbose 1
     set markers [drt::detailed_route_num_drvs]
     puts "eco: $markers router violations left"
 
@@ -436,25 +550,25 @@ if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: the router changed $rerouted kept wires, [llength $rerouted_clocks] of them on clock nets\
         ([join [lrange $rerouted_clocks 0 4] {, }])"
     if {$markers} {
-        write_db $build/9_eco_failed.odb
+        write_db $build/${out}_failed.odb
         reject "$markers router violations left after rerouting"
     }
     if {![design_is_routed]} {
-        write_db $build/9_eco_failed.odb
+        write_db $build/${out}_failed.odb
         reject "nets left unrouted after rerouting"
     }
-    check_antennas -report_file $build/reports/9_eco_antenna.rpt
+    check_antennas -report_file $build/reports/${out}_antenna.rpt
 
     foreach object $held {
         $object setDoNotTouch 0
     }
 
     # Time the repaired layout; extraction rewrites the wires, so the database is written first
-    write_db $build/9_eco_repaired.odb
-    extract_and_read $build/9_eco.spef
+    write_db $build/${out}_repaired.odb
+    extract_and_read $build/$out.spef
     record_timing "after the ECO, extracted"
     set after [timing_classes]
-    puts [format "eco: after the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits and %d slow clock drivers failing" \
+    puts [format "eco: after the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits, %d slow clock drivers and %d wire-slow clock loads failing" \
         {*}[dict values $after]]
 
     set slow_after [lmap inst [slow_clock_drivers 72] {$inst getName}]
@@ -472,12 +586,12 @@ if {$failing && !$::env(ECO_REPAIR)} {
         }
     }
     if {[llength $worse]} {
-        file rename -force $build/9_eco_repaired.odb $build/9_eco_failed.odb
+        file rename -force $build/${out}_repaired.odb $build/${out}_failed.odb
         reject "worse after the ECO: [join $worse {; }]"
     }
-    file rename -force $build/9_eco_repaired.odb $build/9_eco.odb
-    puts "Wrote $build/9_eco.odb"
+    file rename -force $build/${out}_repaired.odb $build/$out.odb
+    puts "Wrote $build/$out.odb"
 }
-write_summary $build/reports/9_eco.txt
-write_classes $build/reports/9_eco.txt
-puts [exec tail -8 $build/reports/9_eco.txt]
+write_summary $build/reports/$out.txt
+write_classes $build/reports/$out.txt
+puts [exec tail -8 $build/reports/$out.txt]
