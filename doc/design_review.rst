@@ -207,9 +207,11 @@ that part rests on the simulation. Neither harness is kept with the project.
      - Synthesis merges the running flop into one of its copies, so that copy drives its part of the
        issue word and all of the running flop's other loads.
      - low
-     - None yet. Giving the running flop a kept copy of its own would separate the loads.
+     - None in the RTL. The ECO's second round on the routed layout sized the enables' last inverter,
+       and the enables meet setup (Huambo-RBF runs, Two-round ECO on the routed layout of signoff_trim).
+       A kept copy of the running flop would separate the loads before layout.
      - Sign-off timing of the enables behind ``running``
-     - open
+     - met in run ``signoff_eco2``
 
 Review of the sequencer's address lookahead
 -------------------------------------------

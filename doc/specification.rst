@@ -293,13 +293,16 @@ gate drives one short net and the gates' insertion delays differ only by their g
 port then feeds three roots with a tree of their own: gates that drive gates or an SRAM, gates that drive
 registers, and ungated registers. The second and third roots start behind delay chains that are tuned
 after the trees are built until the mean arrival of each group lies within 13 ps of the deepest group's.
-Clock buffers and gates whose clock pins see more than 68 ps of slew at SS are then upsized. The
+Clock buffers and gates whose clock pins see more than 68 ps of slew at SS are then upsized. On the
+routed layout, a clock buffer whose far loads are slowed by the wire rather than by the buffer gets a
+copy beside it that drives those loads alone, so they keep the same number of stages. The
 structure was chosen because the tree builder balanced the gated branches only coarsely (465.8 ps of
-setup skew in the first tree). On the final layout of run ``signoff_copies``, built before the 45 um split,
-the ``core_clk`` registers see 461.4 ps of insertion delay at most and 188.1 ps of skew at SS (133.6 ps at
-TT, 102.4 ps at FF), and ``ring_clk`` 22.6 ps of skew at SS. Most of that skew comes from the long-wire
-buffers that ``repair_clock_nets`` puts on some branches only, at about 27 ps each (Huambo-RBF runs, clock
-tree skew trials). On the placement estimate, the 45 um split took the register spread of that run's
+setup skew in the first tree). On the final layout of run ``signoff_eco2`` the ``core_clk`` registers see
+287.5 to 411.2 ps of insertion delay and 123.7 ps of skew at SS (90.2 ps at TT, 73.2 ps at FF), and
+``ring_clk`` 18.1 ps of skew at SS. Run ``signoff_copies``, built before the 45 um split, had 461.4 ps of
+insertion delay at most and 188.1 ps of skew at SS. Most of the skew comes from the long-wire buffers
+that ``repair_clock_nets`` puts on some branches only, at about 27 ps each (Huambo-RBF runs, clock tree
+skew trials). On the placement estimate, the 45 um split took the register spread of that run's
 placement from 175.3 to 113.3 ps at SS and the slow clock drivers from 34 to 1 (Huambo-RBF runs, clock
 gates split by span). A tree without sink clustering and long-wire repair reached 57.0 ps, but its tree
 above the gates, which runs while the block is idle, took about 0.45 mW more, beyond the idle power

@@ -35,3 +35,8 @@ signoff_trim_grt,global route after repair,3,107365,,62,-36.7,-349.7,-35.0,0,,si
 signoff_trim_route,detailed route extracted,3,,,62,-59.4,-1088.9,-30.5,0,0,signoff_trim.rst
 signoff_trim_eco,incremental ECO,3,107486,,62,-26.2,-88.4,3.6,0,0,signoff_trim.rst
 signoff_trim,final layout with sign-off,3,107486,15533.2,62,-26.2,-77.3,-9.5,0,0,signoff_trim.rst
+signoff_eco2_nocopy_1,ECO first round without clock driver copies (variant),3,,,62,-10.3,-10.3,-0.6,0,0,signoff_eco2.rst
+signoff_eco2_nocopy_2,ECO second round without clock driver copies (variant),3,,,62,8.4,0.0,-0.6,0,0,signoff_eco2.rst
+signoff_eco2_eco1,ECO first round on signoff_trim's routed layout,3,107646,,62,-10.2,-10.2,0.8,0,0,signoff_eco2.rst
+signoff_eco2_eco2,ECO second round,3,107682,,62,9.8,0.0,3.5,0,0,signoff_eco2.rst
+signoff_eco2,final layout with sign-off,3,107682,15549.8,62,9.8,0.0,5.7,0,0,signoff_eco2.rst
