@@ -7,11 +7,16 @@ feeds it loopback samples, and the configuration ring reaches its register file.
 specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
 
 Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
-They come from run ``signoff_copies``, which rebuilt the layout from synthesis with copies of the working
-file's read selects and built the hand-off views from it (Huambo-RBF runs, Sign-off with the select
-copies). **Run signoff_copies did not pass sign-off.** Setup misses by 27.0 ps at SS on 22 endpoints
-inside the macro, and hold misses by 36.8 ps on one reset input in shift. Slew and clock pin slew are open
-as well, and the structure check finds one undriven buffer input, so treat its views as preliminary.
+They come from run ``signoff_eco2``, which took the routed layout of run ``signoff_trim``, repaired it with
+a two-round ECO and built the hand-off views from it (Huambo-RBF runs, Two-round ECO on the routed layout
+of signoff_trim). Where a figure comes from another run, the table or sentence names it.
+
+**Run signoff_eco2 is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout, with
+29 checks passed, and so did the run with the release bars. The least setup slack is 9.8 ps at SS and
+the least hold slack 5.7 ps at FF, and the project's own checks pass on the same layout, clock slew
+included. The layout was repaired on the routed database of ``signoff_trim`` and is not a rebuild from
+a clean checkout (Huambo-RBF runs, Two-round ECO on the routed layout of signoff_trim, section What this
+run does not show).
 
 Clocks and resets
 -----------------
@@ -52,8 +57,9 @@ counting it, so restart the source at a block boundary after a core reset.
 The first eigenvector beat of an update leaves exactly L = 285 ``core_clk`` cycles after the fourth beat
 is taken, whatever the traffic, and updates can start every 286 cycles when blocks are waiting. The
 precoder can schedule on both figures. They follow from the schedule of the Huambo-RBF algorithm at three
-lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_copies`` on
-the final netlist.
+lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_eco2`` on
+the final netlist, in the bench runs ``workload``, ``idle`` and ``quarter`` of the own check
+``power_ratio``.
 
 Eigenvector sink
 ----------------
@@ -91,7 +97,7 @@ Timing at the boundary
 
 Each port is timed against the clock of its stream. Its budget is the part of the period that the logic
 outside the macro may use, counted from the clock edge at the macro's registers. The minimum budget of
-every port is 0. The macro was signed off with these budgets, a ``BUFx4_ASAP7_75t_R`` driving every
+every port is 0. The macro's sign-off uses these budgets, a ``BUFx4_ASAP7_75t_R`` driving every
 input, 5 fF on every output, 5% OCV, and 30 ps of setup and 8 ps of hold uncertainty.
 
 Sign-off counts each budget from the register nearest the mean clock arrival of its clock. The hand-off
@@ -103,8 +109,8 @@ the earliest arrival at FF. An output's ``-max`` delay is its budget less the SS
 ======== ========================== =========================== ==============
 Clock    Latest arrival at SS (ps)  Earliest arrival at FF (ps) Run
 ======== ========================== =========================== ==============
-core_clk 360.16                     184.42                      signoff_copies
-ring_clk 222.82                     112.12                      signoff_copies
+core_clk 350.11                     178.90                      signoff_eco2
+ring_clk 224.11                     112.89                      signoff_eco2
 ======== ========================== =========================== ==============
 
 In the functional mode the budgets and the delays of the hand-off SDC are the following, in ps.
@@ -113,14 +119,14 @@ In the functional mode the budgets and the delays of the hand-off SDC are the fo
 Ports                                         Clock    Budget Input    Input   Output   Output  Run
                                                               -max     -min    -max     -min
 ============================================= ======== ====== ======== ======= ======== ======= ==============
-``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    770.16   184.42                   signoff_copies
-``snap_ready``                                core_clk 410                     49.84    -184.42 signoff_copies
-``lb_valid``, ``lb_data``                     core_clk 510    870.16   184.42                   signoff_copies
-``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     99.84    -184.42 signoff_copies
-``scan_in``                                   core_clk 406.9  767.06   184.42                   signoff_copies
-``scan_out``                                  core_clk 406.9                   46.74    -184.42 signoff_copies
-``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3522.82  112.12                   signoff_copies
-``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3077.18  -112.12 signoff_copies
+``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    760.11   178.90                   signoff_eco2
+``snap_ready``                                core_clk 410                     59.89    -178.90 signoff_eco2
+``lb_valid``, ``lb_data``                     core_clk 510    860.11   178.90                   signoff_eco2
+``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     109.89   -178.90 signoff_eco2
+``scan_in``                                   core_clk 406.9  757.01   178.90                   signoff_eco2
+``scan_out``                                  core_clk 406.9                   56.79    -178.90 signoff_eco2
+``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3524.11  112.89                   signoff_eco2
+``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3075.89  -112.89 signoff_eco2
 ============================================= ======== ====== ======== ======= ======== ======= ==============
 
 The scan budget is 40% of the ``core_clk`` period. ``scan_en`` and ``scan_mode`` are held at 0 by
@@ -133,11 +139,11 @@ In the shift mode both clocks run at 100 MHz and every port has 40% of the perio
 ============================================================= ======== ======= ======= ==============
 Ports                                                         Clock    -max    -min    Run
 ============================================================= ======== ======= ======= ==============
-inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4360.16 184.42  signoff_copies
-inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4360.16 184.42  signoff_copies
-outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3639.84 -184.42 signoff_copies
-inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4222.82 112.12  signoff_copies
-outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3777.18 -112.12 signoff_copies
+inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4350.11 178.90  signoff_eco2
+inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4350.11 178.90  signoff_eco2
+outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3649.89 -178.90 signoff_eco2
+inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4224.11 112.89  signoff_eco2
+outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3775.89 -112.89 signoff_eco2
 ============================================================= ======== ======= ======= ==============
 
 In scan mode the reset ports drive the reset trees directly, so in shift they are timed as ``core_clk``
@@ -145,41 +151,41 @@ inputs. The shift SDC holds ``scan_mode`` at 1 and leaves ``scan_en`` free, beca
 clock through an ASAP7 clock gate whose test enable is held. The macro held ``scan_en`` at 1 on the SE
 pins of its scan flip-flops instead.
 
-Run ``signoff_copies`` measured the driver's slew at the inputs as 15.1 to 62.0 ps at SS and 6.6 to
-24.6 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
+Run ``signoff_eco2`` measured the driver's slew at the inputs as 15.1 to 48.3 ps at SS and 6.5 to
+21.1 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
 between.
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off found the following worst slack at the ports, in ps. Setup is taken at SS and hold at FF.
+The slack check of the sign-off command, in the run that recorded the figures of ``signoff_eco2``, found
+the following worst slack at the ports, in ps. Setup is taken at SS and hold at FF.
 
 ============================================= ===== ======== ======== ==============
 Ports                                         Mode  Setup    Hold     Run
 ============================================= ===== ======== ======== ==============
-``snap_valid``, ``snap_data``, ``snap_tag``   func  +3.5     +46.4    signoff_copies
-``snap_ready``                                func  +356.4   +85.0    signoff_copies
-``lb_valid``, ``lb_data``                     func  +44.5    +37.5    signoff_copies
-``eig_valid``, ``eig_data``, ``eig_tag``      func  +340.6   +53.9    signoff_copies
-``ring_in_valid``, ``ring_in_data``           func  +4473.7  +48.5    signoff_copies
-``ring_out_valid``, ``ring_out_data``         func  +4590.4  +59.8    signoff_copies
-``core_rst_n``, ``ring_rst_n``                func  +917.8            signoff_copies
-``scan_in``                                   shift +5657.2  +42.4    signoff_copies
-``scan_out``                                  shift +5664.8  +74.3    signoff_copies
-``core_rst_n``, ``ring_rst_n``                shift +5063.7  -26.3    signoff_copies
+``snap_valid``, ``snap_data``, ``snap_tag``   func  +59.2    +48.4    signoff_eco2
+``snap_ready``                                func  +357.2   +87.2    signoff_eco2
+``lb_valid``, ``lb_data``                     func  +22.7    +43.1    signoff_eco2
+``eig_valid``, ``eig_data``, ``eig_tag``      func  +318.5   +60.7    signoff_eco2
+``ring_in_valid``, ``ring_in_data``           func  +4480.4  +40.5    signoff_eco2
+``ring_out_valid``, ``ring_out_data``         func  +4626.8  +50.7    signoff_eco2
+``core_rst_n``, ``ring_rst_n``                func  +809.3            signoff_eco2
+``scan_in``                                   shift +5672.2  +34.0    signoff_eco2
+``scan_out``                                  shift +5631.8  +56.1    signoff_eco2
+``core_rst_n``, ``ring_rst_n``                shift +5082.0  +41.1    signoff_eco2
 ============================================= ===== ======== ======== ==============
 
-In run ``signoff_copies`` every functional port meets its budget. The snapshot inputs have the least
-margin, 3.5 ps at ``snap_tag[7]`` into a clock gate enable of the input stage. The loopback inputs keep
-44.5 ps at ``lb_valid``, into a clock gate enable of the estimator. The setup misses of that run lie
-inside the macro, at the working file's select copies, and no port takes part in them.
+In run ``signoff_eco2`` every port meets its budget in both modes. The loopback inputs have the least
+margin, 22.7 ps at ``lb_data[67]`` into the estimator's ``sample`` register. The snapshot inputs keep
+59.2 ps at ``snap_tag[0]``, into a clock gate enable of the input stage.
 
-**In run signoff_copies core_rst_n misses hold in shift** at ``u_core_reset.u_sync.first_stage_reg``, by
-36.8 ps at SS, 30.7 ps at TT and 26.3 ps at FF. The clock of that synchronizer arrives later than that of
-the reference register. The shift procedure under Scan holds both reset ports high, so the miss matters
-only if your tester changes ``core_rst_n`` while it shifts. In that case make its earliest change come at
-least 36.8 ps after the ``-min`` delay of the shift SDC. The timing models cover only the functional mode
-and do not carry this miss.
+Both reset ports also meet hold in shift, where they are timed as ``core_clk`` inputs. The flow
+constraints repair their paths to the ``core_clk`` synchronizers with the core inputs' margin, since the
+clocks of those synchronizers arrive later than that of the reference register. The least margin is
+41.1 ps at FF, from ``ring_rst_n`` into the core-side synchronizer of the ring reset. The earlier layouts
+missed hold there, ``signoff_copies`` on ``core_rst_n`` by 36.8 ps at SS and ``signoff_trim`` on
+``ring_rst_n`` by 9.5 ps at FF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -188,9 +194,9 @@ Time the top level with the Liberty models. Read the model of a corner for setup
 hold, as with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The models hold the macro's own
 OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode and
 agree with the flat timing within 5 ps at the SDC's input slews and 5 fF loads (Huambo-RBF runs, Hand-off
-views). In run ``signoff_copies`` the largest difference was 2.1 ps. Their constraint arcs are single
-values, so for an input driven with a much different slew, and for shift, time the netlist with the SPEF
-and the hand-off SDC of the mode instead.
+views). In run ``signoff_eco2`` the largest difference was 2.12 ps at SS, 1.96 ps at TT and 1.79 ps at
+FF. Their constraint arcs are single values, so for an input driven with a much different slew, and for
+shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
 
 Clock balancing
 ---------------
@@ -205,19 +211,22 @@ those arrivals inside the macro.
 ====== ======== ============= ==================== ========== ========== ==============
 Corner Clock    Clock pins    Insertion delay (ps) Mean (ps)  Skew (ps)  Run
 ====== ======== ============= ==================== ========== ========== ==============
-SS     core_clk 11,451        273.3 to 461.4       360.6      188.1      signoff_copies
-TT     core_clk 11,451        205.4 to 339.0       265.7      133.6      signoff_copies
-FF     core_clk 11,451        168.4 to 270.8       212.8      102.4      signoff_copies
-SS     ring_clk 177           208.6 to 231.3       222.4      22.6       signoff_copies
-TT     ring_clk 177           153.1 to 169.6       162.9      16.4       signoff_copies
-FF     ring_clk 177           120.8 to 134.3       128.7      13.6       signoff_copies
+SS     core_clk 11,434        287.5 to 411.2       352.4      123.7      signoff_eco2
+TT     core_clk 11,434        212.8 to 303.0       258.6      90.2       signoff_eco2
+FF     core_clk 11,434        170.5 to 243.7       206.2      73.2       signoff_eco2
+SS     ring_clk 177           214.8 to 233.0       224.1      18.1       signoff_eco2
+TT     ring_clk 177           156.8 to 171.0       164.1      14.3       signoff_eco2
+FF     ring_clk 177           123.5 to 135.7       129.7      12.1       signoff_eco2
 ====== ======== ============= ==================== ========== ========== ==============
 
+The nine SRAM clock pins of ``core_clk`` lie within the registers' spread, 323.6 to 386.0 ps at SS in
+run ``signoff_eco2``.
+
 Sign-off also checks the spread of the clock arrival over the 628 ``core_clk`` registers behind the
-ports, because every budget counts from one reference register. In run ``signoff_copies`` the register
-farthest from their mean clocks 39.4 ps before it at SS (29.6 ps at TT and 24.3 ps at FF). That is within
-the 50.9 ps that sign-off allows, and this check passes. The port slack above already includes that
-spread.
+ports, because every budget counts from one reference register. In run ``signoff_eco2`` the register
+farthest from their mean (``u_output_stage.eig_data[29]_reg``) clocked 36.2 ps after it at SS (29.0 ps
+at TT and 25.4 ps at FF). That is within the 50.9 ps that sign-off allows, and the check passed. The
+port slack above already includes that spread.
 
 The timing models carry the tree's delay on both clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, which a top-level clock tree tool can read. OpenROAD's
@@ -235,18 +244,19 @@ The macro is a rectangle of 239.760 x 149.850 um (35,928 um2), with its long axi
 outline is fixed. The nine SRAMs stand along the north edge, which has no pins. Every signal pin lies on
 the outline, 0.084 um deep except ``core_clk`` at 0.240 um, and the pins of a group are two tracks apart
 (0.096 um on M4). The 492 signal pins are 299 on the west edge, 137 on the east and 56 on the south, 436
-of them on M4 and 56 on M5. The LEF check of run ``signoff_copies`` found every pin of the LEF in the same
-place as in the DEF.
+of them on M4 and 56 on M5. The LEF check of run ``signoff_eco2`` found every pin of the LEF in the same
+place as in the DEF. In that run the standard cells and SRAMs cover 61.7% of the core, with 107,682
+placed standard cells.
 
 ================================================= ===== ===== ==== ==================== ==============
 Ports                                             Edge  Layer Pins Span (um)            Run
 ================================================= ===== ===== ==== ==================== ==============
-``snap_*``                                        west  M4    138  y 74.928 to 88.104   signoff_copies
-``lb_*``                                          west  M4    161  y 58.512 to 73.896   signoff_copies
-``eig_*``                                         east  M4    137  y 68.400 to 81.480   signoff_copies
-``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 signoff_copies
-``core_clk``                                      south M5    1    x 119.856 to 119.880 signoff_copies
-``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 signoff_copies
+``snap_*``                                        west  M4    138  y 74.928 to 88.104   signoff_eco2
+``lb_*``                                          west  M4    161  y 58.512 to 73.896   signoff_eco2
+``eig_*``                                         east  M4    137  y 68.400 to 81.480   signoff_eco2
+``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 signoff_eco2
+``core_clk``                                      south M5    1    x 119.856 to 119.880 signoff_eco2
+``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 signoff_eco2
 ================================================= ===== ===== ==== ==================== ==============
 
 The 299 west pins fill 29.6 um of the edge, so leave room outside the west edge for the top-level
@@ -271,8 +281,8 @@ strap.
 ===== ====== ========== ========== ==================== ==================== ==============
 Net   Straps Width (um) Pitch (um) First strap, x (um)  Last strap, x (um)   Run
 ===== ====== ========== ========== ==================== ==================== ==============
-VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     signoff_copies
-VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     signoff_copies
+VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     signoff_eco2
+VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     signoff_eco2
 ===== ====== ========== ========== ==================== ==================== ==============
 
 Under the straps the macro has an M8 mesh at the same width and pitch, sparse M7 straps every 21.6 um,
@@ -282,18 +292,20 @@ onto a pin from outside the outline. Connect the top-level grid from above inste
 across the macro and V9 vias onto every M9 strap.
 
 Sign-off computes the macro's static IR drop at 0.7 V with an ideal supply along the whole length of the
-13 pin shapes of each net, and with the 28.3 mW that its power check gives for the workload run, each
+13 pin shapes of each net, and with the power that its power check gives for the workload run, each
 SRAM counted at 1.5 mW. The drops of the macro and of the top-level grid add, so the top level has what
-the macro leaves of the specification's 2% per rail, measured at the M9 straps.
+the macro leaves of the specification's 2% per rail, measured at the M9 straps. Run ``signoff_eco2`` gave
+the figures below, at its 28.55 mW. The worst point of each rail lies at the easternmost SRAM
+(``u_engine.u_context.g_bank[7]``).
 
 ===== ====================== ======================= ==============
 Rail  Macro                  Left for the top level  Run
 ===== ====================== ======================= ==============
-VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        signoff_copies
-VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_copies
+VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        signoff_eco2
+VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_eco2
 ===== ====================== ======================= ==============
 
-**In run signoff_copies the macro draws 28.3 mW, about 40 mA at 0.7 V.** These figures are estimates,
+**In run signoff_eco2 the macro draws 28.55 mW, about 41 mA at 0.7 V.** These figures are estimates,
 because the SRAM models give no power of their own (Huambo-RBF power, section SRAMs and IR drop). Since
 the macro's figure takes every point of a strap at the ideal supply, feed each strap along its length
 rather than at one end.
@@ -314,18 +326,17 @@ port drives its domain's reset directly, bypassing the synchronizers, and the SR
 ======== ================================ ============================================= ==============
 Chains   Length                           Content                                       Run
 ======== ================================ ============================================= ==============
-0        727 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup   signoff_copies
-         latch                            latch, then 551 ``core_clk`` flip-flops
-1 to 10  727 flip-flops each              ``core_clk`` flip-flops                       signoff_copies
-11 to 15 726 flip-flops each              ``core_clk`` flip-flops                       signoff_copies
+0        726 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup   signoff_eco2
+         latch                            latch, then 550 ``core_clk`` flip-flops
+1 to 9   726 flip-flops each              ``core_clk`` flip-flops                       signoff_eco2
+10 to 15 725 flip-flops each              ``core_clk`` flip-flops                       signoff_eco2
 ======== ================================ ============================================= ==============
 
 Chain 0 starts with the ``ring_clk`` flip-flops, and every chain ends on a ``core_clk`` flip-flop. Earlier
 layouts put the ``ring_clk`` flip-flops at the end of chain 15, so patterns made for them do not fit this
-order. In run ``signoff_copies`` the chains hold 11,627 scan flip-flops, and ``scan_shift`` shifted 791
-cycles through all 16 on the final layout with the described length and polarity. In that run
-``scan_in[0]`` reaches the first flip-flop of chain 0 without an input buffer, which the electrical check
-of sign-off reports as open. The chain order stands in ``build/flow/scan_chains.txt``, which
+order. In run ``signoff_eco2`` the chains hold 11,610 scan flip-flops, and ``scan_shift`` shifted 790
+cycles through all 16 on the final layout with the described length and polarity. Every scan input
+drives a buffer before its chain. The chain order stands in ``build/flow/scan_chains.txt``, which
 ``make stitch`` writes.
 
 Hand-off views
@@ -333,10 +344,12 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final layout into ``build/flow/views/``. No view is
 committed. On a checkout without a final layout in ``build/`` it runs the whole flow first. In run
-``signoff_copies`` the flow took a little over three hours from synthesis to the final layout on 6 to 12
-threads, and the view recipe itself took about 20 minutes on 12 threads. It ends with two checks, of the
-LEF against the DEF and of each timing model against the flat netlist, and fails when either finds a
-difference.
+``signoff_trim`` the flow took a little under four hours from synthesis to the final layout on 14
+threads, a first global placement that was stopped included (Huambo-RBF runs, Layout with the trimmed
+registers and the address lookahead). In run ``signoff_eco2`` the two ECO rounds and the final stage
+took about 50 minutes on 7 threads, and the view recipe itself took about 20 minutes on 7 threads. It
+ends with two checks, of the LEF against the DEF and of each timing model against the flat netlist, and
+fails when either finds a difference.
 
 ============================== ===================================================================
 File                           Content

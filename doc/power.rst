@@ -7,7 +7,7 @@ power is measured at the typical corner (TT) in three workloads. At full load th
 blocks back to back while loopback calibration runs. Idle means configured with no traffic. At a quarter
 of the full update rate the estimator is idle. The standard-cell power when idle must stay at or below
 15% of the full-load power, and at a quarter of the rate at or below 40%. This note describes how the
-figures are made and gives them for the final layout of run ``signoff_copies``.
+figures are made and gives them for the final layout of run ``signoff_eco2``.
 
 Activity windows
 ----------------
@@ -31,8 +31,8 @@ Quarter rate ``quarter``  Opens when ``snap_ready`` rises after the configuratio
                           before, and closes when the last has left. The estimator receives no samples.
 ============ ============ ================================================================================
 
-In run ``signoff_copies`` the own check ``power_ratio`` recorded these windows on the final netlist, and
-every pin of the netlist took its activity from them.
+In run ``signoff_eco2`` the own check ``power_ratio`` recorded these windows on the final netlist, and
+every pin of the netlist took its activity from them. All three bench runs passed on that netlist.
 
 ============ ============ ================= =========== ==================
 Workload     Bench run    Window (ns)       Length (ns) Annotated pins (%)
@@ -90,167 +90,182 @@ their instance path. The script assigns every standard cell to one row by these 
    SRAM port gates go with their SRAMs to the context memory logic.
 
 The buffers of rule 1 are assigned by rule 3 as well, and a separate table gives them by driving unit.
-The rules attribute the glue logic between units to the unit that drives it. The synthesis report of run
-``signoff_copies`` counts 3,571 generic cells at the level of ``u_engine`` itself, 13 of them flip-flops,
-while the engine and top-level control row holds 475 cells, so most of the engine's own logic is counted
-in the units whose registers feed it. Read the unit figures as an attribution, and the group figures as
-exact.
+The rules attribute the glue logic between units to the unit that drives it. Run ``signoff_eco2`` kept
+the synthesized netlist of run ``signoff_trim``, whose synthesis report counts 3,564 generic cells at the
+level of ``u_engine`` itself, 12 of them flip-flops. The engine and top-level control row holds 539
+cells, so most of the engine's own logic is counted in the units whose registers feed it. Read the unit
+figures as an attribution, and the group figures as exact.
 
 Results on the final layout
 ---------------------------
 
-The figures below come from the final netlist and SPEF of run ``signoff_copies`` at TT, with the activity
+The figures below come from the final netlist and SPEF of run ``signoff_eco2`` at TT, with the activity
 that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the section
 SRAMs and IR drop below.
 
 ============================ ========= ====== ============
 Group (mW)                   Full load Idle   Quarter rate
 ============================ ========= ====== ============
-clock network                3.685     2.111  2.440
-registers                    3.922     0.112  0.940
-combinational logic          9.915     0.006  2.080
-leakage                      0.137     0.186  0.150
-standard cells               17.659    2.416  5.610
+clock network                3.957     2.317  2.667
+registers                    3.994     0.112  0.957
+combinational logic          9.752     0.006  2.029
+leakage                      0.135     0.185  0.149
+standard cells               17.838    2.620  5.803
 SRAMs, estimate (9 x 1.5 mW) 13.500    13.500 13.500
-total, estimate              31.159    15.916 19.110
+total, estimate              31.338    16.120 19.303
 ============================ ========= ====== ============
 
 Leakage depends on the state of each cell's inputs, which the activity gives, and is higher when idle
-(0.186 mW) than at full load (0.137 mW). Both ratios are of standard-cell power and pass.
+(0.185 mW) than at full load (0.135 mW). Both ratios are of standard-cell power and pass.
 
 ============ =================== ====================== ========= ======
 Workload     Standard cells (mW) Share of full load (%) Limit (%) Result
 ============ =================== ====================== ========= ======
-Idle         2.416               13.68                  15.0      pass
-Quarter rate 5.610               31.77                  40.0      pass
+Idle         2.620               14.69                  15.0      pass
+Quarter rate 5.803               32.53                  40.0      pass
 ============ =================== ====================== ========= ======
 
-By unit, run ``signoff_copies`` gives the following.
+By unit, run ``signoff_eco2`` gives the following.
 
 ======================================= ====== ============== ========= ================= ================
 Unit                                    Cells  Full load (mW) Idle (mW) Quarter rate (mW) Idle of full (%)
 ======================================= ====== ============== ========= ================= ================
-lane 0                                  7377   2.331          0.018     0.610             0.8
-lane 1                                  7400   1.895          0.018     0.494             0.9
-lane 2                                  7287   1.499          0.017     0.393             1.1
-reciprocal square root                  22654  1.125          0.060     0.306             5.3
-working file                            20876  3.213          0.211     0.979             6.6
-estimator                               10545  2.345          0.064     0.065             2.7
-input stage                             7816   0.250          0.047     0.097             19.0
-output stage                            561    0.010          0.005     0.006             49.6
-sequencer                               2282   0.499          0.021     0.145             4.3
-ring node                               709    0.016          0.016     0.016             98.8
-rest, register file                     1244   0.021          0.019     0.019             91.7
-rest, context memory logic              1315   0.038          0.030     0.032             78.4
-rest, engine and top-level control      475    0.026          0.016     0.018             61.9
-rest, clock tree buffers                197    1.889          1.857     1.861             98.3
-rest, hold buffers                      11122  0.289          0.002     0.047             0.6
-rest, other repair and port buffers     5848   2.210          0.014     0.518             0.6
-rest, scan enable tree and lockup latch 612    0.002          0.002     0.002             100.2
-standard cells                          108320 17.659         2.416     5.610             13.7
+lane 0                                  7406   2.366          0.019     0.621             0.8
+lane 1                                  7255   1.869          0.017     0.487             0.9
+lane 2                                  7262   1.487          0.017     0.390             1.1
+reciprocal square root                  22321  1.185          0.062     0.323             5.2
+working file                            20731  3.190          0.213     0.976             6.7
+estimator                               10507  2.362          0.066     0.067             2.8
+input stage                             8031   0.301          0.050     0.112             16.5
+output stage                            562    0.010          0.005     0.006             49.9
+sequencer                               2286   0.561          0.024     0.165             4.3
+ring node                               709    0.017          0.016     0.016             98.9
+rest, register file                     1238   0.021          0.019     0.019             91.1
+rest, context memory logic              1321   0.038          0.029     0.032             78.2
+rest, engine and top-level control      539    0.027          0.015     0.018             55.9
+rest, clock tree buffers                203    2.049          2.049     2.049             100.0
+rest, hold buffers                      11146  0.307          0.004     0.043             1.2
+rest, other repair and port buffers     5536   2.046          0.013     0.476             0.6
+rest, scan enable tree and lockup latch 613    0.001          0.001     0.001             100.0
+rest, unassigned                        16     0.000          0.000     0.000             100.0
+standard cells                          107682 17.838         2.620     5.803             14.7
 ======================================= ====== ============== ========= ================= ================
 
 The lanes differ because the schedule ROM starts 170 operations an update in lane 0, 135 in lane 1 and
-106 in lane 2. At full load the repair and hold buffers take 2.5 mW. Of these, 1.122 mW, nearly half, lie
-on the nets that the working file drives.
+106 in lane 2. The 16 unassigned cells are the buffers that the stitch stage puts on the scan inputs
+(``scan_in_buffer_0`` to ``scan_in_buffer_15``). They lie on the paths from the scan inputs to the first
+flip-flop of each chain, which no unit drives and whose loads count for no unit.
+
+At full load the hold buffers take 0.307 mW and the other repair and port buffers 2.046 mW. Of these
+2.353 mW, 1.024 mW lie on the nets that the working file drives.
 
 ============================ ===== ============== ========= =================
 Driving unit                 Cells Full load (mW) Idle (mW) Quarter rate (mW)
 ============================ ===== ============== ========= =================
-lane 0                       555   0.318          0.001     0.081
-lane 1                       450   0.233          0.001     0.059
-lane 2                       492   0.167          0.000     0.042
-reciprocal square root       1928  0.117          0.002     0.029
-working file                 5315  1.122          0.008     0.292
-estimator                    2538  0.314          0.001     0.001
-input stage                  3150  0.047          0.001     0.013
-output stage                 569   0.002          0.000     0.001
-sequencer                    555   0.165          0.001     0.043
-ring node                    199   0.000          0.000     0.000
-register file                319   0.000          0.000     0.000
-context memory logic         601   0.006          0.000     0.002
-engine and top-level control 206   0.007          0.000     0.002
-unassigned                   93    0.000          0.000     0.000
+lane 0                       461   0.250          0.000     0.064
+lane 1                       482   0.219          0.001     0.055
+lane 2                       434   0.164          0.000     0.042
+reciprocal square root       2439  0.138          0.002     0.034
+working file                 4735  1.024          0.007     0.266
+estimator                    2896  0.353          0.003     0.003
+input stage                  3365  0.095          0.002     0.025
+output stage                 346   0.001          0.000     0.000
+sequencer                    353   0.097          0.000     0.025
+ring node                    205   0.000          0.000     0.000
+register file                264   0.000          0.000     0.000
+context memory logic         444   0.004          0.000     0.001
+engine and top-level control 166   0.008          0.000     0.002
+unassigned                   92    0.000          0.000     0.000
 ============================ ===== ============== ========= =================
 
-The 93 unassigned buffers lie on the paths from the scan inputs, which count for no unit.
+The 92 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
+count for no unit.
 
 Idle power
 ----------
 
-The clock tree dominates idle power. Its 197 buffers and inverters stand above the coarse gates, so they
-toggle whether or not a unit works, and they take 1.857 mW of the 2.416 mW. The clock gates themselves
-add 0.26 mW, 0.144 mW of it in the working file. Registers take 0.112 mW and leakage 0.186 mW.
+The clock tree dominates idle power. Its 203 buffers and inverters stand above the coarse gates, so they
+toggle whether or not a unit works, and they take 2.049 mW of the 2.620 mW. The clock gates themselves
+add 0.270 mW, 0.146 mW of it in the working file. Registers take 0.112 mW and leakage 0.185 mW.
 
 ======================================= ============= ========= ============= ======= =====
 Unit, idle (mW)                         Clock network Registers Combinational Leakage Total
 ======================================= ============= ========= ============= ======= =====
-lane 0                                  0.004         0.000     0.000         0.014   0.018
-lane 1                                  0.004         0.000     0.000         0.014   0.018
+lane 0                                  0.005         0.000     0.000         0.014   0.019
+lane 1                                  0.004         0.000     0.000         0.013   0.017
 lane 2                                  0.004         0.000     0.000         0.013   0.017
-reciprocal square root                  0.015         0.000     0.001         0.044   0.060
-working file                            0.144         0.026     0.001         0.039   0.211
-estimator                               0.022         0.024     0.000         0.019   0.064
-input stage                             0.022         0.011     0.000         0.014   0.047
+reciprocal square root                  0.018         0.000     0.001         0.043   0.062
+working file                            0.146         0.026     0.001         0.039   0.213
+estimator                               0.024         0.023     0.000         0.019   0.066
+input stage                             0.024         0.011     0.000         0.014   0.050
 output stage                            0.003         0.001     0.000         0.001   0.005
-sequencer                               0.004         0.014     0.000         0.004   0.021
+sequencer                               0.007         0.014     0.000         0.003   0.024
 ring node                               0.002         0.013     0.000         0.001   0.016
 rest, register file                     0.011         0.006     0.000         0.002   0.019
-rest, context memory logic              0.021         0.006     0.000         0.003   0.030
-rest, engine and top-level control      0.003         0.011     0.000         0.002   0.016
-rest, clock tree buffers                1.854         0.000     0.000         0.002   1.857
-rest, hold buffers                      0.000         0.000     0.000         0.002   0.002
-rest, other repair and port buffers     0.000         0.000     0.002         0.012   0.014
-rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.002
-standard cells                          2.111         0.112     0.006         0.186   2.416
+rest, context memory logic              0.021         0.006     0.000         0.003   0.029
+rest, engine and top-level control      0.002         0.011     0.000         0.001   0.015
+rest, clock tree buffers                2.047         0.000     0.000         0.002   2.049
+rest, hold buffers                      0.000         0.000     0.000         0.003   0.004
+rest, other repair and port buffers     0.000         0.000     0.002         0.011   0.013
+rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.001
+rest, unassigned                        0.000         0.000     0.000         0.000   0.000
+standard cells                          2.317         0.112     0.006         0.185   2.620
 ======================================= ============= ========= ============= ======= =====
 
-In run ``signoff_clean`` the idle share was 14.84%, and in run ``signoff_copies`` it fell to 13.68%.
-Against the earlier run, the clock tree has 31 fewer buffers and takes 0.137 mW less when idle. The
-working file, which now holds copies of its read selects (Sign-off with the select copies, section Fix),
-takes 0.830 mW more at full load.
+In run ``signoff_copies`` the idle share was 13.68%, with 2.416 of 17.659 mW. Run ``signoff_trim``
+rebuilt the layout with a clock tree that halves clock gates whose registers span more than 45 um and
+upsizes slow clock drivers (Huambo-RBF runs, Clock gates split by span). Its idle share rose to 14.62%,
+with 2.603 of 17.811 mW, and its quarter-rate share was 32.48%. Its clock tree had 201 buffers and took
+2.032 mW when idle. Run ``signoff_eco2`` kept that tree, and its ECO copied two clock drivers for loads
+that their wires made slow (Huambo-RBF runs, Two-round ECO on the routed layout of signoff_trim). The tree
+now has 203 buffers and takes 2.049 mW when idle, 0.017 mW more than in ``signoff_trim``. The idle share
+is 14.69% and the quarter-rate share 32.53%. Against ``signoff_copies`` the clock tree has six more
+buffers and takes 0.192 mW more when idle.
 
-The margin is 1.32 points. At 15% of the full load of 17.659 mW the idle limit is 2.649 mW, so the idle
-power may grow by 0.233 mW, about 25 of the clock tree's buffers at their mean of 9.4 uW. A fall of the
-full-load power by 1.55 mW (8.8%) fails the ratio as well. Because the clock tree takes 77% of the idle
-power, measure the ratio again after any change to the tree, such as the upsizing of clock drivers in
-the ECO.
+The margin is 0.31 points. At 15% of the full load of 17.838 mW the idle limit is 2.676 mW, so the idle
+power may grow by 0.056 mW, about five of the clock tree's buffers at their mean of 10.1 uW. A fall of
+the full-load power by 0.37 mW (2.1%) fails the ratio as well. Because the clock tree takes 78% of the
+idle power, measure the ratio again after any change to the tree, such as another driver copy or upsized
+clock driver in an ECO.
 
 SRAMs and IR drop
 -----------------
 
 The nine SRAMs (eight ``fakeram_256x64`` and one ``fakeram7_256x32``) come with timing models only, and
-their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_copies``), which
+their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_eco2``), which
 the script leaves out. Each SRAM is counted instead at 1.5 mW, the figure that the specification sets
 for the IR-drop limit (Huambo-RBF specification, section Floorplan). The same 13.5 mW stands in every
 workload, so the SRAM rows and the totals that include them are estimates, and the ratios leave them out.
 
 The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. It takes each rail's
-supply as ideal at its 13 pin shapes on M9. In run ``signoff_copies`` it found the figures below, which
-are estimates for the same reason.
+supply as ideal at its 13 pin shapes on M9. On the layout of run ``signoff_eco2`` it found the figures
+below, which are estimates for the same reason. They equal those of run ``signoff_trim``, whose routed
+database the ECO started from.
 
-====== ================ ========= ======
-Rail   IR drop          Limit     Result
-====== ================ ========= ======
-VSS    0.673% (4.71 mV) 2%        pass
-VDD    0.547% (3.83 mV) 2%        pass
-====== ================ ========= ======
+====== ================ ========= ====== ==============
+Rail   IR drop          Limit     Result Run
+====== ================ ========= ====== ==============
+VSS    0.673% (4.71 mV) 2%        pass   signoff_eco2
+VDD    0.547% (3.83 mV) 2%        pass   signoff_eco2
+====== ================ ========= ====== ==============
 
-The sign-off command's own power check reports 28.3 mW for the ``workload`` run of ``signoff_copies``.
-It takes its activity from its own simulation, so its standard-cell figure differs from the 17.659 mW
-here, and the two are not compared.
+On the layout of ``signoff_eco2`` the sign-off command's power check reports 28.55 mW for the
+``workload`` run (28.52 mW for ``signoff_trim``). It takes
+its activity from its own simulation, so its standard-cell figure differs from the 17.838 mW here, and
+the two are not compared.
 
 Running the report
 ------------------
 
 To reuse the activity of an earlier run of ``scripts/power_ratio.tcl``, give its activity folder. The
-figures above come from this command, run on the build folder of ``signoff_copies``.
+figures above come from this command, run on the build folder of ``signoff_eco2``, where it took
+4 minutes on two threads.
 
 .. code-block:: sh
 
    tclsh scripts/power_report.tcl --netlist build/flow/10_final.v --spef build/flow/10_final.spef \
-       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run signoff_copies \
-       --rst build/scripts/power_report/tables.rst
+       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run signoff_eco2 \
+       --build build/scripts/power_report_eco2 --rst build/scripts/power_report_eco2/tables.rst
 
 Without ``--activity`` the script builds the gate-level simulation and records the activity first. On the
 final netlist of the earlier run ``signoff_clean`` that took 35 minutes on two threads, and the activity
