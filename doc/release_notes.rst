@@ -1,9 +1,12 @@
 Huambo-RBF 1.0 release notes
 ============================
 
-Release 1.0 of Huambo-RBF is the layout of run ``signoff_copies``, built by the flow of commit 0b298d1
-and signed off from that commit. The block is not signed off. You can integrate it for floorplanning,
-power-grid and timing budgets at the top level, but not for tape-out.
+Release 1.0 of Huambo-RBF is the final layout of run ``signoff_eco2``. It is the routed layout of run
+``signoff_trim`` (synthesis from commit f4f6929, global placement from commit ec9960f, clock tree and
+routing from commit 97ba030), repaired by the two-round ECO of commit f88b81e, and it was signed off with
+the sign-off inputs of commit b2b5fcf. The block is signed off on that layout. You can integrate it for
+floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that this
+run built.
 
 What you get
 ------------
@@ -25,39 +28,39 @@ File                            Content
 ``huambo_rbf_shift.sdc``        stand-alone boundary constraints of scan shift
 =============================== ============================================================
 
-On this layout the timing models came within 2.14 ps of the flat timing at SS, 1.81 ps at TT and
-2.03 ps at FF, and the LEF agrees with the DEF. The Huambo-RBF integration notes tell you how to
-connect, clock and test the block.
+On this layout the timing models came within 2.12 ps of the flat timing at SS, 1.96 ps at TT and
+1.79 ps at FF, and the LEF agrees with the DEF. The Huambo-RBF integration notes tell you how to
+connect, clock and test the block, and the Huambo-RBF power report gives its power.
 
 Sign-off verdict
 ----------------
 
-``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF FAIL`` with 23 checks passed,
-``rtl``, ``slack``, ``clocks`` and ``electrical`` open, and ``structure`` and ``record`` failed. The
-run with the release bars (``--release``) on the same build is recorded below.
+``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF PASS`` with 29 checks passed, and
+``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable. Its last check ended after
+4,134 s on 8 cores. ``signoff run signoff/huambo_rbf.toml --release`` on the same build, run beside it on
+7 cores, gave the same verdict with its last check at 4,171 s. The project's own checks pass on the same
+layout: four-state, gated flops (99.21%), SLVT share (0.53%), power ratios (idle 14.69%, quarter rate
+32.53%), clock slew, clock figures and scan shift through all 16 chains.
 
-``signoff run signoff/huambo_rbf.toml --release`` on the same build, from the same commit with the renewed
-``runs/signoff.csv``, gave ``SIGNOFF FAIL`` with 24 checks passed and ``rtl``, ``structure``, ``slack``,
-``clocks`` and ``electrical`` failed, since the release bars let no item stay open. ``record`` passed there,
-on the renewed figures. It ran for 4,633 s on 6 cores.
+============================== ========================================================
+Figure                         Run ``signoff_eco2``
+============================== ========================================================
+setup, func at SS              +9.8 ps
+hold at FF                     +5.7 ps in func and shift
+slew at SS                     287.4 ps at worst, limit 320 ps
+clock pin slew at TT           58.3 ps, limit 60 ps
+port-register skew at SS       36.2 ps, limit 50.9 ps
+IR drop, VSS                   0.673% (4.71 mV), an estimate with 1.5 mW per SRAM
+power, sustained workload      28.55 mW, an estimate with 1.5 mW per SRAM
+============================== ========================================================
 
 What stays open
 ---------------
 
-================================ ==================================================================
-Item                             Figure in run ``signoff_copies``
-================================ ==================================================================
-setup, func at SS                -27.0 ps on 22 of 24,792 endpoints, at the read-select copies
-hold, shift                      -36.8 ps at SS on ``core_rst_n`` into its synchronizer
-slew                             34 pins over 320 ps at SS, worst 721 ps
-clock pin slew at TT             65.7 ps on 8 register clock pins, 74.0 ps on 13 network pins
-register match against the RTL   72 of 12,124 registers of the reciprocal square root not proved
-structure                        one buffer without input, left by the tree stage (fixed since)
-scan input buffer                ``scan_in[0]`` without a port buffer (fixed since)
-``core_clk`` skew at SS          188.1 ps
-================================ ==================================================================
+No sign-off check and no own check is open. These points remain:
 
-Both ratios of standard-cell power hold (idle 13.68% and quarter rate 31.77% of full load), and DRC,
-LVS, IR drop (0.673% on VSS, an estimate that rests on 1.5 mW per SRAM), gate-level simulation,
-equivalence, crossings, coverage and mutants pass. The README's targets table gives every figure with
-its source.
+- The layout is not a rebuild from a clean checkout. Global placement has changed since it was placed
+  (commit 3b0169d), so ``make signoff`` from a clean checkout of the landed commit places anew, and that
+  run has not been made.
+- The idle ratio leaves 0.056 mW under its 15% limit, and ``core_clk`` skew is 123.7 ps at SS.
+- The SRAM models have no power of their own, so total power and IR drop are estimates.

@@ -10,78 +10,70 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `signoff_trim` (`runs/signoff_trim.rst`): the SRAM row along the north
+It shows the final layout of run `signoff_eco2` (`runs/signoff_eco2.rst`): the SRAM row along the north
 edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
-`doc/images/placed_units.png` shows the same run's placement with each unit's registers in a colour of
-its own.
+`doc/images/placed_units.png` shows the same layout's placement, made in run `signoff_trim`, with each
+unit's registers in a colour of its own.
 
-**Status: not signed off.** Every figure below comes from run `signoff_trim` unless its row names another
-source. Its layout was built by `make signoff THREADS=14 ROUTE_THREADS=14` in a fresh clone: synthesis
-from commit f4f6929, global placement from commit ec9960f and the later stages from commit 97ba030, whose
-inputs to those stages are the same as those of commit 656fb73, from which it was signed off. Since then,
-global placement lets `scan_en`'s loads go while it places (commit 3b0169d), so a rebuild from the landed
-commit places anew. In that run `rtl`, `structure`, `clocks`, DRC, LVS, the grid, gate-level simulation, `equiv`,
-crossings, the port budgets, coverage and mutants pass, and `slack` and `electrical` stay open with their rows in
-`signoff/pending`. The verdict is `SIGNOFF FAIL` with 26 checks passed: `record` fails, because
-`runs/signoff.csv` still holds the figures of run `signoff_copies` (hold, wire length and excepted
-endpoints differ by more than 2%). The layout before
-it, run `signoff_copies`, gave `SIGNOFF FAIL` with 23 checks passed, and the release run on its build
-(`--release`) gave `SIGNOFF FAIL` with 24 passed (`doc/release_notes.rst`).
+**Status: signed off on run `signoff_eco2`.** `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS`
+with 29 checks passed on its final layout, and so did the run with the release bars (`--release`). Every
+own check passes on the same layout, and `signoff/pending` is empty. Every figure below comes from that
+run unless its row names another source. The layout is the routed database of run `signoff_trim`
+(synthesis from commit f4f6929, global placement from commit ec9960f, clock tree and routing from
+commit 97ba030) repaired by the two-round ECO of commit f88b81e, and sign-off ran with the sign-off
+inputs of commit b2b5fcf. It is not a rebuild from a clean checkout. Global placement has changed since
+that layout was placed (commit 3b0169d lets `scan_en`'s loads go while it places), so `make signoff`
+from a clean checkout of the landed commit places anew, and such a run has not yet been made.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | -26.2 ps in `func` on 5 of 24,856 endpoints (TNS -0.078 ns), at clock gate enables behind the sequencer's running copy | `signoff_trim` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met in `func` (+4.9 ps at FF); in `shift` -9.5 ps at FF (-8.6 ps at TT, -5.5 ps at SS) on one endpoint, `ring_rst_n` into the core-side synchronizer of the ring reset | `signoff_trim` |
-| scan shift at 100 MHz | slack >= 0 | setup met; hold as above | `signoff_trim` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_trim` |
-| slew and capacitance | Liberty limits | 4 pins over 320 ps at SS, TT and FF, worst 333.7 ps (`u_engine.u_rsqrt.first_3[115]_reg/D`) | `signoff_trim` |
-| clock pin slew | 60 ps at TT | register clock pins within the limit (`clocks` passes, 16 of 16 items, port-register skew included); own script: 69.2 ps at a clock gate's clock pin, 4 of 14,072 network pins over, all clock gate pins | `signoff_trim`, `scripts/clock_slew.tcl` |
-| clock insertion delay and skew | reported | `core_clk` registers 287.5 to 410.8 ps, skew 123.3 ps at SS (89.8 ps at TT, 72.8 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_trim` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.8 ps in `func` (a clock gate enable behind the sequencer's running copy); +842 ps in `shift` | `signoff_eco2` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in `func` and `shift` (+11.3 ps at TT, +19.7 ps at SS); the reset ports +41.1 ps in `shift` | `signoff_eco2` |
+| scan shift at 100 MHz | slack >= 0 | met | `signoff_eco2` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_eco2` |
+| slew and capacitance | Liberty limits | no pin over, worst slew 287.4 ps at SS against 320 ps | `signoff_eco2` |
+| clock pin slew | 60 ps at TT | 58.3 ps at register clock pins (`clocks`, 16 of 16 items); own script: every one of the clock network's pins within the limit at SS, TT and FF in both modes | `signoff_eco2`, `scripts/clock_slew.tcl` |
+| `core_clk` port-register skew | 50.9 ps | 36.2 ps at SS, 29.0 ps at TT, 25.4 ps at FF | `signoff_eco2` |
+| clock insertion delay and skew | reported | `core_clk` registers 287.5 to 411.2 ps, skew 123.7 ps at SS (90.2 ps at TT, 73.2 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_eco2` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_trim` |
-| standard-cell idle power | <= 15% of full load | 14.62% (2.603 of 17.811 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_trim` with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 32.48% (5.784 mW) | same run |
-| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_trim` |
-| SLVT share of cells | <= 35% | 0.45% | `scripts/vt_share.tcl` on the final layout of `signoff_trim` |
-| total power, sustained workload | reported | 28.5 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_trim`, TT |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV), estimate as above | `signoff_trim` |
-| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `signoff_trim` |
+| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_eco2` |
+| standard-cell idle power | <= 15% of full load | 14.69% (2.620 of 17.838 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_eco2` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 32.53% (5.803 mW) | same run |
+| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_eco2` |
+| SLVT share of cells | <= 35% | 0.53% | `scripts/vt_share.tcl` on the final layout of `signoff_eco2` |
+| total power, sustained workload | reported | 28.55 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_eco2`, TT |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% on VDD, estimate as above | `signoff_eco2` |
+| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `signoff_eco2` |
 | starting utilization | 54% | 54% at the floorplan; 61.7% final | floorplan, `scripts/clock_figures.tcl` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
-| size | about 50,000 placed cells | 107,486 placed cells (89,332 synthesized) at `LANES` = 3 | `signoff_trim` |
-| mutants | 85% of all, 70% in control logic | pass; 28 of 30 and 18 of 20 in CI on commit 3b0169d, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_trim`, CI |
-| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | CI on commit 3b0169d, `signoff_trim` |
-| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_trim` |
-| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `signoff_trim` |
-| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.12 ps (SS), 1.96 ps (TT), 1.79 ps (FF); LEF check passes | `make views` on `signoff_trim` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, `slack` and `electrical` open, `record` failed | `signoff_trim` |
+| size | about 50,000 placed cells | 107,682 placed cells (89,332 synthesized) at `LANES` = 3 | `signoff_eco2` |
+| mutants | 85% of all, 70% in control logic | 93.3% (28 of 30) and 90.0% (18 of 20), the same in CI on commit f88b81e, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_eco2`, CI |
+| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `signoff_eco2`, CI |
+| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_eco2` |
+| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `signoff_eco2` |
+| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.12 ps (SS), 1.96 ps (TT), 1.79 ps (FF); LEF check passes | `make views` on `signoff_eco2` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; the same with `--release` | `signoff_eco2` |
 
-The figures of run `signoff_copies` that this table replaced, and the hand-off views built from that
-layout, are in `runs/signoff_copies.rst`, `doc/power.rst`, `doc/integration.rst` and
-`doc/release_notes.rst`; those documents have not yet been rebuilt from `signoff_trim`.
+The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
+(`doc/release_notes.rst`) are built from the same run. Earlier runs and their figures are in `runs/`.
 
 ## Open items
 
-* Setup in `func` misses by 26.2 ps at SS on 5 endpoints, the enables of two clock gates and their
-  clones behind the sequencer's running copy, which drives its part of the issue word through buffers of
-  16 to 48 loads. This is the path that the independent reading listed as C2 (`doc/design_review.rst`).
-  The next-address decode that missed in `signoff_copies` is met since the sequencer reads the addresses
-  a step ahead.
-* Hold in `shift` misses by 9.5 ps at FF (5.5 ps at SS) on `ring_rst_n` into the core-side synchronizer of the ring
-  reset. The flow constraints repair the port hold of `core_rst_n` since commit a64ee73 (met now) but not
-  yet that of `ring_rst_n`.
-* 4 pins exceed the 320 ps slew limit by up to 13.7 ps, at two registers of the reciprocal square root.
-* Own clock slew script: 4 clock pins of clock gates exceed 60 ps at TT (69.2 ps), against 13 pins and
-  74.0 ps in `signoff_copies`.
-* `core_clk` skew is 123.3 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
-  57.0 ps in trials, but its tree above the gates took about 0.45 mW more, and the idle ratio stands at
-  14.62% against 15%, 0.069 mW under its limit. Gating each unit near the root is the proposed
-  structure (`runs/cts_span.rst`).
+* No sign-off check and no own check is open. The signed-off layout is not a rebuild of the landed
+  commit from a clean checkout (see Status); that rebuild, about five hours on 14 threads, is the next
+  run.
+* The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit. The clock tree above the coarse
+  gates takes 78% of idle power, so any change to the tree moves it (`doc/power.rst`, Idle power).
+* `core_clk` skew is 123.7 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
+  57.0 ps in trials, but its tree above the gates took about 0.45 mW more, beyond the idle margin.
+  Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
   port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
+* The ECO's second round replaces the tie cells that its first round placed, and reroutes their 26 nets
+  once more (`runs/signoff_eco2.rst`).
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
@@ -133,8 +125,8 @@ make ci THREADS=15
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
 it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
-synthesis and global placement. On a clean clone of commit 3b0169d with an empty HOME, `.ci/run` passed
-in 1,084 s, at low priority beside a layout run on 14 threads. Global placement lets `scan_en`'s loads go
+synthesis and global placement. On a clean clone of commit f88b81e with an empty HOME, `.ci/run` passed
+in 798 s, beside a partial sign-off run of the final layout. Global placement lets `scan_en`'s loads go
 while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
 netlist (`runs/signoff_trim.rst`).
 
@@ -152,7 +144,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
 | `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
 | `make route` | detailed routing in `build/flow/8_route.odb` |
-| `make eco` | extracted timing of the routed layout, and the ECO stage, in `build/flow/9_eco.odb` |
+| `make eco` | extracted timing of the routed layout and the ECO in two rounds, `build/flow/9_eco.odb` and `build/flow/9_2_eco.odb` |
 | `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
 | `make views` | hand-off views in `build/flow/views/` (GDS, LEF, late and early Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a stand-alone SDC for each mode), checked against the DEF and the flat timing |
 | `make views-bad-inputs` | the two view checks shown failing on planted faults |
