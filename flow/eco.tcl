@@ -192,6 +192,21 @@ proc split_clock_loads {splits} {
     return $nets
 }
 
+# Tie cells of a master that drive more than one input
+proc shared_ties {master} {
+    set shared 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getITermCount] > 2} {
+                incr shared
+            }
+        }
+    }
+    puts "eco: $shared $master cells drive more than one input"
+    return $shared
+}
+
 # Signal nets with two or more pins and no wire
 proc unwired_nets {} {
     set found {}
@@ -329,7 +344,9 @@ if {$failing && !$::env(ECO_REPAIR)} {
     # One tie cell drove 24 constant inputs across the die in run signoff_trim, 333.7 ps of slew at
     # SS; each constant input gets a tie cell of its own beside it. This and the clock drivers' copies
     # come before the estimate below: after it, the resizer stops on its parasitics (EST-0104).
+    # repair_tie_fanout rebuilds every tie of a kind, so a kind whose ties each drive one input is left.
     foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+        if {![shared_ties $cell]} continue
         set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
         repair_tie_fanout -separation 1 $library/$cell/$port
     }

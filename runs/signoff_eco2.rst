@@ -86,7 +86,10 @@ The second round repaired it on the extracted result.
 Each new session reads the flow constraints again, and their port budgets take the mean clock arrival
 of the layout as read. The second round therefore started from -6.3 ps of hold on 6 endpoints where the
 first ended at +0.8 ps. The second round also replaced the 26 tie cells by new ones, because
-``repair_tie_fanout`` rebuilds every tie, and rerouted their nets once more.
+``repair_tie_fanout`` rebuilds every tie, and rerouted their nets once more. Since then the ECO runs
+it only for a kind of tie with a cell that drives more than one input. On the routed database that test
+finds one ``TIELOx1`` and one ``TIEHIx1`` cell, and on the first round's database none; it has not yet
+run inside an ECO.
 
 Final layout
 ------------

@@ -72,8 +72,10 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
   Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
   port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
-* The ECO's second round replaces the tie cells that its first round placed, and reroutes their 26 nets
-  once more (`runs/signoff_eco2.rst`).
+* In run `signoff_eco2` the ECO's second round replaced the tie cells that its first round placed, and
+  rerouted their 26 nets once more (`runs/signoff_eco2.rst`). The ECO now leaves a kind of tie alone when
+  each of its cells drives one input. That test was run on the routed and first-round databases of
+  `signoff_eco2` (two shared ties, then none), not yet inside an ECO run.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
