@@ -40,3 +40,6 @@ signoff_eco2_nocopy_2,ECO second round without clock driver copies (variant),3,,
 signoff_eco2_eco1,ECO first round on signoff_trim's routed layout,3,107646,,62,-10.2,-10.2,0.8,0,0,signoff_eco2.rst
 signoff_eco2_eco2,ECO second round,3,107682,,62,9.8,0.0,3.5,0,0,signoff_eco2.rst
 signoff_eco2,final layout with sign-off,3,107682,15549.8,62,9.8,0.0,5.7,0,0,signoff_eco2.rst
+clean_rebuild_place,placement with setup repair (clean checkout of c36180e),3,95087,14357.8,58,3.0,0.0,-29.7,,,clean_rebuild.rst
+clean_rebuild_cts,clock tree with setup and hold repair,3,,,61,-130.9,-1346.1,0.8,,,clean_rebuild.rst
+clean_rebuild_grt,global route after repair,3,106863,,62,-178.8,-276.3,2.7,0,,clean_rebuild.rst

@@ -63,8 +63,10 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 ## Open items
 
 * No sign-off check and no own check is open. The signed-off layout is not a rebuild of the landed
-  commit from a clean checkout (see Status); that rebuild, about five hours on 14 threads, is the next
-  run.
+  commit from a clean checkout (see Status). A clean rebuild of commit c36180e had reached detailed
+  routing when this was written, with setup at -178.8 ps on 10 endpoints after global routing's repair,
+  three times what the ECO recovered on `signoff_trim` (`runs/clean_rebuild.rst`). Whether it signs off
+  is not known.
 * The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit. The clock tree above the coarse
   gates takes 78% of idle power, so any change to the tree moves it (`doc/power.rst`, Idle power).
 * `core_clk` skew is 123.7 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
