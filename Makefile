@@ -264,7 +264,7 @@ $(B)/hash/global_route: FORCE
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
-	$(call fingerprint,flow/setup.tcl flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
+	$(call fingerprint,flow/setup.tcl flow/eco.sh flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
 	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
 
@@ -280,12 +280,12 @@ $(B)/8_route.odb: $(B)/8_1_grt.odb $(B)/hash/detail_route
 # Two rounds: the second repairs what the first one's estimate missed, on its extracted result
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/hash/eco
 	@echo "ECO on the routed layout, first round"
-	ECO_INPUT=8_route ECO_OUTPUT=9_eco THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_eco.log 2>&1 || { tail -20 $(B)/logs/9_eco.log; exit 1; }
+	flow/eco.sh 8_route 9_eco $(ROUTE_THREADS) $(B)/logs/9_eco.log
 	@cat $(B)/reports/9_eco.txt
 
 $(B)/9_2_eco.odb: $(B)/9_eco.odb $(B)/hash/eco
 	@echo "ECO on the routed layout, second round"
-	ECO_INPUT=9_eco ECO_OUTPUT=9_2_eco THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(B)/logs/9_2_eco.log 2>&1 || { tail -20 $(B)/logs/9_2_eco.log; exit 1; }
+	flow/eco.sh 9_eco 9_2_eco $(ROUTE_THREADS) $(B)/logs/9_2_eco.log
 	@cat $(B)/reports/9_2_eco.txt
 
 $(B)/10_final.odb: $(B)/9_2_eco.odb $(B)/hash/final

@@ -1,5 +1,6 @@
 # ECO on the routed layout: repair what the extracted timing still misses
-# One round reads ECO_INPUT and writes ECO_OUTPUT (checkpoint names without .odb). A second round
+# One round reads ECO_INPUT and writes ECO_OUTPUT (checkpoint names without .odb), and unroutes the
+# nets at the pins in ECO_UNROUTE_PINS besides those that it changes (flow/eco.sh). A second round
 # starts from the first one's extracted result, since the repair judges the nets that it changes by
 # an estimate: in the first round on run signoff_trim's layout the estimate read +10.1 ps of setup
 # and extraction -10.3 ps, on one clock gate enable.
@@ -494,6 +495,18 @@ if {$failing && !$::env(ECO_REPAIR)} {
         if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
             dict set touched $name 1
         }
+    }
+
+    # Unroute the nets at pins that stopped the router in an earlier attempt of this round
+    foreach pin $::env(ECO_UNROUTE_PINS) {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            error "pin $pin to unroute is not in the design"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "eco: net [$net getName] at $pin unrouted for the router"
+        dict set touched [$net getName] 1
     }
     set touched_clocks [lmap name [dict keys $touched] {
         expr {[dict exists $clock_nets $name] && ![dict exists $split_nets $name] ? $name : [continue]}
