@@ -2,17 +2,17 @@
 # ECO round with router retries
 # Usage: flow/eco.sh INPUT OUTPUT THREADS LOG
 #
-# The router can stop on a kept wire at a pin whose access point moved, since the ECO's new cells
-# change the pin access of unchanged cells too. In run clean_rebuild it stopped with DRT-1231 on a
-# scan flop's SE pin, and the same database routed to the end with that pin's net unrouted. Each
-# such stop reruns the round with the named pin's net unrouted as well.
+# The router can stop with DRT-1231 when it takes up a kept wire at a pin, although the pin's
+# preferred access point is the one that the full routing used. In run clean_rebuild it stopped so on
+# a scan flop's SE pin, and with that net unrouted it routed past it and stopped later on another
+# flop's SI pin. Each such stop reruns the round with the named pin's net unrouted as well.
 set -o pipefail
 input=$1
 output=$2
 threads=$3
 log=$4
 pins=""
-for attempt in 1 2 3 4 5; do
+for attempt in 1 2 3 4 5 6 7 8; do
     echo "eco: ${output} attempt ${attempt}${pins:+, unrouting the nets at${pins}}"
     if ECO_INPUT=$input ECO_OUTPUT=$output ECO_UNROUTE_PINS="$pins" THREADS=$threads \
         openroad -no_init -no_splash -threads "$threads" -exit flow/eco.tcl > "$log" 2>&1; then
