@@ -498,7 +498,8 @@ if {$failing && !$::env(ECO_REPAIR)} {
     }
 
     # Unroute the nets at pins that stopped the router in an earlier attempt of this round
-    foreach pin $::env(ECO_UNROUTE_PINS) {
+    # The names keep the backslashes before their brackets, so the list is split on spaces.
+    foreach pin [split [string trim $::env(ECO_UNROUTE_PINS)]] {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
