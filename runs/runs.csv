@@ -42,4 +42,8 @@ signoff_eco2_eco2,ECO second round,3,107682,,62,9.8,0.0,3.5,0,0,signoff_eco2.rst
 signoff_eco2,final layout with sign-off,3,107682,15549.8,62,9.8,0.0,5.7,0,0,signoff_eco2.rst
 clean_rebuild_place,placement with setup repair (clean checkout of c36180e),3,95087,14357.8,58,3.0,0.0,-29.7,,,clean_rebuild.rst
 clean_rebuild_cts,clock tree with setup and hold repair,3,,,61,-130.9,-1346.1,0.8,,,clean_rebuild.rst
-clean_rebuild_grt,global route after repair,3,106863,,62,-178.8,-276.3,2.7,0,,clean_rebuild.rst
+clean_rebuild_grt,global route after repair (estimate of one net from stale guides),3,106863,,62,-178.8,-276.3,2.7,0,,clean_rebuild.rst
+clean_rebuild_route,detailed route extracted,3,,,62,-61.7,-735.9,-5.3,0,0,clean_rebuild.rst
+clean_rebuild_eco,ECO first round (three attempts),3,,,62,8.4,0.0,4.3,0,0,clean_rebuild.rst
+clean_rebuild_eco2,ECO second round,3,107059,,62,11.7,0.0,4.3,0,0,clean_rebuild.rst
+clean_rebuild,final layout with sign-off (SIGNOFF FAIL: clocks port skew and record),3,107059,15497.4,62,11.7,0.0,4.1,0,0,clean_rebuild.rst

@@ -17,13 +17,20 @@ unit's registers in a colour of its own.
 
 **Status: signed off on run `signoff_eco2`.** `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS`
 with 29 checks passed on its final layout, and so did the run with the release bars (`--release`). Every
-own check passes on the same layout, and `signoff/pending` is empty. Every figure below comes from that
+own check passes on the same layout, and `signoff/pending` was empty for that run. Every figure below comes from that
 run unless its row names another source. The layout is the routed database of run `signoff_trim`
 (synthesis from commit f4f6929, global placement from commit ec9960f, clock tree and routing from
 commit 97ba030) repaired by the two-round ECO of commit f88b81e, and sign-off ran with the sign-off
 inputs of commit b2b5fcf. It is not a rebuild from a clean checkout. Global placement has changed since
 that layout was placed (commit 3b0169d lets `scan_en`'s loads go while it places), so `make signoff`
-from a clean checkout of the landed commit places anew, and such a run has not yet been made.
+from a clean checkout of the landed commit places anew.
+
+**The landed flow rebuilt from a clean checkout is not signed off.** Run `clean_rebuild`
+(`runs/clean_rebuild.rst`, flow of commit baff051) ended `SIGNOFF FAIL` with 27 checks passed. One port
+register, the last flop of scan chain 15, is 53.3 ps from the port registers' mean clock arrival against
+50.9 ps (`clocks`), and the `record` check finds 1,778 endpoints under exceptions where
+`runs/signoff.csv`, recorded from `signoff_eco2`, holds 1,789. Both stand in `signoff/pending`. Setup
+(+11.7 ps), hold (+4.1 ps) and every other sign-off check pass on that layout.
 
 ## Targets and measured results
 
@@ -35,7 +42,7 @@ from a clean checkout of the landed commit places anew, and such a run has not y
 | `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_eco2` |
 | slew and capacitance | Liberty limits | no pin over, worst slew 287.4 ps at SS against 320 ps | `signoff_eco2` |
 | clock pin slew | 60 ps at TT | 58.3 ps at register clock pins (`clocks`, 16 of 16 items); own script: every one of the clock network's pins within the limit at SS, TT and FF in both modes | `signoff_eco2`, `scripts/clock_slew.tcl` |
-| `core_clk` port-register skew | 50.9 ps | 36.2 ps at SS, 29.0 ps at TT, 25.4 ps at FF | `signoff_eco2` |
+| `core_clk` port-register skew | 50.9 ps | 36.2 ps at SS, 29.0 ps at TT, 25.4 ps at FF; 53.3 ps at SS in the clean rebuild, at one scan chain end | `signoff_eco2`, `clean_rebuild` |
 | clock insertion delay and skew | reported | `core_clk` registers 287.5 to 411.2 ps, skew 123.7 ps at SS (90.2 ps at TT, 73.2 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_eco2` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
@@ -62,11 +69,17 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 
 ## Open items
 
-* No sign-off check and no own check is open. The signed-off layout is not a rebuild of the landed
-  commit from a clean checkout (see Status). A clean rebuild of commit c36180e had reached detailed
-  routing when this was written, with setup at -178.8 ps on 10 endpoints after global routing's repair,
-  three times what the ECO recovered on `signoff_trim` (`runs/clean_rebuild.rst`). Whether it signs off
-  is not known.
+* The clean rebuild of the landed flow misses port-register skew at one scan chain end by 2.4 ps, and
+  its exception count differs from the record (see Status). The stitch ends chains by location and no
+  stage holds a chain's last flop near the port registers' clock arrival, so the fix belongs in the
+  stitch or the ECO. The record is renewed once a clean rebuild signs off.
+* The ECO's detailed routing can stop with DRT-1231 on an unchanged flop's pin whose net kept its wire,
+  although the pin's preferred access point is the one that the full routing used. `flow/eco.sh` reruns
+  the round with that net unrouted, which took three attempts in the first round of `clean_rebuild`. The
+  cause inside the router was not found.
+* After global routing's repair, the estimate read one two-pin net from 490 stale guides (158.5 fF,
+  -178.8 ps), where extraction after detailed routing gave 5.9 fF (`runs/clean_rebuild.rst`). Repair
+  at that stage can act on such a figure.
 * The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit. The clock tree above the coarse
   gates takes 78% of idle power, so any change to the tree moves it (`doc/power.rst`, Idle power).
 * `core_clk` skew is 123.7 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
@@ -75,9 +88,9 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
   port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
 * In run `signoff_eco2` the ECO's second round replaced the tie cells that its first round placed, and
-  rerouted their 26 nets once more (`runs/signoff_eco2.rst`). The ECO now leaves a kind of tie alone when
-  each of its cells drives one input. That test was run on the routed and first-round databases of
-  `signoff_eco2` (two shared ties, then none), not yet inside an ECO run.
+  rerouted their 26 nets once more. The ECO now leaves a kind of tie alone when each of its cells drives
+  one input. In `clean_rebuild` the first round split one shared `TIELOx1` and one shared `TIEHIx1`, and
+  the second round found none to split.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
@@ -148,7 +161,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
 | `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
 | `make route` | detailed routing in `build/flow/8_route.odb` |
-| `make eco` | extracted timing of the routed layout and the ECO in two rounds, `build/flow/9_eco.odb` and `build/flow/9_2_eco.odb` |
+| `make eco` | extracted timing of the routed layout and the ECO in two rounds, `build/flow/9_eco.odb` and `build/flow/9_2_eco.odb`; a round whose router stops on a kept wire (DRT-1231) reruns with that pin's net unrouted (`flow/eco.sh`) |
 | `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
 | `make views` | hand-off views in `build/flow/views/` (GDS, LEF, late and early Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a stand-alone SDC for each mode), checked against the DEF and the flat timing |
 | `make views-bad-inputs` | the two view checks shown failing on planted faults |
