@@ -5,8 +5,10 @@ Run ``clean_rebuild`` builds the landed flow from a clean checkout with ``make s
 ROUTE_THREADS=14``, to show whether it reaches the result of run ``signoff_eco2`` without
 ``signoff_trim``'s stages. The checkout was commit c36180e when it started at 13:25. Each later commit
 was pulled into the same clone and ``make signoff`` was started again, so the stages whose inputs kept
-their content were not rerun: synthesis to detailed routing are those of c36180e, whose flow scripts
-for them are unchanged since, and the ECO and the stages after it rerun on commit baff051.
+their content were not rerun. Synthesis to global routing ran on c36180e, detailed routing (stopped
+by the end of an earlier session) ran again on commit 18d887e with the same inputs, and the ECO and the
+stages after it ran on commit baff051. The scripts and settings of the stages to detailed routing are
+the same in all three commits.
 
 Stages to detailed routing
 --------------------------
