@@ -122,3 +122,16 @@ placed cells                              107,682                  107,059
 wire length                               887,203 um               876,966 um
 verdict                                   ``SIGNOFF PASS``, 29     ``SIGNOFF FAIL``, 27 passed
 ========================================= ======================== =========================================
+
+The own checks, run by the same ``make signoff`` after the verdict, all passed: four-state, gated flops
+(99.21%), SLVT share (0.19%), power ratios (idle 14.37% with 2.533 of 17.628 mW, quarter rate 32.31%),
+clock slew (59.5 ps at TT, every clock-network pin within its limit at SS, TT and FF in both modes),
+clock figures (``core_clk`` skew 128.4 ps at SS, 94.0 ps at TT, 76.3 ps at FF, insertion up to
+415.7 ps at SS; ``ring_clk`` 17.4 ps at SS) and scan shift through all 16 chains.
+
+What this run does not show
+---------------------------
+
+The layout is not signed off, and no ``--release`` run was made on it. The power report, the
+integration notes and the release notes describe the layout of ``signoff_eco2`` and were not rebuilt
+from this one. The fix for the chain end's clock arrival has not been written or run.

@@ -30,7 +30,8 @@ from a clean checkout of the landed commit places anew.
 register, the last flop of scan chain 15, is 53.3 ps from the port registers' mean clock arrival against
 50.9 ps (`clocks`), and the `record` check finds 1,778 endpoints under exceptions where
 `runs/signoff.csv`, recorded from `signoff_eco2`, holds 1,789. Both stand in `signoff/pending`. Setup
-(+11.7 ps), hold (+4.1 ps) and every other sign-off check pass on that layout.
+(+11.7 ps), hold (+4.1 ps) and every other sign-off check pass on that layout, and so does every own
+check (idle ratio 14.37%, quarter rate 32.31%).
 
 ## Targets and measured results
 
@@ -80,7 +81,7 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 * After global routing's repair, the estimate read one two-pin net from 490 stale guides (158.5 fF,
   -178.8 ps), where extraction after detailed routing gave 5.9 fF (`runs/clean_rebuild.rst`). Repair
   at that stage can act on such a figure.
-* The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit. The clock tree above the coarse
+* The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit (14.37% in `clean_rebuild`). The clock tree above the coarse
   gates takes 78% of idle power, so any change to the tree moves it (`doc/power.rst`, Idle power).
 * `core_clk` skew is 123.7 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
   57.0 ps in trials, but its tree above the gates took about 0.45 mW more, beyond the idle margin.
