@@ -60,7 +60,9 @@ What stays open
 No sign-off check and no own check is open. These points remain:
 
 - The layout is not a rebuild from a clean checkout. Global placement has changed since it was placed
-  (commit 3b0169d), so ``make signoff`` from a clean checkout of the landed commit places anew, and that
-  run has not been made.
+  (commit 3b0169d), so ``make signoff`` from a clean checkout places anew. Such a run of the later flow
+  (Huambo-RBF runs, Clean rebuild of the landed flow) ended ``SIGNOFF FAIL``: one scan chain's last flop
+  is 53.3 ps from the port registers' mean clock arrival against 50.9 ps, and its count of endpoints
+  under exceptions differs from this release's record. Every other check and every own check passed.
 - The idle ratio leaves 0.056 mW under its 15% limit, and ``core_clk`` skew is 123.7 ps at SS.
 - The SRAM models have no power of their own, so total power and IR drop are estimates.
