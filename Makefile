@@ -342,11 +342,12 @@ views-bad-inputs: $(VIEWS)/done
 	VIEW_BUILD=$(B) scripts/tests/run_bad_inputs.sh check_lef check_liberty
 
 # Sign-off: every check of the sign-off command in both modes, then the own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves its figures.
 .PHONY: signoff own-checks
 signoff: views
 	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) > build/signoff/huambo_rbf.log 2>&1 || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/huambo_rbf.log 2>&1 || status=1; \
 	grep -vE "^ +(PASS|ok)" build/signoff/huambo_rbf.log | tail -80; \
 	scripts/own_checks.sh $(B) || status=1; \
 	exit $$status

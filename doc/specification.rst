@@ -319,6 +319,13 @@ Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted output
 every stage). Sixteen chains, balanced to within one flip-flop, are stitched by location after global
 placement, the ``ring_clk`` flops first, so that every chain ends on a ``core_clk`` flop. A chain passes
 from one clock domain to the other only through a lockup latch
-(``DLLx1_ASAP7_75t_*``), and no chain ends on the first stage of a synchronizer. Every clock gate's test
+(``DLLx1_ASAP7_75t_*``). Each chain ends on a register that feeds a data output (the output stage's
+``eig_*`` registers or ``snap_ready``), and each chain that starts on ``core_clk`` starts on a register
+that a data input feeds; the stitch takes the one nearest the chain's last or first flop. Such a
+register is timed against its port anyway, so the scan ports add no register to the set of port
+registers whose mean clock arrival the port budgets count from, and no chain ends on the first stage of
+a synchronizer. Chains cut by location alone ended wherever the tree put their last flop, and one drove
+``scan_out[15]`` with a clock 53.3 ps from the port registers' mean, over the 50.9 ps limit (run
+``clean_rebuild``). Every clock gate's test
 enable is ``scan_en``. The flow's constraints leave ``scan_en`` and ``scan_mode`` free so that shift paths
 get hold repair, and only the sign-off modes fix them by case analysis.

@@ -68,6 +68,53 @@ foreach inst [$block getInsts] {
 }
 puts "stitch: [llength $flops] scan flops"
 
+# Find the registers on functional port paths
+# Each chain starts on a register that a data input feeds and ends on one that feeds a data output.
+# Such a register is timed against its port anyway, so the scan ports add no register to the set
+# whose clock arrival the port budgets count from. Chains that started and ended wherever the
+# serpentine cut them put their end flops anywhere on the tree, and one drove scan_out[15] with a
+# clock 53.3 ps from the port registers' mean (run clean_rebuild). The scan, reset and clock ports
+# are left out: they are the chains' own ports or feed synchronizers.
+proc data_ports {direction} {
+    set found {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ne $direction} continue
+        if {[string match scan_* $name] || [string match *rst_n $name] || $name in {core_clk ring_clk}} continue
+        lappend found $port
+    }
+    if {![llength $found]} {
+        error "no $direction data ports"
+    }
+    return $found
+}
+proc port_registers {pins} {
+    global flop_by_name
+    set found {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        if {![dict exists $flop_by_name $name] || [string match *first_stage* $name]} continue
+        set member [dict get $flop_by_name $name]
+        if {[lindex $member 1] eq "core_clk"} {
+            dict set found $name $member
+        }
+    }
+    return [dict values $found]
+}
+set flop_by_name {}
+foreach member $flops {
+    dict set flop_by_name [[lindex $member 0] getName] $member
+}
+set tail_pool [port_registers [get_fanin -to [data_ports output] -flat -startpoints_only]]
+set head_pool [port_registers [get_fanout -from [data_ports input] -flat -endpoints_only]]
+set head_pool [lmap member $head_pool {expr {[lsearch -exact $tail_pool $member] < 0 ? $member : [continue]}}]
+puts "stitch: [llength $head_pool] input port registers, [llength $tail_pool] output port registers on core_clk"
+if {[llength $tail_pool] < $chain_count || [llength $head_pool] < $chain_count} {
+    error "too few port registers to start and end $chain_count chains"
+}
+
 # Order each domain in a serpentine of horizontal bands
 # The ring flops come ahead of the core flops, so that at most one chain passes between the domains
 # and every chain ends on a core_clk flop.
@@ -94,41 +141,84 @@ foreach domain {ring_clk core_clk} {
     lappend order {*}[serpentine $members]
 }
 
-# Cut the order into balanced chains
+# Cut an order into balanced chains, with room for each chain's end registers
+# A chain that starts in the ring_clk domain keeps its first ring flop at its head, so that it
+# passes between the domains once; every other chain gets a head register.
+proc cut_chains {order total} {
+    global chain_count
+    set chains {}
+    set start 0
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set length [expr {$total / $chain_count + ($index < $total % $chain_count)}]
+        set body [expr {$length - 1 - ([lindex $order $start 1] ne "ring_clk")}]
+        lappend chains [lrange $order $start [expr {$start + $body - 1}]]
+        incr start $body
+    }
+    if {$start != [llength $order]} {
+        error "the chains hold $start of [llength $order] flops"
+    }
+    return $chains
+}
+
+# Nearest register of a pool to a flop, taken out of the pool
+proc take_nearest {pool_name member} {
+    upvar $pool_name pool
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach candidate $pool {
+        set distance [expr {abs([lindex $candidate 2] - [lindex $member 2]) + abs([lindex $candidate 3] - [lindex $member 3])}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set found [lindex $pool $best]
+    set pool [lreplace $pool $best $best]
+    return $found
+}
+
+# Choose each chain's end registers, then cut the rest of the order around them
+# Each core_clk chain starts on the input port register nearest its first flop and ends on the
+# output port register nearest its last one, as the chains fall when cut from the whole order. The
+# chosen registers then leave the order, and the rest is cut again into bodies between them.
 set total [llength $order]
-set chains {}
+set heads {}
+set tails {}
+set first_cut {}
 set start 0
 for {set index 0} {$index < $chain_count} {incr index} {
     set length [expr {$total / $chain_count + ($index < $total % $chain_count)}]
-    lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+    lappend first_cut [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 }
-
-# Keep synchronizer first stages off the chain ends
-# The last flop is swapped with the nearest earlier one of its domain that is no first stage.
-set swapped 0
-for {set index 0} {$index < $chain_count} {incr index} {
-    set chain [lindex $chains $index]
-    set last [expr {[llength $chain] - 1}]
-    set tail [lindex $chain $last]
-    if {![string match *first_stage* [[lindex $tail 0] getName]]} {
-        continue
+foreach chain $first_cut {
+    if {[lindex $chain 0 1] eq "ring_clk"} {
+        lappend heads {}
+    } else {
+        lappend heads [take_nearest head_pool [lindex $chain 0]]
     }
-    for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
-        set member [lindex $chain $position]
-        if {[lindex $member 1] eq [lindex $tail 1] && ![string match *first_stage* [[lindex $member 0] getName]]} {
-            lset chain $last $member
-            lset chain $position $tail
-            incr swapped
-            break
-        }
-    }
-    if {$position < 0} {
-        error "chain $index ends on [[lindex $tail 0] getName] and has no flop to swap it with"
-    }
-    lset chains $index $chain
+    lappend tails [take_nearest tail_pool [lindex $chain end]]
 }
-puts "stitch: $swapped first stages moved off a chain end"
+set chosen {}
+foreach member [concat $heads $tails] {
+    if {[llength $member]} {
+        dict set chosen [lindex $member 0] 1
+    }
+}
+set rest [lmap member $order {expr {[dict exists $chosen [lindex $member 0]] ? [continue] : $member}}]
+set chains {}
+foreach body [cut_chains $rest $total] head $heads tail $tails {
+    if {[llength $head]} {
+        set body [linsert $body 0 $head]
+    }
+    lappend chains [concat $body [list $tail]]
+}
+if {[llength [concat {*}$chains]] != $total} {
+    error "the chains hold [llength [concat {*}$chains]] of $total flops"
+}
+puts "stitch: [llength [lsearch -all -not -exact $heads {}]] chains start on an input port register, [llength $tails] end on an output port register"
 
 # Net on an output pin, made when the pin is open
 proc output_net {term name} {
