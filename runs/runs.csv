@@ -47,3 +47,7 @@ clean_rebuild_route,detailed route extracted,3,,,62,-61.7,-735.9,-5.3,0,0,clean_
 clean_rebuild_eco,ECO first round (three attempts),3,,,62,8.4,0.0,4.3,0,0,clean_rebuild.rst
 clean_rebuild_eco2,ECO second round,3,107059,,62,11.7,0.0,4.3,0,0,clean_rebuild.rst
 clean_rebuild,final layout with sign-off (SIGNOFF FAIL: clocks port skew and record),3,107059,15497.4,62,11.7,0.0,4.1,0,0,clean_rebuild.rst
+clean_chain_ends_grt,global route after repair,3,106718,,62,-18.4,-35.9,3.3,0,,clean_chain_ends.rst
+clean_chain_ends_route,detailed route extracted,3,,,62,-56.7,-502.6,-2.0,0,0,clean_chain_ends.rst
+clean_chain_ends_eco,ECO first round,3,,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rst
+clean_chain_ends_eco2,ECO second round,3,106855,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rst
