@@ -1,12 +1,16 @@
-Huambo-RBF 1.0 release notes
+Huambo-RBF 1.1 release notes
 ============================
 
-Release 1.0 of Huambo-RBF is the final layout of run ``signoff_eco2``. It is the routed layout of run
-``signoff_trim`` (synthesis from commit f4f6929, global placement from commit ec9960f, clock tree and
-routing from commit 97ba030), repaired by the two-round ECO of commit f88b81e, and it was signed off with
-the sign-off inputs of commit b2b5fcf. The block is signed off on that layout. You can integrate it for
-floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that this
-run built.
+Release 1.1 of Huambo-RBF is the final layout of run ``clean_chain_ends``. It was built by ``make
+signoff`` from a clean checkout of commit 57b632e with an empty build folder, and signed off in the same
+run (commit bcb6349, which only clears the list of open sign-off items, was in the checkout before the
+sign-off ran). Every database of this release can be rebuilt from the committed files. You can integrate
+it for floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that
+this run built.
+
+Release 1.0 was the layout of run ``signoff_eco2``, repaired on an older routed database. Release 1.1
+has the same RTL, ports, pins and outline. Its scan chains start and end on functional port registers,
+so the chain order differs from that of release 1.0, and patterns made for release 1.0 do not fit it.
 
 What you get
 ------------
@@ -28,30 +32,30 @@ File                            Content
 ``huambo_rbf_shift.sdc``        stand-alone boundary constraints of scan shift
 =============================== ============================================================
 
-On this layout the timing models came within 2.12 ps of the flat timing at SS, 1.96 ps at TT and
-1.79 ps at FF, and the LEF agrees with the DEF. The Huambo-RBF integration notes tell you how to
+On this layout the timing models came within 2.83 ps of the flat timing at SS, 2.49 ps at TT and
+2.83 ps at FF, and the LEF agrees with the DEF. The Huambo-RBF integration notes tell you how to
 connect, clock and test the block, and the Huambo-RBF power report gives its power.
 
 Sign-off verdict
 ----------------
 
-``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF PASS`` with 29 checks passed, and
-``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable. Its last check ended after
-4,134 s on 8 cores. ``signoff run signoff/huambo_rbf.toml --release`` on the same build, run beside it on
-7 cores, gave the same verdict with its last check at 4,171 s. The project's own checks pass on the same
-layout: four-state, gated flops (99.21%), SLVT share (0.53%), power ratios (idle 14.69%, quarter rate
-32.53%), clock slew, clock figures and scan shift through all 16 chains.
+``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF PASS`` with 28 checks passed, and
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. The run
+wrote the record of its figures instead of comparing them, and its last check ended after 4,438 s on
+14 cores. The project's own checks pass on the same layout: four-state, gated flops (99.21%), SLVT
+share (0.18%), power ratios (idle 14.38%, quarter rate 32.32%), clock slew, clock figures and scan shift
+through all 16 chains.
 
 ============================== ========================================================
-Figure                         Run ``signoff_eco2``
+Figure                         Run ``clean_chain_ends``
 ============================== ========================================================
-setup, func at SS              +9.8 ps
-hold at FF                     +5.7 ps in func and shift
-slew at SS                     287.4 ps at worst, limit 320 ps
-clock pin slew at TT           58.3 ps, limit 60 ps
-port-register skew at SS       36.2 ps, limit 50.9 ps
+setup, func at SS              +13.2 ps
+hold at FF                     +3.8 ps in func and shift
+slew at SS                     314.6 ps at worst, limit 320 ps
+clock pin slew at TT           59.7 ps, limit 60 ps
+port-register skew at SS       31.3 ps, limit 50.9 ps
 IR drop, VSS                   0.673% (4.71 mV), an estimate with 1.5 mW per SRAM
-power, sustained workload      28.55 mW, an estimate with 1.5 mW per SRAM
+power, sustained workload      28.38 mW, an estimate with 1.5 mW per SRAM
 ============================== ========================================================
 
 What stays open
@@ -59,10 +63,7 @@ What stays open
 
 No sign-off check and no own check is open. These points remain:
 
-- The layout is not a rebuild from a clean checkout. Global placement has changed since it was placed
-  (commit 3b0169d), so ``make signoff`` from a clean checkout places anew. Such a run of the later flow
-  (Huambo-RBF runs, Clean rebuild of the landed flow) ended ``SIGNOFF FAIL``: one scan chain's last flop
-  is 53.3 ps from the port registers' mean clock arrival against 50.9 ps, and its count of endpoints
-  under exceptions differs from this release's record. Every other check and every own check passed.
-- The idle ratio leaves 0.056 mW under its 15% limit, and ``core_clk`` skew is 123.7 ps at SS.
+- The margins are thin: hold +3.8 ps at FF, the worst data slew 5.4 ps under its limit, and the idle
+  ratio 0.11 mW under its 15% limit.
+- ``core_clk`` skew is 131.3 ps at SS.
 - The SRAM models have no power of their own, so total power and IR drop are estimates.

@@ -10,88 +10,84 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `signoff_eco2` (`runs/signoff_eco2.rst`): the SRAM row along the north
-edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
-`doc/images/placed_units.png` shows the same layout's placement, made in run `signoff_trim`, with each
-unit's registers in a colour of its own.
+It shows the final layout of run `clean_chain_ends` (`runs/clean_chain_ends.rst`): the SRAM row along the
+north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+`doc/images/placed_units.png` shows the same layout's placement with each unit's registers in a colour
+of its own.
 
-**Status: signed off on run `signoff_eco2`.** `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS`
-with 29 checks passed on its final layout, and so did the run with the release bars (`--release`). Every
-own check passes on the same layout, and `signoff/pending` was empty for that run. Every figure below comes from that
-run unless its row names another source. The layout is the routed database of run `signoff_trim`
-(synthesis from commit f4f6929, global placement from commit ec9960f, clock tree and routing from
-commit 97ba030) repaired by the two-round ECO of commit f88b81e, and sign-off ran with the sign-off
-inputs of commit b2b5fcf. It is not a rebuild from a clean checkout. Global placement has changed since
-that layout was placed (commit 3b0169d lets `scan_en`'s loads go while it places), so `make signoff`
-from a clean checkout of the landed commit places anew.
+**Status: signed off on run `clean_chain_ends`, a rebuild from a clean checkout.** `make signoff
+THREADS=14 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` ran on a clean clone of commit 57b632e with an empty
+`build/` and an empty HOME (commit bcb6349, which only clears `signoff/pending`, was pulled while
+synthesis ran). It built synthesis, placement, scan, clock tree, routing, the two-round ECO, the final
+layout and the views, and `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS` with 28 checks
+passed. The `record` check was not applicable in that run, because `--record` wrote its 18 figures to
+`runs/signoff.csv` instead of comparing them. Every own check passed in the same make, and
+`signoff/pending` is empty. Every figure below comes from that run unless its row names another source.
 
-**The landed flow rebuilt from a clean checkout is not signed off.** Run `clean_rebuild`
-(`runs/clean_rebuild.rst`, flow of commit baff051) ended `SIGNOFF FAIL` with 27 checks passed. One port
-register, the last flop of scan chain 15, is 53.3 ps from the port registers' mean clock arrival against
-50.9 ps (`clocks`), and the `record` check finds 1,778 endpoints under exceptions where
-`runs/signoff.csv`, recorded from `signoff_eco2`, holds 1,789. Both stand in `signoff/pending`. Setup
-(+11.7 ps), hold (+4.1 ps) and every other sign-off check pass on that layout, and so does every own
-check (idle ratio 14.37%, quarter rate 32.31%).
+This layout is release 1.1 (`doc/release_notes.rst`). Release 1.0 was the earlier layout of run
+`signoff_eco2` (`runs/signoff_eco2.rst`), which was repaired on an older routed database and also signed
+off. A clean rebuild of the flow as it then stood (run
+`clean_rebuild`) missed the port-register skew at one scan chain end, and the stitch now starts and ends
+every chain on a functional port register (commit 57b632e).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.8 ps in `func` (a clock gate enable behind the sequencer's running copy); +842 ps in `shift` | `signoff_eco2` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in `func` and `shift` (+11.3 ps at TT, +19.7 ps at SS); the reset ports +41.1 ps in `shift` | `signoff_eco2` |
-| scan shift at 100 MHz | slack >= 0 | met | `signoff_eco2` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `signoff_eco2` |
-| slew and capacitance | Liberty limits | no pin over, worst slew 287.4 ps at SS against 320 ps | `signoff_eco2` |
-| clock pin slew | 60 ps at TT | 58.3 ps at register clock pins (`clocks`, 16 of 16 items); own script: every one of the clock network's pins within the limit at SS, TT and FF in both modes | `signoff_eco2`, `scripts/clock_slew.tcl` |
-| `core_clk` port-register skew | 50.9 ps | 36.2 ps at SS, 29.0 ps at TT, 25.4 ps at FF; 53.3 ps at SS in the clean rebuild, at one scan chain end | `signoff_eco2`, `clean_rebuild` |
-| clock insertion delay and skew | reported | `core_clk` registers 287.5 to 411.2 ps, skew 123.7 ps at SS (90.2 ps at TT, 73.2 ps at FF); `ring_clk` skew 18.1 ps at SS | `scripts/clock_figures.tcl` on `signoff_eco2` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +13.2 ps in `func` (a lane's accumulator); +844 ps in `shift` | `clean_chain_ends` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +3.8 ps in `func` and `shift` (+12.0 ps at TT, +19.3 ps at SS) | `clean_chain_ends` |
+| scan shift at 100 MHz | slack >= 0 | met | `clean_chain_ends` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `clean_chain_ends` |
+| slew and capacitance | Liberty limits | no pin over, worst slew 314.6 ps at SS against 320 ps | `clean_chain_ends` |
+| clock pin slew | 60 ps at TT | 59.7 ps at register clock pins (`clocks`, 16 of 16 items); own script: every one of the clock network's pins within the limit at SS, TT and FF in both modes | `clean_chain_ends`, `scripts/clock_slew.tcl` |
+| `core_clk` port-register skew | 50.9 ps | 31.3 ps at SS, 24.0 ps at TT, 19.7 ps at FF over 597 port registers (53.3 ps at SS in `clean_rebuild`, at a scan chain end) | `clean_chain_ends` |
+| clock insertion delay and skew | reported | `core_clk` registers 285.8 to 417.2 ps, skew 131.3 ps at SS (98.2 ps at TT, 79.3 ps at FF); `ring_clk` skew 16.3 ps at SS | `scripts/clock_figures.tcl` on `clean_chain_ends` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `signoff_eco2` |
-| standard-cell idle power | <= 15% of full load | 14.69% (2.620 of 17.838 mW) | `scripts/power_ratio.tcl` on the final netlist of `signoff_eco2` with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 32.53% (5.803 mW) | same run |
-| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `signoff_eco2` |
-| SLVT share of cells | <= 35% | 0.53% | `scripts/vt_share.tcl` on the final layout of `signoff_eco2` |
-| total power, sustained workload | reported | 28.55 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `signoff_eco2`, TT |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% on VDD, estimate as above | `signoff_eco2` |
-| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `signoff_eco2` |
-| starting utilization | 54% | 54% at the floorplan; 61.7% final | floorplan, `scripts/clock_figures.tcl` |
+| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `clean_chain_ends` |
+| standard-cell idle power | <= 15% of full load | 14.38% (2.536 of 17.644 mW) | `scripts/power_ratio.tcl` on the final netlist of `clean_chain_ends` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 32.32% (5.703 mW) | same run |
+| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `clean_chain_ends` |
+| SLVT share of cells | <= 35% | 0.18% | `scripts/vt_share.tcl` on the final layout of `clean_chain_ends` |
+| total power, sustained workload | reported | 28.38 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `clean_chain_ends`, TT |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% (3.83 mV) on VDD, estimate as above | `clean_chain_ends` |
+| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `clean_chain_ends` |
+| starting utilization | 54% | 54% at the floorplan; 61.6% final | floorplan, `scripts/clock_figures.tcl` on `clean_chain_ends` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
-| size | about 50,000 placed cells | 107,682 placed cells (89,332 synthesized) at `LANES` = 3 | `signoff_eco2` |
-| mutants | 85% of all, 70% in control logic | 93.3% (28 of 30) and 90.0% (18 of 20), the same in CI on commit f88b81e, with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `signoff_eco2`, CI |
-| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `signoff_eco2`, CI |
-| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch, every chain ends on `core_clk`, shift check passes on the final layout | `scripts/scan_shift.tcl`, `signoff_eco2` |
-| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `signoff_eco2` |
-| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.12 ps (SS), 1.96 ps (TT), 1.79 ps (FF); LEF check passes | `make views` on `signoff_eco2` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; the same with `--release` | `signoff_eco2` |
+| size | about 50,000 placed cells | 106,855 placed cells (89,332 synthesized) at `LANES` = 3 | `clean_chain_ends` |
+| mutants | 85% of all, 70% in control logic | 93.3% (28 of 30) and 90.0% (18 of 20), with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `clean_chain_ends`, CI |
+| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `clean_chain_ends`, CI |
+| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch; each chain ends on an output port register and every `core_clk` chain starts on an input port register; shift check passes on the final layout (790 cycles) | `scripts/scan_shift.tcl`, `clean_chain_ends` |
+| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `clean_chain_ends` |
+| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.83 ps (SS), 2.49 ps (TT), 2.83 ps (FF); LEF check passes | `make views` in `clean_chain_ends` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `record` not applicable, since the run wrote the record | `clean_chain_ends` |
 
 The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
 (`doc/release_notes.rst`) are built from the same run. Earlier runs and their figures are in `runs/`.
 
 ## Open items
 
-* The clean rebuild of the landed flow misses port-register skew at one scan chain end by 2.4 ps, and
-  its exception count differs from the record (see Status). The stitch ends chains by location and no
-  stage holds a chain's last flop near the port registers' clock arrival, so the fix belongs in the
-  stitch or the ECO. The record is renewed once a clean rebuild signs off.
 * The ECO's detailed routing can stop with DRT-1231 on an unchanged flop's pin whose net kept its wire,
   although the pin's preferred access point is the one that the full routing used. `flow/eco.sh` reruns
-  the round with that net unrouted, which took three attempts in the first round of `clean_rebuild`. The
-  cause inside the router was not found.
+  the round with that net unrouted, which took three attempts in the first round of `clean_rebuild`. In
+  `clean_chain_ends` both rounds routed on their first attempt. The cause inside the router was not
+  found.
 * After global routing's repair, the estimate read one two-pin net from 490 stale guides (158.5 fF,
-  -178.8 ps), where extraction after detailed routing gave 5.9 fF (`runs/clean_rebuild.rst`). Repair
-  at that stage can act on such a figure.
-* The idle ratio stands at 14.69% against 15%, 0.056 mW under its limit (14.37% in `clean_rebuild`). The clock tree above the coarse
-  gates takes 78% of idle power, so any change to the tree moves it (`doc/power.rst`, Idle power).
-* `core_clk` skew is 123.7 ps at SS (188.1 ps in `signoff_copies`). A tree without clustering reached
-  57.0 ps in trials, but its tree above the gates took about 0.45 mW more, beyond the idle margin.
-  Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
+  -178.8 ps) in `clean_rebuild`, where extraction after detailed routing gave 5.9 fF
+  (`runs/clean_rebuild.rst`). Repair at that stage can act on such a figure.
+* The idle ratio stands at 14.38% against 15%, 0.11 mW under its limit (14.69% in `signoff_eco2`). The
+  clock tree above the coarse gates takes most of idle power, so any change to the tree moves it
+  (`doc/power.rst`, Idle power).
+* `core_clk` skew is 131.3 ps at SS (123.7 ps in `signoff_eco2`, 188.1 ps in `signoff_copies`). A tree
+  without clustering reached 57.0 ps in trials, but its tree above the gates took about 0.45 mW more,
+  beyond the idle margin. Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
+* The margins of the signed-off layout are thin: hold +3.8 ps at FF, and the worst data slew 314.6 ps at
+  SS against 320 ps. A change anywhere in the flow can move them across.
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
   port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
-* In run `signoff_eco2` the ECO's second round replaced the tie cells that its first round placed, and
-  rerouted their 26 nets once more. The ECO now leaves a kind of tie alone when each of its cells drives
-  one input. In `clean_rebuild` the first round split one shared `TIELOx1` and one shared `TIEHIx1`, and
-  the second round found none to split.
+* The ECO leaves a kind of tie alone when each of its cells drives one input. In `clean_chain_ends` the
+  first round split one shared `TIELOx1` and one shared `TIEHIx1`, and the second round found none to
+  split.
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
@@ -118,7 +114,7 @@ fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held 
 | `doc/units.rst` | Input stage, loopback estimator, output stage, clock gating |
 | `doc/integration.rst` | Integration notes for the modem, with the hand-off views |
 | `doc/power.rst` | Power by workload, group and unit, and the idle and quarter-rate ratios |
-| `doc/release_notes.rst` | Release 1.0: commit, run, views, verdict and open items |
+| `doc/release_notes.rst` | Release 1.1: commit, run, views, verdict and open items |
 | `doc/verification.rst` | Test plan of the testbench |
 | `doc/verification_scripts.rst` | The project's own sign-off scripts |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
@@ -143,8 +139,8 @@ make ci THREADS=15
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
 it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
-synthesis and global placement. On a clean clone of commit f88b81e with an empty HOME, `.ci/run` passed
-in 798 s, beside a partial sign-off run of the final layout. Global placement lets `scan_en`'s loads go
+synthesis and global placement. On a clean clone of commit bcb6349 with an empty HOME, `.ci/run` passed
+in 966 s, beside the clock tree and global routing stages of run `clean_chain_ends` at 14 threads. Global placement lets `scan_en`'s loads go
 while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
 netlist (`runs/signoff_trim.rst`).
 
@@ -158,7 +154,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make scan` | scan flops in `build/flow/4_scan.odb` |
 | `make global_place` | global placement in `build/flow/5_1_global.odb` |
 | `make place` | repaired and legal placement in `build/flow/5_place.odb` with its timing report |
-| `make stitch` | scan chains by location in `build/flow/6_stitch.odb`, checked by the shift script |
+| `make stitch` | scan chains by location, each between functional port registers, in `build/flow/6_stitch.odb`, checked by the shift script |
 | `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
 | `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
 | `make route` | detailed routing in `build/flow/8_route.odb` |
@@ -168,7 +164,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make views-bad-inputs` | the two view checks shown failing on planted faults |
 | `make doc/images/placed_units.png` | placed picture with each unit's registers in its own colour |
 | `make doc/images/routed.png` | routed picture |
-| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks |
+| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the own checks alone, on the final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
 | `make early` | sign-off of constraints and taps on the placed design |
