@@ -7,16 +7,18 @@ feeds it loopback samples, and the configuration ring reaches its register file.
 specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
 
 Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
-They come from run ``signoff_eco2``, which took the routed layout of run ``signoff_trim``, repaired it with
-a two-round ECO and built the hand-off views from it (Huambo-RBF runs, Two-round ECO on the routed layout
-of signoff_trim). Where a figure comes from another run, the table or sentence names it.
+They come from run ``clean_chain_ends``, which built the layout from a clean clone of commit 57b632e with
+an empty build folder (Huambo-RBF runs, Clean rebuild with port registers at the chain ends). A single
+``make signoff THREADS=14 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record`` ran synthesis to GDS, the two-round
+ECO, the hand-off views and sign-off. Commit bcb6349, which only cleared the pending rows of sign-off,
+was pulled before any stage after synthesis. Where a figure comes from another run, the table or
+sentence names it.
 
-**Run signoff_eco2 is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout, with
-29 checks passed, and so did the run with the release bars. The least setup slack is 9.8 ps at SS and
-the least hold slack 5.7 ps at FF, and the project's own checks pass on the same layout, clock slew
-included. The layout was repaired on the routed database of ``signoff_trim`` and is not a rebuild from
-a clean checkout (Huambo-RBF runs, Two-round ECO on the routed layout of signoff_trim, section What this
-run does not show).
+**Run clean_chain_ends is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout,
+with 28 checks passed. Its record check did not apply, because the run wrote its figures as the new
+record. The least setup slack is 13.2 ps at SS and the least hold slack 3.8 ps at FF, and the project's
+own checks pass on the same layout, clock slew included. The layout is a rebuild from a clean checkout,
+so no stage of it comes from an earlier run.
 
 Clocks and resets
 -----------------
@@ -57,7 +59,7 @@ counting it, so restart the source at a block boundary after a core reset.
 The first eigenvector beat of an update leaves exactly L = 285 ``core_clk`` cycles after the fourth beat
 is taken, whatever the traffic, and updates can start every 286 cycles when blocks are waiting. The
 precoder can schedule on both figures. They follow from the schedule of the Huambo-RBF algorithm at three
-lanes, and the testbench measures them in every run, in CI on the RTL and in run ``signoff_eco2`` on
+lanes, and the testbench measures them in every run, in CI on the RTL and in run ``clean_chain_ends`` on
 the final netlist, in the bench runs ``workload``, ``idle`` and ``quarter`` of the own check
 ``power_ratio``.
 
@@ -106,28 +108,28 @@ SDCs therefore give each budget as a number against the edge at the macro's cloc
 the earliest arrival at FF. An output's ``-max`` delay is its budget less the SS arrival, and its
 ``-min`` delay is the FF arrival, negated. The arrivals were these:
 
-======== ========================== =========================== ==============
+======== ========================== =========================== ================
 Clock    Latest arrival at SS (ps)  Earliest arrival at FF (ps) Run
-======== ========================== =========================== ==============
-core_clk 350.11                     178.90                      signoff_eco2
-ring_clk 224.11                     112.89                      signoff_eco2
-======== ========================== =========================== ==============
+======== ========================== =========================== ================
+core_clk 352.48                     176.92                      clean_chain_ends
+ring_clk 219.05                     110.99                      clean_chain_ends
+======== ========================== =========================== ================
 
 In the functional mode the budgets and the delays of the hand-off SDC are the following, in ps.
 
-============================================= ======== ====== ======== ======= ======== ======= ==============
+============================================= ======== ====== ======== ======= ======== ======= ================
 Ports                                         Clock    Budget Input    Input   Output   Output  Run
                                                               -max     -min    -max     -min
-============================================= ======== ====== ======== ======= ======== ======= ==============
-``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    760.11   178.90                   signoff_eco2
-``snap_ready``                                core_clk 410                     59.89    -178.90 signoff_eco2
-``lb_valid``, ``lb_data``                     core_clk 510    860.11   178.90                   signoff_eco2
-``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     109.89   -178.90 signoff_eco2
-``scan_in``                                   core_clk 406.9  757.01   178.90                   signoff_eco2
-``scan_out``                                  core_clk 406.9                   56.79    -178.90 signoff_eco2
-``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3524.11  112.89                   signoff_eco2
-``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3075.89  -112.89 signoff_eco2
-============================================= ======== ====== ======== ======= ======== ======= ==============
+============================================= ======== ====== ======== ======= ======== ======= ================
+``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    762.48   176.92                   clean_chain_ends
+``snap_ready``                                core_clk 410                     57.52    -176.92 clean_chain_ends
+``lb_valid``, ``lb_data``                     core_clk 510    862.48   176.92                   clean_chain_ends
+``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     107.52   -176.92 clean_chain_ends
+``scan_in``                                   core_clk 406.9  759.38   176.92                   clean_chain_ends
+``scan_out``                                  core_clk 406.9                   54.42    -176.92 clean_chain_ends
+``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3519.05  110.99                   clean_chain_ends
+``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3080.95  -110.99 clean_chain_ends
+============================================= ======== ====== ======== ======= ======== ======= ================
 
 The scan budget is 40% of the ``core_clk`` period. ``scan_en`` and ``scan_mode`` are held at 0 by
 case analysis, so tie them to 0 at the top level in functional operation. Each reset port is bounded
@@ -136,54 +138,54 @@ needs no timing outside the macro.
 
 In the shift mode both clocks run at 100 MHz and every port has 40% of the period, 4000 ps.
 
-============================================================= ======== ======= ======= ==============
+============================================================= ======== ======= ======= ================
 Ports                                                         Clock    -max    -min    Run
-============================================================= ======== ======= ======= ==============
-inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4350.11 178.90  signoff_eco2
-inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4350.11 178.90  signoff_eco2
-outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3649.89 -178.90 signoff_eco2
-inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4224.11 112.89  signoff_eco2
-outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3775.89 -112.89 signoff_eco2
-============================================================= ======== ======= ======= ==============
+============================================================= ======== ======= ======= ================
+inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4352.48 176.92  clean_chain_ends
+inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4352.48 176.92  clean_chain_ends
+outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3647.52 -176.92 clean_chain_ends
+inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4219.05 110.99  clean_chain_ends
+outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3780.95 -110.99 clean_chain_ends
+============================================================= ======== ======= ======= ================
 
 In scan mode the reset ports drive the reset trees directly, so in shift they are timed as ``core_clk``
 inputs. The shift SDC holds ``scan_mode`` at 1 and leaves ``scan_en`` free, because OpenSTA passes no
 clock through an ASAP7 clock gate whose test enable is held. The macro held ``scan_en`` at 1 on the SE
 pins of its scan flip-flops instead.
 
-Run ``signoff_eco2`` measured the driver's slew at the inputs as 15.1 to 48.3 ps at SS and 6.5 to
-21.1 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
+Run ``clean_chain_ends`` measured the driver's slew at the inputs as 15.1 to 44.6 ps at SS and 6.5 to
+19.1 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
 between.
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
-The slack check of the sign-off command, in the run that recorded the figures of ``signoff_eco2``, found
-the following worst slack at the ports, in ps. Setup is taken at SS and hold at FF.
+The slack check of the sign-off command in run ``clean_chain_ends`` found the following worst slack at
+the ports, in ps. Setup is taken at SS and hold at FF.
 
-============================================= ===== ======== ======== ==============
+============================================= ===== ======== ======== ================
 Ports                                         Mode  Setup    Hold     Run
-============================================= ===== ======== ======== ==============
-``snap_valid``, ``snap_data``, ``snap_tag``   func  +59.2    +48.4    signoff_eco2
-``snap_ready``                                func  +357.2   +87.2    signoff_eco2
-``lb_valid``, ``lb_data``                     func  +22.7    +43.1    signoff_eco2
-``eig_valid``, ``eig_data``, ``eig_tag``      func  +318.5   +60.7    signoff_eco2
-``ring_in_valid``, ``ring_in_data``           func  +4480.4  +40.5    signoff_eco2
-``ring_out_valid``, ``ring_out_data``         func  +4626.8  +50.7    signoff_eco2
-``core_rst_n``, ``ring_rst_n``                func  +809.3            signoff_eco2
-``scan_in``                                   shift +5672.2  +34.0    signoff_eco2
-``scan_out``                                  shift +5631.8  +56.1    signoff_eco2
-``core_rst_n``, ``ring_rst_n``                shift +5082.0  +41.1    signoff_eco2
-============================================= ===== ======== ======== ==============
+============================================= ===== ======== ======== ================
+``snap_valid``, ``snap_data``, ``snap_tag``   func  +36.4    +41.6    clean_chain_ends
+``snap_ready``                                func  +301.5   +107.9   clean_chain_ends
+``lb_valid``, ``lb_data``                     func  +29.7    +45.0    clean_chain_ends
+``eig_valid``, ``eig_data``, ``eig_tag``      func  +323.3   +52.3    clean_chain_ends
+``ring_in_valid``, ``ring_in_data``           func  +4472.9  +42.8    clean_chain_ends
+``ring_out_valid``, ``ring_out_data``         func  +4603.1  +70.4    clean_chain_ends
+``core_rst_n``, ``ring_rst_n``                func  +850.0            clean_chain_ends
+``scan_in``                                   shift +5690.5  +30.8    clean_chain_ends
+``scan_out``                                  shift +5657.7  +126.7   clean_chain_ends
+``core_rst_n``, ``ring_rst_n``                shift +5075.0  +33.1    clean_chain_ends
+============================================= ===== ======== ======== ================
 
-In run ``signoff_eco2`` every port meets its budget in both modes. The loopback inputs have the least
-margin, 22.7 ps at ``lb_data[67]`` into the estimator's ``sample`` register. The snapshot inputs keep
-59.2 ps at ``snap_tag[0]``, into a clock gate enable of the input stage.
+In run ``clean_chain_ends`` every port meets its budget in both modes. The loopback inputs have the least
+margin, 29.7 ps at ``lb_valid`` into a clock gate enable of the estimator. The snapshot inputs keep
+36.4 ps at ``snap_tag[3]``, into a clock gate enable of the input stage.
 
 Both reset ports also meet hold in shift, where they are timed as ``core_clk`` inputs. The flow
 constraints repair their paths to the ``core_clk`` synchronizers with the core inputs' margin, since the
 clocks of those synchronizers arrive later than that of the reference register. The least margin is
-41.1 ps at FF, from ``ring_rst_n`` into the core-side synchronizer of the ring reset. The earlier layouts
+33.1 ps at FF, from ``ring_rst_n`` into the core-side synchronizer of the ring reset. The earlier layouts
 missed hold there, ``signoff_copies`` on ``core_rst_n`` by 36.8 ps at SS and ``signoff_trim`` on
 ``ring_rst_n`` by 9.5 ps at FF.
 
@@ -194,8 +196,8 @@ Time the top level with the Liberty models. Read the model of a corner for setup
 hold, as with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The models hold the macro's own
 OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode and
 agree with the flat timing within 5 ps at the SDC's input slews and 5 fF loads (Huambo-RBF runs, Hand-off
-views). In run ``signoff_eco2`` the largest difference was 2.12 ps at SS, 1.96 ps at TT and 1.79 ps at
-FF. Their constraint arcs are single values, so for an input driven with a much different slew, and for
+views). In run ``clean_chain_ends`` the largest difference was 2.83 ps at SS, 2.49 ps at TT and 2.83 ps
+at FF. Their constraint arcs are single values, so for an input driven with a much different slew, and for
 shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
 
 Clock balancing
@@ -208,24 +210,24 @@ earlier by the mean insertion delay. The own check ``clock_figures`` reads the f
 and gives the latest arrival of the rising edge at every register clock pin. The skew is the spread of
 those arrivals inside the macro.
 
-====== ======== ============= ==================== ========== ========== ==============
+====== ======== ============= ==================== ========== ========== ================
 Corner Clock    Clock pins    Insertion delay (ps) Mean (ps)  Skew (ps)  Run
-====== ======== ============= ==================== ========== ========== ==============
-SS     core_clk 11,434        287.5 to 411.2       352.4      123.7      signoff_eco2
-TT     core_clk 11,434        212.8 to 303.0       258.6      90.2       signoff_eco2
-FF     core_clk 11,434        170.5 to 243.7       206.2      73.2       signoff_eco2
-SS     ring_clk 177           214.8 to 233.0       224.1      18.1       signoff_eco2
-TT     ring_clk 177           156.8 to 171.0       164.1      14.3       signoff_eco2
-FF     ring_clk 177           123.5 to 135.7       129.7      12.1       signoff_eco2
-====== ======== ============= ==================== ========== ========== ==============
+====== ======== ============= ==================== ========== ========== ================
+SS     core_clk 11,434        285.8 to 417.2       352.0      131.3      clean_chain_ends
+TT     core_clk 11,434        209.9 to 308.0       257.5      98.2       clean_chain_ends
+FF     core_clk 11,434        167.0 to 246.3       204.8      79.3       clean_chain_ends
+SS     ring_clk 177           208.8 to 225.2       218.4      16.3       clean_chain_ends
+TT     ring_clk 177           154.1 to 166.1       160.8      12.0       clean_chain_ends
+FF     ring_clk 177           122.6 to 131.7       127.7      9.1        clean_chain_ends
+====== ======== ============= ==================== ========== ========== ================
 
-The nine SRAM clock pins of ``core_clk`` lie within the registers' spread, 323.6 to 386.0 ps at SS in
-run ``signoff_eco2``.
+The nine SRAM clock pins of ``core_clk`` lie within the registers' spread, 313.6 to 373.2 ps at SS in
+run ``clean_chain_ends``.
 
-Sign-off also checks the spread of the clock arrival over the 628 ``core_clk`` registers behind the
-ports, because every budget counts from one reference register. In run ``signoff_eco2`` the register
-farthest from their mean (``u_output_stage.eig_data[29]_reg``) clocked 36.2 ps after it at SS (29.0 ps
-at TT and 25.4 ps at FF). That is within the 50.9 ps that sign-off allows, and the check passed. The
+Sign-off also checks the spread of the clock arrival over the 597 ``core_clk`` registers behind the
+ports, because every budget counts from one reference register. In run ``clean_chain_ends`` the register
+farthest from their mean (``u_input_stage.block_coef[10]_reg``) clocked 31.3 ps before it at SS (24.0 ps
+at TT and 19.7 ps at FF). That is within the 50.9 ps that sign-off allows, and the check passed. The
 port slack above already includes that spread.
 
 The timing models carry the tree's delay on both clock pins as ``min_clock_tree_path`` and
@@ -244,20 +246,20 @@ The macro is a rectangle of 239.760 x 149.850 um (35,928 um2), with its long axi
 outline is fixed. The nine SRAMs stand along the north edge, which has no pins. Every signal pin lies on
 the outline, 0.084 um deep except ``core_clk`` at 0.240 um, and the pins of a group are two tracks apart
 (0.096 um on M4). The 492 signal pins are 299 on the west edge, 137 on the east and 56 on the south, 436
-of them on M4 and 56 on M5. The LEF check of run ``signoff_eco2`` found every pin of the LEF in the same
-place as in the DEF. In that run the standard cells and SRAMs cover 61.7% of the core, with 107,682
+of them on M4 and 56 on M5. The LEF check of run ``clean_chain_ends`` found every pin of the LEF in the
+same place as in the DEF. In that run the standard cells and SRAMs cover 61.6% of the core, with 106,855
 placed standard cells.
 
-================================================= ===== ===== ==== ==================== ==============
+================================================= ===== ===== ==== ==================== ================
 Ports                                             Edge  Layer Pins Span (um)            Run
-================================================= ===== ===== ==== ==================== ==============
-``snap_*``                                        west  M4    138  y 74.928 to 88.104   signoff_eco2
-``lb_*``                                          west  M4    161  y 58.512 to 73.896   signoff_eco2
-``eig_*``                                         east  M4    137  y 68.400 to 81.480   signoff_eco2
-``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 signoff_eco2
-``core_clk``                                      south M5    1    x 119.856 to 119.880 signoff_eco2
-``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 signoff_eco2
-================================================= ===== ===== ==== ==================== ==============
+================================================= ===== ===== ==== ==================== ================
+``snap_*``                                        west  M4    138  y 74.928 to 88.104   clean_chain_ends
+``lb_*``                                          west  M4    161  y 58.512 to 73.896   clean_chain_ends
+``eig_*``                                         east  M4    137  y 68.400 to 81.480   clean_chain_ends
+``ring_*`` (with ``ring_clk`` and ``ring_rst_n``) south M5    20   x 116.016 to 117.864 clean_chain_ends
+``core_clk``                                      south M5    1    x 119.856 to 119.880 clean_chain_ends
+``core_rst_n``, ``scan_*``                        south M5    35   x 121.872 to 125.160 clean_chain_ends
+================================================= ===== ===== ==== ==================== ================
 
 The 299 west pins fill 29.6 um of the edge, so leave room outside the west edge for the top-level
 router to fan them out.
@@ -278,12 +280,12 @@ Power
 north to south from y = 1.071 um to y = 148.779 um. Each ``VSS`` strap lies 3.2 um west of a ``VDD``
 strap.
 
-===== ====== ========== ========== ==================== ==================== ==============
+===== ====== ========== ========== ==================== ==================== ================
 Net   Straps Width (um) Pitch (um) First strap, x (um)  Last strap, x (um)   Run
-===== ====== ========== ========== ==================== ==================== ==============
-VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     signoff_eco2
-VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     signoff_eco2
-===== ====== ========== ========== ==================== ==================== ==============
+===== ====== ========== ========== ==================== ==================== ================
+VDD   13     1.6        19.2       6.48 to 8.08         236.88 to 238.48     clean_chain_ends
+VSS   13     1.6        19.2       3.28 to 4.88         233.68 to 235.28     clean_chain_ends
+===== ====== ========== ========== ==================== ==================== ================
 
 Under the straps the macro has an M8 mesh at the same width and pitch, sparse M7 straps every 21.6 um,
 M5 and M6 straps every 5.4 um and M1 and M2 rails on every row. Because M9 is obstructed everywhere
@@ -294,18 +296,18 @@ across the macro and V9 vias onto every M9 strap.
 Sign-off computes the macro's static IR drop at 0.7 V with an ideal supply along the whole length of the
 13 pin shapes of each net, and with the power that its power check gives for the workload run, each
 SRAM counted at 1.5 mW. The drops of the macro and of the top-level grid add, so the top level has what
-the macro leaves of the specification's 2% per rail, measured at the M9 straps. Run ``signoff_eco2`` gave
-the figures below, at its 28.55 mW. The worst point of each rail lies at the easternmost SRAM
+the macro leaves of the specification's 2% per rail, measured at the M9 straps. Run ``clean_chain_ends``
+gave the figures below, at its 28.38 mW. The worst point of each rail lies at the easternmost SRAM
 (``u_engine.u_context.g_bank[7]``).
 
-===== ====================== ======================= ==============
+===== ====================== ======================= ================
 Rail  Macro                  Left for the top level  Run
-===== ====================== ======================= ==============
-VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        signoff_eco2
-VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       signoff_eco2
-===== ====================== ======================= ==============
+===== ====================== ======================= ================
+VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        clean_chain_ends
+VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       clean_chain_ends
+===== ====================== ======================= ================
 
-**In run signoff_eco2 the macro draws 28.55 mW, about 41 mA at 0.7 V.** These figures are estimates,
+**In run clean_chain_ends the macro draws 28.38 mW, about 41 mA at 0.7 V.** These figures are estimates,
 because the SRAM models give no power of their own (Huambo-RBF power, section SRAMs and IR drop). Since
 the macro's figure takes every point of a strap at the ideal supply, feed each strap along its length
 rather than at one end.
@@ -323,21 +325,27 @@ both reset ports high, and shift through ``scan_in`` and ``scan_out``. With ``sc
 port drives its domain's reset directly, bypassing the synchronizers, and the SRAMs stay deselected.
 ``scan_en`` is the test enable of every clock gate. Shift is the only test mode that sign-off times.
 
-======== ================================ ============================================= ==============
-Chains   Length                           Content                                       Run
-======== ================================ ============================================= ==============
-0        726 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup   signoff_eco2
-         latch                            latch, then 550 ``core_clk`` flip-flops
-1 to 9   726 flip-flops each              ``core_clk`` flip-flops                       signoff_eco2
-10 to 15 725 flip-flops each              ``core_clk`` flip-flops                       signoff_eco2
-======== ================================ ============================================= ==============
+======== ================================ ================================================ ================
+Chains   Length                           Content                                          Run
+======== ================================ ================================================ ================
+0        726 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup      clean_chain_ends
+         latch                            latch, then 550 ``core_clk`` flip-flops that end
+                                          on the ``snap_ready`` register
+1 to 9   726 flip-flops each              ``core_clk`` flip-flops, from an input port      clean_chain_ends
+                                          register to an ``eig_*`` register
+10 to 15 725 flip-flops each              ``core_clk`` flip-flops, from an input port      clean_chain_ends
+                                          register to an ``eig_*`` register
+======== ================================ ================================================ ================
 
-Chain 0 starts with the ``ring_clk`` flip-flops, and every chain ends on a ``core_clk`` flip-flop. Earlier
-layouts put the ``ring_clk`` flip-flops at the end of chain 15, so patterns made for them do not fit this
-order. In run ``signoff_eco2`` the chains hold 11,610 scan flip-flops, and ``scan_shift`` shifted 790
-cycles through all 16 on the final layout with the described length and polarity. Every scan input
-drives a buffer before its chain. The chain order stands in ``build/flow/scan_chains.txt``, which
-``make stitch`` writes.
+Chain 0 starts with the ``ring_clk`` flip-flops, and each of the other 15 chains starts on an input port
+register. Every chain ends on an output port register, chain 0 on the ``snap_ready`` register and the
+others on registers of ``eig_*``. Such registers are timed against a data port anyway, so the scan ports
+add no register to those whose clock arrival the port budgets count from. Earlier layouts put the
+``ring_clk`` flip-flops at the end of chain 15, or started and ended the chains wherever their path by
+location led, so patterns made for them do not fit this order. In run ``clean_chain_ends`` the chains
+hold 11,610 scan flip-flops, and ``scan_shift`` shifted 790 cycles through all 16 on the final layout
+with the described length and polarity. Every scan input drives a buffer before its chain. The chain
+order stands in ``build/flow/scan_chains.txt``, which ``make stitch`` writes.
 
 Hand-off views
 --------------
@@ -346,14 +354,14 @@ Hand-off views
 committed. On a checkout without a final layout in ``build/`` it runs the whole flow first. In run
 ``signoff_trim`` the flow took a little under four hours from synthesis to the final layout on 14
 threads, a first global placement that was stopped included (Huambo-RBF runs, Layout with the trimmed
-registers and the address lookahead). In run ``signoff_eco2`` the two ECO rounds and the final stage
-took about 50 minutes on 7 threads, and the view recipe itself took about 20 minutes on 7 threads. It
-ends with two checks, of the LEF against the DEF and of each timing model against the flat netlist, and
-fails when either finds a difference.
+registers and the address lookahead). In run ``clean_chain_ends`` it took about 2 hours and 17 minutes
+on 14 threads, of which the two ECO rounds and the final stage took about 38 minutes. The view recipe
+itself took about 25 minutes on 14 threads. It ends with two checks, of the LEF against the DEF and of
+each timing model against the flat netlist, and fails when either finds a difference.
 
-============================== ===================================================================
+============================== =======================================================================
 File                           Content
-============================== ===================================================================
+============================== =======================================================================
 ``huambo_rbf.gds``             layout, as the final stage writes it
 ``huambo_rbf.lef``             abstract with signal pins, M9 supply pins and M1 to M9 obstructed
 ``huambo_rbf_ss.lib``          timing model at SS, for setup, and likewise ``_tt`` and ``_ff``
@@ -363,7 +371,7 @@ File                           Content
 ``huambo_rbf.spef``            parasitics from the kit's one set of extraction rules, for every corner
 ``huambo_rbf_func.sdc``        boundary constraints of the functional mode
 ``huambo_rbf_shift.sdc``       boundary constraints of scan shift
-============================== ===================================================================
+============================== =======================================================================
 
 The hand-off SDCs hold only the macro's boundary. The bounds of the crossings between the clocks and
 the derates of the SRAMs act inside the macro and are left out. The GDS and the physical netlist are

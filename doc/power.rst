@@ -7,7 +7,7 @@ power is measured at the typical corner (TT) in three workloads. At full load th
 blocks back to back while loopback calibration runs. Idle means configured with no traffic. At a quarter
 of the full update rate the estimator is idle. The standard-cell power when idle must stay at or below
 15% of the full-load power, and at a quarter of the rate at or below 40%. This note describes how the
-figures are made and gives them for the final layout of run ``signoff_eco2``.
+figures are made and gives them for the final layout of run ``clean_chain_ends``.
 
 Activity windows
 ----------------
@@ -19,9 +19,9 @@ window as ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``. The script ru
 in full, which must end with ``BENCH PASS``, reads the window, and runs it again to record the activity
 of that window in SAIF.
 
-============ ============ ================================================================================
+============ ============ ==================================================================================
 Workload     Bench run    Window
-============ ============ ================================================================================
+============ ============ ==================================================================================
 Full load    ``workload`` Opens after the configuration and the first calibration, closes when the last of
                           48 blocks sent back to back has left the block. Loopback runs throughout.
 Idle         ``idle``     Opens when ``snap_ready`` rises after the configuration and lasts 10,000
@@ -29,9 +29,9 @@ Idle         ``idle``     Opens when ``snap_ready`` rises after the configuratio
 Quarter rate ``quarter``  Opens when ``snap_ready`` rises after the configuration and the choice of a manual
                           coefficient set. It holds 12 blocks, each started 4 x 286 cycles after the one
                           before, and closes when the last has left. The estimator receives no samples.
-============ ============ ================================================================================
+============ ============ ==================================================================================
 
-In run ``signoff_eco2`` the own check ``power_ratio`` recorded these windows on the final netlist, and
+In run ``clean_chain_ends`` the own check ``power_ratio`` recorded these windows on the final netlist, and
 every pin of the netlist took its activity from them. All three bench runs passed on that netlist.
 
 ============ ============ ================= =========== ==================
@@ -51,9 +51,9 @@ of every instance and the netlist's connections from the same OpenSTA sessions t
 reads the typical Liberty, the functional SDC with propagated clocks and the SPEF. The groups split the
 standard-cell power as follows.
 
-=================== ======================================================================================
+=================== =======================================================================================
 Group               What it holds
-=================== ======================================================================================
+=================== =======================================================================================
 clock network       internal and switching power of the clock gates and of the clock tree's buffers and
                     inverters, the cells whose every output carries a clock, with the clock nets they drive
 registers           internal and switching power of the flip-flops and the scan lockup latch, their clock
@@ -61,7 +61,7 @@ registers           internal and switching power of the flip-flops and the scan 
 combinational logic internal and switching power of every other standard cell, repair and hold buffers
                     included
 leakage             leakage of every standard cell, whatever its group
-=================== ======================================================================================
+=================== =======================================================================================
 
 OpenSTA's ``report_power`` keeps each group's leakage within the group. Here it has a group of its own,
 and the first three groups hold dynamic power only. The script checks that the instances add up to the
@@ -90,65 +90,65 @@ their instance path. The script assigns every standard cell to one row by these 
    SRAM port gates go with their SRAMs to the context memory logic.
 
 The buffers of rule 1 are assigned by rule 3 as well, and a separate table gives them by driving unit.
-The rules attribute the glue logic between units to the unit that drives it. Run ``signoff_eco2`` kept
-the synthesized netlist of run ``signoff_trim``, whose synthesis report counts 3,564 generic cells at the
-level of ``u_engine`` itself, 12 of them flip-flops. The engine and top-level control row holds 539
-cells, so most of the engine's own logic is counted in the units whose registers feed it. Read the unit
+The rules attribute the glue logic between units to the unit that drives it. Run ``clean_chain_ends``
+synthesized the design anew, and its synthesis report counts 3,564 generic cells at the level of
+``u_engine`` itself, 12 of them flip-flops. The engine and top-level control row holds 495 cells, so
+most of the engine's own logic is counted in the units whose registers feed it. Read the unit
 figures as an attribution, and the group figures as exact.
 
 Results on the final layout
 ---------------------------
 
-The figures below come from the final netlist and SPEF of run ``signoff_eco2`` at TT, with the activity
-that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the section
-SRAMs and IR drop below.
+The figures below come from the final netlist and SPEF of run ``clean_chain_ends`` at TT, with the
+activity that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the
+section SRAMs and IR drop below.
 
 ============================ ========= ====== ============
 Group (mW)                   Full load Idle   Quarter rate
 ============================ ========= ====== ============
-clock network                3.957     2.317  2.667
-registers                    3.994     0.112  0.957
-combinational logic          9.752     0.006  2.029
-leakage                      0.135     0.185  0.149
-standard cells               17.838    2.620  5.803
+clock network                3.846     2.240  2.581
+registers                    3.998     0.112  0.958
+combinational logic          9.669     0.006  2.020
+leakage                      0.131     0.178  0.144
+standard cells               17.644    2.536  5.703
 SRAMs, estimate (9 x 1.5 mW) 13.500    13.500 13.500
-total, estimate              31.338    16.120 19.303
+total, estimate              31.144    16.036 19.203
 ============================ ========= ====== ============
 
 Leakage depends on the state of each cell's inputs, which the activity gives, and is higher when idle
-(0.185 mW) than at full load (0.135 mW). Both ratios are of standard-cell power and pass.
+(0.178 mW) than at full load (0.131 mW). Both ratios are of standard-cell power and pass.
 
 ============ =================== ====================== ========= ======
 Workload     Standard cells (mW) Share of full load (%) Limit (%) Result
 ============ =================== ====================== ========= ======
-Idle         2.620               14.69                  15.0      pass
-Quarter rate 5.803               32.53                  40.0      pass
+Idle         2.536               14.38                  15.0      pass
+Quarter rate 5.703               32.32                  40.0      pass
 ============ =================== ====================== ========= ======
 
-By unit, run ``signoff_eco2`` gives the following.
+By unit, run ``clean_chain_ends`` gives the following.
 
 ======================================= ====== ============== ========= ================= ================
 Unit                                    Cells  Full load (mW) Idle (mW) Quarter rate (mW) Idle of full (%)
 ======================================= ====== ============== ========= ================= ================
-lane 0                                  7406   2.366          0.019     0.621             0.8
-lane 1                                  7255   1.869          0.017     0.487             0.9
-lane 2                                  7262   1.487          0.017     0.390             1.1
-reciprocal square root                  22321  1.185          0.062     0.323             5.2
-working file                            20731  3.190          0.213     0.976             6.7
-estimator                               10507  2.362          0.066     0.067             2.8
-input stage                             8031   0.301          0.050     0.112             16.5
-output stage                            562    0.010          0.005     0.006             49.9
-sequencer                               2286   0.561          0.024     0.165             4.3
-ring node                               709    0.017          0.016     0.016             98.9
-rest, register file                     1238   0.021          0.019     0.019             91.1
-rest, context memory logic              1321   0.038          0.029     0.032             78.2
-rest, engine and top-level control      539    0.027          0.015     0.018             55.9
-rest, clock tree buffers                203    2.049          2.049     2.049             100.0
-rest, hold buffers                      11146  0.307          0.004     0.043             1.2
-rest, other repair and port buffers     5536   2.046          0.013     0.476             0.6
-rest, scan enable tree and lockup latch 613    0.001          0.001     0.001             100.0
+lane 0                                  7410   2.342          0.018     0.614             0.8
+lane 1                                  7252   1.857          0.017     0.484             0.9
+lane 2                                  7257   1.489          0.017     0.391             1.1
+reciprocal square root                  22314  1.175          0.060     0.319             5.1
+working file                            20850  3.178          0.215     0.974             6.8
+estimator                               10538  2.351          0.067     0.067             2.8
+input stage                             7748   0.253          0.048     0.098             19.0
+output stage                            562    0.010          0.005     0.006             48.9
+sequencer                               2420   0.608          0.023     0.176             3.8
+ring node                               708    0.016          0.016     0.016             98.9
+rest, register file                     1266   0.021          0.019     0.019             90.0
+rest, context memory logic              1323   0.037          0.029     0.031             78.2
+rest, engine and top-level control      495    0.024          0.015     0.017             60.0
+rest, clock tree buffers                186    1.972          1.972     1.972             100.0
+rest, hold buffers                      10399  0.276          0.002     0.040             0.8
+rest, other repair and port buffers     5496   2.033          0.013     0.476             0.6
+rest, scan enable tree and lockup latch 615    0.001          0.001     0.001             100.0
 rest, unassigned                        16     0.000          0.000     0.000             100.0
-standard cells                          107682 17.838         2.620     5.803             14.7
+standard cells                          106855 17.644         2.536     5.703             14.4
 ======================================= ====== ============== ========= ================= ================
 
 The lanes differ because the schedule ROM starts 170 operations an update in lane 0, 135 in lane 1 and
@@ -156,60 +156,60 @@ The lanes differ because the schedule ROM starts 170 operations an update in lan
 (``scan_in_buffer_0`` to ``scan_in_buffer_15``). They lie on the paths from the scan inputs to the first
 flip-flop of each chain, which no unit drives and whose loads count for no unit.
 
-At full load the hold buffers take 0.307 mW and the other repair and port buffers 2.046 mW. Of these
-2.353 mW, 1.024 mW lie on the nets that the working file drives.
+At full load the hold buffers take 0.276 mW and the other repair and port buffers 2.033 mW. Of these
+2.309 mW, 1.041 mW lie on the nets that the working file drives.
 
 ============================ ===== ============== ========= =================
 Driving unit                 Cells Full load (mW) Idle (mW) Quarter rate (mW)
 ============================ ===== ============== ========= =================
-lane 0                       461   0.250          0.000     0.064
-lane 1                       482   0.219          0.001     0.055
-lane 2                       434   0.164          0.000     0.042
-reciprocal square root       2439  0.138          0.002     0.034
-working file                 4735  1.024          0.007     0.266
-estimator                    2896  0.353          0.003     0.003
-input stage                  3365  0.095          0.002     0.025
-output stage                 346   0.001          0.000     0.000
-sequencer                    353   0.097          0.000     0.025
-ring node                    205   0.000          0.000     0.000
-register file                264   0.000          0.000     0.000
-context memory logic         444   0.004          0.000     0.001
-engine and top-level control 166   0.008          0.000     0.002
-unassigned                   92    0.000          0.000     0.000
+lane 0                       404   0.238          0.001     0.060
+lane 1                       463   0.216          0.000     0.055
+lane 2                       430   0.157          0.000     0.040
+reciprocal square root       1919  0.129          0.002     0.032
+working file                 4792  1.041          0.007     0.271
+estimator                    2427  0.316          0.002     0.002
+input stage                  3198  0.048          0.001     0.013
+output stage                 502   0.002          0.000     0.001
+sequencer                    492   0.148          0.001     0.038
+ring node                    206   0.000          0.000     0.000
+register file                334   0.000          0.000     0.000
+context memory logic         502   0.005          0.000     0.002
+engine and top-level control 174   0.008          0.000     0.002
+unassigned                   52    0.000          0.000     0.000
 ============================ ===== ============== ========= =================
 
-The 92 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
+The 52 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
 count for no unit.
 
 Idle power
 ----------
 
-The clock tree dominates idle power. Its 203 buffers and inverters stand above the coarse gates, so they
-toggle whether or not a unit works, and they take 2.049 mW of the 2.620 mW. The clock gates themselves
-add 0.270 mW, 0.146 mW of it in the working file. Registers take 0.112 mW and leakage 0.185 mW.
+The clock tree dominates idle power. Its 186 buffers and inverters stand above the coarse gates, so they
+toggle whether or not a unit works, and they take 1.972 mW of the 2.536 mW. The clock gates themselves
+add 0.269 mW, 0.148 mW of it in the working file. Registers take 0.112 mW and leakage 0.178 mW.
 
 ======================================= ============= ========= ============= ======= =====
 Unit, idle (mW)                         Clock network Registers Combinational Leakage Total
 ======================================= ============= ========= ============= ======= =====
-lane 0                                  0.005         0.000     0.000         0.014   0.019
+lane 0                                  0.004         0.000     0.000         0.013   0.018
 lane 1                                  0.004         0.000     0.000         0.013   0.017
 lane 2                                  0.004         0.000     0.000         0.013   0.017
-reciprocal square root                  0.018         0.000     0.001         0.043   0.062
-working file                            0.146         0.026     0.001         0.039   0.213
-estimator                               0.024         0.023     0.000         0.019   0.066
-input stage                             0.024         0.011     0.000         0.014   0.050
-output stage                            0.003         0.001     0.000         0.001   0.005
-sequencer                               0.007         0.014     0.000         0.003   0.024
+reciprocal square root                  0.018         0.000     0.001         0.041   0.060
+working file                            0.148         0.026     0.001         0.040   0.215
+estimator                               0.024         0.023     0.000         0.019   0.067
+input stage                             0.023         0.011     0.000         0.014   0.048
+output stage                            0.002         0.001     0.000         0.001   0.005
+sequencer                               0.006         0.014     0.000         0.003   0.023
 ring node                               0.002         0.013     0.000         0.001   0.016
 rest, register file                     0.011         0.006     0.000         0.002   0.019
-rest, context memory logic              0.021         0.006     0.000         0.003   0.029
+rest, context memory logic              0.020         0.006     0.000         0.003   0.029
 rest, engine and top-level control      0.002         0.011     0.000         0.001   0.015
-rest, clock tree buffers                2.047         0.000     0.000         0.002   2.049
-rest, hold buffers                      0.000         0.000     0.000         0.003   0.004
-rest, other repair and port buffers     0.000         0.000     0.002         0.011   0.013
+rest, clock tree buffers                1.971         0.000     0.000         0.002   1.972
+rest, hold buffers                      0.000         0.000     0.000         0.002   0.002
+rest, other repair and port buffers     0.000         0.000     0.002         0.010   0.013
 rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.001
 rest, unassigned                        0.000         0.000     0.000         0.000   0.000
-standard cells                          2.317         0.112     0.006         0.185   2.620
+standard cells                          2.240         0.112     0.006         0.178   2.536
 ======================================= ============= ========= ============= ======= =====
 
 In run ``signoff_copies`` the idle share was 13.68%, with 2.416 of 17.659 mW. Run ``signoff_trim``
@@ -217,14 +217,15 @@ rebuilt the layout with a clock tree that halves clock gates whose registers spa
 upsizes slow clock drivers (Huambo-RBF runs, Clock gates split by span). Its idle share rose to 14.62%,
 with 2.603 of 17.811 mW, and its quarter-rate share was 32.48%. Its clock tree had 201 buffers and took
 2.032 mW when idle. Run ``signoff_eco2`` kept that tree, and its ECO copied two clock drivers for loads
-that their wires made slow (Huambo-RBF runs, Two-round ECO on the routed layout of signoff_trim). The tree
-now has 203 buffers and takes 2.049 mW when idle, 0.017 mW more than in ``signoff_trim``. The idle share
-is 14.69% and the quarter-rate share 32.53%. Against ``signoff_copies`` the clock tree has six more
-buffers and takes 0.192 mW more when idle.
+that their wires made slow, so that its tree had 203 buffers and took 2.049 mW when idle (Huambo-RBF
+runs, Two-round ECO on the routed layout of signoff_trim). Run ``clean_chain_ends`` built its tree anew
+on its own placement, and its ECO copied no clock driver (Huambo-RBF runs, Clean rebuild with port
+registers at the chain ends). The tree now has 186 buffers and takes 1.972 mW when idle, 0.077 mW less
+than in ``signoff_eco2``. The idle share is 14.38% and the quarter-rate share 32.32%.
 
-The margin is 0.31 points. At 15% of the full load of 17.838 mW the idle limit is 2.676 mW, so the idle
-power may grow by 0.056 mW, about five of the clock tree's buffers at their mean of 10.1 uW. A fall of
-the full-load power by 0.37 mW (2.1%) fails the ratio as well. Because the clock tree takes 78% of the
+The margin is 0.62 points. At 15% of the full load of 17.644 mW the idle limit is 2.647 mW, so the idle
+power may grow by about 0.11 mW, about ten of the clock tree's buffers at their mean of 10.6 uW. A fall
+of the full-load power by 0.73 mW (4.2%) fails the ratio as well. Because the clock tree takes 78% of the
 idle power, measure the ratio again after any change to the tree, such as another driver copy or upsized
 clock driver in an ECO.
 
@@ -232,40 +233,41 @@ SRAMs and IR drop
 -----------------
 
 The nine SRAMs (eight ``fakeram_256x64`` and one ``fakeram7_256x32``) come with timing models only, and
-their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``signoff_eco2``), which
-the script leaves out. Each SRAM is counted instead at 1.5 mW, the figure that the specification sets
-for the IR-drop limit (Huambo-RBF specification, section Floorplan). The same 13.5 mW stands in every
-workload, so the SRAM rows and the totals that include them are estimates, and the ratios leave them out.
+their Liberty power is a placeholder (1.324 mW for all nine at full load in run ``clean_chain_ends``),
+which the script leaves out. Each SRAM is counted instead at 1.5 mW, the figure that the specification
+sets for the IR-drop limit (Huambo-RBF specification, section Floorplan). The same 13.5 mW stands in
+every workload, so the SRAM rows and the totals that include them are estimates, and the ratios leave
+them out.
 
 The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. It takes each rail's
-supply as ideal at its 13 pin shapes on M9. On the layout of run ``signoff_eco2`` it found the figures
-below, which are estimates for the same reason. They equal those of run ``signoff_trim``, whose routed
-database the ECO started from.
+supply as ideal at its 13 pin shapes on M9. On the layout of run ``clean_chain_ends`` it found the
+figures below, which are estimates for the same reason. They equal those of runs ``signoff_eco2`` and
+``signoff_trim``.
 
-====== ================ ========= ====== ==============
+====== ================ ========= ====== ================
 Rail   IR drop          Limit     Result Run
-====== ================ ========= ====== ==============
-VSS    0.673% (4.71 mV) 2%        pass   signoff_eco2
-VDD    0.547% (3.83 mV) 2%        pass   signoff_eco2
-====== ================ ========= ====== ==============
+====== ================ ========= ====== ================
+VSS    0.673% (4.71 mV) 2%        pass   clean_chain_ends
+VDD    0.547% (3.83 mV) 2%        pass   clean_chain_ends
+====== ================ ========= ====== ================
 
-On the layout of ``signoff_eco2`` the sign-off command's power check reports 28.55 mW for the
-``workload`` run (28.52 mW for ``signoff_trim``). It takes
-its activity from its own simulation, so its standard-cell figure differs from the 17.838 mW here, and
-the two are not compared.
+On the layout of ``clean_chain_ends`` the sign-off command's power check reports 28.38 mW for the
+``workload`` run (28.55 mW for ``signoff_eco2`` and 28.52 mW for ``signoff_trim``). It takes its
+activity from its own simulation, so its standard-cell figure differs from the 17.644 mW here, and the
+two are not compared.
 
 Running the report
 ------------------
 
 To reuse the activity of an earlier run of ``scripts/power_ratio.tcl``, give its activity folder. The
-figures above come from this command, run on the build folder of ``signoff_eco2``, where it took
-4 minutes on two threads.
+figures above come from this command, run on the final netlist and SPEF of ``clean_chain_ends`` with
+the activity folder of its own check ``power_ratio``, where it took about 5 minutes on two threads.
 
 .. code-block:: sh
 
    tclsh scripts/power_report.tcl --netlist build/flow/10_final.v --spef build/flow/10_final.spef \
-       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run signoff_eco2 \
-       --build build/scripts/power_report_eco2 --rst build/scripts/power_report_eco2/tables.rst
+       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run clean_chain_ends \
+       --build build/scripts/power_report_chain_ends --rst build/scripts/power_report_chain_ends/tables.rst
 
 Without ``--activity`` the script builds the gate-level simulation and records the activity first. On the
 final netlist of the earlier run ``signoff_clean`` that took 35 minutes on two threads, and the activity
