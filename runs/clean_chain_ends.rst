@@ -139,7 +139,8 @@ clock figures               ``core_clk`` skew 131.3 ps at SS, 98.2 ps at TT, 79.
 scan shift                  16 chains of 725 or 726 flops shifted 790 cycles
 =========================== ==================================================================
 
-The own checks of the make itself were still running when this record was written.
+The own checks of the make itself ended at 02:01 with ``own checks: 0 failed, 0 open`` and the same
+figures, and the make exited without an error.
 
 What this run does not show
 ---------------------------
