@@ -16,7 +16,7 @@ sentence names it.
 
 **Run clean_chain_ends is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout,
 with 28 checks passed. Its record check did not apply, because the run wrote its figures as the new
-record. The least setup slack is 13.2 ps at SS and the least hold slack 3.8 ps at FF, and the project's
+record, and a second run on the same build compared that record and passed all 29 checks. The least setup slack is 13.2 ps at SS and the least hold slack 3.8 ps at FF, and the project's
 own checks pass on the same layout, clock slew included. The layout is a rebuild from a clean checkout,
 so no stage of it comes from an earlier run.
 

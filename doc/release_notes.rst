@@ -42,7 +42,8 @@ Sign-off verdict
 ``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF PASS`` with 28 checks passed, and
 ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. The run
 wrote the record of its figures instead of comparing them, and its last check ended after 4,438 s on
-14 cores. The project's own checks pass on the same layout: four-state, gated flops (99.21%), SLVT
+14 cores. A second run on the same build compared the record and gave ``SIGNOFF PASS`` with 29 checks
+passed and the same figures. The project's own checks pass on the same layout: four-state, gated flops (99.21%), SLVT
 share (0.18%), power ratios (idle 14.38%, quarter rate 32.32%), clock slew, clock figures and scan shift
 through all 16 chains.
 

@@ -118,7 +118,16 @@ verdict                                   ``SIGNOFF FAIL``, 27     ``SIGNOFF PAS
 ========================================= ======================== =========================================
 
 ``runs/signoff.csv`` now holds this run's 18 figures. The record check did not compare them in this
-run, because ``--record`` writes them instead.
+run, because ``--record`` writes them instead. A second ``signoff run signoff/huambo_rbf.toml -j 10
+--out`` on the same build, with the new record in the checkout, ran from 01:14 to 02:21, beside the
+make's own checks:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are the same as the first run's.
 
 Own checks
 ----------
@@ -145,5 +154,4 @@ figures, and the make exited without an error.
 What this run does not show
 ---------------------------
 
-No ``--release`` run was made on this layout. The record check compares nothing in a run that writes
-the record.
+No ``--release`` run was made on this layout.

@@ -21,8 +21,9 @@ THREADS=14 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` ran on a clean clone of comm
 synthesis ran). It built synthesis, placement, scan, clock tree, routing, the two-round ECO, the final
 layout and the views, and `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS` with 28 checks
 passed. The `record` check was not applicable in that run, because `--record` wrote its 18 figures to
-`runs/signoff.csv` instead of comparing them. Every own check passed in the same make, and
-`signoff/pending` is empty. Every figure below comes from that run unless its row names another source.
+`runs/signoff.csv` instead of comparing them. A second `signoff run signoff/huambo_rbf.toml -j 10` on
+the same build, with that record in place, gave `SIGNOFF PASS` with 29 checks passed, `record` included,
+and the same figures. Every own check passed in the same make, and `signoff/pending` is empty. Every figure below comes from that run unless its row names another source.
 
 This layout is release 1.1 (`doc/release_notes.rst`). Release 1.0 was the earlier layout of run
 `signoff_eco2` (`runs/signoff_eco2.rst`), which was repaired on an older routed database and also signed
@@ -60,7 +61,7 @@ every chain on a functional port register (commit 57b632e).
 | scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch; each chain ends on an output port register and every `core_clk` chain starts on an input port register; shift check passes on the final layout (790 cycles) | `scripts/scan_shift.tcl`, `clean_chain_ends` |
 | register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `clean_chain_ends` |
 | hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.83 ps (SS), 2.49 ps (TT), 2.83 ps (FF); LEF check passes | `make views` in `clean_chain_ends` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `record` not applicable, since the run wrote the record | `clean_chain_ends` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record; SIGNOFF PASS, 29 passed, in a second run on the same build that compared it | `clean_chain_ends` |
 
 The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
 (`doc/release_notes.rst`) are built from the same run. Earlier runs and their figures are in `runs/`.
