@@ -7,7 +7,10 @@ SHELL := /bin/bash
 # Tools and kit
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export THREADS := 6
+# Thread counts of the release build
+# Detailed routing gives another layout at another thread count, so the counts are part of the
+# fingerprint of every stage that runs OpenROAD, and the defaults are those of the release build.
+export THREADS := 14
 export TMPDIR ?= /tmp
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -70,7 +73,7 @@ export ECO_SETUP_MARGIN_PS := 10
 export ECO_CLOCK_SPLIT := 1
 export ECO_CLOCK_SLEW_PS := 64
 export ECO_CLOCK_WIRE_PS := 20
-ROUTE_THREADS := 8
+ROUTE_THREADS := 14
 KLAYOUT ?= klayout
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -100,15 +103,15 @@ $(B)/hash/libs: FORCE
 $(B)/hash/synth: FORCE
 	$(call fingerprint,$(RTL_FILES) flow/synth.tcl,$(LANES) $(SYNTH_VT) $(SLVT_MAX_PCT) $(ABC_DELAY_PS) $(GATE_MIN_FLOPS) $(DONT_USE) $(shell $(YOSYS) -V))
 $(B)/hash/floorplan: FORCE
-	$(call fingerprint,flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(CORE_UTIL) $(DIE_SIZE) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_MIN) $(shell openroad -version))
+	$(call fingerprint,flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(CORE_UTIL) $(DIE_SIZE) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_MIN) $(shell openroad -version) $(THREADS))
 $(B)/hash/pdn: FORCE
-	$(call fingerprint,flow/setup.tcl flow/pdn.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/pdn.tcl $(FLOW_SDC),$(THREADS))
 $(B)/hash/scan: FORCE
-	$(call fingerprint,flow/setup.tcl flow/scan.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/scan.tcl $(FLOW_SDC),$(THREADS))
 $(B)/hash/global_place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY))
+	$(call fingerprint,flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY) $(THREADS))
 $(B)/hash/place: FORCE
-	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),$(WIRE_RC))
+	$(call fingerprint,flow/setup.tcl flow/place.tcl flow/image.tcl $(FLOW_SDC),$(WIRE_RC) $(THREADS))
 
 # Slow-corner Liberty unpacked for Yosys and ABC
 $(B)/lib/done: $(B)/hash/libs
@@ -233,9 +236,9 @@ stitch: $(B)/6_stitch.odb
 cts: $(B)/7_cts.odb
 
 $(B)/hash/stitch: FORCE
-	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),)
+	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),$(THREADS))
 $(B)/hash/cts: FORCE
-	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(GATE_MAX_SPAN) $(WIRE_RC))
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(GATE_MAX_SPAN) $(WIRE_RC) $(THREADS))
 
 $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
 	@echo "Scan chain stitching"
@@ -260,13 +263,13 @@ eco: $(B)/9_2_eco.odb
 final: $(B)/10_final.gds
 
 $(B)/hash/global_route: FORCE
-	$(call fingerprint,flow/setup.tcl flow/global_route.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS))
+	$(call fingerprint,flow/setup.tcl flow/global_route.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(THREADS))
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
 	$(call fingerprint,flow/setup.tcl flow/eco.sh flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
-	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES))
+	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES) $(THREADS))
 
 $(B)/8_1_grt.odb: $(B)/7_cts.odb $(B)/hash/global_route
 	@echo "Global routing"

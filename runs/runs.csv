@@ -52,3 +52,4 @@ clean_chain_ends_route,detailed route extracted,3,,,62,-56.7,-502.6,-2.0,0,0,cle
 clean_chain_ends_eco,ECO first round,3,,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rst
 clean_chain_ends_eco2,ECO second round,3,106855,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rst
 clean_chain_ends,final layout with sign-off (SIGNOFF PASS),3,106855,15493.1,62,13.2,0.0,3.8,0,0,clean_chain_ends.rst
+release_check,final layout with sign-off (SIGNOFF PASS),3,107322,,62,13.1,0.0,0.8,0,0,release_check.rst

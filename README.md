@@ -83,7 +83,10 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
   without clustering reached 57.0 ps in trials, but its tree above the gates took about 0.45 mW more,
   beyond the idle margin. Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
 * The margins of the signed-off layout are thin: hold +3.8 ps at FF, and the worst data slew 314.6 ps at
-  SS against 320 ps. A change anywhere in the flow can move them across.
+  SS against 320 ps. A change anywhere in the flow can move them across. A second clean rebuild of
+  commit 349578a (run `release_check`, `runs/release_check.rst`) also gave `SIGNOFF PASS`, but with hold
+  at +0.8 ps at FF, because global routing did not repeat and the ECO stage handed on a hold miss of
+  -4.2 ps by its own timing that sign-off did not see.
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
   port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
 * The ECO leaves a kind of tie alone when each of its cells drives one input. In `clean_chain_ends` the
