@@ -95,6 +95,7 @@ module huambo_engine #(
   ) u_working_file (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .load_address   (load_word),
     .next_address_a (next_address_a),
     .next_address_b (next_address_b),

@@ -5,6 +5,7 @@ module huambo_working_file #(
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
   input  logic                         load_address,
   input  logic [LANES-1:0][6:0]        next_address_a,
   input  logic [LANES-1:0][6:0]        next_address_b,
@@ -29,6 +30,10 @@ module huambo_working_file #(
   localparam int LAST = 79;
 
   logic [LAST:2][35:0] storage;
+  logic file_clk;
+  logic file_enable;
+  logic [LANES-1:0][LANES-1:0] match_a;
+  logic [LANES-1:0][LANES-1:0] match_b;
 
   // Hold each lane result for one step before it reaches its entry
   // A result lands in the file one step after the lane rounds it, so the rounding and the fanout to the
@@ -41,7 +46,23 @@ module huambo_working_file #(
   logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
 
-  always_ff @(posedge clk) begin
+  // Gate the whole file at the clock root
+  // Every register of the file loads only in a step that loads the operand selects, takes a block,
+  // context or result, or holds a result or its read match, so the file's clock can stop in any other
+  // step, and the tree below this gate with it. The gate stands at the clock entry, where its clock
+  // comes about 250 ps before that of the registers behind its enable, so the enable's few gates of
+  // logic have about 600 ps at the slow corner.
+  assign file_enable = rst | load_address | load_block | load_context | (|write_valid) | (|pending_valid)
+                     | (|match_a) | (|match_b);
+
+  huambo_clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (file_enable),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       pending_valid <= '0;
     end else begin
@@ -51,14 +72,14 @@ module huambo_working_file #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
     for (genvar entry = 2; entry <= LAST; entry++) begin : g_decode
-      always_ff @(posedge clk) begin
+      always_ff @(posedge file_clk) begin
         if (rst || write_valid[lane] || pending_valid[lane]) begin
           pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge file_clk) begin
       if (write_valid[lane]) begin
         pending_data[lane] <= write_data[lane];
       end
@@ -108,7 +129,7 @@ module huambo_working_file #(
     assign write_value = load_enable ? load_value : pending_value;
     assign entries[entry] = pending_hit ? pending_value : storage[entry];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge file_clk) begin
       if (write_enable) begin
         storage[entry] <= write_value;
       end
@@ -163,15 +184,13 @@ module huambo_working_file #(
     logic [7:0][15:0] low_a_copy;
     logic [7:0] high_b;
     logic [7:0][15:0] low_b_copy;
-    logic [LANES-1:0] match_a;
-    logic [LANES-1:0] match_b;
     logic [35:0] held_a;
     logic [35:0] held_b;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge file_clk) begin
       for (int source = 0; source < LANES; source++) begin
-        match_a[source] <= write_valid[source] && write_address[source] == next_address_a[lane];
-        match_b[source] <= write_valid[source] && write_address[source] == next_address_b[lane];
+        match_a[lane][source] <= write_valid[source] && write_address[source] == next_address_a[lane];
+        match_b[lane][source] <= write_valid[source] && write_address[source] == next_address_b[lane];
       end
     end
 
@@ -179,12 +198,12 @@ module huambo_working_file #(
       held_a = '0;
       held_b = '0;
       for (int source = 0; source < LANES; source++) begin
-        held_a = held_a | ({36{match_a[source]}} & pending_data[source]);
-        held_b = held_b | ({36{match_b[source]}} & pending_data[source]);
+        held_a = held_a | ({36{match_a[lane][source]}} & pending_data[source]);
+        held_b = held_b | ({36{match_b[lane][source]}} & pending_data[source]);
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge file_clk) begin
       if (load_address) begin
         high_a <= 8'd1 << next_address_a[lane][6:4];
         low_a_copy <= {8{16'd1 << next_address_a[lane][3:0]}};
@@ -193,8 +212,8 @@ module huambo_working_file #(
       end
     end
 
-    assign read_data_a[lane] = (|match_a) ? held_a : select_entry(readable, high_a, low_a_copy);
-    assign read_data_b[lane] = (|match_b) ? held_b : select_entry(readable, high_b, low_b_copy);
+    assign read_data_a[lane] = (|match_a[lane]) ? held_a : select_entry(readable, high_a, low_a_copy);
+    assign read_data_b[lane] = (|match_b[lane]) ? held_b : select_entry(readable, high_b, low_b_copy);
   end
 
 endmodule
