@@ -95,6 +95,17 @@ def decode(word, lanes):
     return lane_words, control
 
 
+def written_entries(rom, lanes):
+    """Entries that each lane writes back in the words of a ROM, lane 0 first."""
+    entries = [set() for _ in range(lanes)]
+    for word in rom:
+        lane_words, _ = decode(word, lanes)
+        for lane, fields in enumerate(lane_words):
+            if fields["en"] and fields["wb"]:
+                entries[lane].add(fields["dst"])
+    return entries
+
+
 def check_word(step, word, lanes):
     """Reject words that the machine does not allow on their own."""
     if word >> word_width(lanes):
