@@ -29,6 +29,13 @@ module huambo_working_file #(
   localparam logic [35:0] ONE = 36'h000008000;
   localparam int LAST = 79;
 
+  // Refuse a lane count other than the schedule's
+  // The schedule ROM and the entries that each lane writes are generated for one lane count, and
+  // another would elaborate without complaint and run a schedule that does not fit the lanes.
+  if (LANES != huambo_schedule_pkg::ROM_LANES) begin : g_lanes
+    $fatal(1, "LANES is %0d, but the schedule was generated for %0d lanes", LANES, huambo_schedule_pkg::ROM_LANES);
+  end
+
   logic [LAST:2][35:0] storage;
   logic file_clk;
   logic file_enable;
@@ -41,7 +48,8 @@ module huambo_working_file #(
   // the machine defines it. The held result's entry is decoded as it is taken, so each entry sees a
   // flop of its own rather than a compare on a shared address.
   // The decoded flops load only in reset and while a result arrives or is held, so they stay gated
-  // while idle.
+  // while idle. A lane has a flop only for the entries that the schedule has it write, and its other
+  // entries decode to 0.
   logic [LANES-1:0] pending_valid;
   logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
@@ -72,10 +80,14 @@ module huambo_working_file #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
     for (genvar entry = 2; entry <= LAST; entry++) begin : g_decode
-      always_ff @(posedge file_clk) begin
-        if (rst || write_valid[lane] || pending_valid[lane]) begin
-          pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
+      if (huambo_schedule_pkg::WRITTEN_ENTRIES[lane][entry]) begin : g_written
+        always_ff @(posedge file_clk) begin
+          if (rst || write_valid[lane] || pending_valid[lane]) begin
+            pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
+          end
         end
+      end else begin : g_unwritten
+        assign pending_entry[lane][entry] = 1'b0;
       end
     end
 

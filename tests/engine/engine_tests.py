@@ -12,7 +12,8 @@ REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPOSITORY))
 
 from model import schedule  # noqa: E402
-from model.engine import EXPR, EXPSET, EXPX, WRITABLE_LAST, Engine, empty_context, encode  # noqa: E402
+from model.engine import (EXPR, EXPSET, EXPX, WRITABLE_LAST, Engine, empty_context, encode,  # noqa: E402
+                          written_entries)
 from model.fixed import pack, reciprocal_square_root, round_shift, saturate, wrap  # noqa: E402
 
 TESTS = REPOSITORY / "tests" / "engine"
@@ -24,6 +25,7 @@ ENGINE = [RTL / f"huambo_{name}.sv" for name in ("engine", "lane", "rsqrt", "wor
                                                   "clock_gate")] + ARITHMETIC
 KIT_MODELS = sorted((REPOSITORY / "models").glob("*.v"))
 ROM = RTL / "huambo_schedule_rom.sv"
+PACKAGE = RTL / "huambo_schedule_pkg.sv"
 LANES = int(re.search(r"ROM_LANES\s*=\s*(\d+)", ROM.read_text()).group(1))
 
 
@@ -278,7 +280,8 @@ def check_trace(folder, expected):
 
 
 def test_engine_rom(quick):
-    folder = build("engine", "engine_tb", [TESTS / "engine_tb.sv", ROM] + ENGINE + KIT_MODELS, [f"-GLANES={LANES}"])
+    folder = build("engine", "engine_tb", [TESTS / "engine_tb.sv", PACKAGE, ROM] + ENGINE + KIT_MODELS,
+                   [f"-GLANES={LANES}"])
     _, rom = schedule.build(LANES)
     engine = TracedEngine(rom, LANES, strict=True)
     count = 8 if quick else 40
@@ -385,7 +388,11 @@ def test_engine_random(quick):
         folder = BUILD / f"random_{seed}"
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "huambo_schedule_rom.sv").write_text(rom_text(rom))
-        folder = build(f"random_{seed}", "engine_tb", [TESTS / "engine_tb.sv", folder / "huambo_schedule_rom.sv"]
+
+        # Give the working file a decoded flop for every entry that the random ROM writes
+        (folder / "huambo_schedule_pkg.sv").write_text(schedule.package_text(written_entries(rom, LANES), LANES))
+        folder = build(f"random_{seed}", "engine_tb", [TESTS / "engine_tb.sv", folder / "huambo_schedule_pkg.sv",
+                                                       folder / "huambo_schedule_rom.sv"]
                        + ENGINE + KIT_MODELS, [f"-GLANES={LANES}"])
         engine = TracedEngine(rom, LANES, strict=False)
         expected = write_updates(folder, engine, rng, 5, [rng.randrange(256) for _ in range(3)])
