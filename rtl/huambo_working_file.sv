@@ -98,10 +98,33 @@ module huambo_working_file #(
     end
   end
 
+  // Find the parts of each entry that a source can set
+  // The context loads 0 into A below the diagonal and a real value into its diagonal, and the block
+  // loads a real sqrt(lambda). Where no lane writes such an entry, the part that always loads 0 is not
+  // stored and reads as 0. So are the general entries that no lane writes.
+  function automatic logic [1:0] live_parts(int entry);
+    logic written;
+    int row;
+    int column;
+    written = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      written = written | huambo_schedule_pkg::WRITTEN_ENTRIES[lane][entry];
+    row = (entry - 3) / 4;
+    column = (entry - 3) % 4;
+    if (written || (entry >= 19 && entry <= 42))
+      return 2'b11;
+    else if (entry == 2 || (entry <= 18 && row == column))
+      return 2'b01;
+    else
+      return 2'b00;
+  endfunction
+
   // Select the source of each entry
   // At most one source writes an entry in any step, and a block or context load comes after any
   // result still held from the update before.
   for (genvar entry = 2; entry <= LAST; entry++) begin : g_entry
+    localparam logic [1:0] LIVE = live_parts(entry);
+
     logic load_enable;
     logic [35:0] load_value;
     logic pending_hit;
@@ -141,9 +164,16 @@ module huambo_working_file #(
     assign write_value = load_enable ? load_value : pending_value;
     assign entries[entry] = pending_hit ? pending_value : storage[entry];
 
-    always_ff @(posedge file_clk) begin
-      if (write_enable) begin
-        storage[entry] <= write_value;
+    // Store the real and imaginary parts
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      if (LIVE[part]) begin : g_stored
+        always_ff @(posedge file_clk) begin
+          if (write_enable) begin
+            storage[entry][18*part +: 18] <= write_value[18*part +: 18];
+          end
+        end
+      end else begin : g_constant
+        assign storage[entry][18*part +: 18] = '0;
       end
     end
   end
