@@ -247,8 +247,10 @@ Run these from the repository root:
 ========================================== ===========================================================
 Command                                    Result
 ========================================== ===========================================================
-``python3 -m model.schedule``              schedules, checks, writes ``rtl/huambo_schedule_rom.sv``
-                                           and the generated parts of this document
+``python3 -m model.schedule``              schedules, checks, writes ``rtl/huambo_schedule_rom.sv``,
+                                           the package of entries that each lane writes back
+                                           (``rtl/huambo_schedule_pkg.sv``) and the generated parts of
+                                           this document
 ``python3 -m model.vectors``               writes ``tests/cases``
 ``python3 -m model.accuracy``              prints the error against the floating-point reference
 ``python3 -m pytest model/tests -q``       unit checks of the model

@@ -103,6 +103,27 @@ Load paths outside the ROM:
   R = 0 and V = [e0 e1], with V[0][0] = V[1][1] = 1.0 (I = 32768 in W). Step 3 also sets
   E_OLD to the stored exponent, or 0 for an invalid context. ROM words read these values from step 4.
 
+The RTL is built for one schedule. A lane result is held for one step and reaches its entry through a
+decoded flop of its own lane, and each lane has that flop only for the entries that the schedule has it
+write back. A ROM word must therefore name in ``dst`` only an entry that its lane writes in the schedule
+that the RTL was generated from. At ``LANES`` = 3 the lanes write back these entries:
+
+====== ======= ===============================================================================
+Lane   Count   Entries
+====== ======= ===============================================================================
+0      24      18, 36, 39, 42 to 50, 52 to 57, 59 to 63 and 69
+1      25      4, 9, 14, 35, 38, 44 to 51, 53 to 55, 57 to 61, 63, 64, 66 and 67
+2      31      3, 5, 6, 8, 10, 13, 37, 40, 41, 44 to 62, 64, 65 and 68
+====== ======= ===============================================================================
+
+A part of an entry that no source can set is not stored and reads as 0. These are the general entries
+that no lane writes (70 to 79), A below the diagonal, and the imaginary parts of sqrt(lambda) and of
+any diagonal entry of A that no lane writes. No ROM word reads entries 70 to 79, or another of these
+parts before a load has set it to 0. The schedule generator writes the lane count and the written entries
+with the ROM, into the package ``huambo_schedule_pkg`` (``ROM_LANES`` and ``WRITTEN_ENTRIES``), and the
+design stops at elaboration when ``LANES`` differs from ``ROM_LANES``. A model test fails when a word of
+the schedule writes back an entry that the package leaves clear for its lane.
+
 Lanes
 ~~~~~
 

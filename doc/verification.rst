@@ -352,17 +352,16 @@ of ``write_exponent`` (``huambo_engine``)       after ``ctx_wr``. The mutant loa
                                                 reset edge clears ``running``, and the first word of the
                                                 schedule carries no ``ctx_wr``, so no ``ctx_wr`` issues in
                                                 the step after it. Both designs write the same status word.
-``pending_entry[156]`` stuck at 0, the decoded  Each lane has 78 decoded flops, for entries 2 to 79, so bit
-flop of lane 2 for entry 2                      156 is lane 2, entry 2. The flop loads a 1 only when lane 2
-(``huambo_working_file``)                       writes a result back to entry 2, and a reset clears it. No
-                                                word of the schedule does that. Decoding the issue bit, the
-                                                ``write_back`` bit and the destination field of each lane
-                                                in all 279 words of ``huambo_schedule_rom`` gives lane 2
-                                                the destinations 3, 5, 6, 8, 10, 13, 37, 40, 41, 44 to 62,
-                                                64, 65 and 68, and no lane writes entries 0 to 2. So after
-                                                a reset the flop is 0 in both designs. Entry 2 holds
-                                                sqrt(lambda), which the block load writes at the start of
-                                                every update.
+``pending_entry[156]`` stuck at 0, the decoded  The RTL no longer has this flop. Lane 2 never writes a
+flop of lane 2 for entry 2                      result back to entry 2, and each lane keeps a decoded flop
+(``huambo_working_file``)                       only for the entries that the schedule has it write back
+                                                (Huambo-RBF specification, working file), 31 of the 78 for
+                                                lane 2. Bit 156 of ``pending_entry`` is a constant 0. A
+                                                model test decodes every word of the schedule and fails
+                                                when a lane writes back an entry for which it has no flop.
+                                                The check of the trimmed RTL drew the reset term of the
+                                                decoded flops that remain (``rst`` stuck at 1 in ``!rst``),
+                                                and ``repeat`` caught it.
 bit 7 of ``second_7`` row 0 never loaded        After the first stage every value of a pass depends only on
 (``huambo_rsqrt``)                              its normalized argument t (2^22 to 2^24 - 1), except the
                                                 rounding of the square root by the shift. A simulation of
@@ -379,8 +378,11 @@ and reported the first six survivors above. On commit 45db7da the check drew oth
 of 30 and 17 of 20, and the blocks of subbands 20 to 22 in ``repeat`` were added for two of its
 survivors. Applied to the RTL by hand, each fails that run. With those blocks, the check of the CI run on
 commit 3b0169d catches 28 of 30 and 18 of 20. Its survivors are the gate enable of lane 2, bit 3 of
-``-shift``, ``pending_entry[156]`` and bit 7 of ``second_7`` row 0, all in the table above. The arguments
-rest on the RTL as read, and no formal proof of them is kept with the project.
+``-shift``, ``pending_entry[156]`` and bit 7 of ``second_7`` row 0, all in the table above. On the RTL
+whose lanes keep decoded flops only for the entries that they write, the check catches 28 of 30 and 19 of
+20 (93.333 and 95 %), and its survivors are the gate enable of lane 2, the load of ``rsq_ready`` in a
+reset and bit 7 of ``second_7`` row 0. The same run covers 1281 of 1285 lines and 917 of 919 branches.
+The arguments rest on the RTL as read, and no formal proof of them is kept with the project.
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below

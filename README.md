@@ -98,13 +98,16 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 8f0c710. Since then it changed twice, each time with a sign-off report as
-the reason. After run `signoff_clean` (commits f4e90d3 and 1abfc3d) the working file's read selects were
+The RTL was frozen at commit 8f0c710. Since then it changed three times, each time with a sign-off report
+as the reason. After run `signoff_clean` (commits f4e90d3 and 1abfc3d) the working file's read selects were
 copied per group of 16 entries, the held results decoded per entry, and the running flop copied for each
 eighth of the issue word. After run `signoff_copies` the sequencer reads the operand addresses a step
 ahead (commit 79c141c), and the register bits that synthesis found constant are no longer stored
-(commits f4f6929 and 250dd87). The cycle behaviour is unchanged, and the latency and interval are the
-same. The changes and their independent readings are recorded in `doc/design_review.rst`. The outline is
+(commits f4f6929 and 250dd87). The mutants check then left a decoded write flop of the working file
+(`pending_entry[156]`) as a survivor, and each lane now keeps those flops only for the entries that the
+schedule has it write back, with no stored part of an entry that no source sets. The cycle behaviour is
+unchanged, and the latency and interval are the same. The first two changes and their independent
+readings are recorded in `doc/design_review.rst`. The outline is
 fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held by the flow's
 `DIE_SIZE` setting and stated in the specification's floorplan section.
 
