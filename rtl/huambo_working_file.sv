@@ -29,6 +29,13 @@ module huambo_working_file #(
   localparam logic [35:0] ONE = 36'h000008000;
   localparam int LAST = 79;
 
+  // Refuse a lane count other than the schedule's
+  // The schedule ROM and the entries that each lane writes are generated for one lane count, and
+  // another would elaborate without complaint and run a schedule that does not fit the lanes.
+  if (LANES != huambo_schedule_pkg::ROM_LANES) begin : g_lanes
+    $fatal(1, "LANES is %0d, but the schedule was generated for %0d lanes", LANES, huambo_schedule_pkg::ROM_LANES);
+  end
+
   logic [LAST:2][35:0] storage;
   logic file_clk;
   logic file_enable;
@@ -41,7 +48,8 @@ module huambo_working_file #(
   // the machine defines it. The held result's entry is decoded as it is taken, so each entry sees a
   // flop of its own rather than a compare on a shared address.
   // The decoded flops load only in reset and while a result arrives or is held, so they stay gated
-  // while idle.
+  // while idle. A lane has a flop only for the entries that the schedule has it write, and its other
+  // entries decode to 0.
   logic [LANES-1:0] pending_valid;
   logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
@@ -72,10 +80,14 @@ module huambo_working_file #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
     for (genvar entry = 2; entry <= LAST; entry++) begin : g_decode
-      always_ff @(posedge file_clk) begin
-        if (rst || write_valid[lane] || pending_valid[lane]) begin
-          pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
+      if (huambo_schedule_pkg::WRITTEN_ENTRIES[lane][entry]) begin : g_written
+        always_ff @(posedge file_clk) begin
+          if (rst || write_valid[lane] || pending_valid[lane]) begin
+            pending_entry[lane][entry] <= !rst && write_valid[lane] && write_address[lane] == 7'(entry);
+          end
         end
+      end else begin : g_unwritten
+        assign pending_entry[lane][entry] = 1'b0;
       end
     end
 
@@ -86,10 +98,33 @@ module huambo_working_file #(
     end
   end
 
+  // Find the parts of each entry that a source can set
+  // The context loads 0 into A below the diagonal and a real value into its diagonal, and the block
+  // loads a real sqrt(lambda). Where no lane writes such an entry, the part that always loads 0 is not
+  // stored and reads as 0. So are the general entries that no lane writes.
+  function automatic logic [1:0] live_parts(int entry);
+    logic written;
+    int row;
+    int column;
+    written = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      written = written | huambo_schedule_pkg::WRITTEN_ENTRIES[lane][entry];
+    row = (entry - 3) / 4;
+    column = (entry - 3) % 4;
+    if (written || (entry >= 19 && entry <= 42))
+      return 2'b11;
+    else if (entry == 2 || (entry <= 18 && row == column))
+      return 2'b01;
+    else
+      return 2'b00;
+  endfunction
+
   // Select the source of each entry
   // At most one source writes an entry in any step, and a block or context load comes after any
   // result still held from the update before.
   for (genvar entry = 2; entry <= LAST; entry++) begin : g_entry
+    localparam logic [1:0] LIVE = live_parts(entry);
+
     logic load_enable;
     logic [35:0] load_value;
     logic pending_hit;
@@ -129,9 +164,16 @@ module huambo_working_file #(
     assign write_value = load_enable ? load_value : pending_value;
     assign entries[entry] = pending_hit ? pending_value : storage[entry];
 
-    always_ff @(posedge file_clk) begin
-      if (write_enable) begin
-        storage[entry] <= write_value;
+    // Store the real and imaginary parts
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      if (LIVE[part]) begin : g_stored
+        always_ff @(posedge file_clk) begin
+          if (write_enable) begin
+            storage[entry][18*part +: 18] <= write_value[18*part +: 18];
+          end
+        end
+      end else begin : g_constant
+        assign storage[entry][18*part +: 18] = '0;
       end
     end
   end
