@@ -230,6 +230,26 @@ own-checks-synth: $(B)/1_synth.v
 scripts-bad-inputs:
 	scripts/tests/run_bad_inputs.sh
 
+# Formal proof of the working file's clock gate
+# sby reads its files relative to the folder it runs in.
+.PHONY: formal formal-fault
+formal:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f -d ../../build/formal/proof working_file_hold.sby proof
+
+# The same proof on a copy whose gate enable leaves out the held results must fail.
+formal-fault:
+	@mkdir -p build/formal/planted
+	sed 's/ | (|pending_valid)//' rtl/huambo_working_file.sv > build/formal/planted/huambo_working_file.sv
+	@if cmp -s rtl/huambo_working_file.sv build/formal/planted/huambo_working_file.sv; then \
+	    echo "formal-fault: the planted fault did not apply"; exit 1; \
+	fi
+	@if (cd tests/formal && sby -f -d ../../build/formal/planted_run working_file_hold.sby planted) > build/formal/planted.log 2>&1; then \
+	    echo "the working file proof passed a copy with a planted fault"; exit 1; \
+	fi
+	@grep "summary:   failed assertion" build/formal/planted.log
+	@echo "the working file proof failed on the planted fault, as it must"
+
 # Scan chains and clock tree
 .PHONY: stitch cts
 stitch: $(B)/6_stitch.odb
