@@ -253,3 +253,91 @@ unstored word bits grew afterwards to the seven that no schedule word sets, whic
      - Bench reset runs (``reset_core``, ``reset_both``)
      - closed
 
+
+Review of the working-file gate and the unit gate roots
+-------------------------------------------------------
+
+A clock gate now stands ahead of every register of the working file, with the enable ``file_enable``,
+and a flow change under way places each unit gate (a gate on a clock port that drives other gates) at
+the clock entry, with one clone for its gates and one for its registers and a tree of its own behind
+each clone. Both were read independently of the change, for failing cases only.
+
+The claim that the gate stops only registers that would hold their value is proven by
+``make formal`` (the working file clock gate proof in ``tests/formal``): with the gate open and every
+input free, no register of the file changes after a cycle with ``file_enable`` low, once a reset has been
+sampled. k-induction at depth 3 passes in 36 s and ABC's PDR in 7 min 54 s, and a copy without
+``(|pending_valid)`` in the enable fails at step 4 (``make formal-fault``). The gate's test enable is
+``scan_en``, so it is open in the ``shift`` mode like every other gate, and its enable is in the
+``core_clk`` domain. No fault was found there.
+
+The enables were timed at SS on the clock tree stage of run ``clean_chain_ends``, whose netlist has no
+working-file gate yet, with the placement estimate. Each unit gate was moved onto the net of the early
+root's buffer at the clock entry, where the flow change puts it, without buffering its enable again.
+The gate's clock then arrives at 104 ps at the latest instead of 253 to 283 ps, while the registers that
+launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - With the unit gates at the clock entry, their enables lose the 150 to 180 ps by which the gates'
+       clocks used to trail the clock entry. Moved there on the tree stage of run ``clean_chain_ends``,
+       the lane 0 gate misses setup by 187.5 ps (+22.5 ps in place), on the step-0 ``issue`` term from
+       ``g_running[7].running_copy`` through the block start. The estimator gate misses by 59.6 ps
+       (+177.4 ps) and the output-stage gate by 27.5 ps (+314.6 ps), both on their ``rst`` term from
+       ``u_core_reset.distribution``. The gates of lanes 1 and 2 keep 24.2 and 21.5 ps, the input
+       stage and reciprocal-square-root gates 117.9 and 180.1 ps.
+     - high
+     - Give each unit gate a clock that trails the entry as before, one gate delay ahead of its own
+       registers, or register every term of a unit gate's enable beside the gate one cycle ahead,
+       ``rst`` and the step-0 ``issue`` included.
+     - Setup at SS of every clock gate's ``ENA`` pin at the tree stage and in sign-off
+     - open
+   * - G2
+     - ``file_enable`` cannot settle at the clock entry. Its ``load_address`` term is the sequencer's
+       ``load_word``, which leaves its OR3 at 964.8 ps at SS on the same tree stage (launched by
+       ``g_running[7].running_copy`` at 333.6 ps, then a NAND, a NOR that drives 26 loads and a
+       buffer). With the gate's clock at 86 ps, 30 ps of uncertainty and about 50 ps of setup, the
+       enable must reach the gate by about 1,020 ps, which leaves some 55 ps for the OR of 28 terms and
+       the 90 um from that OR3 to the entry. The same net meets the fine gates of the sequencer's word
+       by 73.6 ps only because their clock arrives at 282.5 ps. The comment in the RTL, which gives the
+       enable about 600 ps, does not hold, and the architecture asks for an enable register beside each
+       coarse gate, set one cycle ahead.
+     - high
+     - Register the enable beside the gate one cycle ahead, from ``next_running``, ``phase[1]``, a block
+       start known a step early, the lanes' ``valid[3]`` with their write-back flag, and
+       ``write_valid`` for the held results and the read matches. Otherwise keep the gate on the mid
+       root with the other gates that drive registers.
+     - ``make formal`` with the registered enable; setup at SS of the gate's ``ENA`` pin
+     - open
+   * - G3
+     - The tree stage cannot start with the flow change. It hands the lane gates' nets to
+       ``clock_tree_synthesis -clk_nets`` by name (``u_engine.g_lane\[0\].lane_clk``), Tcl wraps such
+       a list element in braces, and the tree builder then finds no net. The tree stage with the flow
+       change, run on the stitched placement of ``clean_chain_ends``, stops with ``[ERROR CTS-0056] Error when finding -clk_nets in DB.``,
+       and ``cts::set_clock_nets`` returns 1 for ``u_engine.rsq_clk {u_engine.g_lane\[0\].lane_clk}``
+       and 0 for the same names joined into one string.
+     - high
+     - Pass ``[join $root_nets]``, or give the tree below each unit gate clone a new net with a plain
+       name.
+     - ``make cts`` on a netlist with the lane gates
+     - open
+   * - G4
+     - The change contradicts the specification. Its Clocking section places each coarse gate at the
+       centre of the cells that it feeds, clones every gate down to 16 registers or 4 gates and gives
+       each clock port three roots, while the flow change keeps the unit gates whole at the clock
+       entry. The lists of coarse gates in the specification and in the peripheral units document
+       leave out the working file, whose gate has no enable register although the units document
+       makes every gate enable a register or ``rst``.
+     - low
+     - Once G1 and G2 are settled, describe the gates and roots that the flow builds, list the
+       working-file gate with its enable, and recount the gated and ungated registers.
+     - Reading of the specification against ``flow/cts.tcl`` and ``flow/gate_split.tcl``
+     - open
