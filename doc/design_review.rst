@@ -253,7 +253,6 @@ unstored word bits grew afterwards to the seven that no schedule word sets, whic
      - Bench reset runs (``reset_core``, ``reset_both``)
      - closed
 
-
 Review of the working-file gate and the unit gate roots
 -------------------------------------------------------
 
@@ -263,7 +262,7 @@ the clock entry, with one clone for its gates and one for its registers and a tr
 each clone. Both were read independently of the change, for failing cases only.
 
 The claim that the gate stops only registers that would hold their value is proven by
-``make formal`` (the working file clock gate proof in ``tests/formal``): with the gate open and every
+``make formal`` (Working file clock gate proof): with the gate open and every
 input free, no register of the file changes after a cycle with ``file_enable`` low, once a reset has been
 sampled. k-induction at depth 3 passes in 36 s and ABC's PDR in 7 min 54 s, and a copy without
 ``(|pending_valid)`` in the enable fails at step 4 (``make formal-fault``). The gate's test enable is
@@ -321,21 +320,22 @@ launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps
      - The tree stage cannot start with the flow change. It hands the lane gates' nets to
        ``clock_tree_synthesis -clk_nets`` by name (``u_engine.g_lane\[0\].lane_clk``), Tcl wraps such
        a list element in braces, and the tree builder then finds no net. The tree stage with the flow
-       change, run on the stitched placement of ``clean_chain_ends``, stops with ``[ERROR CTS-0056] Error when finding -clk_nets in DB.``,
-       and ``cts::set_clock_nets`` returns 1 for ``u_engine.rsq_clk {u_engine.g_lane\[0\].lane_clk}``
-       and 0 for the same names joined into one string.
+       change, run on the stitched placement of ``clean_chain_ends``, stops with
+       ``[ERROR CTS-0056] Error when finding -clk_nets in DB.``, and ``cts::set_clock_nets`` returns 1
+       for ``u_engine.rsq_clk {u_engine.g_lane\[0\].lane_clk}`` and 0 for the same names joined into
+       one string.
      - high
      - Pass ``[join $root_nets]``, or give the tree below each unit gate clone a new net with a plain
        name.
      - ``make cts`` on a netlist with the lane gates
      - open
    * - G4
-     - The change contradicts the specification. Its Clocking section places each coarse gate at the
+     - The change contradicts the specification. Its section Clocking places each coarse gate at the
        centre of the cells that it feeds, clones every gate down to 16 registers or 4 gates and gives
        each clock port three roots, while the flow change keeps the unit gates whole at the clock
-       entry. The lists of coarse gates in the specification and in the peripheral units document
-       leave out the working file, whose gate has no enable register although the units document
-       makes every gate enable a register or ``rst``.
+       entry. The lists of coarse gates there and in Huambo-RBF peripheral units, section Clock gating,
+       leave out the working file, whose gate has no enable register although that section makes every
+       gate enable a register or ``rst``.
      - low
      - Once G1 and G2 are settled, describe the gates and roots that the flow builds, list the
        working-file gate with its enable, and recount the gated and ungated registers.
