@@ -270,10 +270,10 @@ sampled. k-induction at depth 3 passes in 36 s and ABC's PDR in 7 min 54 s, and 
 ``core_clk`` domain. No fault was found there.
 
 The enables were timed at SS on the clock tree stage of run ``clean_chain_ends``, whose netlist has no
-working-file gate yet, with the placement estimate. Each unit gate was moved onto the net of the early
-root's buffer at the clock entry, where the flow change puts it, without buffering its enable again.
-The gate's clock then arrives at 104 ps at the latest instead of 253 to 283 ps, while the registers that
-launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps.
+working-file gate yet, with the placement estimate. Each unit gate was moved to the middle of the south
+edge, behind a root buffer of its own there, as the flow change builds it, and its enable was not
+buffered again. The gate's clock then arrives at 77 ps at the latest instead of 253 to 283 ps, while the
+registers that launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +286,14 @@ launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps
      - Covered by
      - Status
    * - G1
-     - With the unit gates at the clock entry, their enables lose the 150 to 180 ps by which the gates'
+     - With the unit gates at the clock entry, their enables lose the 175 to 205 ps by which the gates'
        clocks used to trail the clock entry. Moved there on the tree stage of run ``clean_chain_ends``,
-       the lane 0 gate misses setup by 187.5 ps (+22.5 ps in place), on the step-0 ``issue`` term from
-       ``g_running[7].running_copy`` through the block start. The estimator gate misses by 59.6 ps
-       (+177.4 ps) and the output-stage gate by 27.5 ps (+314.6 ps), both on their ``rst`` term from
-       ``u_core_reset.distribution``. The gates of lanes 1 and 2 keep 24.2 and 21.5 ps, the input
-       stage and reciprocal-square-root gates 117.9 and 180.1 ps.
+       the lane 0 gate misses setup by 218.9 ps (+22.5 ps in place), on the step-0 ``issue`` term from
+       ``g_running[7].running_copy`` through the block start. The output-stage gate misses by 178.4 ps
+       (+314.6 ps), the estimator gate by 65.0 ps (+177.4 ps), and the gates of lanes 1 and 2 by 63.1
+       and 3.7 ps (+245.8 and +183.4 ps), all on their ``rst`` term from
+       ``u_core_reset.distribution``. The input-stage and reciprocal-square-root gates keep 28.5 and
+       169.2 ps.
      - high
      - Give each unit gate a clock that trails the entry as before, one gate delay ahead of its own
        registers, or register every term of a unit gate's enable beside the gate one cycle ahead,
@@ -303,9 +304,9 @@ launch the enables and the terms of ``file_enable`` are clocked at 333 to 386 ps
      - ``file_enable`` cannot settle at the clock entry. Its ``load_address`` term is the sequencer's
        ``load_word``, which leaves its OR3 at 964.8 ps at SS on the same tree stage (launched by
        ``g_running[7].running_copy`` at 333.6 ps, then a NAND, a NOR that drives 26 loads and a
-       buffer). With the gate's clock at 86 ps, 30 ps of uncertainty and about 50 ps of setup, the
-       enable must reach the gate by about 1,020 ps, which leaves some 55 ps for the OR of 28 terms and
-       the 90 um from that OR3 to the entry. The same net meets the fine gates of the sequencer's word
+       buffer). A gate at the entry needs its enable by 991.4 ps, as the lane 0 gate there shows (clock
+       at 62.2 ps on the capture side, 30 ps of uncertainty, 58.0 ps of setup), which leaves 26.6 ps
+       for the OR of 28 terms and the 90 um from that OR3 to the entry. The same net meets the fine gates of the sequencer's word
        by 73.6 ps only because their clock arrives at 282.5 ps. The comment in the RTL, which gives the
        enable about 600 ps, does not hold, and the architecture asks for an enable register beside each
        coarse gate, set one cycle ahead.
