@@ -32,7 +32,6 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterations 300
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/8_1_congestion_repair_timing.rpt
 check_supplies

@@ -15,7 +15,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 check_constrained
