@@ -303,12 +303,15 @@ $(B)/10_final.gds: $(B)/10_final.odb
 
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC, and their checks
 # Sign-off extracts with the kit's one set of RC rules at every corner, so one SPEF serves SS, TT and FF.
-# The models may differ from the flat timing by 5 ps. The latest output arrivals, which the models are
-# not fitted to, came within 2.4 ps in run views; 5 ps stays under the 8 ps hold uncertainty, and the
-# smallest model fault that the check found there, the slowest-path hold tables at FF, was 17.7 ps.
+# The models may differ from the flat timing by 5 ps. 5 ps stays under the 8 ps hold uncertainty, and the
+# smallest model fault that the check found in run views, the slowest-path hold tables at FF, was 17.7 ps.
+# The check also times them at a second point, a BUFx2 on every data input and 20 fF on every output,
+# since the SDC's own point is where the models are fitted.
 .PHONY: views views-bad-inputs
 VIEWS := $(B)/views
 VIEW_TOLERANCE_PS := 5
+VIEW_CHECK_DRIVER := BUFx2_ASAP7_75t_R
+VIEW_CHECK_LOAD_FF := 20
 VIEW_INPUTS := flow/views.tcl constraints/huambo_rbf_func.sdc constraints/huambo_rbf_shift.sdc \
     scripts/check_lef.tcl scripts/check_liberty.tcl
 views: $(VIEWS)/done
@@ -331,6 +334,7 @@ $(VIEWS)/done: $(B)/10_final.gds $(VIEW_INPUTS)
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(B)/logs/views_check_lef.log 2>&1 || { tail -20 $(B)/logs/views_check_lef.log; exit 1; }
 	@grep -E "^(FIGURE|PASS)" $(B)/logs/views_check_lef.log
 	tclsh scripts/check_liberty.tcl --views $(VIEWS) --spef $(VIEWS)/huambo_rbf.spef --tolerance $(VIEW_TOLERANCE_PS) \
+	    --driver $(VIEW_CHECK_DRIVER) --load $(VIEW_CHECK_LOAD_FF) \
 	    --build $(B)/views_check > $(B)/logs/views_check_liberty.log 2>&1 || { tail -20 $(B)/logs/views_check_liberty.log; exit 1; }
 	@grep -E "^(FIGURE|PASS)" $(B)/logs/views_check_liberty.log
 	touch $@

@@ -2,7 +2,7 @@
 # Timing models against the flat layout
 #
 # Usage: tclsh scripts/check_liberty.tcl --views DIR --spef FILE --build DIR [--corners "ss tt ff"]
-#            [--tolerance PS] [--top NAME] [--timeout SECONDS]
+#            [--tolerance PS] [--driver CELL] [--load FF] [--top NAME] [--timeout SECONDS]
 #
 # Times each corner's timing models as the one cell of a wrapper with the hand-off SDC of the
 # functional mode, and the flat netlist with its SPEF and the kit's Liberty of that corner with the
@@ -10,10 +10,13 @@
 # latest arrival at every output with the model, and the hold slack and the earliest arrival with the
 # early model. The model sessions read nothing but the block's Liberty, the wrapper and the hand-off
 # SDC, and stop at any warning, so they also show that each hand-off SDC stands alone.
+#
+# The same comparison is made again at a second operating point, with the driver cell on every data
+# input and the load on every output, in the flat and the model sessions alike.
 
 proc usage {message} {
     puts "FAIL check_liberty: $message"
-    puts "usage: check_liberty.tcl --views DIR --spef FILE --build DIR \[--corners LIST\] \[--tolerance PS\] \[--top NAME\] \[--timeout SECONDS\]"
+    puts "usage: check_liberty.tcl --views DIR --spef FILE --build DIR \[--corners LIST\] \[--tolerance PS\] \[--driver CELL\] \[--load FF\] \[--top NAME\] \[--timeout SECONDS\]"
     exit 1
 }
 
@@ -23,7 +26,11 @@ proc stop {message} {
 }
 
 # Options
-set options [dict create views "" spef "" build "" corners "ss tt ff" tolerance 5.0 top huambo_rbf timeout 1800]
+# The second point stands for a neighbour that drives the inputs through a BUFx2 and outputs that see
+# 20 fF, four times the SDC's load (about 70 um of route and a few gate inputs). A model fitted only at
+# the SDC's BUFx4 slews and 5 fF loads can miss there, where the constraint and delay tables carry it.
+set options [dict create views "" spef "" build "" corners "ss tt ff" tolerance 5.0 driver BUFx2_ASAP7_75t_R load 20 \
+    top huambo_rbf timeout 1800]
 if {[llength $argv] % 2} {
     usage "option [lindex $argv end] has no value"
 }
@@ -39,7 +46,7 @@ foreach key {views spef build} {
         usage "--$key is missing"
     }
 }
-foreach key {tolerance timeout} {
+foreach key {tolerance timeout load} {
     if {![string is double -strict [dict get $options $key]]} {
         usage "--$key takes a number"
     }
@@ -49,6 +56,8 @@ set spef [file normalize [dict get $options spef]]
 set build [file normalize [dict get $options build]]
 set top [dict get $options top]
 set tolerance [dict get $options tolerance]
+set driver [dict get $options driver]
+set load [dict get $options load]
 set platform $::env(PLATFORM_DIR)
 set macros $::env(MACROS)
 set netlist $views/$top.v
@@ -70,6 +79,17 @@ if {[auto_execok sta] eq ""} {
     stop "OpenSTA (sta) is not on the PATH"
 }
 file mkdir $build
+
+# Second operating point
+if {![regexp {_ASAP7_75t_(R|L|SL)$} $driver -> flavour]} {
+    stop "--driver $driver is no ASAP7 cell"
+}
+set second $build/second_point.sdc
+set file [open $second w]
+puts $file "set_driving_cell -lib_cell $driver -pin Y \[all_inputs -no_clocks\]"
+puts $file "set_load -pin_load $load \[all_outputs\]"
+close $file
+puts "check_liberty: second point with $driver on the data inputs and $load fF on the outputs"
 
 # Wrapper with the block as its one cell, from the ports of the netlist
 proc write_wrapper {netlist top path} {
@@ -198,42 +218,9 @@ foreach mode $modes {
     }] ""
 }
 
-# Flat layout and model, one corner at a time
-set largest {}
-set failures {}
-foreach corner [dict get $options corners] {
-    puts "check_liberty: corner $corner"
-    set tag [string toupper $corner]
-    set libraries {}
-    foreach vt {L R SL} {
-        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-            lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
-        }
-    }
-    foreach macro $macros {
-        lappend libraries $platform/lib/NLDM/$macro.lib
-    }
-    set flat [run_session flat_$corner [subst {
-        foreach library {$libraries} { read_liberty \$library }
-        read_verilog $netlist
-        puts "check_liberty: libraries read"
-        link_design $top
-        read_sdc $sdc
-        read_spef $spef
-        $figures
-    }] "check_liberty: libraries read"]
-    set models {}
-    foreach {label library} [list late ${top}_$corner early ${top}_${corner}_early] {
-        dict set models $label [run_session model_${corner}_$label [subst {
-            read_liberty $views/$library.lib
-            read_verilog $build/wrapper.v
-            link_design ${top}_wrapper
-            read_sdc $sdc
-            $figures
-        }] ""]
-    }
-
-    # Setup and late arrival come from the model, hold and early arrival from the early model
+# Compare the flat and the model figures of one point
+# Setup and late arrival come from the model, hold and early arrival from the early model.
+proc compare {corner point flat models} {
     set model {}
     dict for {key value} [dict get $models late] {
         set source [expr {[lindex $key 1] in {setup late} ? "late" : "early"}]
@@ -241,22 +228,13 @@ foreach corner [dict get $options corners] {
             dict set model $key [dict get $models $source $key]
         }
     }
-    set alone 0.0
-    dict for {key value} [dict get $models late] {
-        if {[lindex $key 1] eq "early" && [dict exists $flat $key] && [finite $value] && [finite [dict get $flat $key]]} {
-            set alone [expr {max($alone, abs($value - [dict get $flat $key]))}]
-        }
-    }
-    puts [format "  the model alone is %.2f ps off the earliest output arrival" $alone]
-
-    # Compare
     set worst 0.0
     set worst_item ""
     set compared 0
     set untimed 0
     set one_sided {}
     set by_figure {}
-    set file [open $build/compare_$corner.txt w]
+    set file [open $::build/compare_${corner}_$point.txt w]
     puts $file [format "%-28s %-7s %-5s %10s %10s %8s" port figure edge flat model diff]
     foreach key [lsort [dict keys $flat]] {
         if {![dict exists $model $key]} {
@@ -294,9 +272,10 @@ foreach corner [dict get $options corners] {
     }
     close $file
     if {!$compared} {
-        stop "corner $corner: no figure is timed in both"
+        stop "corner $corner, $point point: no figure is timed in both"
     }
-    puts "FIGURE liberty_${corner}_largest_difference_ps [format %.2f $worst] ($worst_item)"
+    set name [expr {$point eq "first" ? "liberty_${corner}_largest_difference_ps" : "liberty_${corner}_second_point_largest_difference_ps"}]
+    puts "FIGURE $name [format %.2f $worst] ($worst_item)"
     puts "  $compared figures compared, $untimed untimed in both, [llength $one_sided] timed in one only"
     foreach figure {setup hold late early} {
         if {[dict exists $by_figure $figure]} {
@@ -307,18 +286,88 @@ foreach corner [dict get $options corners] {
     foreach item [lrange $one_sided 0 9] {
         puts "  FAIL $item"
     }
-    dict set largest $corner [format %.2f $worst]
-    if {[llength $one_sided]} {
-        lappend failures "$corner: [llength $one_sided] figures timed in one view only"
+    return [list worst $worst item $worst_item one_sided [llength $one_sided]]
+}
+
+# Flat layout and model, one corner at a time
+set largest {}
+set failures {}
+foreach corner [dict get $options corners] {
+    puts "check_liberty: corner $corner"
+    set tag [string toupper $corner]
+    set libraries {}
+    foreach vt {L R SL} {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+        }
     }
-    if {abs($worst) > $tolerance} {
-        lappend failures "$corner: the model differs by [format %.2f $worst] ps ($worst_item), over $tolerance ps"
+    foreach macro $macros {
+        lappend libraries $platform/lib/NLDM/$macro.lib
+    }
+    set driver_library $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz
+
+    # Time both points
+    # The second point's SDC is read before the SPEF, as the first's is, since OpenSTA times loads
+    # set after the SPEF wrongly.
+    set flat {}
+    set models {}
+    foreach {point extra model_libraries} [list first "" {} second "read_sdc $second" [list $driver_library]] {
+        set suffix [expr {$point eq "first" ? "" : "_second"}]
+        dict set flat $point [run_session flat_$corner$suffix [subst {
+            foreach library {$libraries} { read_liberty \$library }
+            read_verilog $netlist
+            puts "check_liberty: libraries read"
+            link_design $top
+            read_sdc $sdc
+            $extra
+            read_spef $spef
+            $figures
+        }] "check_liberty: libraries read"]
+        foreach {label library} [list late ${top}_$corner early ${top}_${corner}_early] {
+            dict set models $point $label [run_session model_${corner}_$label$suffix [subst {
+                read_liberty $views/$library.lib
+                foreach library {$model_libraries} { read_liberty \$library }
+                read_verilog $build/wrapper.v
+                link_design ${top}_wrapper
+                read_sdc $sdc
+                $extra
+                $figures
+            }] ""]
+        }
+    }
+
+    # Show what the early model adds
+    set alone 0.0
+    set reference [dict get $flat first]
+    dict for {key value} [dict get $models first late] {
+        if {[lindex $key 1] eq "early" && [dict exists $reference $key] && [finite $value] && [finite [dict get $reference $key]]} {
+            set alone [expr {max($alone, abs($value - [dict get $reference $key]))}]
+        }
+    }
+    puts [format "  the model alone is %.2f ps off the earliest output arrival" $alone]
+
+    # Compare at both points
+    foreach point {first second} {
+        puts "  $point point"
+        set result [compare $corner $point [dict get $flat $point] [dict get $models $point]]
+        set worst [dict get $result worst]
+        dict set largest $point $corner [format %.2f $worst]
+        set where [expr {$point eq "first" ? "" : " at the second point"}]
+        if {[dict get $result one_sided]} {
+            lappend failures "$corner: [dict get $result one_sided] figures timed in one view only$where"
+        }
+        if {abs($worst) > $tolerance} {
+            lappend failures "$corner:$where the model differs by [format %.2f $worst] ps ([dict get $result item]), over $tolerance ps"
+        }
     }
 }
 
-set summary [join [lmap {corner value} $largest {string cat "$corner $value ps"}] ", "]
+set summary {}
+foreach point {first second} {
+    lappend summary [join [lmap {corner value} [dict get $largest $point] {string cat "$corner $value ps"}] ", "]
+}
 if {[llength $failures]} {
     puts "FAIL check_liberty: [join $failures {; }]"
     exit 1
 }
-puts "PASS check_liberty: largest differences $summary, within $tolerance ps; SDC [join $modes { and }] read alone"
+puts "PASS check_liberty: largest differences [lindex $summary 0], and with $driver and $load fF [lindex $summary 1], within $tolerance ps; SDC [join $modes { and }] read alone"
