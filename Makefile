@@ -305,8 +305,9 @@ $(B)/10_final.gds: $(B)/10_final.odb
 # Sign-off extracts with the kit's one set of RC rules at every corner, so one SPEF serves SS, TT and FF.
 # The models may differ from the flat timing by 5 ps. 5 ps stays under the 8 ps hold uncertainty, and the
 # smallest model fault that the check found in run views, the slowest-path hold tables at FF, was 17.7 ps.
-# The check also times them at a second point, a BUFx2 on every data input and 20 fF on every output,
-# since the SDC's own point is where the models are fitted.
+# The models are fitted at the hand-off SDC's operating point and at two more that bound a neighbour's
+# drivers, so the check also times them at a point that the fit does not use, a BUFx2 on every data
+# input and 20 fF on every output.
 .PHONY: views views-bad-inputs
 VIEWS := $(B)/views
 VIEW_TOLERANCE_PS := 5

@@ -248,6 +248,20 @@ if {$step eq "model"} {
         }
         puts "FIGURES [port_figures]"
     }
+
+    # Slews at the model's inputs, which index its constraint tables
+    set slews {
+        set slews {}
+        foreach port [all_inputs -no_clocks] {
+            set name [get_full_name $port]
+            foreach {side figure} {max setup min hold} {
+                foreach edge {rise fall} {
+                    dict set slews "$name $figure $edge" [get_property [sta::find_pin u_block/$name] slew_${side}_$edge]
+                }
+            }
+        }
+        puts "SLEWS $slews"
+    }
     proc session_figures {label script} {
         set path $::work/${label}_$::corner.tcl
         set file [open $path w]
@@ -257,23 +271,58 @@ if {$step eq "model"} {
         if {![regexp -line {^FIGURES (.*)$} $output -> figures]} {
             error "views: the $label session gave no figures: [string range $output end-2000 end]"
         }
-        return $figures
+        set slews {}
+        regexp -line {^SLEWS (.*)$} $output -> slews
+        return [list figures $figures slews $slews]
     }
-    set flat [session_figures flat [subst {
-        foreach library {$libraries} { read_liberty \$library }
-        read_verilog $work/huambo_rbf_$corner.v
-        link_design huambo_rbf
-        read_sdc $views/huambo_rbf_func.sdc
-        read_spef $build/10_final.spef
-        $figures
-    }]]
-    set model [session_figures model [subst {
-        read_liberty $work/huambo_rbf_$corner.lib
-        read_verilog $work/wrapper.v
-        link_design huambo_rbf_wrapper
-        read_sdc $views/huambo_rbf_func.sdc
-        $figures
-    }]]
+
+    # Time the fitting points
+    # Besides the hand-off SDC's own point, a BUFx16f and an INVx1 on every data input bound the slews
+    # that a neighbour can present at each corner, and the INVx1 point also has 40 fF on every output.
+    # The SDC's -max slews come from SS, so at TT and FF they lie among the slews of a weaker driver,
+    # and a strong point is needed below them. Each point's SDC is read before the SPEF, since OpenSTA
+    # times loads set after the SPEF wrongly.
+    set drivers {strong BUFx16f_ASAP7_75t_R weak INVx1_ASAP7_75t_R}
+    set weak_load 40
+    set driver_library [lsearch -inline -glob $libraries *INVBUF_RVT_*]
+    set points {}
+    foreach point {sdc strong weak} {
+        set extra ""
+        set model_libraries {}
+        set suffix ""
+        if {$point ne "sdc"} {
+            set file [open $work/$point.sdc w]
+            puts $file "set_driving_cell -lib_cell [dict get $drivers $point] -pin Y \[all_inputs -no_clocks\]"
+            if {$point eq "weak"} {
+                puts $file "set_load -pin_load $weak_load \[all_outputs\]"
+            }
+            close $file
+            set extra "read_sdc $work/$point.sdc"
+            set model_libraries [list $driver_library]
+            set suffix _$point
+        }
+        dict set points $point flat [dict get [session_figures flat$suffix [subst {
+            foreach library {$libraries} { read_liberty \$library }
+            read_verilog $work/huambo_rbf_$corner.v
+            link_design huambo_rbf
+            read_sdc $views/huambo_rbf_func.sdc
+            $extra
+            read_spef $build/10_final.spef
+            $figures
+        }]] figures]
+        set model [session_figures model$suffix [subst {
+            read_liberty $work/huambo_rbf_$corner.lib
+            foreach library {$model_libraries} { read_liberty \$library }
+            read_verilog $work/wrapper.v
+            link_design huambo_rbf_wrapper
+            read_sdc $views/huambo_rbf_func.sdc
+            $extra
+            $figures
+            $slews
+        }]]
+        dict set points $point model [dict get $model figures]
+        dict set points $point slews [dict get $model slews]
+    }
 
     # Calibrate the model against the flat timing
     # write_timing_model leaves out the SDC's derates, which at the top level never reach a setup or
@@ -281,68 +330,179 @@ if {$step eq "model"} {
     # input's setup and hold constraints therefore take the model's excess slack at that input. The
     # model's clock-to-output tables follow the slowest path, so the early model takes the earliest
     # arrival at each output instead, for hold at the top level.
-    set early 1.0
+    # The written constraints are single values and the delay tables leave out the resistance of the
+    # port wires, which put the model 11 ps off the flat timing with a BUFx2 on the inputs and 20 fF on
+    # the outputs at SS. Each figure is therefore fitted at every point: a constraint becomes a table
+    # over the slew at its input, and a delay table gets a shift that follows the load.
     set file [open $views/huambo_rbf_func.sdc r]
-    regexp -line {^set_timing_derate -early (\S+)$} [read $file] -> early
+    set written_sdc [read $file]
     close $file
-    set shifts {}
-    set largest {setup 0.0 hold 0.0 early 0.0}
-    dict for {key value} $flat {
-        lassign $key port figure edge
-        set written [dict get $model $key]
-        if {$figure eq "late"} continue
-        if {[finite $value] && [finite $written]} {
-            set shift [expr {$figure eq "early" ? ($value - $written) / $early : $written - $value}]
-        } elseif {$value eq $written} {
-            set shift 0.0
-        } else {
-            error "views: $port has $figure $edge $value in the flat timing and $written in the model"
-        }
-        dict set shifts $port $figure $edge $shift
-        if {abs($shift) > abs([dict get $largest $figure])} {
-            dict set largest $figure $shift
+    set derates {early 1.0 late 1.0}
+    foreach side {early late} {
+        if {[regexp -line "^set_timing_derate -$side (\\S+)\$" $written_sdc -> derate]} {
+            dict set derates $side $derate
         }
     }
-    proc calibrate {source target library figures shifts} {
+    set loads {}
+    foreach {match load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $written_sdc] {
+        dict set loads $port $load
+    }
+    set fits {}
+    set largest {}
+    dict for {key value} [dict get $points sdc flat] {
+        lassign $key port figure edge
+        set fit {}
+        dict for {point timing} $points {
+            set flat_value [dict get $timing flat $key]
+            set written [dict get $timing model $key]
+            if {[finite $flat_value] && [finite $written]} {
+                if {$figure in {early late}} {
+                    set shift [expr {($flat_value - $written) / [dict get $derates $figure]}]
+                } else {
+                    set shift [expr {$written - $flat_value}]
+                }
+            } elseif {$flat_value eq $written} {
+                set shift 0.0
+            } else {
+                error "views: $port has $figure $edge $flat_value in the flat timing and $written in the model at the $point point"
+            }
+            if {$figure in {early late}} {
+                if {![dict exists $loads $port]} {
+                    error "views: the hand-off SDC sets no load on $port"
+                }
+                set index [expr {$point eq "weak" ? $weak_load : [dict get $loads $port]}]
+            } else {
+                set index [dict get $timing slews $key]
+            }
+            lappend fit [list $index $shift]
+            if {![dict exists $largest $figure $point] || abs($shift) > abs([dict get $largest $figure $point])} {
+                dict set largest $figure $point $shift
+            }
+        }
+        dict set fits $port $figure $edge $fit
+    }
+
+    # Fitted points of one figure, in order of their index
+    # A point within 2 ps or 0.5 fF of one listed before it is dropped, so that no slope rests on a
+    # difference that small. The SDC's point comes first and always stays.
+    proc distinct {fit spacing} {
+        set kept {}
+        foreach pair $fit {
+            set near 0
+            foreach other $kept {
+                if {abs([lindex $pair 0] - [lindex $other 0]) < $spacing} {
+                    set near 1
+                }
+            }
+            if {!$near} {
+                lappend kept $pair
+            }
+        }
+        return [lsort -real -index 0 $kept]
+    }
+
+    # Linear interpolation, and extrapolation along the end segments
+    proc interpolate {pairs x} {
+        if {[llength $pairs] == 1} {
+            return [lindex $pairs 0 1]
+        }
+        set last [expr {[llength $pairs] - 2}]
+        for {set i 0} {$i < $last && $x > [lindex $pairs [expr {$i + 1}] 0]} {incr i} {}
+        lassign [lindex $pairs $i] x0 y0
+        lassign [lindex $pairs [expr {$i + 1}]] x1 y1
+        return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+    }
+
+    # Rewrite the tables of the chosen figures
+    # A constraint gets its fitted values at the fitted slews and is read linearly in between and
+    # beyond. A delay table's index is the whole load on the output, its own pin capacitance included.
+    proc calibrate {source target library figures fits} {
         set in [open $source r]
         set out [open $target w]
         set pin ""
         set figure ""
         set edge ""
-        set changed 0
+        set capacitance 0.0
+        set loads {}
+        set template_written 0
+        set counts {1 0 2 0 3 0 delays 0}
         while {[gets $in line] >= 0} {
             if {[regexp {^library\s*\(} $line]} {
                 set line "library ($library) \{"
+            } elseif {!$template_written && [regexp {^\s*(type|cell)\s*\(} $line]} {
+                puts $out "  lu_table_template(constraint_slew) \{"
+                puts $out "    variable_1 : constrained_pin_transition;"
+                puts $out "    index_1(\"1.00000, 2.00000\");"
+                puts $out "  \}"
+                set template_written 1
             } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
                 set figure ""
+                set capacitance 0.0
+            } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> capacitance]} {
             } elseif {[regexp {timing_type : (setup|hold)_} $line -> figure]} {
             } elseif {[regexp {timing_type : rising_edge} $line]} {
-                set figure early
+                set figure [expr {"early" in $figures ? "early" : "late"}]
             } elseif {[regexp {timing_type} $line]} {
                 set figure ""
-            } elseif {[regexp {^\s*(rise|fall)_constraint|^\s*cell_(rise|fall)} $line -> constraint delay]} {
-                set edge "$constraint$delay"
+            } elseif {[regexp {^(\s*)(rise|fall)_constraint\((\S+)\)(.*)$} $line -> indent edge table rest]} {
+                if {$figure in $figures} {
+                    if {$table ne "scalar"} {
+                        error "views: the $figure constraint of $pin is a table ($table), where a single value was written"
+                    }
+                    if {![dict exists $fits $pin $figure $edge]} {
+                        error "views: the model has a $figure arc on $pin, which the flat timing does not give"
+                    }
+                    set pairs [distinct [dict get $fits $pin $figure $edge] 2.0]
+                    if {[llength $pairs] > 1} {
+                        set line "$indent${edge}_constraint(constraint_slew)$rest"
+                    }
+                }
+            } elseif {[regexp {^\s*cell_(rise|fall)} $line -> edge]} {
+                set loads {}
             } elseif {[regexp {_transition} $line]} {
                 set edge ""
-            } elseif {$figure in $figures && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
-                if {![dict exists $shifts $pin $figure $edge]} {
+            } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> numbers]} {
+                set loads [lmap value [split $numbers ,] {string trim $value}]
+            } elseif {$figure in $figures && $edge ne "" && [regexp {^(\s*)(values\(")([^"]*)("\);\s*)$} $line -> indent head numbers tail]} {
+                if {![dict exists $fits $pin $figure $edge]} {
                     error "views: the model has a $figure arc on $pin, which the flat timing does not give"
                 }
-                set shift [dict get $shifts $pin $figure $edge]
-                set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ", "]
-                set line "$head$numbers$tail"
-                incr changed
+                set values [lmap value [split $numbers ,] {string trim $value}]
+                if {$figure in {early late}} {
+                    if {[llength $loads] != [llength $values]} {
+                        error "views: the $figure table of $pin has [llength $values] values for [llength $loads] loads"
+                    }
+                    set pairs [lmap pair [distinct [dict get $fits $pin $figure $edge] 0.5] {
+                        list [expr {[lindex $pair 0] + $capacitance}] [lindex $pair 1]
+                    }]
+                    set values [lmap value $values load $loads {expr {$value + [interpolate $pairs $load]}}]
+                    dict incr counts delays
+                } else {
+                    set pairs [distinct [dict get $fits $pin $figure $edge] 2.0]
+                    if {[llength $pairs] > 1} {
+                        puts $out "${indent}index_1(\"[join [lmap pair $pairs {format %.5f [lindex $pair 0]}] {, }]\");"
+                    }
+                    set values [lmap pair $pairs {expr {$values + [lindex $pair 1]}}]
+                    dict incr counts [llength $pairs]
+                }
+                set line "$indent$head[join [lmap value $values {format %.5f $value}] {, }]$tail"
             }
             puts $out $line
         }
         close $in
         close $out
-        return $changed
+        return $counts
     }
-    set tables [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_$corner.lib huambo_rbf_$corner {setup hold} $shifts]
-    set early_tables [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_${corner}_early.lib huambo_rbf_${corner}_early {setup hold early} $shifts]
-    puts "views: model at $corner, $tables constraint tables calibrated, largest shift setup [format %.2f [dict get $largest setup]] ps, hold [format %.2f [dict get $largest hold]] ps"
-    puts "views: early model at $corner, [expr {$early_tables - $tables}] delay tables moved to the earliest arrival, largest shift [format %.2f [dict get $largest early]] ps"
+    set late_counts [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_$corner.lib huambo_rbf_$corner {setup hold late} $fits]
+    set early_counts [calibrate $work/huambo_rbf_$corner.lib $views/huambo_rbf_${corner}_early.lib huambo_rbf_${corner}_early {setup hold early} $fits]
+    foreach {label counts figure} [list model $late_counts late "early model" $early_counts early] {
+        puts "views: $label at $corner, constraint tables over 3, 2 and 1 slews [dict get $counts 3], [dict get $counts 2] and [dict get $counts 1], [dict get $counts delays] $figure delay tables shifted along the load"
+    }
+    dict for {figure sides} $largest {
+        puts [format "views: largest %s shift at %s %.2f ps with the hand-off SDC, %.2f ps with %s, %.2f ps with %s and %s fF" \
+            $figure $corner [dict get $sides sdc] [dict get $sides strong] [dict get $drivers strong] \
+            [dict get $sides weak] [dict get $drivers weak] $weak_load]
+    }
 
     if {$corner eq "tt"} {
         # Abstract with every routing layer obstructed over the whole outline
