@@ -342,7 +342,7 @@ $(VIEWS)/done: $(B)/10_final.gds $(VIEW_INPUTS)
 	@ls $(VIEWS)
 
 # The two view checks on LEFs with a pin moved, a pin missing or the obstructions short of the outline,
-# and on a model with an arc scaled
+# and on models with an arc scaled or with its load slope steepened
 views-bad-inputs: $(VIEWS)/done
 	VIEW_BUILD=$(B) scripts/tests/run_bad_inputs.sh check_lef check_liberty
 

@@ -12,7 +12,8 @@
 # SDC, and stop at any warning, so they also show that each hand-off SDC stands alone.
 #
 # The same comparison is made again at a second operating point, with the driver cell on every data
-# input and the load on every output, in the flat and the model sessions alike.
+# input and the load on every output, in the flat and the model sessions alike. The model sessions of
+# that point also read the kit's Liberty that holds the driver cell.
 
 proc usage {message} {
     puts "FAIL check_liberty: $message"

@@ -163,20 +163,27 @@ for case in $cases; do
             tclsh scripts/check_lef.tcl --lef $VIEW_BUILD/views_work/huambo_rbf.lef $lef_options
         ;;
     check_liberty)
-        # The FF model with the clock-to-output arcs of eig_valid made 10% slower
+        # The FF model with the clock-to-output arcs of eig_valid made 10% slower, and with their load
+        # slope made 1.5 times as steep about the SDC's 5 fF, which only the second point can show
         views_ready || continue
-        scaled=$out/views_scaled
-        rm -rf $scaled
-        mkdir -p $scaled
-        for file in $VIEW_BUILD/views/huambo_rbf.v $VIEW_BUILD/views/huambo_rbf_*.sdc $VIEW_BUILD/views/huambo_rbf_ff_early.lib; do
-            ln -s "$(realpath $file)" $scaled/
+        for fault in scaled slope; do
+            rm -rf $out/views_$fault
+            mkdir -p $out/views_$fault
+            for file in $VIEW_BUILD/views/huambo_rbf.v $VIEW_BUILD/views/huambo_rbf_*.sdc $VIEW_BUILD/views/huambo_rbf_ff_early.lib; do
+                ln -s "$(realpath $file)" $out/views_$fault/
+            done
         done
-        tclsh scripts/tests/scale_liberty_arc.tcl $VIEW_BUILD/views/huambo_rbf_ff.lib $scaled/huambo_rbf_ff.lib eig_valid 1.1 || exit 1
-        liberty_options="--spef $VIEW_BUILD/views/huambo_rbf.spef --corners ff"
+        tclsh scripts/tests/scale_liberty_arc.tcl $VIEW_BUILD/views/huambo_rbf_ff.lib $out/views_scaled/huambo_rbf_ff.lib \
+            eig_valid 1.1 || exit 1
+        tclsh scripts/tests/scale_liberty_slope.tcl $VIEW_BUILD/views/huambo_rbf_ff.lib $out/views_slope/huambo_rbf_ff.lib \
+            eig_valid 5 1.5 || exit 1
+        liberty_options="--spef $VIEW_BUILD/views/huambo_rbf.spef --corners ff --driver BUFx2_ASAP7_75t_R --load 20"
         expect check_liberty_good PASS . tclsh scripts/check_liberty.tcl --views $VIEW_BUILD/views \
             $liberty_options --build $out/liberty_good
-        expect check_liberty_scaled FAIL "the model differs by .* \(eig_valid late" tclsh scripts/check_liberty.tcl \
-            --views $scaled $liberty_options --build $out/liberty_scaled
+        expect check_liberty_scaled FAIL "ff: the model differs by .* \(eig_valid late" tclsh scripts/check_liberty.tcl \
+            --views $out/views_scaled $liberty_options --build $out/liberty_scaled
+        expect check_liberty_slope FAIL "^FAIL check_liberty: ff: at the second point the model differs by .* \(eig_valid late" \
+            tclsh scripts/check_liberty.tcl --views $out/views_slope $liberty_options --build $out/liberty_slope
         ;;
     *)
         echo "unknown case $case"
