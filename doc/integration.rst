@@ -194,11 +194,35 @@ Timing models
 
 Time the top level with the Liberty models. Read the model of a corner for setup and its early model for
 hold, as with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA. The models hold the macro's own
-OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode and
-agree with the flat timing within 5 ps at the SDC's input slews and 5 fF loads (Huambo-RBF runs, Hand-off
-views). In run ``clean_chain_ends`` the largest difference was 2.83 ps at SS, 2.49 ps at TT and 2.83 ps
-at FF. Their constraint arcs are single values, so for an input driven with a much different slew, and for
-shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
+OCV, and a top-level derate does not reach their setup and hold arcs. They model the functional mode, so
+for shift, time the netlist with the SPEF and the hand-off SDC of the mode instead.
+
+Each model is fitted to the flat timing at three operating points: the hand-off SDC's, a
+``BUFx16f_ASAP7_75t_R`` on every data input, and an ``INVx1_ASAP7_75t_R`` on every data input with 40 fF
+on every output. Its setup and hold arcs are tables over the slew at the input, and its clock-to-output
+tables follow the load, so a driver or a load between those points is read by interpolation. Beyond them
+the tables are extended linearly. The Liberty check compares each model with the flat timing at the SDC's
+point, where the fit makes them agree, and at a second point that the fit does not use, a
+``BUFx2_ASAP7_75t_R`` on every data input and 20 fF on every output. Both must agree within 5 ps
+(Huambo-RBF runs, Timing models at a second operating point).
+
+The figures below come from run ``views_second_point``, which wrote the views by the recipe of
+``make views`` from commit 30ac143 on the final layout of run ``clean_chain_ends``. The differences are
+model less flat, the largest at each corner. At the SDC's point every difference rounds to 0.00 ps.
+
+====== ==================== ========================================= ==================
+Corner Second point (ps)    Where                                     Run
+====== ==================== ========================================= ==================
+SS     -3.49                setup slack of ``lb_data[130]``, falling  views_second_point
+TT     -2.84                setup slack of ``lb_data[130]``, rising   views_second_point
+FF     +2.77                hold slack of ``lb_data[130]``, falling   views_second_point
+====== ==================== ========================================= ==================
+
+Models written before commit 30ac143, such as those of run ``clean_chain_ends``, agreed within 2.83 ps
+at the SDC's point but missed the second point by 11.42 ps at SS (hold of ``lb_valid``), 8.39 ps at TT and
+10.20 ps at FF (latest arrival at ``eig_data[59]``), because their constraints were single values and their
+delay tables left out the resistance of the port wires. Rebuild them with ``make views`` before you use
+them.
 
 Clock balancing
 ---------------
@@ -356,8 +380,9 @@ committed. On a checkout without a final layout in ``build/`` it runs the whole 
 threads, a first global placement that was stopped included (Huambo-RBF runs, Layout with the trimmed
 registers and the address lookahead). In run ``clean_chain_ends`` it took about 2 hours and 17 minutes
 on 14 threads, of which the two ECO rounds and the final stage took about 38 minutes. The view recipe
-itself took about 25 minutes on 14 threads. It ends with two checks, of the LEF against the DEF and of
-each timing model against the flat netlist, and fails when either finds a difference.
+itself took about 25 minutes on 14 threads, and with the models fitted at three points about 39 minutes
+on three threads in run ``views_second_point``. It ends with two checks, of the LEF against the DEF and
+of each timing model against the flat netlist, and fails when either finds a difference.
 
 ============================== =======================================================================
 File                           Content

@@ -27,11 +27,13 @@ scan_shift     shift through every chain, balance, coverage     16 chains, withi
 power_report   power by group and unit, both ratios             15% and 40% of full  netlist, SPEF
 check_lef      LEF against the final DEF: outline, pins, supply exact                LEF, DEF
                straps, obstructions
-check_liberty  timing models against flat timing per corner     5 ps                 views, SPEF
+check_liberty  timing models against flat timing per corner, at 5 ps                 views, SPEF
+               the SDC's point and at a BUFx2 with 20 fF
 ============== ================================================ ==================== =====================
 
 The power report is described in the Huambo-RBF power document, and the two view checks, with their
-tolerance, in the run record of the hand-off views. ``scripts/tests/run_bad_inputs.sh`` shows every
+tolerance, in the run record of the hand-off views. The second operating point of the Liberty check is
+described in the run record of the timing models at a second operating point. ``scripts/tests/run_bad_inputs.sh`` shows every
 script failing on a bad input, the view checks through ``make views-bad-inputs``.
 
 Four-state reset check

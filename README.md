@@ -60,7 +60,7 @@ every chain on a functional port register (commit 57b632e).
 | coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `clean_chain_ends`, CI |
 | scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch; each chain ends on an output port register and every `core_clk` chain starts on an input port register; shift check passes on the final layout (790 cycles) | `scripts/scan_shift.tcl`, `clean_chain_ends` |
 | register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `clean_chain_ends` |
-| hand-off views | models within 5 ps of flat timing, LEF true to the DEF | largest difference 2.83 ps (SS), 2.49 ps (TT), 2.83 ps (FF); LEF check passes | `make views` in `clean_chain_ends` |
+| hand-off views | models within 5 ps of flat timing at the SDC's point and with a BUFx2 and 20 fF, LEF true to the DEF | with a BUFx2 and 20 fF 3.49 ps (SS), 2.84 ps (TT), 2.77 ps (FF), models fitted at three points; the models of `clean_chain_ends` missed that point by 11.42 ps; LEF check passes | `views_second_point` on the layout of `clean_chain_ends` |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record; SIGNOFF PASS, 29 passed, in a second run on the same build that compared it | `clean_chain_ends` |
 
 The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
