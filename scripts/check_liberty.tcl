@@ -28,8 +28,8 @@ proc stop {message} {
 
 # Options
 # The second point stands for a neighbour that drives the inputs through a BUFx2 and outputs that see
-# 20 fF, four times the SDC's load (about 70 um of route and a few gate inputs). A model fitted only at
-# the SDC's BUFx4 slews and 5 fF loads can miss there, where the constraint and delay tables carry it.
+# 20 fF, four times the SDC's load (about 70 um of route and a few gate inputs). The models are fitted at
+# other points, so this one shows whether their tables follow the slew and the load.
 set options [dict create views "" spef "" build "" corners "ss tt ff" tolerance 5.0 driver BUFx2_ASAP7_75t_R load 20 \
     top huambo_rbf timeout 1800]
 if {[llength $argv] % 2} {
