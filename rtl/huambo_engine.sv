@@ -96,6 +96,7 @@ module huambo_engine #(
     .clk            (core_clk),
     .rst            (rst),
     .scan_en        (scan_en),
+    .busy           (running | blk_valid),
     .load_address   (load_word),
     .next_address_a (next_address_a),
     .next_address_b (next_address_b),

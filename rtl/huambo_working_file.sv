@@ -6,6 +6,7 @@ module huambo_working_file #(
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         scan_en,
+  input  logic                         busy,
   input  logic                         load_address,
   input  logic [LANES-1:0][6:0]        next_address_a,
   input  logic [LANES-1:0][6:0]        next_address_b,
@@ -54,14 +55,14 @@ module huambo_working_file #(
   logic [LANES-1:0][LAST:2] pending_entry;
   logic [LANES-1:0][35:0] pending_data;
 
-  // Gate the whole file at the clock root
+  // Gate the whole file at its own root
   // Every register of the file loads only in a step that loads the operand selects, takes a block,
   // context or result, or holds a result or its read match, so the file's clock can stop in any other
-  // step, and the tree below this gate with it. The gate stands at the clock entry, where its clock
-  // comes about 250 ps before that of the registers behind its enable, so the enable's few gates of
-  // logic have about 600 ps at the slow corner.
-  assign file_enable = rst | load_address | load_block | load_context | (|write_valid) | (|pending_valid)
-                     | (|match_a) | (|match_b);
+  // step, and the tree below this gate with it. The selects and the block load come only while the
+  // engine runs or a block is offered, so busy, the OR of those two registers, stands in for them. The
+  // sequencer's own load enable reached the gate 181 ps too late at the slow corner, because it drives
+  // the enables of the whole word.
+  assign file_enable = rst | busy | load_context | (|write_valid) | (|pending_valid) | (|match_a) | (|match_b);
 
   huambo_clock_gate u_file_gate (
     .clk         (clk),

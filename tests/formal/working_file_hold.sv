@@ -3,6 +3,7 @@
 module working_file_hold (
   input logic                  clk,
   input logic                  rst,
+  input logic                  busy,
   input logic                  load_address,
   input logic [2:0][6:0]       next_address_a,
   input logic [2:0][6:0]       next_address_b,
@@ -31,6 +32,7 @@ module working_file_hold (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (1'b1),
+    .busy           (busy),
     .load_address   (load_address),
     .next_address_a (next_address_a),
     .next_address_b (next_address_b),
@@ -50,6 +52,13 @@ module working_file_hold (
     .entries        (entries),
     .stored         (stored)
   );
+
+  // Load the selects and a block only while busy
+  // The engine loads the selects with running, a block start or a reset, and starts only on a block
+  // offer, while busy is the OR of running and the offer.
+  always_comb begin
+    assume (!(load_address || load_block) || busy || rst);
+  end
 
   // Note the first reset edge
   logic reset_seen = 1'b0;
