@@ -50,7 +50,9 @@ export WIRE_R_CLOCK := 0.0286
 export WIRE_C_CLOCK := 0.184
 WIRE_RC := $(WIRE_R_SIGNAL) $(WIRE_C_SIGNAL) $(WIRE_R_CLOCK) $(WIRE_C_CLOCK)
 
-# Clock tree: clock pins behind one clock gate after splitting
+# Clock tree: clock pins behind one clock gate after splitting, and the enable slack with ideal clocks
+# that a gate needs to get a tree of its own at the centre of its unit (flow/cts.tcl)
+export UNIT_GATE_SLACK_PS := 450
 export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
 export GATE_MAX_SPAN := 45
@@ -62,12 +64,21 @@ export GATE_MAX_SPAN := 45
 # 30 minutes.
 export HOLD_MARGIN_PS := 15
 # In-place repair of the routed layout, on its extracted parasitics
-# The ECO's hold margin is small, since it times the same SPEF as sign-off; 15 ps put 3,503
-# endpoints into hold repair there.
+# Each round repairs to its margins, and its written layout must then meet the closing margins by an
+# extraction of its own, or another round runs (flow/eco_rounds.sh). The repair margins stand 4 ps
+# over the release's targets at sign-off (+10 ps of setup, +5 ps of hold), because rerouting the
+# changed nets took 3.1 to 7.0 ps of hold from the repair's estimate in runs clean_chain_ends and
+# eco_rounds. Sign-off read 2.4 ps more setup and 1.8 ps more hold than the ECO's timing of the same
+# layout in clean_chain_ends, so the closing margins are 8 ps of setup and 1 ps of hold. A hold path
+# from the free scan_mode input, the worst in run eco_rounds, stayed at +2.0 ps through two rounds, and sign-off
+# fixes that input by case analysis. No pin may end over its slew limit.
 export ECO_REPAIR := 1
-export ECO_HOLD_MARGIN_PS := 5
-# The ECO's setup margin covers what rerouting adds to its estimate of the nets that it changes.
-export ECO_SETUP_MARGIN_PS := 10
+export ECO_HOLD_MARGIN_PS := 9
+export ECO_SETUP_MARGIN_PS := 14
+export ECO_CLOSE_HOLD_PS := 1
+export ECO_CLOSE_SETUP_PS := 8
+export ECO_CLOSE_SLEW_PS := 0
+export ECO_MAX_ROUNDS := 4
 # Clock loads over 64 ps at SS whose slew exceeds their driver's by 20 ps are slowed by their wire,
 # which does not scale with the corner, and get a copy of their driver (0 turns this off).
 export ECO_CLOCK_SPLIT := 1
@@ -167,6 +178,12 @@ doc/images/placed_units.png: $(B)/5_place.odb flow/image_units.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
 	    openroad -no_init -no_splash -gui flow/image_units.tcl > $(B)/logs/5_place_units.log 2>&1 || { tail -5 $(B)/logs/5_place_units.log; exit 1; }
 
+# Clock tree by level: buffers, gates and the nets that feed them
+doc/images/clock_tree.png: $(B)/10_final.odb flow/image_clock.tcl
+	@mkdir -p $(@D)
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
+	    openroad -no_init -no_splash -gui flow/image_clock.tcl > $(B)/logs/10_final_clock_image.log 2>&1 || { tail -5 $(B)/logs/10_final_clock_image.log; exit 1; }
+
 doc/images/routed.png: $(B)/10_final.odb flow/image_routed.tcl
 	@mkdir -p $(@D)
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR) \
@@ -207,6 +224,7 @@ model-test:
 # The bench runs beside synthesis and placement, which share no file with it.
 ci:
 	$(MAKE) model-test
+	$(MAKE) formal formal-fault
 	$(MAKE) -j2 function global_place
 	$(MAKE) early
 	$(MAKE) check-floorplan-fault
@@ -258,7 +276,7 @@ cts: $(B)/7_cts.odb
 $(B)/hash/stitch: FORCE
 	$(call fingerprint,flow/setup.tcl flow/stitch.tcl $(FLOW_SDC),$(THREADS))
 $(B)/hash/cts: FORCE
-	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(GATE_MAX_SPAN) $(WIRE_RC) $(THREADS))
+	$(call fingerprint,flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_roots.tcl $(FLOW_SDC),$(UNIT_GATE_SLACK_PS) $(GATE_MAX_REGISTERS) $(GATE_MAX_GATES) $(GATE_MAX_SPAN) $(WIRE_RC) $(THREADS))
 
 $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/hash/stitch
 	@echo "Scan chain stitching"
@@ -279,7 +297,7 @@ $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/hash/cts
 .PHONY: global_route route eco final
 global_route: $(B)/8_1_grt.odb
 route: $(B)/8_route.odb
-eco: $(B)/9_2_eco.odb
+eco: $(B)/9_eco.odb
 final: $(B)/10_final.gds
 
 $(B)/hash/global_route: FORCE
@@ -287,7 +305,7 @@ $(B)/hash/global_route: FORCE
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE
-	$(call fingerprint,flow/setup.tcl flow/eco.sh flow/eco.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
+	$(call fingerprint,flow/setup.tcl flow/eco_rounds.sh flow/eco.sh flow/eco.tcl flow/eco_check.tcl flow/timing_summary.tcl $(FLOW_SDC),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOSE_HOLD_PS) $(ECO_CLOSE_SETUP_PS) $(ECO_CLOSE_SLEW_PS) $(ECO_MAX_ROUNDS) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_WIRE_PS) $(ECO_REPAIR) $(ROUTE_THREADS))
 $(B)/hash/final: FORCE
 	$(call fingerprint,flow/setup.tcl flow/final.tcl flow/timing_summary.tcl flow/gds.py $(FLOW_SDC),$(LAYOUT_LEFS) $(GDS_FILES) $(THREADS))
 
@@ -300,18 +318,12 @@ $(B)/8_route.odb: $(B)/8_1_grt.odb $(B)/hash/detail_route
 	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(B)/logs/8_route.log 2>&1 || { tail -20 $(B)/logs/8_route.log; exit 1; }
 	@cat $(B)/reports/8_route.txt
 
-# Two rounds: the second repairs what the first one's estimate missed, on its extracted result
+# Rounds until the written layout meets the closing margins
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/hash/eco
-	@echo "ECO on the routed layout, first round"
-	flow/eco.sh 8_route 9_eco $(ROUTE_THREADS) $(B)/logs/9_eco.log
-	@cat $(B)/reports/9_eco.txt
+	@echo "ECO on the routed layout"
+	flow/eco_rounds.sh $(ROUTE_THREADS)
 
-$(B)/9_2_eco.odb: $(B)/9_eco.odb $(B)/hash/eco
-	@echo "ECO on the routed layout, second round"
-	flow/eco.sh 9_eco 9_2_eco $(ROUTE_THREADS) $(B)/logs/9_2_eco.log
-	@cat $(B)/reports/9_2_eco.txt
-
-$(B)/10_final.odb: $(B)/9_2_eco.odb $(B)/hash/final
+$(B)/10_final.odb: $(B)/9_eco.odb $(B)/hash/final
 	@echo "Fill and hand-off files"
 	$(OPENROAD) flow/final.tcl > $(B)/logs/10_final.log 2>&1 || { tail -20 $(B)/logs/10_final.log; exit 1; }
 	@cat $(B)/reports/10_final.txt

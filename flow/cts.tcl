@@ -18,39 +18,78 @@ proc record_timing {label} {
 }
 record_timing "stitched placement, ideal clocks"
 
-# Split the clock gates and give each clock port three roots by gating depth
+# Find the unit gates: gates on a clock port that drive other gates, with room on their enables
+# Each unit gate stands at the centre of its unit, where its clock comes about 200 ps before the
+# registers' clocks, so its enable loses that and the wire back to the centre. On the placement of
+# run gate_roots the enables lost 330 to 515 ps of their slack with ideal clocks, and the lane 0 gate,
+# whose step-0 issue term had 367.5 ps, missed by 148.0 ps. A gate with less than UNIT_GATE_SLACK_PS
+# is split and placed by its sinks like the other gates. Placed at the clock entry instead, the
+# enables lost up to 600 ps more (Huambo-RBF design review, G1).
 source $::env(FLOW_DIR)/gate_split.tcl
 source $::env(FLOW_DIR)/clock_roots.tcl
-split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES) $::env(GATE_MAX_SPAN)
-set root_nets [make_roots {core_clk ring_clk} {early 0 mid 2 late 5}]
+set unit_gates {}
+foreach port {core_clk ring_clk} {
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+        set gate [$term getInst]
+        if {![$term isInputSignal] || ![is_gate $gate]} continue
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal] && [is_gate [$load getInst]]} {
+                set slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+                if {$slack >= $::env(UNIT_GATE_SLACK_PS)} {
+                    dict set unit_gates [$gate getName] 1
+                }
+                puts [format "cts: gate %s drives gates, enable slack %.1f ps with ideal clocks%s" [$gate getName] $slack \
+                    [expr {[dict exists $unit_gates [$gate getName]] ? ", a unit gate" : ""}]]
+                break
+            }
+        }
+    }
+}
+
+# Split the clock gates, and give each clock port a root by gating depth and each unit gate its own
+split_gates $::env(GATE_MAX_REGISTERS) $::env(GATE_MAX_GATES) $::env(GATE_MAX_SPAN) $unit_gates
+foreach inst [$block getInsts] {
+    regsub {_split_[0-9]+$} [$inst getName] {} base
+    if {[dict exists $unit_gates $base]} {
+        dict set unit_gates [$inst getName] 1
+    }
+}
+set root_nets [make_roots {core_clk ring_clk} {early 0 mid 0 late 0 unit 0 unit_registers 0} $unit_gates]
 global_connect
 
 # Buffer the gates' enables
 # Each enable drives every clone of its gate; one drove 9 clones at 248 ps of slew at SS, which the
-# setup repair after the tree left at -66 ps.
+# setup repair after the tree left at -66 ps. The routed layout of run clean_chain_ends still had
+# the enables of one gate's three clones at 401 ps against the 320 ps limit, so the repair aims at a
+# quarter under the limit, as global routing's does.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
 # Build a tree below each root
-# The gated nets are single short nets after the split and get no tree of their own. The tree gets no
-# non-default rule, because repair_timing on a tree with one stops with ODB-0445.
+# The gated nets below the unit gates are single short nets after the split and get no tree of their
+# own. The tree gets no non-default rule, because repair_timing on a tree with one stops with
+# ODB-0445. Without sink clustering the tree branches down to a few clock pins per net: clusters of
+# gates left it three levels deep, with last nets of up to 150 um.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-    -distance_between_buffers 40 -apply_ndr none -clk_nets $root_nets
+    -root_buf BUFx12_ASAP7_75t_L -distance_between_buffers 40 -apply_ndr none -clk_nets $root_nets
 
-# Buffer the long clock wires
-# The tree builder left the clock pins of the coarse and SRAM gates at up to 163 ps of slew at TT;
-# buffering every clock wire over 40 um brought the worst pin to 64 ps on placement estimates.
+# Split the long leaf nets, then buffer the trunks
+# The tree builder moves each root buffer to the centre of its sinks, so the wire from a unit gate
+# or delay chain at the clock entry to its root buffer can run 190 um. repair_clock_nets buffers such
+# wires every 40 um. Run before the leaf split, it also buffered long leaf nets on some branches only
+# and spread the register clocks by up to 120 ps (Huambo-RBF runs, clock tree skew trials).
+split_leaf_nets 35
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 
 # Propagate the clocks and balance the roots by their delay chains
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 use_calibrated_rc
-tune_chains {core_clk ring_clk} 13 4
+tune_chains {core_clk ring_clk} 10 6
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -89,9 +128,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -max_iterati
 repair_timing -hold -hold_margin 10
 
 # Legalize
+# optimize_mirroring is not run: two runs of this stage on one placement at the same thread count
+# flipped three different cells, and global routing then took different paths from there.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies
@@ -122,6 +162,11 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "%-34s %9d" "clock buffers" $buffers]
 puts $report [format "%-34s %9d" "clock gates after the split" [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^ICG}]]]
+set hold 0
+foreach inst [$block getInsts] {
+    incr hold [string match hold* [$inst getName]]
+}
+puts $report [format "%-34s %9d" "hold buffers" $hold]
 puts $report [format "%-34s %9d" "setup endpoints failing" [sta::endpoint_violation_count max]]
 puts $report [format "%-34s %9d" "hold endpoints failing" [sta::endpoint_violation_count min]]
 puts $report [format "%-34s %s" "design area" [string trim [sta::redirect_string_begin; report_design_area; sta::redirect_string_end]]]

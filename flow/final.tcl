@@ -1,6 +1,6 @@
 # Fill, checks and hand-off files of the routed layout
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $build/9_2_eco.odb $::env(FLOW_SDC)
+load_stage $build/9_eco.odb $::env(FLOW_SDC)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]

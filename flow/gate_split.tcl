@@ -88,11 +88,13 @@ proc place_gate {inst point} {
 }
 
 # Clone every clock gate with more sinks than the limits, and share its sinks among the clones
+# Unit gates are not split by count or span. Each keeps one clone for the gates behind it and one for
+# its registers, so that the tree across the unit runs below the gate and stops with it.
 # The tree builder balanced gated subtrees of 3 to 392 registers to within about 480 ps only. Once
 # each gate drives one short net, the gates' insertion delays differ only by their gating depth.
 # Gates behind other gates are split first, so that the clones of a coarse gate drive the clones of
 # the gates behind it.
-proc split_gates {max_sinks max_gate_sinks max_span} {
+proc split_gates {max_sinks max_gate_sinks max_span {unit_gates {}}} {
     set block [ord::get_db_block]
     set span [expr {$max_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set gates {}
@@ -129,9 +131,12 @@ proc split_gates {max_sinks max_gate_sinks max_span} {
                 lappend other_sinks $sink
             }
         }
+        set unit [dict exists $unit_gates [$gate getName]]
         set groups {}
         foreach part [list $gate_sinks $other_sinks] limit [list $max_gate_sinks $max_sinks] {
-            if {[llength $part]} {
+            if {[llength $part] && $unit} {
+                lappend groups $part
+            } elseif {[llength $part]} {
                 lappend groups {*}[bisect $part $limit $span]
             }
         }
@@ -167,4 +172,60 @@ proc split_gates {max_sinks max_gate_sinks max_span} {
     }
     puts "gate_split: $before clock gates, $clones clones, at most $max_sinks registers or $max_gate_sinks gates within $max_span um behind a gate"
     return $clones
+}
+
+# Split each leaf net of the tree whose clock pins span more than max_span
+# The tree builder leaves some leaf nets of 50 um and more. Each further group of pins gets a copy
+# of the leaf buffer beside it, so every pin keeps the same number of stages.
+proc split_leaf_nets {max_span} {
+    set block [ord::get_db_block]
+    set span [expr {$max_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set clones 0
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[$term isInputSignal]} {
+                if {[string match clkbuf_* [[$term getInst] getName]]} {
+                    set leaf 0
+                }
+                lappend sinks [concat [list $term] [term_location $term]]
+            }
+        }
+        if {!$leaf || $driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] < 2} {
+            continue
+        }
+        set groups [bisect $sinks [llength $sinks] $span]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            if {$index > 0} {
+                set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$index"]
+                set clone_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+                $clone_net setSigType CLOCK
+                [$clone findITerm A] connect $input
+                [$clone findITerm Y] connect $clone_net
+                foreach sink $group {
+                    set term [lindex $sink 0]
+                    $term disconnect
+                    $term connect $clone_net
+                }
+                place_gate $clone [term_location [$driver findITerm Y]]
+                incr clones
+            }
+            incr index
+        }
+        incr split
+    }
+    puts "gate_split: $split leaf nets over $max_span um split, $clones buffers added"
 }

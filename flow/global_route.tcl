@@ -21,10 +21,12 @@ estimate_parasitics -global_routing
 record_timing "global route"
 
 # Repair slew and capacitance, then setup and hold on global-route parasitics
-# Cells that move are rerouted incrementally.
+# Cells that move are rerouted incrementally. The slew margin keeps the data pins a quarter under
+# their limit on this estimate: with 15% the routed layout of run clean_chain_ends had 55 pins over
+# the 320 ps limit at SS, up to 401 ps, all of which the ECO had to repair.
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/8_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing

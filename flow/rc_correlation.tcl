@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set output $::env(CORRELATION_DIR)
 set routed_odb $build/8_route.odb
-set extracted_spef $build/9_eco_routed.spef
+set extracted_spef $build/9_1_eco_routed.spef
 foreach file [list $routed_odb $extracted_spef $::env(FLOW_SDC) $platform/setRC.tcl] {
     if {![file readable $file]} {
         error "rc_correlation: $file is missing"
