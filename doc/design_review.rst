@@ -257,9 +257,10 @@ Review of the working-file gate and the unit gate roots
 -------------------------------------------------------
 
 A clock gate now stands ahead of every register of the working file, with the enable ``file_enable``,
-and a flow change under way places each unit gate (a gate on a clock port that drives other gates) at
+and the flow was changed to place each unit gate (a gate on a clock port that drives other gates) at
 the clock entry, with one clone for its gates and one for its registers and a tree of its own behind
-each clone. Both were read independently of the change, for failing cases only.
+each clone. Both were read independently of the change, for failing cases only. The faults below led
+to the unit gates standing at the centre of their sinks instead, with a floor on their enable slack.
 
 The claim that the gate stops only registers that would hold their value is proven by
 ``make formal`` (Working file clock gate proof): with the gate open and every
@@ -298,11 +299,12 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        ``u_core_reset.distribution``. The input-stage and reciprocal-square-root gates keep 28.5 and
        169.2 ps.
      - high
-     - Give each unit gate a clock that trails the entry as before, one gate delay ahead of its own
-       registers, or register every term of a unit gate's enable beside the gate one cycle ahead,
-       ``rst`` and the step-0 ``issue`` included.
+     - Each unit gate clone stands at the centre of its sinks, where its clock comes about 200 ps
+       after the entry, and a gate whose enable has less than 450 ps of slack with ideal clocks is
+       split and placed by its sinks as before, which keeps the lane 0 gate out (commit 3a8fbdd,
+       Huambo-RBF runs, Clock roots behind the unit gates).
      - Setup at SS of every clock gate's ``ENA`` pin at the tree stage and in sign-off
-     - open
+     - closed
    * - G2
      - ``file_enable`` cannot settle at the clock entry. Its ``load_address`` term is the sequencer's
        ``load_word``, which leaves its OR3 at 964.8 ps at SS on the same tree stage (launched by
@@ -314,12 +316,11 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        enable about 600 ps, does not hold, and the architecture asks for an enable register beside each
        coarse gate, set one cycle ahead.
      - high
-     - Register the enable beside the gate one cycle ahead, from ``next_running``, ``phase[1]``, a block
-       start known a step early, the lanes' ``valid[3]`` with their write-back flag, and
-       ``write_valid`` for the held results and the read matches. Otherwise keep the gate on the mid
-       root with the other gates that drive registers.
+     - The enable takes ``busy``, the OR of the engine's running and block-offer registers, in place
+       of the sequencer's load enable, which it covers (commit b750587). The proof assumes that the
+       selects and the block load come only while busy, as the engine wires them.
      - ``make formal`` with the registered enable; setup at SS of the gate's ``ENA`` pin
-     - open
+     - closed
    * - G3
      - The tree stage cannot start with the flow change. It hands the lane gates' nets to
        ``clock_tree_synthesis -clk_nets`` by name (``u_engine.g_lane\[0\].lane_clk``), Tcl wraps such
@@ -329,10 +330,10 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        for ``u_engine.rsq_clk {u_engine.g_lane\[0\].lane_clk}`` and 0 for the same names joined into
        one string.
      - high
-     - Pass ``[join $root_nets]``, or give the tree below each unit gate clone a new net with a plain
-       name.
+     - The tree below each unit gate clone gets a new net with a plain name
+       (``clknet_root_unit_N``).
      - ``make cts`` on a netlist with the lane gates
-     - open
+     - closed
    * - G4
      - The change contradicts the specification. Its section Clocking places each coarse gate at the
        centre of the cells that it feeds, clones every gate down to 16 registers or 4 gates and gives
@@ -341,7 +342,8 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        leave out the working file, whose gate has no enable register although that section makes every
        gate enable a register or ``rst``.
      - low
-     - Once G1 and G2 are settled, describe the gates and roots that the flow builds, list the
-       working-file gate with its enable, and recount the gated and ungated registers.
+     - The specification's section Clocking describes the unit gates and roots as the flow builds
+       them, and the peripheral units' section Clock gating lists the working-file gate with its
+       enable.
      - Reading of the specification against ``flow/cts.tcl`` and ``flow/gate_split.tcl``
-     - open
+     - closed

@@ -170,6 +170,13 @@ estimator         a sample taken, a sample in the boundary register or in any mu
 output stage      ``out_pending``, ``out_valid``, or the second beat pending
 ================= ========================================================================================
 
+The working file in the engine has a gate of the same kind, ``u_file_gate``, whose enable is not a
+register of its own. It is the OR of ``rst``, ``busy`` (the engine's running register or a block
+offer), the context load step, a lane result in flight or held, and a pending read match. Each term is
+a register or one gate on two registers, because the gate sits at the centre of the file, where its clock comes
+about 250 ps before the registers that launch the enable. ``make formal`` proves that no register
+behind the gate would change in a cycle with the enable low.
+
 The registers below are not behind a coarse gate. The counts are those of the trial synthesis described
 below. Registers with a load enable get a fine gate from synthesis, and the others are clocked in every
 cycle.
