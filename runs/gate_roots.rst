@@ -26,7 +26,7 @@ Tree stage                                   register    setup before setup afte
 ``clean_chain_ends`` (its own stage)         113.3       -51.6        -113.1      7,568        +0.8
 unit gates at the clock entry                stopped with CTS-0056 on the lane gates' net names
 the same, root buffers moved by the builder  unbuffered trunks of up to 190 um, output stage at 403 ps
-the same, trunks buffered every 40 um        397.0-482.2 -294.9
+the same, trunks buffered every 40 um        397.0-482.2 -294.9       -358.8      9,219        +3.9
 unit gates at the centre of their sinks      418.8-504.0 -127.0       -135.4      8,153        +3.0
 the same, gates sized towards the median     419.5-505.7 -151.1       not run
 the same, gate groups over 30 um halved      413.1-497.5 not run

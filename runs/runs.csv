@@ -53,3 +53,9 @@ clean_chain_ends_eco,ECO first round,3,,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rs
 clean_chain_ends_eco2,ECO second round,3,106855,,62,10.8,0.0,2.0,0,0,clean_chain_ends.rst
 clean_chain_ends,final layout with sign-off (SIGNOFF PASS),3,106855,15493.1,62,13.2,0.0,3.8,0,0,clean_chain_ends.rst
 release_check,final layout with sign-off (SIGNOFF PASS),3,107322,,62,13.1,0.0,0.8,0,0,release_check.rst
+flow_repeat_a,global route after repair,3,,,62,-18.4,-36.6,3.3,0,,flow_repeat.rst
+flow_repeat_b,global route after repair,3,,,62,-15.3,-33.6,2.6,0,,flow_repeat.rst
+gate_roots_entry,clock tree after repair,3,,,,-358.8,-13492.3,3.9,,,gate_roots.rst
+gate_roots_centre,clock tree after repair,3,,,61,-135.4,-1679.7,3.0,,,gate_roots.rst
+gate_roots,clock tree after repair,3,,,58,0.4,0.0,5.6,,,gate_roots.rst
+eco_rounds,ECO first round,3,106933,,62,14.7,0.0,2.0,0,0,eco_rounds.rst
