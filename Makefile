@@ -301,7 +301,7 @@ eco: $(B)/9_eco.odb
 final: $(B)/10_final.gds
 
 $(B)/hash/global_route: FORCE
-	$(call fingerprint,flow/setup.tcl flow/global_route.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(THREADS))
+	$(call fingerprint,flow/setup.tcl flow/global_route.tcl flow/clock_roots.tcl flow/chain_retune.tcl flow/timing_summary.tcl $(FLOW_SDC),$(HOLD_MARGIN_PS) $(THREADS))
 $(B)/hash/detail_route: FORCE
 	$(call fingerprint,flow/setup.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 $(B)/hash/eco: FORCE

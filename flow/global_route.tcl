@@ -20,6 +20,19 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
 estimate_parasitics -global_routing
 record_timing "global route"
 
+# Tune the delay chains again on global-route parasitics
+# On the tree of run gate_roots the working file's registers came 32 to 49 ps later on this estimate
+# than on the placement estimate that the tree stage tuned on, while the reciprocal square root's and
+# the estimator's came up to 18 ps earlier, so the register range grew from 108 to 156 ps and hold
+# failed on 4,711 endpoints before repair.
+source $::env(FLOW_DIR)/clock_roots.tcl
+source $::env(FLOW_DIR)/chain_retune.tcl
+set_placement_padding -global -left 1 -right 1
+read_chains
+retune_chains core_clk 10 4
+retune_chains ring_clk 10 4
+record_timing "global route, chains tuned"
+
 # Repair slew and capacitance, then setup and hold on global-route parasitics
 # Cells that move are rerouted incrementally. The slew margin keeps the data pins a quarter under
 # their limit on this estimate: with 15% the routed layout of run clean_chain_ends had 55 pins over
