@@ -52,7 +52,7 @@ WIRE_RC := $(WIRE_R_SIGNAL) $(WIRE_C_SIGNAL) $(WIRE_R_CLOCK) $(WIRE_C_CLOCK)
 
 # Clock tree: clock pins behind one clock gate after splitting, and the enable slack with ideal clocks
 # that a gate needs to get a tree of its own at the centre of its unit (flow/cts.tcl)
-export UNIT_GATE_SLACK_PS := 450
+export UNIT_GATE_SLACK_PS := 250
 export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
 export GATE_MAX_SPAN := 45

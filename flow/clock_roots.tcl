@@ -180,9 +180,7 @@ proc make_roots {ports initial unit_gates} {
                 puts "clock_roots: $port unit root drives [llength $terms] unit gates"
                 continue
             }
-            if {$class ne "early"} {
-                dict set root_registers $key [lmap item [register_pins $net 0] {lindex $item 0}]
-            }
+            dict set root_registers $key [lmap item [register_pins $net 0] {lindex $item 0}]
             for {set i 0} {$i < [dict get $initial $class]} {incr i} {
                 chain_grow $key
             }

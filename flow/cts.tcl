@@ -21,10 +21,11 @@ record_timing "stitched placement, ideal clocks"
 # Find the unit gates: gates on a clock port that drive other gates, with room on their enables
 # Each unit gate stands at the centre of its unit, where its clock comes about 200 ps before the
 # registers' clocks, so its enable loses that and the wire back to the centre. On the placement of
-# run gate_roots the enables lost 330 to 515 ps of their slack with ideal clocks, and the lane 0 gate,
-# whose step-0 issue term had 367.5 ps, missed by 148.0 ps. A gate with less than UNIT_GATE_SLACK_PS
-# is split and placed by its sinks like the other gates. Placed at the clock entry instead, the
-# enables lost up to 600 ps more (Huambo-RBF design review, G1).
+# run gate_roots the enables lost 330 to 515 ps of their slack with ideal clocks: the lane 0 gate went
+# from 367.5 to -148.0 ps and the working file's gate from 299.8 to -181.4 ps, on its reset term, and
+# the stage's repair closed both. A gate with less than UNIT_GATE_SLACK_PS is split and placed by its
+# sinks like the other gates. Placed at the clock entry instead, the enables lost up to 600 ps more
+# (Huambo-RBF design review, G1).
 source $::env(FLOW_DIR)/gate_split.tcl
 source $::env(FLOW_DIR)/clock_roots.tcl
 set unit_gates {}
