@@ -300,9 +300,10 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        169.2 ps.
      - high
      - Each unit gate clone stands at the centre of its sinks, where its clock comes about 200 ps
-       after the entry, and a gate whose enable has less than 450 ps of slack with ideal clocks is
-       split and placed by its sinks as before, which keeps the lane 0 gate out (commit 3a8fbdd,
-       Huambo-RBF runs, Clock roots behind the unit gates).
+       after the entry, and a gate whose enable has less than 250 ps of slack with ideal clocks is
+       split and placed by its sinks as before. The tree stage's repair then closes what the
+       enables lose (commits 3a8fbdd and e02ee17, Huambo-RBF runs, Clock roots behind the unit
+       gates).
      - Setup at SS of every clock gate's ``ENA`` pin at the tree stage and in sign-off
      - closed
    * - G2

@@ -43,11 +43,15 @@ registers are clocked about 340 ps after the entry, and their wires run back acr
 
 At the centre of its sinks a unit gate's clock comes about 200 ps after the entry. On the
 ``gate_roots`` placement the enables then lost 330 to 515 ps of their slack with ideal clocks: the
-lane 0 gate went from +367.5 to -148.0 ps, and the working file's gate from +299.8 to -181.4 ps, on
-the sequencer's load enable (design review, G2). The stage's repair closed both, but a gate whose
-enable has less than 450 ps with ideal clocks is now split and placed by its sinks as before, and the
-working file's gate takes ``busy``, the OR of the engine's running and block-offer registers, in
-place of the load enable (commit b750587).
+lane 0 gate went from +367.5 to -148.0 ps, and the working file's gate from +299.8 to -181.4 ps. The
+stage's repair closed both. The working file's gate now takes ``busy``, the OR of the engine's running
+and block-offer registers, in place of the sequencer's load enable (design review, G2, commit
+b750587), but on the next placement its enable still had only 293.9 ps with ideal clocks, because its
+reset term comes through the reset distribution (477 ps at SS). A gate whose enable has less than
+250 ps with ideal clocks is split and placed by its sinks as before (commit e02ee17). A floor of 450 ps
+was tried first. It left the working file's and lane 2's gates to the early root, whose registers the
+chain tuning then skipped, and setup read -436.1 ps before the repair and hold -150.4 ps after it
+(Huambo-RBF runs, Release 1.2 build).
 
 Each tree builds its own spread of about 80 ps. Below a tree, a gate of ``ICGx5`` drove its registers
 21 to 65 ps after its clock pin, by its load. Sizing the gates towards the median delay moved none of
@@ -63,8 +67,12 @@ chain neighbours sit on different gates.
 Decision
 --------
 
-The flow builds the centre-placed structure with the enable threshold (commit 3a8fbdd). Its idle power,
-skew and hold buffers are judged on the final layout of the next clean rebuild.
+The flow builds the centre-placed structure with the floor on the enable slack (commits 3a8fbdd and
+e02ee17). On global routing's parasitics the working file's tree of the ``gate_roots`` trial came 32 to
+49 ps later than on the placement estimate, and the rsqrt's and estimator's up to 18 ps earlier, so
+global routing now tunes the chains again before its repair (commit 119dd44, from -45.9 to -28.1 ps of
+hold on that tree). Idle power, skew and hold buffers are judged on the final layout of the release
+build (Huambo-RBF runs, Release 1.2 build).
 
 Not checked
 -----------
