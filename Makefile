@@ -52,7 +52,12 @@ WIRE_RC := $(WIRE_R_SIGNAL) $(WIRE_C_SIGNAL) $(WIRE_R_CLOCK) $(WIRE_C_CLOCK)
 
 # Clock tree: clock pins behind one clock gate after splitting, and the enable slack with ideal clocks
 # that a gate needs to get a tree of its own at the centre of its unit (flow/cts.tcl)
-export UNIT_GATE_SLACK_PS := 250
+# With such trees for all eight coarse gates, the release build's tree stage reached 527 ps of
+# insertion delay, spread the input stage's registers over 94 ps, clocked the SRAMs 340 ps ahead of
+# their registers, which no root tuned, and left hold at -147.8 ps after repair. The floor is set
+# above a clock period, so that no gate gets its own tree, and the coarse gates are cloned at their
+# units' centres on the early root (Huambo-RBF runs, Release 1.2 build).
+export UNIT_GATE_SLACK_PS := 2000
 export GATE_MAX_REGISTERS := 16
 export GATE_MAX_GATES := 4
 export GATE_MAX_SPAN := 45
