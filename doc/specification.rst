@@ -302,39 +302,34 @@ Clocking
 ``core_clk`` enters at the middle of the south edge, and its tree is built from there. Each unit has a
 coarse clock gate: one for each lane, the reciprocal square root, the estimator, the input stage, the
 output stage, the working file and each SRAM port. The finer gates that synthesis infers from register
-enables hang below them. The SRAM clock pins are taken off the tree while it is built and hung on the
-register tree afterwards, each one level above the leaves, so that the SRAM clock arrives about 30 ps
-ahead of the registers, which eases the SRAMs' 50 ps input hold at no cost to the read path.
+enables hang below them. The SRAM gates share a root with the coarse gates, so that the SRAM clock
+arrives about one gate delay ahead of the registers, which eases the SRAMs' 50 ps input hold at no
+cost to the read path.
 ``ring_clk`` has its own small tree for the ring node. In the ``shift`` mode both clocks run at 100 MHz
 from one tester edge.
 
-A coarse gate that drives other gates is a unit gate when its enable has at least 250 ps of setup
-slack at SS with ideal clocks. A unit gate keeps one clone for the gates behind it and one for its
-registers, each placed at the centre of its sinks, and each clone drives a tree of its own. The tree
-that spans a unit therefore runs below the unit's gate and stops whenever the unit idles, and only a
-short trunk from the clock entry to each unit gate runs all the time. Every other gate is cloned down
-to 16 registers or 4 gates, a group whose sinks span more than 45 um (half perimeter) is halved again,
-and every clone is placed at the centre of its sinks. Each clock port feeds a root for the unit gates,
-and roots with trees of their own for the gates that drive an SRAM or other gates, the gates that
-drive registers and the ungated registers. The trees are built without sink clustering, leaf nets
-whose clock pins span more than 35 um are split, and the trunks are then buffered every 40 um.
-
-Every root with registers starts behind a delay chain. The chains are tuned until the centre of each
-root's range of register clock arrivals lies within 10 ps of the latest root's, first on the placement
-estimate and again on global routing's, where one unit's registers came up to 49 ps later than the
-placement estimate had put them (Huambo-RBF runs, Clock roots behind the unit gates). Clock buffers and
-gates whose clock pins see more than 68 ps of slew at SS are then upsized. On the routed layout, a clock
+In the flow each clock gate is cloned down to 16 registers or 4 gates, a group whose sinks span more
+than 45 um (half perimeter) is halved again, and every clone is placed at the centre of its sinks, so
+that each gate drives one short net and the gates' insertion delays differ only by their gating depth.
+Each clock port then feeds three roots with a tree of their own: gates that drive gates or an SRAM,
+gates that drive registers, and ungated registers. The trees are built without sink clustering, leaf
+nets whose clock pins span more than 35 um are split, and the wires from the clock entry to the roots'
+first buffers are then buffered every 40 um. Every root starts behind a delay chain. The chains are
+tuned until the centre of each root's range of register clock arrivals lies within 10 ps of the
+latest root's, first on the placement estimate and again on global routing's, where one unit's
+registers came up to 49 ps later than the placement estimate had put them. Clock buffers and gates
+whose clock pins see more than 68 ps of slew at SS are then upsized. On the routed layout, a clock
 buffer whose far loads are slowed by the wire rather than by the buffer gets a copy beside it that
 drives those loads alone, so they keep the same number of stages.
 
-A unit gate sees its clock about 200 ps after the clock entry and about 250 ps before the registers that
-launch its enable. The enable path, from the launching register's clock pin through its clock-to-output,
-logic and wire, therefore has about 1017 - 250 - 60 - 30 = 680 ps at SS (the period less the clock
-offset, the gate's setup and the clock uncertainty), against the 927 ps that it has with ideal
-clocks. The enables are registers
-or a few gates on registers, apart from the lanes' step-0 ``issue`` term and the reset, whose
-distribution reaches the gates after up to 477 ps at SS. The tree stage's repair closes what these
-terms miss.
+The working file's gate covers the file's finer gates, which used to hang straight on the clock port,
+so the tree above the coarse gates, which runs while the block is idle, no longer reaches them. The flow
+can also give a coarse gate a tree of its own behind a clone at the centre of its unit, so that the
+whole distribution across a unit stops when the unit idles. Built for all eight coarse gates, such
+trees reached 527 ps of insertion delay and left the SRAM clocks 340 ps ahead of their read registers
+(Huambo-RBF runs, Clock roots behind the unit gates, and Release 1.2 build), so the release gives no
+gate its own tree. A coarse gate's enable must settle before its clones' clock, which comes one or two
+gate delays before the clocks of the registers behind it.
 
 The clock tree is built against the clock-pin slew limit at the slow corner (SS, 0.63 V, 100 C), where the
 slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT
