@@ -259,8 +259,8 @@ Review of the working-file gate and the unit gate roots
 A clock gate now stands ahead of every register of the working file, with the enable ``file_enable``,
 and the flow was changed to place each unit gate (a gate on a clock port that drives other gates) at
 the clock entry, with one clone for its gates and one for its registers and a tree of its own behind
-each clone. Both were read independently of the change, for failing cases only. The faults below led
-to the unit gates standing at the centre of their sinks instead, with a floor on their enable slack.
+each clone. Both were read independently of the change, for failing cases only. After the faults below
+the release keeps the working file's gate and clones every coarse gate at its unit's centre.
 
 The claim that the gate stops only registers that would hold their value is proven by
 ``make formal`` (Working file clock gate proof): with the gate open and every
@@ -299,11 +299,10 @@ registers that launch the enables and the terms of ``file_enable`` are clocked a
        ``u_core_reset.distribution``. The input-stage and reciprocal-square-root gates keep 28.5 and
        169.2 ps.
      - high
-     - Each unit gate clone stands at the centre of its sinks, where its clock comes about 200 ps
-       after the entry, and a gate whose enable has less than 250 ps of slack with ideal clocks is
-       split and placed by its sinks as before. The tree stage's repair then closes what the
-       enables lose (commits 3a8fbdd and e02ee17, Huambo-RBF runs, Clock roots behind the unit
-       gates).
+     - No coarse gate stands at the clock entry. Trees of their own behind clones at the centre of
+       each unit cost the enables 330 to 515 ps and raised the insertion delay to 527 ps, so the
+       release clones the coarse gates at their units' centres as before (commit ab3bce7,
+       Huambo-RBF runs, Clock roots behind the unit gates).
      - Setup at SS of every clock gate's ``ENA`` pin at the tree stage and in sign-off
      - closed
    * - G2
