@@ -1,0 +1,41 @@
+Release 1.2 build
+=================
+
+Run ``release_build`` is the clean rebuild that gives release 1.2. It started at 08:36 with ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3a8fbdd, with an empty ``build/`` and an
+empty HOME, at the Makefile's default thread counts (14 and 14). Synthesis, the floorplan, the grid,
+scan, placement and stitching ran once from that commit. The tree stage ran three times, each time with
+the make stopped at the start of global routing, the clone brought to a later commit, and the make
+started again. The stages before the tree have the same inputs in every one of those commits, so the
+make ran none of them again.
+
+Netlist and placement
+---------------------
+
+The trimmed working file and its clock gate (commits c7b1874, b750587) took synthesis to 83,117 cells
+and 10,746 flip-flops (89,205 and 11,610 before the trim), 17,790.8 um2 with the SRAMs. The placement
+gave no setup miss with ideal clocks, and the stitch made 16 chains of up to 672 flip-flops, which the
+shift check passed.
+
+Tree stage
+----------
+
+=========================================== ============ ============ ========== ========= ============
+Tree                                        setup before setup after  hold after hold      register
+                                            repair       repair       repair     buffers   range
+=========================================== ============ ============ ========== ========= ============
+unit gates with 450 ps of enable slack      -436.1       -104.7       -150.4
+(commit 3a8fbdd)
+every coarse gate a unit gate (e02ee17)     -141.0       -43.1        -147.8     11,424    480.0-577.1
+coarse gates cloned by their sinks (ab3bce7) -259.2      -28.0        +9.4       7,883     315.2-410.4
+=========================================== ============ ============ ========== ========= ============
+
+With a floor of 450 ps on the enable slack, the working file's gate (293.9 ps with ideal clocks, on its
+reset term) and lane 2's (423.7 ps) were cloned onto the early root, whose registers the chain tuning
+skipped. With every coarse gate on a tree of its own, the insertion delay rose to 527 ps, the input
+stage's tree alone spread its registers over 94 ps, and the SRAM gates, on a root without registers,
+clocked the SRAMs 340 ps ahead of their read registers (``read_banks``), so hold repair gave up with
+522 endpoints failing. The release clones every coarse gate at its unit's centre on the early root, and
+every root with registers is tuned (commit ab3bce7). The working file's gate still takes the file's
+finer gates off the always-running tree.
+
