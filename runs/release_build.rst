@@ -13,7 +13,7 @@ Netlist and placement
 ---------------------
 
 The trimmed working file and its clock gate (commits c7b1874, b750587) took synthesis to 83,093 cells
-and 10,746 flip-flops (89,205 and 11,610 before the trim), 17,790.8 um2 with the SRAMs. The placement
+and 10,746 flip-flops (89,205 and 11,610 before the trim), 17,799.1 um2 with the SRAMs. The placement
 gave no setup miss with ideal clocks, and the stitch made 16 chains of up to 672 flip-flops, which the
 shift check passed.
 
