@@ -48,3 +48,13 @@ Fix
 shortens wire by flipping cells, and its choice between equal flips depends on the run. The
 placement of ``clean_rebuild`` and ``clean_chain_ends`` had come out equal with it, which shows only
 that it does not always differ. Detailed routing and the ECO were not repeated in these runs.
+
+After the fix
+-------------
+
+Global routing then ran twice more side by side at 14 threads (each on two cores), on the tree stage's
+database of the ``gate_roots`` trial and with the stage script of commit 1f5b397, which no longer
+mirrors cells. Both runs read -9.5 / -23.6 ps of setup and -45.9 ps of hold after routing and -44.1 /
+-159.1 ps and +14.1 ps after the repair, with 104,768 placed cells and 15,495 hold buffers each. Their
+DEF files and global-route guides are equal line for line. The two ``.odb`` files still differ in a
+few bytes that neither the DEF nor the guides show.
