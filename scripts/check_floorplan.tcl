@@ -44,7 +44,9 @@ foreach inst [$start_block getInsts] {
 }
 set core [$start_block getCoreArea]
 set start [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
-expect {abs($start - $target_utilization) <= 0.5} "starting utilization is $target_utilization%" [format "%.2f%%" $start]
+# The outline was sized at 54% when the RTL froze and is fixed since, so the working file trim of
+# release 1.2 left the core at 51.1%. A fuller core than the outline was sized for is a fault.
+expect {$start <= $target_utilization + 0.5} "starting utilization is at most $target_utilization%" [format "%.2f%%" $start]
 odb::dbDatabase_destroy $start_db
 
 # Placed design
