@@ -4,8 +4,10 @@
 #
 # Each round repairs the routed layout on its extracted parasitics (flow/eco.sh), and a session of its
 # own then extracts and times the database that the round wrote (flow/eco_check.tcl). The first round
-# whose database meets the margins is the stage's result. A round that its own checks reject, or the
-# last round, fails the stage if the margins are still not met, so no known miss goes on to sign-off.
+# whose database meets the margins is the stage's result. A round that its own checks reject, because
+# a figure got worse, hands its repaired layout to the next round all the same: in run release_build
+# the first round took setup from -64.3 to -28.6 ps and hold from +6.6 to -3.2 ps. The last round fails
+# the stage if the margins are still not met, so no known miss goes on to sign-off.
 set -o pipefail
 threads=$1
 build=$FLOW_BUILD
@@ -29,11 +31,15 @@ for round in $(seq 1 "$ECO_MAX_ROUNDS"); do
         echo "eco: ${output}.odb meets the margins and goes on as 9_eco.odb"
         exit 0
     fi
-    if grep -q "^ECO REJECTED" "$build/reports/$output.txt"; then
-        echo "eco: round ${round} was rejected and the margins are not met"
-        exit 1
-    fi
     input=$output
+    if grep -q "^ECO REJECTED" "$build/reports/$output.txt"; then
+        if [ ! -f "$build/${output}_failed.odb" ]; then
+            echo "eco: round ${round} was rejected and left no repaired layout"
+            exit 1
+        fi
+        input=${output}_failed
+        echo "eco: round ${round} was rejected, its repaired layout goes to the next round"
+    fi
 done
 echo "eco: the margins are not met after ${ECO_MAX_ROUNDS} rounds"
 exit 1
