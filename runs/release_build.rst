@@ -39,3 +39,42 @@ clocked the SRAMs 340 ps ahead of their read registers (``read_banks``), so hold
 every root with registers is tuned (commit ab3bce7). The working file's gate still takes the file's
 finer gates off the always-running tree.
 
+Routing
+-------
+
+================================ ============ ============ =========== ================================
+Stage                            setup WNS SS setup TNS SS hold WNS FF other
+================================ ============ ============ =========== ================================
+tree, after repair               -28.0        -143.0       +9.4        7,883 hold buffers
+global route                     -22.9        -108.9       -15.4       no overflow
+global route, chains tuned       -22.9        -108.9       -15.4       no chain changed
+global route, after repair       -3.1         -3.1         +13.2       10,511 hold buffers, 100,182
+                                                                       cells
+detailed route, extracted        -64.3        -137.2       +6.6        0 violations in 29.2 min,
+                                                                       4 slew limits
+================================ ============ ============ =========== ================================
+
+The chain tuning at global routing changed nothing, because it skipped the early root, which holds
+8,680 of the 10,570 ``core_clk`` registers once the coarse gates are cloned on it: ``read_chains``
+leaves out a root named ``early``, written when that root held SRAM gates only. It compared the mid and
+late roots alone. This is open.
+
+ECO
+---
+
+The first round repaired setup from -64.3 ps on 9 endpoints to -28.6 ps on 2, took the 4 slew limits
+to none, and lost hold from +6.6 ps to -3.2 ps on 27 endpoints, by its own extraction (the repair's
+estimate had read +15.7 ps and +9.0 ps). Its router stopped twice with DRT-1231 on working-file flops'
+``SE`` pins, and ``flow/eco.sh`` routed on the third attempt with those two ``scan_en`` nets unrouted.
+The round's checks rejected it because hold got worse, and ``flow/eco_rounds.sh`` as it then stood
+failed the stage:
+
+.. code-block:: text
+
+   eco: REJECTED, worse after the ECO: hold WNS FF (ps) from 6.6 to -3.2; hold endpoints failing from 0 to 27; the layout before the repair goes on
+   eco: round 1 was rejected and the margins are not met
+
+Commit b1afe27 hands a rejected round's repaired layout to the next round. The clone was brought to that
+commit, and the second round ran from ``9_1_eco_failed.odb`` with the same commands that
+``flow/eco_rounds.sh`` now runs (``flow/eco.sh``, then ``flow/eco_check.tcl``), by hand, without
+running the first round again.
