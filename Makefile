@@ -79,7 +79,7 @@ GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function model-test clean-flow FORCE
+.PHONY: all ci synth floorplan pdn scan global_place place check-floorplan check-floorplan-fault early ir function model-test formal clean-flow FORCE
 all: place
 
 synth: $(B)/1_synth.v
@@ -202,6 +202,10 @@ ir: $(B)/5_place.odb
 # Model unit tests
 model-test:
 	python3 -m pytest -q model/tests
+
+# Working file trim proof, outside CI
+formal:
+	tests/formal/run.sh
 
 # Continuous integration
 # The bench runs beside synthesis and placement, which share no file with it.
