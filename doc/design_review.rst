@@ -253,3 +253,56 @@ unstored word bits grew afterwards to the seven that no schedule word sets, whic
      - Bench reset runs (``reset_core``, ``reset_both``)
      - closed
 
+Review of the working-file trim
+-------------------------------
+
+The working file now keeps a decoded write flop only for the entries that each lane writes back, 80 of
+234 at ``LANES`` = 3, and stores only the parts of an entry that a lane or a load can set. This changes a
+unit after RTL freeze, so it was read the same way, independently of the change and for failing cases
+only.
+
+The written entries were decoded again from every word of ``huambo_schedule_rom`` (issue, ``wb`` and
+``dst`` of each lane) and agree with ``WRITTEN_ENTRIES`` bit for bit, 24, 25 and 31 entries. Every
+diagonal and every entry above the diagonal of A (3 to 6, 8 to 10, 13, 14 and 18) is written by some
+lane, so all of their parts are stored. The parts that are not stored are the imaginary part of entry 2,
+A below the diagonal (7, 11, 12, 15, 16 and 17) and entries 70 to 79. The engine loads 0 into the first
+two, at every block and context load, and no source sets the third. No address field of any word names
+7, 11, 12, 15, 16, 17 or 70 to 79, and entry 2 is first read in step 14, after the block load in step 0.
+
+A SymbiYosys miter of the trimmed and the untrimmed working file then proved them equal under the
+schedule (``make formal``, described in Working-file trim proof). Its inputs are limited to the
+addresses that the ROM holds for each lane and to the engine's loads, and it compares every output and
+every register that both files keep in every cycle after a reset. The base case and the induction step
+passed at depth 2 on smtbmc with Yices. With the highest written entry of lane 2 (68) cleared in the
+package, a bounded run failed in step 2, and with the loads left free it failed in step 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - None found. A write back from a lane without its decoded flop, or a load into a part that is not
+       stored, would lose the value. The schedule has no such write back, and the loads set only zeros
+       in those parts.
+     - none
+     - None needed.
+     - ``make formal`` (proof, a cleared bit and free loads); ``test_written_entries`` in
+       ``make model-test``
+     - proved; the bad inputs fail
+   * - T2
+     - ``make fourstate`` stops before it simulates, because Icarus Verilog 13.0 cannot build the RTL.
+       The package adds a packed array parameter (``WRITTEN_ENTRIES``), and the working file now drives
+       the 33 parts of ``storage`` that it does not store with constants beside the flops of the other
+       parts, which Icarus rejects. The RTL before the trim already failed in ``huambo_rsqrt`` and in
+       the working file's read of ``pending_entry``, so the check was not lost by this change.
+     - low
+     - None in the trim. The check of the synthesized and final netlists, which sign-off runs, is not
+       affected.
+     - ``make fourstate``
+     - open

@@ -382,12 +382,23 @@ commit 3b0169d catches 28 of 30 and 18 of 20. Its survivors are the gate enable 
 whose lanes keep decoded flops only for the entries that they write, the check catches 28 of 30 and 19 of
 20 (93.333 and 95 %), and its survivors are the gate enable of lane 2, the load of ``rsq_ready`` in a
 reset and bit 7 of ``second_7`` row 0. The same run covers 1281 of 1285 lines and 917 of 919 branches.
-The arguments rest on the RTL as read, and no formal proof of them is kept with the project.
+The arguments rest on the RTL as read. Only the argument for ``pending_entry[156]`` has a formal proof
+kept with the project (Formal check of the working file, below).
 
 Two branches are not reached. The saturation of the square-root output (``huambo_rsqrt``) needs an
 argument of 2^34 or more, and the estimator issues at most 2^31 while the schedule keeps every norm below
 4. The rounding of a lane result that carries into 4.0 (``huambo_lane``) needs a written value within
 2^-16 of 4, which the bounds of the Huambo-RBF algorithm keep away. No coverage exclusion is used.
+
+Formal check of the working file
+--------------------------------
+
+``make formal`` proves that the working file, with its decoded flops and stored parts trimmed to what the
+schedule can set, gives the same outputs as the untrimmed working file in every cycle after a reset. A
+SymbiYosys miter drives both with the write and read addresses that the schedule ROM holds for each
+lane and with the loads that the engine forms, and k-induction closes at depth 2. The same run checks
+that a package with one needed bit cleared, and loads left free, both fail. It takes about 50 minutes and
+is not part of CI. Its assumptions and results are given in Working-file trim proof.
 
 What the bench does not check
 -----------------------------
