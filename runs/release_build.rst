@@ -78,3 +78,26 @@ Commit b1afe27 hands a rejected round's repaired layout to the next round. The c
 commit, and the second round ran from ``9_1_eco_failed.odb`` with the same commands that
 ``flow/eco_rounds.sh`` now runs (``flow/eco.sh``, then ``flow/eco_check.tcl``), by hand, without
 running the first round again.
+
+The second round started from the first round's repaired layout at -28.6 ps of setup on 2 endpoints
+and -3.2 ps of hold on 27, and its repair estimated +15.8 ps and +9.0 ps. Its router then had three
+clock nets without wires, the outputs of three clones of one gate, and the round was rejected before
+detailed routing:
+
+.. code-block:: text
+
+   ECO REJECTED: 3 clock nets lost their wires (_074388__split_2, _074388__split_5, _074388__split_6) (9_2_eco_failed.odb);
+   eco_check: 9_2_eco: setup WNS -28.6 ps at SS, hold WNS -3.2 ps at FF, worst slew 288.0 ps against a limit of 320.0 ps; margins not met: setup under 8 ps, hold under 1 ps
+
+Why the incremental global route took those wires was not found. The round began by reporting 302
+nets without wires after its repair, the number that the first round had routed, and restored none
+from its copies. Running the round again from the same layout gives the same result, so the build
+stopped here at 11:40, and release 1.2 was not built. No final layout, views or sign-off exist for it.
+
+Figures of the repaired layout
+------------------------------
+
+The first round's repaired layout (``9_1_eco_failed.odb``, with the round's own SPEF) is the latest
+routed layout of this build. These figures were taken on it with the project's scripts, and they
+are not those of a signed-off layout.
+
