@@ -33,8 +33,9 @@ for round in $(seq 1 "$ECO_MAX_ROUNDS"); do
     fi
     input=$output
     if grep -q "^ECO REJECTED" "$build/reports/$output.txt"; then
-        if [ ! -f "$build/${output}_failed.odb" ]; then
-            echo "eco: round ${round} was rejected and left no repaired layout"
+        # Only a round rejected after routing and extraction leaves a routed layout behind
+        if ! grep -q "^ECO REJECTED: worse after the ECO" "$build/reports/$output.txt" || [ ! -f "$build/${output}_failed.odb" ]; then
+            echo "eco: round ${round} was rejected before its layout was routed, and the margins are not met"
             exit 1
         fi
         input=${output}_failed

@@ -10,26 +10,18 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `clean_chain_ends` (`runs/clean_chain_ends.rst`): the SRAM row along the
+It shows the final layout of run `release_build` (`runs/release_build.rst`): the SRAM row along the
 north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 `doc/images/placed_units.png` shows the same layout's placement with each unit's registers in a colour
-of its own.
+of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
+coloured by their level below `core_clk`.
 
-**Status: signed off on run `clean_chain_ends`, a rebuild from a clean checkout.** `make signoff
-THREADS=14 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` ran on a clean clone of commit 57b632e with an empty
-`build/` and an empty HOME (commit bcb6349, which only clears `signoff/pending`, was pulled while
-synthesis ran). It built synthesis, placement, scan, clock tree, routing, the two-round ECO, the final
-layout and the views, and `signoff run signoff/huambo_rbf.toml` gave `SIGNOFF PASS` with 28 checks
-passed. The `record` check was not applicable in that run, because `--record` wrote its 18 figures to
-`runs/signoff.csv` instead of comparing them. A second `signoff run signoff/huambo_rbf.toml -j 10` on
-the same build, with that record in place, gave `SIGNOFF PASS` with 29 checks passed, `record` included,
-and the same figures. Every own check passed in the same make, and `signoff/pending` is empty. Every figure below comes from that run unless its row names another source.
+**Status: {STATUS}**
 
-This layout is release 1.1 (`doc/release_notes.rst`). Release 1.0 was the earlier layout of run
-`signoff_eco2` (`runs/signoff_eco2.rst`), which was repaired on an older routed database and also signed
-off. A clean rebuild of the flow as it then stood (run
-`clean_rebuild`) missed the port-register skew at one scan chain end, and the stitch now starts and ends
-every chain on a functional port register (commit 57b632e).
+Release 1.1 (run `clean_chain_ends`, commit 57b632e) stays as it was signed off. A second clean rebuild
+of it (run `release_check`, `runs/release_check.rst`) also gave `SIGNOFF PASS`, with hold at +0.8 ps,
+because global routing did not repeat: `optimize_mirroring` flipped other cells in each run
+(`runs/flow_repeat.rst`). The release notes (`doc/release_notes.rst`) say how to rebuild it.
 
 ## Targets and measured results
 
