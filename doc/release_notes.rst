@@ -68,3 +68,23 @@ No sign-off check and no own check is open. These points remain:
   ratio 0.11 mW under its 15% limit.
 - ``core_clk`` skew is 131.3 ps at SS.
 - The SRAM models have no power of their own, so total power and IR drop are estimates.
+
+Rebuilding release 1.1
+----------------------
+
+Release 1.1 is rebuilt from commit 349578a with ``make signoff THREADS=14 ROUTE_THREADS=14`` in a clean
+checkout. At that commit the Makefile's defaults are 6 and 8 threads, so the counts must be given.
+The flow of that commit does not repeat exactly, because ``optimize_mirroring`` flips different cells in
+each run. A second clean rebuild of it (run ``release_check``) reached another layout, which also gave
+``SIGNOFF PASS`` with 29 checks, but with hold at +0.8 ps at FF instead of +3.8 ps. The layout that was
+signed off as release 1.1 is that of run ``clean_chain_ends``.
+
+Release 1.2
+-----------
+
+Release 1.2 is not built. Its changes are on the main line: the trimmed working file with a clock gate
+of its own, a flow that repeats at a fixed thread count, ECO rounds judged on the layout that they
+write, and hand-off models fitted and checked at more than one operating point. Their first clean
+build stopped in the ECO stage (Huambo-RBF runs, Release 1.2 build), so the views and figures above stay
+those of release 1.1.
+

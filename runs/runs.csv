@@ -59,3 +59,10 @@ gate_roots_entry,clock tree after repair,3,,,,-358.8,-13492.3,3.9,,,gate_roots.r
 gate_roots_centre,clock tree after repair,3,,,61,-135.4,-1679.7,3.0,,,gate_roots.rst
 gate_roots,clock tree after repair,3,,,58,0.4,0.0,5.6,,,gate_roots.rst
 eco_rounds,ECO first round,3,106933,,62,14.7,0.0,2.0,0,0,eco_rounds.rst
+release_build_tree_450,clock tree after repair,3,,,,-104.7,-1078.0,-150.4,,,release_build.rst
+release_build_tree_units,clock tree after repair,3,,,59,-43.1,-543.3,-147.8,,,release_build.rst
+release_build_tree,clock tree after repair,3,,,58,-28.0,-143.0,9.4,,,release_build.rst
+release_build_grt,global route after repair,3,100182,,,-3.1,-3.1,13.2,0,,release_build.rst
+release_build_route,detailed route extracted,3,,,,-64.3,-137.2,6.6,0,0,release_build.rst
+release_build_eco,ECO first round (rejected),3,100341,,,-28.6,-34.4,-3.2,0,0,release_build.rst
+release_build_eco2,ECO second round (rejected before routing; stage failed),3,,,,-28.6,-34.4,-3.2,,,release_build.rst

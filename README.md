@@ -16,14 +16,50 @@ north edge, standard cells below, and the wires on M1 to M7 without the M8 and M
 of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
 coloured by their level below `core_clk`.
 
-**Status: {STATUS}**
+**Status: release 1.1 is the signed-off layout. Release 1.2 is not built yet.** The release 1.2 changes
+are in this checkout: the trimmed working file with a clock gate of its own, a flow that repeats at a
+fixed thread count, an ECO stage that judges the layout it writes, and hand-off models checked at a
+second operating point. Their one clean build (run `release_build`, `runs/release_build.rst`) reached
+detailed routing with no violation, and its ECO stage then failed its closing margins: the first round
+took setup from -64.3 to -28.6 ps and lost hold from +6.6 to -3.2 ps, and the second round was rejected
+before routing because three clock nets lost their wires. `make signoff` from this checkout therefore
+stops in the ECO stage, and no release 1.2 layout, views or sign-off exist. Every figure in the table
+below is that of release 1.1 unless its row names another source, and the release 1.2 targets table
+gives the figures that `release_build` reached.
 
 Release 1.1 (run `clean_chain_ends`, commit 57b632e) stays as it was signed off. A second clean rebuild
 of it (run `release_check`, `runs/release_check.rst`) also gave `SIGNOFF PASS`, with hold at +0.8 ps,
 because global routing did not repeat: `optimize_mirroring` flipped other cells in each run
 (`runs/flow_repeat.rst`). The release notes (`doc/release_notes.rst`) say how to rebuild it.
 
-## Targets and measured results
+## Release 1.2 targets
+
+These are the targets of the release 1.2 job, measured by the project's scripts. `release_build`
+figures come from its tree stage, global routing and the first ECO round's repaired layout
+(`9_1_eco_failed.odb` with its SPEF), since the build made no final layout.
+
+| Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_build` | Met |
+|---|---|---|---|---|
+| idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% | {IDLE} | {IDLE_MET} |
+| full-load standard-cell power | 17.644 mW | at most 18.2 mW | {FULL} | {FULL_MET} |
+| quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | {QUARTER} | {QUARTER_MET} |
+| `core_clk` skew at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 115.2 ps (87.6, {FFSKEW}), `scripts/clock_figures.tcl` | no |
+| hold buffers | 10,399 | at most 5,200, counted from the tree on | 7,883 after the tree, 10,511 after global routing, 10,639 after the first ECO round | no |
+| placed cells | 106,855 | fewer than 1.1 | 100,341 after the first ECO round (83,093 synthesized) | yes, not final |
+| setup at SS, func | +13.2 ps | at least +10 ps | -28.6 ps after the first ECO round (flow timer) | no |
+| hold at FF, func and shift | +3.8 ps (+0.8 ps in `release_check`) | at least +5 ps | -3.2 ps after the first ECO round (flow timer) | no |
+| worst data slew at SS | 314.6 ps | at most 300 ps | 288.0 ps after the first ECO round (flow timer) | yes, not final |
+| register clock-pin slew at TT | 59.7 ps | at most 57 ps | not measured | open |
+
+The skew stays over its target in every tree built for this release. Each clock tree keeps about 80 ps
+of spread of its own, and the gate-to-register delays below it vary by 21 to 65 ps with the gates'
+loads (`runs/gate_roots.rst`). The hold buffers rose with the insertion delay of the unit-gate trees and
+did not fall with the release's tree. On a trial tree, 2,818 of the 4,269 endpoints with less than
+10 ps of hold before repair were scan inputs. Trees of
+their own behind the coarse gates, built to stop the distribution to an idle unit, were tried and
+dropped for their hold and SRAM clock misses (`runs/gate_roots.rst`, `runs/release_build.rst`).
+
+## Targets and measured results (release 1.1)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,30 +96,34 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 
 ## Open items
 
-* The ECO's detailed routing can stop with DRT-1231 on an unchanged flop's pin whose net kept its wire,
-  although the pin's preferred access point is the one that the full routing used. `flow/eco.sh` reruns
-  the round with that net unrouted, which took three attempts in the first round of `clean_rebuild`. In
-  `clean_chain_ends` both rounds routed on their first attempt. The cause inside the router was not
-  found.
+* Release 1.2 has no layout. The ECO stage of `release_build` failed its closing margins after two
+  rounds (setup -28.6 ps, hold -3.2 ps by its own extraction). The second round was rejected before
+  routing because the incremental global route left three clock nets, the outputs of three clones of
+  one gate, without wires. That cause was not found (`runs/release_build.rst`).
+* Global routing tunes the clock roots' delay chains again (`flow/chain_retune.tcl`), but it skips the
+  root named `early`, which held 8,680 of the 10,570 `core_clk` registers in `release_build`, so it
+  compared only the mid and late roots and changed nothing there.
+* `core_clk` skew is 115.2 ps at SS on the repaired layout of `release_build` (131.3 ps in release 1.1),
+  over the 100 ps aim. Hold buffers stand at 10,639 against an aim of 5,200.
+* Release 1.1's margins are thin: hold +3.8 ps at FF (+0.8 ps in the clean rebuild `release_check`,
+  `runs/release_check.rst`), the worst data slew 5.4 ps under its limit, and idle power 0.11 mW under
+  15%.
+* The ECO's detailed routing can stop with DRT-1231 on an unchanged flop's pin whose net kept its wire.
+  `flow/eco.sh` reruns the round with that net unrouted, which took three attempts in the first round
+  of `release_build` (on two working-file flops' `SE` pins). The cause inside the router was not found.
 * After global routing's repair, the estimate read one two-pin net from 490 stale guides (158.5 fF,
   -178.8 ps) in `clean_rebuild`, where extraction after detailed routing gave 5.9 fF
   (`runs/clean_rebuild.rst`). Repair at that stage can act on such a figure.
-* The idle ratio stands at 14.38% against 15%, 0.11 mW under its limit (14.69% in `signoff_eco2`). The
-  clock tree above the coarse gates takes most of idle power, so any change to the tree moves it
-  (`doc/power.rst`, Idle power).
-* `core_clk` skew is 131.3 ps at SS (123.7 ps in `signoff_eco2`, 188.1 ps in `signoff_copies`). A tree
-  without clustering reached 57.0 ps in trials, but its tree above the gates took about 0.45 mW more,
-  beyond the idle margin. Gating each unit near the root is the proposed structure (`runs/cts_span.rst`).
-* The margins of the signed-off layout are thin: hold +3.8 ps at FF, and the worst data slew 314.6 ps at
-  SS against 320 ps. A change anywhere in the flow can move them across. A second clean rebuild of
-  commit 349578a (run `release_check`, `runs/release_check.rst`) also gave `SIGNOFF PASS`, but with hold
-  at +0.8 ps at FF, because global routing did not repeat and the ECO stage handed on a hold miss of
-  -4.2 ps by its own timing that sign-off did not see.
+* In run `eco_rounds` the ECO's worst hold path, from the free `scan_mode` input, stayed at +2.0 ps
+  through two rounds while the repair estimated +9.0 ps, and the pin with the worst slew
+  (`place10149/A`, 314.6 ps) was not repaired. Neither was traced (`runs/eco_rounds.rst`).
+* The starting utilization is 51.07% in the fixed outline, under the 54% that the outline was sized at
+  before the working file trim. The floorplan check now holds it to at most 54%.
+* `make fourstate` cannot build the RTL in Icarus Verilog 13 (packed array parameters in
+  `huambo_rsqrt` and the schedule package), before and after the trim. The four-state check of the
+  synthesized and final netlists is not affected (Huambo-RBF design review, T2).
 * The clock tree stage's hold repair over-buffers port paths whose registers sit on another root than the
-  port budgets' reference register (`runs/signoff_trim.rst`); the ECO repaired what it left.
-* The ECO leaves a kind of tie alone when each of its cells drives one input. In `clean_chain_ends` the
-  first round split one shared `TIELOx1` and one shared `TIEHIx1`, and the second round found none to
-  split.
+  port budgets' reference register (`runs/signoff_trim.rst`).
 * The design is larger than the planned 50,000 cells. At `LANES` = 3, the smallest allowed, the working
   file with its six read ports and write merge, the three lanes and the pipelined reciprocal square root
   make up most of it. Neither padding nor a cut in function was applied.
@@ -98,8 +138,10 @@ ahead (commit 79c141c), and the register bits that synthesis found constant are 
 (commits f4f6929 and 250dd87). The mutants check then left a decoded write flop of the working file
 (`pending_entry[156]`) as a survivor, and each lane now keeps those flops only for the entries that the
 schedule has it write back, with no stored part of an entry that no source sets. The cycle behaviour is
-unchanged, and the latency and interval are the same. The first two changes and their independent
-readings are recorded in `doc/design_review.rst`. The outline is
+unchanged, and the latency and interval are the same. For release 1.2 the working file also got a clock
+gate of its own, whose enable covers every cycle in which one of its registers loads (proved by `make
+formal`), and the trim was proved equal to the untrimmed file under the schedule (`make formal-trim`).
+These changes and their independent readings are recorded in `doc/design_review.rst`. The outline is
 fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held by the flow's
 `DIE_SIZE` setting and stated in the specification's floorplan section.
 
@@ -113,7 +155,7 @@ fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held 
 | `doc/units.rst` | Input stage, loopback estimator, output stage, clock gating |
 | `doc/integration.rst` | Integration notes for the modem, with the hand-off views |
 | `doc/power.rst` | Power by workload, group and unit, and the idle and quarter-rate ratios |
-| `doc/release_notes.rst` | Release 1.1: commit, run, views, verdict and open items |
+| `doc/release_notes.rst` | Release 1.1: commit, run, views, verdict, open items, and how to rebuild it |
 | `doc/verification.rst` | Test plan of the testbench |
 | `doc/verification_scripts.rst` | The project's own sign-off scripts |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
@@ -122,7 +164,8 @@ fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held 
 ## Tools
 
 The project needs the tools installed on this machine: Yosys with its built-in SystemVerilog front end
-(`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
+(`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices, Python 3 with NumPy
+and pytest, and the sign-off command
 `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff` counts as signed off. The
 ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, by default
 `/opt/orfs/flow`); no kit file is copied into the repository. `build/` holds every result.
@@ -133,13 +176,14 @@ ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`FLOW_HOM
 make ci THREADS=15
 ```
 
-`make ci` runs the reference model's unit tests,
+`make ci` runs the reference model's unit tests, the working file's clock gate proof and its planted
+fault (`make formal formal-fault`, under a minute),
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
 it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
-synthesis and global placement. On a clean clone of commit bcb6349 with an empty HOME, `.ci/run` passed
-in 966 s, beside the clock tree and global routing stages of run `clean_chain_ends` at 14 threads. Global placement lets `scan_en`'s loads go
+synthesis and global placement. On a clean clone of commit bcf0be6 with an empty HOME, `.ci/run` passed
+in 1,759 s, at a lower priority beside the detailed routing of run `release_build` at 14 threads. Global placement lets `scan_en`'s loads go
 while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
 netlist (`runs/signoff_trim.rst`).
 
@@ -157,12 +201,15 @@ netlist (`runs/signoff_trim.rst`).
 | `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
 | `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
 | `make route` | detailed routing in `build/flow/8_route.odb` |
-| `make eco` | extracted timing of the routed layout and the ECO in two rounds, `build/flow/9_eco.odb` and `build/flow/9_2_eco.odb`; a round whose router stops on a kept wire (DRT-1231) reruns with that pin's net unrouted (`flow/eco.sh`) |
+| `make eco` | ECO rounds on the extracted routed layout (`build/flow/9_N_eco.odb`) until a session of its own finds a round's written layout within the closing margins, which goes on as `build/flow/9_eco.odb`; the stage fails after four rounds (`flow/eco_rounds.sh`); a round whose router stops on a kept wire (DRT-1231) reruns with that pin's net unrouted (`flow/eco.sh`) |
 | `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
 | `make views` | hand-off views in `build/flow/views/` (GDS, LEF, late and early Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a stand-alone SDC for each mode), checked against the DEF and the flat timing |
 | `make views-bad-inputs` | the two view checks shown failing on planted faults |
 | `make doc/images/placed_units.png` | placed picture with each unit's registers in its own colour |
 | `make doc/images/routed.png` | routed picture |
+| `make doc/images/clock_tree.png` | clock tree picture, buffers, gates and their nets by level |
+| `make formal`, `make formal-fault` | proof that the working file's clock gate stops only registers that would hold, and its planted fault |
+| `make formal-trim` | proof that the trimmed working file equals the untrimmed one under the schedule (about 50 minutes, outside CI) |
 | `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the own checks alone, on the final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
@@ -170,6 +217,8 @@ netlist (`runs/signoff_trim.rst`).
 | `make ci` | the test command |
 
 A stage runs again when the content of its scripts, constraints, sources or settings changes, because
-`build/` is kept between checkouts. `LANES` (3 to 5) is set in the Makefile and in the top level's
+`build/` is kept between checkouts. The thread counts (`THREADS` and `ROUTE_THREADS`, 14 by default, as
+release 1.1 was built) are part of every OpenROAD stage's fingerprint, since detailed routing gives
+another layout at another count. `LANES` (3 to 5) is set in the Makefile and in the top level's
 parameter, and the reference model's schedule (`python3 -m model.schedule`) and vectors
 (`python3 -m model.vectors`) are regenerated from `model/`.
