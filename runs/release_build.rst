@@ -101,3 +101,13 @@ The first round's repaired layout (``9_1_eco_failed.odb``, with the round's own 
 routed layout of this build. These figures were taken on it with the project's scripts, and they
 are not those of a signed-off layout.
 
+=========================================== ================================================================
+Figure                                      ``9_1_eco_failed.odb``
+=========================================== ================================================================
+``core_clk`` at SS (``clock_figures.tcl``)  285.5 to 400.7 ps over 10,570 clock pins, skew 115.2 ps, SRAM
+                                            clocks 324.5 to 339.5 ps against the registers' mean of 336.5 ps
+``core_clk`` at TT, FF                      skew 87.6 ps (209.9 to 297.5 ps), 72.7 ps (167.0 to 239.7 ps)
+``ring_clk`` at SS                          skew 38.6 ps (122.0 to 160.5 ps)
+placed cells, hold buffers                  100,341, 10,639
+utilization                                 58.4%
+=========================================== ================================================================

@@ -43,7 +43,7 @@ figures come from its tree stage, global routing and the first ECO round's repai
 | idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% | {IDLE} | {IDLE_MET} |
 | full-load standard-cell power | 17.644 mW | at most 18.2 mW | {FULL} | {FULL_MET} |
 | quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | {QUARTER} | {QUARTER_MET} |
-| `core_clk` skew at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 115.2 ps (87.6, {FFSKEW}), `scripts/clock_figures.tcl` | no |
+| `core_clk` skew at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 115.2 ps (87.6, 72.7), `scripts/clock_figures.tcl` | no |
 | hold buffers | 10,399 | at most 5,200, counted from the tree on | 7,883 after the tree, 10,511 after global routing, 10,639 after the first ECO round | no |
 | placed cells | 106,855 | fewer than 1.1 | 100,341 after the first ECO round (83,093 synthesized) | yes, not final |
 | setup at SS, func | +13.2 ps | at least +10 ps | -28.6 ps after the first ECO round (flow timer) | no |
