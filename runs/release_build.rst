@@ -111,3 +111,10 @@ Figure                                      ``9_1_eco_failed.odb``
 placed cells, hold buffers                  100,341, 10,639
 utilization                                 58.4%
 =========================================== ================================================================
+
+``scripts/power_ratio.tcl`` on the same layout, with the bench's activity simulated on its netlist and
+its SPEF at TT, read 17.415 mW at full load, 2.510 mW idle (14.41%) and 5.623 mW at the quarter rate
+(32.29%). The clock buffers took 2.114 mW of the idle power (1.971 mW in ``clean_chain_ends``) and the
+clock gates 0.145 mW (0.269 mW), by the groups of the script's instance table. The working file's gate
+took its finer gates off the running tree, but the tree without sink clustering costs more above the
+coarse gates, which stand at the centres of their units as before.

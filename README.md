@@ -40,9 +40,9 @@ figures come from its tree stage, global routing and the first ECO round's repai
 
 | Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_build` | Met |
 |---|---|---|---|---|
-| idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% | {IDLE} | {IDLE_MET} |
-| full-load standard-cell power | 17.644 mW | at most 18.2 mW | {FULL} | {FULL_MET} |
-| quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | {QUARTER} | {QUARTER_MET} |
+| idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% | 2.510 mW, 14.41% of 17.415 mW, `scripts/power_ratio.tcl` | no |
+| full-load standard-cell power | 17.644 mW | at most 18.2 mW | 17.415 mW | yes, not final |
+| quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | 32.29% | yes, not final |
 | `core_clk` skew at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 115.2 ps (87.6, 72.7), `scripts/clock_figures.tcl` | no |
 | hold buffers | 10,399 | at most 5,200, counted from the tree on | 7,883 after the tree, 10,511 after global routing, 10,639 after the first ECO round | no |
 | placed cells | 106,855 | fewer than 1.1 | 100,341 after the first ECO round (83,093 synthesized) | yes, not final |
@@ -51,7 +51,11 @@ figures come from its tree stage, global routing and the first ECO round's repai
 | worst data slew at SS | 314.6 ps | at most 300 ps | 288.0 ps after the first ECO round (flow timer) | yes, not final |
 | register clock-pin slew at TT | 59.7 ps | at most 57 ps | not measured | open |
 
-The skew stays over its target in every tree built for this release. Each clock tree keeps about 80 ps
+Idle power did not fall. On the repaired layout the clock buffers take 2.114 mW of the idle
+2.510 mW (1.971 mW in release 1.1), and the clock gates' own clock pins 0.145 mW (0.269 mW). The working
+file's gate took its finer gates off the running tree, but the tree without sink clustering costs more
+above the coarse gates, which still stand at the centres of their units. The skew stays over its
+target in every tree built for this release. Each clock tree keeps about 80 ps
 of spread of its own, and the gate-to-register delays below it vary by 21 to 65 ps with the gates'
 loads (`runs/gate_roots.rst`). The hold buffers rose with the insertion delay of the unit-gate trees and
 did not fall with the release's tree. On a trial tree, 2,818 of the 4,269 endpoints with less than
