@@ -78,4 +78,18 @@ Not checked
 -----------
 
 - None of the trial trees was routed.
-- The tree power of the trials was not estimated with the bench's activity.
+- The tree power was estimated with the bench's activity for the ``gate_roots`` tree only (below).
+
+Idle power of the unit-gate tree
+--------------------------------
+
+``scripts/power_ratio.tcl`` ran on the netlist of the ``gate_roots`` tree stage (``7_cts.odb``, every
+coarse gate on a tree of its own) with its placement-estimate parasitics written as SPEF, and the
+bench's activity simulated on that netlist, at TT. It read 17.440 mW at full load, 1.571 mW idle
+(9.01%) and 4.865 mW at the quarter rate (27.90%). The clock buffers took 1.251 mW of the idle power
+and the clock gates 0.072 mW. The same script on the clean_chain_ends tree stage, with the activity of
+that run's final netlist, read 14.17% of 17.797 mW. On the routed layout of the release build, whose
+coarse gates stand at their units' centres again, it read 2.510 mW (14.41%). A tree of its own behind
+each unit gate therefore meets the idle target of 1.75 mW and 10% on the placement estimate; its hold
+and SRAM clock misses (Huambo-RBF runs, Release 1.2 build) are what stopped it.
+

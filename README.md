@@ -54,7 +54,10 @@ figures come from its tree stage, global routing and the first ECO round's repai
 Idle power did not fall. On the repaired layout the clock buffers take 2.114 mW of the idle
 2.510 mW (1.971 mW in release 1.1), and the clock gates' own clock pins 0.145 mW (0.269 mW). The working
 file's gate took its finer gates off the running tree, but the tree without sink clustering costs more
-above the coarse gates, which still stand at the centres of their units. The skew stays over its
+above the coarse gates, which still stand at the centres of their units. With every coarse gate on a
+tree of its own, the tree stage of the `gate_roots` trial read 1.571 mW idle, 9.01% of 17.440 mW, on its
+placement estimate, which meets the target; that tree missed hold by 147.8 ps in the release build,
+because the SRAM gates' root went untuned, and it is the structure to finish. The skew stays over its
 target in every tree built for this release. Each clock tree keeps about 80 ps
 of spread of its own, and the gate-to-register delays below it vary by 21 to 65 ps with the gates'
 loads (`runs/gate_roots.rst`). The hold buffers rose with the insertion delay of the unit-gate trees and
