@@ -190,7 +190,7 @@ through global placement, `signoff run --early` on the globally placed database,
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
 it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
 synthesis and global placement. On a clean clone of commit f4524df with an empty HOME, `.ci/run` passed
-in 1,759 s, at a lower priority beside the detailed routing of run `release_build` at 14 threads. Global placement lets `scan_en`'s loads go
+in 967 s, beside a power simulation on six jobs. Global placement lets `scan_en`'s loads go
 while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
 netlist (`runs/signoff_trim.rst`).
 
