@@ -390,15 +390,17 @@ $(VIEWS)/done: $(B)/10_final.gds $(VIEW_INPUTS)
 views-bad-inputs: $(VIEWS)/done
 	VIEW_BUILD=$(B) scripts/tests/run_bad_inputs.sh check_lef check_liberty
 
-# Sign-off: every check of the sign-off command in both modes, then the own checks
+# Sign-off: every check of the sign-off command in both modes, with the own checks beside it
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves its figures.
 .PHONY: signoff own-checks
 signoff: views
 	@mkdir -p build/signoff
 	status=0; \
+	scripts/own_checks.sh $(B) > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/huambo_rbf.log 2>&1 || status=1; \
 	grep -vE "^ +(PASS|ok)" build/signoff/huambo_rbf.log | tail -80; \
-	scripts/own_checks.sh $(B) || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own_checks.log; \
 	exit $$status
 
 own-checks: $(B)/10_final.gds

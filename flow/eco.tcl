@@ -239,26 +239,37 @@ proc net_pins {} {
 
 # Copy every signal wire into its net's global wire, which extraction and routing ignore
 proc keep_wires {} {
-    set ::kept_entries 0
+    set ::kept_wires {}
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
         if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} continue
         set copy [odb::dbWire_create $net 1]
         $copy append $wire
-        incr ::kept_entries [$copy length]
+        dict set ::kept_wires [$net getName] [$copy length]
     }
 }
 
 # Put the copied wires back, except on the given nets, and drop the copies
-# With only_missing set, a net that still has its wire keeps it.
+# With only_missing set, a net that still has its wire keeps it. A net that the repair removed takes
+# its copy with it; any other net that lost its copy stops the round.
 proc restore_wires {skip only_missing} {
+    set block [ord::get_db_block]
     set restored 0
-    set entries 0
-    foreach net [[ord::get_db_block] getNets] {
+    set lost {}
+    set removed 0
+    dict for {name entries} $::kept_wires {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            incr removed
+            continue
+        }
         set copy [$net getGlobalWire]
-        if {$copy eq "NULL"} continue
+        if {$copy eq "NULL" || [$copy length] != $entries} {
+            lappend lost $name
+            continue
+        }
         set wire [$net getWire]
-        if {!([dict exists $skip [$net getName]] || ($only_missing && $wire ne "NULL"))} {
+        if {!([dict exists $skip $name] || ($only_missing && $wire ne "NULL"))} {
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
@@ -267,13 +278,51 @@ proc restore_wires {skip only_missing} {
             $net setWireOrdered 0
             incr restored
         }
-        incr entries [$copy length]
         odb::dbWire_destroy $copy
     }
-    if {$entries != $::kept_entries} {
-        error "the copies of the router's wires hold $entries of $::kept_entries entries"
+    if {[llength $lost]} {
+        error "[llength $lost] copies of the router's wires were lost or changed ([join [lrange $lost 0 4] {, }])"
     }
-    puts "eco: wires of $restored nets restored from their copies"
+    puts "eco: wires of $restored nets restored from their copies, $removed nets removed by the repair"
+}
+
+# Nets that reach a new, resized or moved cell or changed their pins
+proc touched_nets {} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[in_place $inst]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    return $touched
+}
+
+# Write the extracted parasitics of every net that the repair left alone
+# A net of a cell that only changed its Vt keeps its wire, and so its extracted parasitics, while the
+# resizer estimates it again from placement.
+proc write_unchanged_spef {spef touched file} {
+    set names [open $file.skip w]
+    puts $names [join [dict keys $touched] \n]
+    close $names
+    exec awk {
+        FNR == NR { name = $1; gsub(/\\/, "", name); skip[name] = 1; next }
+        /^\*NAME_MAP/ { in_map = 1 }
+        /^\*PORTS/ || /^\*D_NET/ { in_map = 0 }
+        in_map && NF == 2 { name = $2; gsub(/\\/, "", name); if (name in skip) dropped[$1] = 1 }
+        /^\*D_NET/ { dropping = ($2 in dropped) }
+        !dropping { print }
+        /^\*END/ { dropping = 0 }
+    } $file.skip $spef > $file
+    file delete $file.skip
 }
 
 # The routed layout goes on unchanged if the ECO is off or rejected
@@ -336,6 +385,13 @@ if {$failing && !$::env(ECO_REPAIR)} {
     set pins_before [net_pins]
     set before_count [llength [$block getInsts]]
 
+    # Keep the router's wires through the repair
+    # The incremental global route removes the wires of every net that it takes up, and in run
+    # release_build a second round lost 302 wires of nets that it had not changed, three of them
+    # clock nets, before any copy was made. The copies are taken first, so every net that the repair
+    # does not touch gets its wire back.
+    keep_wires
+
     # Repair on the extracted parasitics under an incremental global route
     if {![grt::have_routes]} {
         error "$input.odb holds no global routes"
@@ -352,6 +408,13 @@ if {$failing && !$::env(ECO_REPAIR)} {
         repair_tie_fanout -separation 1 $library/$cell/$port
     }
     set split_nets [split_clock_loads $splits]
+
+    # Route the clock loads' new drivers before any timing repair
+    # Their nets can only be estimated until they are routed, and in run eco_estimate the estimate of
+    # one split net put 2,000 registers' clock 27 ps early at SS, so hold repair passed a path that
+    # extraction then failed by 1.6 ps. In the first round a split ends the repair here; the next
+    # round repairs the timing on the split nets' extraction.
+    set clock_round [expr {[llength $splits] && $::env(ECO_ROUND) == 1}]
 
     # Put a placement estimate under the extracted parasitics
     # The resizer then estimates again every net it changes. Without it a net split by repair_design
@@ -405,18 +468,35 @@ if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: [dict size $clock_nets] clock nets and [llength $clock_cells] clock cells kept out of the repair"
 
     repair_design -slew_margin 10 -cap_margin 10
-    # The repair leaves buffers in place: removing one joins two routed nets under an estimate.
-    if {[sta::endpoint_violation_count max] || [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN_PS)} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal -repair_tns 100 -max_passes 10 -max_iterations 300
-    }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-    record_timing "after the ECO repair, estimated"
-    puts "eco: [llength [unwired_nets]] nets without wires after the repair"
+    if {$clock_round} {
+        puts "eco: [llength $splits] clock drivers copied, so the timing repair waits for the next round"
+    } else {
+        # The repair leaves buffers in place: removing one joins two routed nets under an estimate.
+        if {[sta::endpoint_violation_count max] || [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN_PS)} {
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal -repair_tns 100 -max_passes 10 -max_iterations 300
+        }
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+        record_timing "after the ECO repair, estimated"
 
-    # The incremental global route removes the wires of every net that it reroutes, which includes
-    # the nets of cells that only changed their Vt or got their master back; those wires come back
-    # from copies afterwards.
-    keep_wires
+        # Time the unchanged nets on their extraction again and repair what that shows
+        # In run release_build the first round estimated +15.7 ps of setup after 15 Vt swaps and read
+        # -28.6 ps once extracted, because the resizer had estimated the swapped cells' nets again from
+        # placement. Up to two more passes repair on the extracted parasitics of every net that keeps its
+        # wire, with the estimate only on the nets that will be routed again.
+        for {set pass 1} {$pass <= 2} {incr pass} {
+            write_unchanged_spef $build/${out}_routed.spef [touched_nets] $build/${out}_unchanged.spef
+            read_spef $build/${out}_unchanged.spef
+            record_timing "repair pass $pass, unchanged nets on their extraction"
+            if {[sta::worst_slack -max] >= $::env(ECO_SETUP_MARGIN_PS) && [sta::worst_slack -min] >= $::env(ECO_HOLD_MARGIN_PS)} break
+            if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN_PS)} {
+                repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal -repair_tns 100 -max_passes 10 -max_iterations 300
+            }
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+            record_timing "repair pass $pass, repaired"
+        }
+        file delete $build/${out}_unchanged.spef
+    }
+    puts "eco: [llength [unwired_nets]] nets without wires after the repair"
 
     # Put back the clock gates and any register or macro that the repair resized on a clock net
     # A register's Vt swap keeps its clock pin in place and stays.
@@ -481,21 +561,7 @@ if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: [llength [unwired_nets]] nets without wires after the incremental global route"
 
     # Nets that reach a new, resized or moved cell or changed their pins
-    set touched {}
-    foreach inst [$block getInsts] {
-        if {[in_place $inst]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set touched $name 1
-        }
-    }
+    set touched [touched_nets]
 
     # Unroute the nets at pins that stopped the router in an earlier attempt of this round
     # The names keep the backslashes before their brackets, so the list is split on spaces.

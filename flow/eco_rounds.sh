@@ -6,8 +6,10 @@
 # own then extracts and times the database that the round wrote (flow/eco_check.tcl). The first round
 # whose database meets the margins is the stage's result. A round that its own checks reject, because
 # a figure got worse, hands its repaired layout to the next round all the same: in run release_build
-# the first round took setup from -64.3 to -28.6 ps and hold from +6.6 to -3.2 ps. The last round fails
-# the stage if the margins are still not met, so no known miss goes on to sign-off.
+# the first round took setup from -64.3 to -28.6 ps and hold from +6.6 to -3.2 ps. A first round that
+# copies clock drivers for their loads routes only those changes, and the timing repair starts in the
+# second round (flow/eco.tcl). The last round fails the stage if the margins are still not met, so no
+# known miss goes on to sign-off.
 set -o pipefail
 threads=$1
 build=$FLOW_BUILD
@@ -15,7 +17,7 @@ input=8_route
 for round in $(seq 1 "$ECO_MAX_ROUNDS"); do
     output=9_${round}_eco
     echo "eco: round ${round}, ${input} to ${output}"
-    flow/eco.sh "$input" "$output" "$threads" "$build/logs/$output.log" || exit 1
+    ECO_ROUND=$round flow/eco.sh "$input" "$output" "$threads" "$build/logs/$output.log" || exit 1
     tail -8 "$build/reports/$output.txt"
     status=0
     ECO_OUTPUT=$output openroad -no_init -no_splash -threads "$threads" -exit flow/eco_check.tcl \
