@@ -141,7 +141,18 @@ proc wire_slow_clock_loads {target_ps wire_ps} {
     return $found
 }
 
+# Output pin of a clock buffer, inverter or gate
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    error "[$inst getName] has no output pin"
+}
+
 # Give each listed driver a copy that drives its slow loads, a third of the way towards them
+# A gate's copy takes the same enable and test enable as the gate.
 proc split_clock_loads {splits} {
     set block [ord::get_db_block]
     set nets {}
@@ -171,22 +182,24 @@ proc split_clock_loads {splits} {
         $copy setOrient [$inst getOrient]
         $copy setPlacementStatus PLACED
         # The supplies follow the driver's: global_connect has no rules in a checkpoint
+        set changed [list $net]
         foreach term [$inst getITerms] {
-            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] ne "NULL"} {
-                [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            if {[$term getNet] eq "NULL" || [$term isOutputSignal]} continue
+            [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend changed [$term getNet]
             }
         }
-        set input_net [[$inst findITerm A] getNet]
-        [$copy findITerm A] connect $input_net
         set new_net [odb::dbNet_create $block ${name}_net]
         $new_net setSigType CLOCK
-        [$copy findITerm Y] connect $new_net
+        [$copy findITerm [[[output_term $inst] getMTerm] getName]] connect $new_net
+        lappend changed $new_net
         foreach load $loads {
             $load disconnect
             $load connect $new_net
         }
-        foreach changed [list $input_net $net $new_net] {
-            dict set nets [$changed getName] 1
+        foreach changed_net $changed {
+            dict set nets [$changed_net getName] 1
         }
         puts "eco: [$inst getName] copied to $name for [llength $loads] loads"
     }
@@ -376,6 +389,33 @@ if {$failing && !$::env(ECO_REPAIR)} {
         set splits [wire_slow_clock_loads $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_WIRE_PS)]
     }
     puts "eco: [llength $splits] clock drivers with loads slowed by their wire"
+
+    # Clock drivers that are still slow after the swaps, with every load slow or the driver itself
+    # In run release_build a BUFx6f at SLVT drove four gate clones over 29 um, all four slow from the
+    # wire (69.3 to 77.1 ps at SS, 61.1 to 70.0 ps at TT), and an ICGx5 at SLVT drove eight input-stage
+    # registers at 55 ps from its own pin, 61.7 ps at TT at the farthest. Each such driver gets a copy
+    # for the farther half of its loads.
+    if {$::env(ECO_CLOCK_SPLIT)} {
+        set split_drivers [lmap split $splits {[lindex $split 0] getName}]
+        set halves 0
+        foreach inst [slow_clock_drivers 72] {
+            if {[$inst getName] in $split_drivers} continue
+            set net [[output_term $inst] getNet]
+            lassign [$inst getLocation] driver_x driver_y
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} continue
+                if {[[[$load getInst] getMaster] getType] eq "BLOCK"} continue
+                lassign [[$load getInst] getLocation] x y
+                lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
+            }
+            if {[llength $loads] < 2} continue
+            set far [lmap entry [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]] {lindex $entry 1}]
+            lappend splits [list $inst $net $far]
+            incr halves
+        }
+        puts "eco: $halves slow clock drivers get a copy for the farther half of their loads"
+    }
 
     # Record each cell's master, place and orientation, and each net's pins, to find what the repair touches
     set cells_before {}
