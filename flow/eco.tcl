@@ -356,9 +356,15 @@ set before [timing_classes]
 set slow_before [lmap inst [slow_clock_drivers 72] {$inst getName}]
 puts [format "eco: before the ECO, setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints, %d slew limits, %d slow clock drivers and %d wire-slow clock loads failing" \
     {*}[dict values $before]]
+# A layout under the stage's closing margins is repaired too
+# In run release_build2 the second round ended at +7.4 ps of setup, under the closing margin of 8 ps,
+# and the third and fourth rounds found no failing endpoint and changed nothing.
 set failing [expr {[dict get $before "setup endpoints failing"] || [dict get $before "hold endpoints failing"] ||
     [dict get $before "max slew violations"] || [dict get $before "slow clock drivers"] ||
-    ($::env(ECO_CLOCK_SPLIT) && [dict get $before "wire-slow clock loads"])}]
+    ($::env(ECO_CLOCK_SPLIT) && [dict get $before "wire-slow clock loads"]) ||
+    [dict get $before "setup WNS SS (ps)"] < $::env(ECO_CLOSE_SETUP_PS) ||
+    [dict get $before "hold WNS FF (ps)"] < $::env(ECO_CLOSE_HOLD_PS) ||
+    [sta::max_slew_check_slack] < $::env(ECO_CLOSE_SLEW_PS)}]
 
 if {$failing && !$::env(ECO_REPAIR)} {
     puts "eco: in-place repair is off (ECO_REPAIR = 0); the failing endpoints go to sign-off as they are"
