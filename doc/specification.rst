@@ -320,7 +320,10 @@ latest root's, first on the placement estimate and again on global routing's, wh
 registers came up to 49 ps later than the placement estimate had put them. Clock buffers and gates
 whose clock pins see more than 68 ps of slew at SS are then upsized. On the routed layout, a clock
 buffer whose far loads are slowed by the wire rather than by the buffer gets a copy beside it that
-drives those loads alone, so they keep the same number of stages.
+drives those loads alone, so they keep the same number of stages. A buffer or gate that is still over
+72 ps at SS once it stands at the fastest Vt gets a copy for the farther half of its loads, a gate's
+copy on the same enable. These copies are routed before any timing repair of the routed layout,
+because their nets can only be estimated until then.
 
 The working file's gate covers the file's finer gates, which used to hang straight on the clock port,
 so the tree above the coarse gates, which runs while the block is idle, no longer reaches them. The flow
@@ -330,6 +333,14 @@ trees reached 527 ps of insertion delay and left the SRAM clocks 340 ps ahead of
 (Huambo-RBF runs, Clock roots behind the unit gates, and Release 1.2 build), so the release gives no
 gate its own tree. A coarse gate's enable must settle before its clones' clock, which comes one or two
 gate delays before the clocks of the registers behind it.
+
+A gate at the clock entry would see its clock at about 77 ps at SS, while the registers that launch
+the coarse gates' enables are clocked at 333 to 386 ps. Its enable would then have to cross the die
+within about 620 ps of its launch, less the 58 ps setup of the gate and 30 ps of uncertainty. The
+enables of the present gates need up to about 840 ps (the lane 0 gate's ``issue`` term), so gates at
+the entry would miss by up to 219 ps (Huambo-RBF design review,
+G1). Such a gate needs an enable register of its own beside it, set a cycle earlier, which the
+schedule does not provide today.
 
 The clock tree is built against the clock-pin slew limit at the slow corner (SS, 0.63 V, 100 C), where the
 slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT

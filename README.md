@@ -162,7 +162,7 @@ fixed: die 239.760 x 149.850 um, core 237.600 x 147.690 um (35,091.1 um2), held 
 | `doc/units.rst` | Input stage, loopback estimator, output stage, clock gating |
 | `doc/integration.rst` | Integration notes for the modem, with the hand-off views |
 | `doc/power.rst` | Power by workload, group and unit, and the idle and quarter-rate ratios |
-| `doc/release_notes.rst` | Release 1.1: commit, run, views, verdict, open items, and how to rebuild it |
+| `doc/release_notes.rst` | Release 1.2: run, views, verdict, open items, and how to rebuild releases 1.1 and 1.2 |
 | `doc/verification.rst` | Test plan of the testbench |
 | `doc/verification_scripts.rst` | The project's own sign-off scripts |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
@@ -189,8 +189,9 @@ fault (`make formal formal-fault`, under a minute),
 through global placement, `signoff run --early` on the globally placed database, and the floorplan and
 scan check (which is also shown failing on a planted fault). `.ci/run` installs what it needs and calls
 it. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
-synthesis and global placement. On a clean clone of commit f4524df with an empty HOME, `.ci/run` passed
-in 967 s, beside a power simulation on six jobs. Global placement lets `scan_en`'s loads go
+synthesis and global placement. On a clean clone of commit 849dd07 with an empty HOME and the system's
+Python first on the path, `.ci/run` installed the system's pytest package and passed in 731 s, beside
+an ECO round of the release build. Global placement lets `scan_en`'s loads go
 while it places, which took its first timing-driven repair from about 30 minutes to seconds on the current
 netlist (`runs/signoff_trim.rst`).
 
@@ -208,7 +209,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make cts` | split clock gates, clock roots and trees, setup and hold repair in `build/flow/7_cts.odb` |
 | `make global_route` | global routing with repair in `build/flow/8_1_grt.odb` |
 | `make route` | detailed routing in `build/flow/8_route.odb` |
-| `make eco` | ECO rounds on the extracted routed layout (`build/flow/9_N_eco.odb`) until a session of its own finds a round's written layout within the closing margins, which goes on as `build/flow/9_eco.odb`; the stage fails after four rounds (`flow/eco_rounds.sh`); a round whose router stops on a kept wire (DRT-1231) reruns with that pin's net unrouted (`flow/eco.sh`) |
+| `make eco` | ECO rounds on the extracted routed layout (`build/flow/9_N_eco.odb`) until a session of its own finds a round's written layout within the closing margins, which goes on as `build/flow/9_eco.odb`; the stage fails after four rounds (`flow/eco_rounds.sh`). A first round that copies clock drivers routes only those, and each repair is checked again on the extraction of the nets it left alone; a round whose router stops on a kept wire (DRT-1231) reruns with that pin's net unrouted (`flow/eco.sh`) |
 | `make final` | fill, final database, DEF, netlist, SPEF and GDS (`build/flow/10_final.*`) |
 | `make views` | hand-off views in `build/flow/views/` (GDS, LEF, late and early Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a stand-alone SDC for each mode), checked against the DEF and the flat timing |
 | `make views-bad-inputs` | the two view checks shown failing on planted faults |
@@ -217,7 +218,7 @@ netlist (`runs/signoff_trim.rst`).
 | `make doc/images/clock_tree.png` | clock tree picture, buffers, gates and their nets by level |
 | `make formal`, `make formal-fault` | proof that the working file's clock gate stops only registers that would hold, and its planted fault |
 | `make formal-trim` | proof that the trimmed working file equals the untrimmed one under the schedule (about 50 minutes, outside CI) |
-| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` with the own checks beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the own checks alone, on the final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
 | `make early` | sign-off of constraints and taps on the placed design |
