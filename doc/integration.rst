@@ -7,18 +7,17 @@ feeds it loopback samples, and the configuration ring reaches its register file.
 specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
 
 Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
-They come from run ``clean_chain_ends``, which built the layout from a clean clone of commit 57b632e with
-an empty build folder (Huambo-RBF runs, Clean rebuild with port registers at the chain ends). A single
-``make signoff THREADS=14 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record`` ran synthesis to GDS, the two-round
-ECO, the hand-off views and sign-off. Commit bcb6349, which only cleared the pending rows of sign-off,
-was pulled before any stage after synthesis. Where a figure comes from another run, the table or
-sentence names it.
+They come from run ``release_build2``, release 1.2 (Huambo-RBF runs, Release 1.2 rebuild). ``make signoff
+SIGNOFF_FLAGS=--record`` started on a clean clone of commit e80d2ad with an empty build folder and ran
+synthesis to detailed routing. Its ECO stage then ran again after three changes to the ECO scripts,
+and the final stage, the hand-off views and sign-off ran from commit d319be8, with no earlier stage run
+again. Where a figure comes from another run, the table or sentence names it.
 
-**Run clean_chain_ends is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout,
+**Run release_build2 is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout,
 with 28 checks passed. Its record check did not apply, because the run wrote its figures as the new
-record, and a second run on the same build compared that record and passed all 29 checks. The least setup slack is 13.2 ps at SS and the least hold slack 3.8 ps at FF, and the project's
-own checks pass on the same layout, clock slew included. The layout is a rebuild from a clean checkout,
-so no stage of it comes from an earlier run.
+record. A second run on the same build with ``--release`` compared that record and passed all 29
+checks. The least setup slack is 15.8 ps at SS and the least hold slack 7.4 ps at FF, and
+the project's own checks pass on the same layout, clock slew included.
 
 Clocks and resets
 -----------------
@@ -59,7 +58,7 @@ counting it, so restart the source at a block boundary after a core reset.
 The first eigenvector beat of an update leaves exactly L = 285 ``core_clk`` cycles after the fourth beat
 is taken, whatever the traffic, and updates can start every 286 cycles when blocks are waiting. The
 precoder can schedule on both figures. They follow from the schedule of the Huambo-RBF algorithm at three
-lanes, and the testbench measures them in every run, in CI on the RTL and in run ``clean_chain_ends`` on
+lanes, and the testbench measures them in every run, in CI on the RTL and in run ``release_build2`` on
 the final netlist, in the bench runs ``workload``, ``idle`` and ``quarter`` of the own check
 ``power_ratio``.
 
@@ -111,8 +110,8 @@ the earliest arrival at FF. An output's ``-max`` delay is its budget less the SS
 ======== ========================== =========================== ================
 Clock    Latest arrival at SS (ps)  Earliest arrival at FF (ps) Run
 ======== ========================== =========================== ================
-core_clk 352.48                     176.92                      clean_chain_ends
-ring_clk 219.05                     110.99                      clean_chain_ends
+core_clk 336.72                     170.71                      release_build2
+ring_clk 148.48                     74.51                       release_build2
 ======== ========================== =========================== ================
 
 In the functional mode the budgets and the delays of the hand-off SDC are the following, in ps.
@@ -121,14 +120,14 @@ In the functional mode the budgets and the delays of the hand-off SDC are the fo
 Ports                                         Clock    Budget Input    Input   Output   Output  Run
                                                               -max     -min    -max     -min
 ============================================= ======== ====== ======== ======= ======== ======= ================
-``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    762.48   176.92                   clean_chain_ends
-``snap_ready``                                core_clk 410                     57.52    -176.92 clean_chain_ends
-``lb_valid``, ``lb_data``                     core_clk 510    862.48   176.92                   clean_chain_ends
-``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     107.52   -176.92 clean_chain_ends
-``scan_in``                                   core_clk 406.9  759.38   176.92                   clean_chain_ends
-``scan_out``                                  core_clk 406.9                   54.42    -176.92 clean_chain_ends
-``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3519.05  110.99                   clean_chain_ends
-``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3080.95  -110.99 clean_chain_ends
+``snap_valid``, ``snap_data``, ``snap_tag``   core_clk 410    746.72   170.71                   release_build2
+``snap_ready``                                core_clk 410                     73.28    -170.71 release_build2
+``lb_valid``, ``lb_data``                     core_clk 510    846.72   170.71                   release_build2
+``eig_valid``, ``eig_data``, ``eig_tag``      core_clk 460                     123.28   -170.71 release_build2
+``scan_in``                                   core_clk 406.9  743.62   170.71                   release_build2
+``scan_out``                                  core_clk 406.9                   70.18    -170.71 release_build2
+``ring_in_valid``, ``ring_in_data``           ring_clk 3300   3448.48  74.51                    release_build2
+``ring_out_valid``, ``ring_out_data``         ring_clk 3300                    3151.52  -74.51  release_build2
 ============================================= ======== ====== ======== ======= ======== ======= ================
 
 The scan budget is 40% of the ``core_clk`` period. ``scan_en`` and ``scan_mode`` are held at 0 by
@@ -141,11 +140,11 @@ In the shift mode both clocks run at 100 MHz and every port has 40% of the perio
 ============================================================= ======== ======= ======= ================
 Ports                                                         Clock    -max    -min    Run
 ============================================================= ======== ======= ======= ================
-inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4352.48 176.92  clean_chain_ends
-inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4352.48 176.92  clean_chain_ends
-outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3647.52 -176.92 clean_chain_ends
-inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4219.05 110.99  clean_chain_ends
-outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3780.95 -110.99 clean_chain_ends
+inputs ``snap_*``, ``lb_*``, ``scan_en``, ``scan_in``         core_clk 4336.72 170.71  release_build2
+inputs ``core_rst_n``, ``ring_rst_n``                         core_clk 4336.72 170.71  release_build2
+outputs ``snap_ready``, ``eig_*``, ``scan_out``               core_clk 3663.28 -170.71 release_build2
+inputs ``ring_in_valid``, ``ring_in_data``                    ring_clk 4148.48 74.51   release_build2
+outputs ``ring_out_valid``, ``ring_out_data``                 ring_clk 3851.52 -74.51  release_build2
 ============================================================= ======== ======= ======= ================
 
 In scan mode the reset ports drive the reset trees directly, so in shift they are timed as ``core_clk``
@@ -153,34 +152,34 @@ inputs. The shift SDC holds ``scan_mode`` at 1 and leaves ``scan_en`` free, beca
 clock through an ASAP7 clock gate whose test enable is held. The macro held ``scan_en`` at 1 on the SE
 pins of its scan flip-flops instead.
 
-Run ``clean_chain_ends`` measured the driver's slew at the inputs as 15.1 to 44.6 ps at SS and 6.5 to
-19.1 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
+Run ``release_build2`` measured the driver's slew at the inputs as 15.1 to 58.8 ps at SS and 6.5 to
+23.8 ps at FF. The budgets are exact at SS for ``-max`` and at FF for ``-min``, and at TT they lie
 between.
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
-The slack check of the sign-off command in run ``clean_chain_ends`` found the following worst slack at
+The slack check of the sign-off command in run ``release_build2`` found the following worst slack at
 the ports, in ps. Setup is taken at SS and hold at FF.
 
 ============================================= ===== ======== ======== ================
 Ports                                         Mode  Setup    Hold     Run
 ============================================= ===== ======== ======== ================
-``snap_valid``, ``snap_data``, ``snap_tag``   func  +36.4    +41.6    clean_chain_ends
-``snap_ready``                                func  +301.5   +107.9   clean_chain_ends
-``lb_valid``, ``lb_data``                     func  +29.7    +45.0    clean_chain_ends
-``eig_valid``, ``eig_data``, ``eig_tag``      func  +323.3   +52.3    clean_chain_ends
-``ring_in_valid``, ``ring_in_data``           func  +4472.9  +42.8    clean_chain_ends
-``ring_out_valid``, ``ring_out_data``         func  +4603.1  +70.4    clean_chain_ends
-``core_rst_n``, ``ring_rst_n``                func  +850.0            clean_chain_ends
-``scan_in``                                   shift +5690.5  +30.8    clean_chain_ends
-``scan_out``                                  shift +5657.7  +126.7   clean_chain_ends
-``core_rst_n``, ``ring_rst_n``                shift +5075.0  +33.1    clean_chain_ends
+``snap_valid``, ``snap_data``, ``snap_tag``   func  +28.7    +70.0    release_build2
+``snap_ready``                                func  +323.6   +110.2   release_build2
+``lb_valid``, ``lb_data``                     func  +28.6    +51.7    release_build2
+``eig_valid``, ``eig_data``, ``eig_tag``      func  +251.7   +49.1    release_build2
+``ring_in_valid``, ``ring_in_data``           func  +4524.8  +52.7    release_build2
+``ring_out_valid``, ``ring_out_data``         func  +4685.6  +41.9    release_build2
+``core_rst_n``, ``ring_rst_n``                func  +771.2            release_build2
+``scan_in``                                   shift +5671.1  +44.3    release_build2
+``scan_out``                                  shift +5648.0  +97.7    release_build2
+``core_rst_n``, ``ring_rst_n``                shift +4973.3  +57.7    release_build2
 ============================================= ===== ======== ======== ================
 
-In run ``clean_chain_ends`` every port meets its budget in both modes. The loopback inputs have the least
-margin, 29.7 ps at ``lb_valid`` into a clock gate enable of the estimator. The snapshot inputs keep
-36.4 ps at ``snap_tag[3]``, into a clock gate enable of the input stage.
+In run ``release_build2`` every port meets its budget in both modes. The loopback inputs have the least
+margin, 28.6 ps at ``lb_data[159]`` into the estimator's sample register. The snapshot inputs keep
+28.7 ps at ``snap_tag[3]``, into a clock gate enable of the input stage.
 
 Both reset ports also meet hold in shift, where they are timed as ``core_clk`` inputs. The flow
 constraints repair their paths to the ``core_clk`` synchronizers with the core inputs' margin, since the
@@ -206,16 +205,16 @@ point, where the fit makes them agree, and at a second point that the fit does n
 ``BUFx2_ASAP7_75t_R`` on every data input and 20 fF on every output. Both must agree within 5 ps
 (Huambo-RBF runs, Timing models at a second operating point).
 
-The figures below come from run ``views_second_point``, which wrote the views by the recipe of
-``make views`` from commit 30ac143 on the final layout of run ``clean_chain_ends``. The differences are
-model less flat, the largest at each corner. At the SDC's point every difference rounds to 0.00 ps.
+The figures below come from the views of run ``release_build2``, written by ``make views``. The
+differences are model less flat, the largest at each corner. At the SDC's point every difference
+rounds to 0.00 ps.
 
 ====== ==================== ========================================= ==================
 Corner Second point (ps)    Where                                     Run
 ====== ==================== ========================================= ==================
-SS     -3.49                setup slack of ``lb_data[130]``, falling  views_second_point
-TT     -2.84                setup slack of ``lb_data[130]``, rising   views_second_point
-FF     +2.77                hold slack of ``lb_data[130]``, falling   views_second_point
+SS     -3.14                setup slack of ``snap_valid``, falling    release_build2
+TT     -3.76                setup slack of ``snap_valid``, rising     release_build2
+FF     +2.99                hold slack of ``snap_valid``, falling     release_build2
 ====== ==================== ========================================= ==================
 
 Models written before commit 30ac143, such as those of run ``clean_chain_ends``, agreed within 2.83 ps
@@ -237,21 +236,21 @@ those arrivals inside the macro.
 ====== ======== ============= ==================== ========== ========== ================
 Corner Clock    Clock pins    Insertion delay (ps) Mean (ps)  Skew (ps)  Run
 ====== ======== ============= ==================== ========== ========== ================
-SS     core_clk 11,434        285.8 to 417.2       352.0      131.3      clean_chain_ends
-TT     core_clk 11,434        209.9 to 308.0       257.5      98.2       clean_chain_ends
-FF     core_clk 11,434        167.0 to 246.3       204.8      79.3       clean_chain_ends
-SS     ring_clk 177           208.8 to 225.2       218.4      16.3       clean_chain_ends
-TT     ring_clk 177           154.1 to 166.1       160.8      12.0       clean_chain_ends
-FF     ring_clk 177           122.6 to 131.7       127.7      9.1        clean_chain_ends
+SS     core_clk 10,570        285.5 to 388.9       336.1      103.4      release_build2
+TT     core_clk 10,570        209.8 to 284.6       248.0      74.8       release_build2
+FF     core_clk 10,570        167.0 to 231.1       198.7      64.1       release_build2
+SS     ring_clk 177           122.0 to 160.5       149.9      38.6       release_build2
+TT     ring_clk 177           89.4 to 118.0        109.8      28.6       release_build2
+FF     ring_clk 177           71.4 to 94.5         87.6       23.1       release_build2
 ====== ======== ============= ==================== ========== ========== ================
 
-The nine SRAM clock pins of ``core_clk`` lie within the registers' spread, 313.6 to 373.2 ps at SS in
-run ``clean_chain_ends``.
+The nine SRAM clock pins of ``core_clk`` lie within the registers' spread, 324.2 to 339.7 ps at SS in
+run ``release_build2``, against the registers' mean of 336.1 ps.
 
 Sign-off also checks the spread of the clock arrival over the 597 ``core_clk`` registers behind the
-ports, because every budget counts from one reference register. In run ``clean_chain_ends`` the register
-farthest from their mean (``u_input_stage.block_coef[10]_reg``) clocked 31.3 ps before it at SS (24.0 ps
-at TT and 19.7 ps at FF). That is within the 50.9 ps that sign-off allows, and the check passed. The
+ports, because every budget counts from one reference register. In run ``release_build2`` the register
+farthest from their mean (``u_input_stage.beat_tag[7]_reg``) clocked 32.0 ps after it at SS (24.2 ps
+at TT and 19.6 ps at FF). That is within the 50.9 ps that sign-off allows, and the check passed. The
 port slack above already includes that spread.
 
 The timing models carry the tree's delay on both clock pins as ``min_clock_tree_path`` and
@@ -320,18 +319,18 @@ across the macro and V9 vias onto every M9 strap.
 Sign-off computes the macro's static IR drop at 0.7 V with an ideal supply along the whole length of the
 13 pin shapes of each net, and with the power that its power check gives for the workload run, each
 SRAM counted at 1.5 mW. The drops of the macro and of the top-level grid add, so the top level has what
-the macro leaves of the specification's 2% per rail, measured at the M9 straps. Run ``clean_chain_ends``
-gave the figures below, at its 28.38 mW. The worst point of each rail lies at the easternmost SRAM
+the macro leaves of the specification's 2% per rail, measured at the M9 straps. Run ``release_build2``
+gave the figures below, at its 28.34 mW. The worst point of each rail lies at the easternmost SRAM
 (``u_engine.u_context.g_bank[7]``).
 
 ===== ====================== ======================= ================
 Rail  Macro                  Left for the top level  Run
 ===== ====================== ======================= ================
-VSS   0.673% (4.71 mV)       1.327% (9.29 mV)        clean_chain_ends
-VDD   0.547% (3.83 mV)       1.453% (10.17 mV)       clean_chain_ends
+VSS   0.672% (4.71 mV)       1.328% (9.29 mV)        release_build2
+VDD   0.546% (3.82 mV)       1.454% (10.18 mV)       release_build2
 ===== ====================== ======================= ================
 
-**In run clean_chain_ends the macro draws 28.38 mW, about 41 mA at 0.7 V.** These figures are estimates,
+**In run release_build2 the macro draws 28.34 mW, about 40 mA at 0.7 V.** These figures are estimates,
 because the SRAM models give no power of their own (Huambo-RBF power, section SRAMs and IR drop). Since
 the macro's figure takes every point of a strap at the ideal supply, feed each strap along its length
 rather than at one end.
@@ -352,22 +351,23 @@ port drives its domain's reset directly, bypassing the synchronizers, and the SR
 ======== ================================ ================================================ ================
 Chains   Length                           Content                                          Run
 ======== ================================ ================================================ ================
-0        726 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup      clean_chain_ends
-         latch                            latch, then 550 ``core_clk`` flip-flops that end
-                                          on the ``snap_ready`` register
-1 to 9   726 flip-flops each              ``core_clk`` flip-flops, from an input port      clean_chain_ends
-                                          register to an ``eig_*`` register
-10 to 15 725 flip-flops each              ``core_clk`` flip-flops, from an input port      clean_chain_ends
+0        672 flip-flops and one lockup    the 176 ``ring_clk`` flip-flops, the lockup      release_build2
+         latch                            latch, then 496 ``core_clk`` flip-flops that end
+                                          on an ``eig_data`` register
+1 to 9   672 flip-flops each              ``core_clk`` flip-flops, from an input port      release_build2
+                                          register to an ``eig_*`` register, chain 2 to the
+                                          ``snap_ready`` register
+10 to 15 671 flip-flops each              ``core_clk`` flip-flops, from an input port      release_build2
                                           register to an ``eig_*`` register
 ======== ================================ ================================================ ================
 
 Chain 0 starts with the ``ring_clk`` flip-flops, and each of the other 15 chains starts on an input port
-register. Every chain ends on an output port register, chain 0 on the ``snap_ready`` register and the
+register. Every chain ends on an output port register, chain 2 on the ``snap_ready`` register and the
 others on registers of ``eig_*``. Such registers are timed against a data port anyway, so the scan ports
 add no register to those whose clock arrival the port budgets count from. Earlier layouts put the
 ``ring_clk`` flip-flops at the end of chain 15, or started and ended the chains wherever their path by
-location led, so patterns made for them do not fit this order. In run ``clean_chain_ends`` the chains
-hold 11,610 scan flip-flops, and ``scan_shift`` shifted 790 cycles through all 16 on the final layout
+location led, so patterns made for them do not fit this order. In run ``release_build2`` the chains
+hold 10,746 scan flip-flops, and ``scan_shift`` shifted 736 cycles through all 16 on the final layout
 with the described length and polarity. Every scan input drives a buffer before its chain. The chain
 order stands in ``build/flow/scan_chains.txt``, which ``make stitch`` writes.
 
@@ -378,10 +378,10 @@ Hand-off views
 committed. On a checkout without a final layout in ``build/`` it runs the whole flow first. In run
 ``signoff_trim`` the flow took a little under four hours from synthesis to the final layout on 14
 threads, a first global placement that was stopped included (Huambo-RBF runs, Layout with the trimmed
-registers and the address lookahead). In run ``clean_chain_ends`` it took about 2 hours and 17 minutes
-on 14 threads, of which the two ECO rounds and the final stage took about 38 minutes. The view recipe
-itself took about 25 minutes on 14 threads, and with the models fitted at three points about 39 minutes
-on three threads in run ``views_second_point``. It ends with two checks, of the LEF against the DEF and
+registers and the address lookahead). In run ``release_build2`` it took 1 hour and 32 minutes
+to detailed routing on 14 threads, and the third run of its ECO stage, three rounds of which the first
+took three router attempts, about an hour. The view recipe itself, with the models fitted at three
+points, took about 22 minutes on 14 threads. It ends with two checks, of the LEF against the DEF and
 of each timing model against the flat netlist, and fails when either finds a difference.
 
 ============================== =======================================================================

@@ -7,7 +7,7 @@ power is measured at the typical corner (TT) in three workloads. At full load th
 blocks back to back while loopback calibration runs. Idle means configured with no traffic. At a quarter
 of the full update rate the estimator is idle. The standard-cell power when idle must stay at or below
 15% of the full-load power, and at a quarter of the rate at or below 40%. This note describes how the
-figures are made and gives them for the final layout of run ``clean_chain_ends``.
+figures are made and gives them for the final layout of run ``release_build2``, release 1.2.
 
 Activity windows
 ----------------
@@ -31,7 +31,7 @@ Quarter rate ``quarter``  Opens when ``snap_ready`` rises after the configuratio
                           before, and closes when the last has left. The estimator receives no samples.
 ============ ============ ==================================================================================
 
-In run ``clean_chain_ends`` the own check ``power_ratio`` recorded these windows on the final netlist, and
+In run ``release_build2`` the own check ``power_ratio`` recorded these windows on the final netlist, and
 every pin of the netlist took its activity from them. All three bench runs passed on that netlist.
 
 ============ ============ ================= =========== ==================
@@ -90,65 +90,65 @@ their instance path. The script assigns every standard cell to one row by these 
    SRAM port gates go with their SRAMs to the context memory logic.
 
 The buffers of rule 1 are assigned by rule 3 as well, and a separate table gives them by driving unit.
-The rules attribute the glue logic between units to the unit that drives it. Run ``clean_chain_ends``
-synthesized the design anew, and its synthesis report counts 3,564 generic cells at the level of
-``u_engine`` itself, 12 of them flip-flops. The engine and top-level control row holds 495 cells, so
+The rules attribute the glue logic between units to the unit that drives it. Run ``release_build2``
+synthesized the design anew, and its synthesis report counts 3,565 generic cells at the level of
+``u_engine`` itself, 12 of them flip-flops. The engine and top-level control row holds 573 cells, so
 most of the engine's own logic is counted in the units whose registers feed it. Read the unit
 figures as an attribution, and the group figures as exact.
 
 Results on the final layout
 ---------------------------
 
-The figures below come from the final netlist and SPEF of run ``clean_chain_ends`` at TT, with the
+The figures below come from the final netlist and SPEF of run ``release_build2`` at TT, with the
 activity that its own check ``power_ratio`` recorded. The SRAM rows are estimates, as explained in the
 section SRAMs and IR drop below.
 
 ============================ ========= ====== ============
 Group (mW)                   Full load Idle   Quarter rate
 ============================ ========= ====== ============
-clock network                3.846     2.240  2.581
-registers                    3.998     0.112  0.958
-combinational logic          9.669     0.006  2.020
-leakage                      0.131     0.178  0.144
-standard cells               17.644    2.536  5.703
+clock network                4.345     2.254  2.721
+registers                    3.748     0.087  0.876
+combinational logic          9.212     0.005  1.900
+leakage                      0.119     0.167  0.131
+standard cells               17.424    2.513  5.628
 SRAMs, estimate (9 x 1.5 mW) 13.500    13.500 13.500
-total, estimate              31.144    16.036 19.203
+total, estimate              30.924    16.013 19.128
 ============================ ========= ====== ============
 
 Leakage depends on the state of each cell's inputs, which the activity gives, and is higher when idle
-(0.178 mW) than at full load (0.131 mW). Both ratios are of standard-cell power and pass.
+(0.167 mW) than at full load (0.119 mW). Both ratios are of standard-cell power and pass.
 
 ============ =================== ====================== ========= ======
 Workload     Standard cells (mW) Share of full load (%) Limit (%) Result
 ============ =================== ====================== ========= ======
-Idle         2.536               14.38                  15.0      pass
-Quarter rate 5.703               32.32                  40.0      pass
+Idle         2.513               14.42                  15.0      pass
+Quarter rate 5.628               32.30                  40.0      pass
 ============ =================== ====================== ========= ======
 
-By unit, run ``clean_chain_ends`` gives the following.
+By unit, run ``release_build2`` gives the following.
 
 ======================================= ====== ============== ========= ================= ================
 Unit                                    Cells  Full load (mW) Idle (mW) Quarter rate (mW) Idle of full (%)
 ======================================= ====== ============== ========= ================= ================
-lane 0                                  7410   2.342          0.018     0.614             0.8
-lane 1                                  7252   1.857          0.017     0.484             0.9
-lane 2                                  7257   1.489          0.017     0.391             1.1
-reciprocal square root                  22314  1.175          0.060     0.319             5.1
-working file                            20850  3.178          0.215     0.974             6.8
-estimator                               10538  2.351          0.067     0.067             2.8
-input stage                             7748   0.253          0.048     0.098             19.0
-output stage                            562    0.010          0.005     0.006             48.9
-sequencer                               2420   0.608          0.023     0.176             3.8
-ring node                               708    0.016          0.016     0.016             98.9
-rest, register file                     1266   0.021          0.019     0.019             90.0
-rest, context memory logic              1323   0.037          0.029     0.031             78.2
-rest, engine and top-level control      495    0.024          0.015     0.017             60.0
-rest, clock tree buffers                186    1.972          1.972     1.972             100.0
-rest, hold buffers                      10399  0.276          0.002     0.040             0.8
-rest, other repair and port buffers     5496   2.033          0.013     0.476             0.6
-rest, scan enable tree and lockup latch 615    0.001          0.001     0.001             100.0
+lane 0                                  7272   2.340          0.018     0.613             0.8
+lane 1                                  7239   1.846          0.016     0.481             0.9
+lane 2                                  7185   1.517          0.018     0.399             1.2
+reciprocal square root                  22380  1.116          0.057     0.302             5.1
+working file                            15220  3.029          0.057     0.824             1.9
+estimator                               10511  2.379          0.066     0.066             2.8
+input stage                             7288   0.251          0.048     0.098             19.0
+output stage                            624    0.010          0.005     0.006             46.9
+sequencer                               2408   0.624          0.020     0.178             3.3
+ring node                               709    0.017          0.016     0.016             98.9
+rest, register file                     1236   0.020          0.018     0.018             91.3
+rest, context memory logic              1312   0.034          0.026     0.029             77.3
+rest, engine and top-level control      573    0.030          0.015     0.018             50.1
+rest, clock tree buffers                231    2.117          2.117     2.117             100.0
+rest, hold buffers                      10688  0.278          0.002     0.042             0.7
+rest, other repair and port buffers     4920   1.815          0.012     0.418             0.7
+rest, scan enable tree and lockup latch 580    0.001          0.001     0.001             100.0
 rest, unassigned                        16     0.000          0.000     0.000             100.0
-standard cells                          106855 17.644         2.536     5.703             14.4
+standard cells                          100392 17.424         2.513     5.628             14.4
 ======================================= ====== ============== ========= ================= ================
 
 The lanes differ because the schedule ROM starts 170 operations an update in lane 0, 135 in lane 1 and
@@ -156,60 +156,61 @@ The lanes differ because the schedule ROM starts 170 operations an update in lan
 (``scan_in_buffer_0`` to ``scan_in_buffer_15``). They lie on the paths from the scan inputs to the first
 flip-flop of each chain, which no unit drives and whose loads count for no unit.
 
-At full load the hold buffers take 0.276 mW and the other repair and port buffers 2.033 mW. Of these
-2.309 mW, 1.041 mW lie on the nets that the working file drives.
+At full load the hold buffers take 0.278 mW and the other repair and port buffers 1.815 mW. Of these
+2.093 mW, 0.799 mW lie on the nets that the working file drives.
 
 ============================ ===== ============== ========= =================
 Driving unit                 Cells Full load (mW) Idle (mW) Quarter rate (mW)
 ============================ ===== ============== ========= =================
-lane 0                       404   0.238          0.001     0.060
-lane 1                       463   0.216          0.000     0.055
-lane 2                       430   0.157          0.000     0.040
-reciprocal square root       1919  0.129          0.002     0.032
-working file                 4792  1.041          0.007     0.271
-estimator                    2427  0.316          0.002     0.002
-input stage                  3198  0.048          0.001     0.013
-output stage                 502   0.002          0.000     0.001
-sequencer                    492   0.148          0.001     0.038
-ring node                    206   0.000          0.000     0.000
-register file                334   0.000          0.000     0.000
-context memory logic         502   0.005          0.000     0.002
-engine and top-level control 174   0.008          0.000     0.002
-unassigned                   52    0.000          0.000     0.000
+lane 0                       442   0.246          0.000     0.062
+lane 1                       397   0.199          0.000     0.050
+lane 2                       481   0.169          0.001     0.043
+reciprocal square root       2078  0.120          0.002     0.030
+working file                 3510  0.799          0.005     0.207
+estimator                    2785  0.311          0.002     0.002
+input stage                  3168  0.052          0.001     0.014
+output stage                 376   0.002          0.000     0.001
+sequencer                    659   0.183          0.001     0.048
+ring node                    213   0.000          0.000     0.000
+register file                298   0.000          0.000     0.000
+context memory logic         899   0.004          0.000     0.001
+engine and top-level control 194   0.008          0.001     0.002
+unassigned                   108   0.000          0.000     0.000
 ============================ ===== ============== ========= =================
 
-The 52 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
+The 108 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
 count for no unit.
 
 Idle power
 ----------
 
-The clock tree dominates idle power. Its 186 buffers and inverters stand above the coarse gates, so they
-toggle whether or not a unit works, and they take 1.972 mW of the 2.536 mW. The clock gates themselves
-add 0.269 mW, 0.148 mW of it in the working file. Registers take 0.112 mW and leakage 0.178 mW.
+The clock tree dominates idle power. Its 231 buffers and inverters stand above the coarse gates, so they
+toggle whether or not a unit works, and they take 2.117 mW of the 2.513 mW. The clock gates themselves
+add 0.139 mW, 0.027 mW of it in the working file, whose own gate now keeps its finer gates still (0.148 mW
+in release 1.1). Registers take 0.087 mW and leakage 0.167 mW.
 
 ======================================= ============= ========= ============= ======= =====
 Unit, idle (mW)                         Clock network Registers Combinational Leakage Total
 ======================================= ============= ========= ============= ======= =====
-lane 0                                  0.004         0.000     0.000         0.013   0.018
-lane 1                                  0.004         0.000     0.000         0.013   0.017
-lane 2                                  0.004         0.000     0.000         0.013   0.017
-reciprocal square root                  0.018         0.000     0.001         0.041   0.060
-working file                            0.148         0.026     0.001         0.040   0.215
-estimator                               0.024         0.023     0.000         0.019   0.067
-input stage                             0.023         0.011     0.000         0.014   0.048
+lane 0                                  0.005         0.000     0.000         0.013   0.018
+lane 1                                  0.004         0.000     0.000         0.013   0.016
+lane 2                                  0.005         0.000     0.000         0.013   0.018
+reciprocal square root                  0.015         0.000     0.001         0.041   0.057
+working file                            0.027         0.000     0.001         0.029   0.057
+estimator                               0.024         0.023     0.000         0.019   0.066
+input stage                             0.023         0.011     0.000         0.013   0.048
 output stage                            0.002         0.001     0.000         0.001   0.005
-sequencer                               0.006         0.014     0.000         0.003   0.023
+sequencer                               0.003         0.014     0.000         0.003   0.020
 ring node                               0.002         0.013     0.000         0.001   0.016
-rest, register file                     0.011         0.006     0.000         0.002   0.019
-rest, context memory logic              0.020         0.006     0.000         0.003   0.029
-rest, engine and top-level control      0.002         0.011     0.000         0.001   0.015
-rest, clock tree buffers                1.971         0.000     0.000         0.002   1.972
+rest, register file                     0.010         0.006     0.000         0.002   0.018
+rest, context memory logic              0.018         0.006     0.000         0.002   0.026
+rest, engine and top-level control      0.002         0.011     0.000         0.002   0.015
+rest, clock tree buffers                2.115         0.000     0.000         0.002   2.117
 rest, hold buffers                      0.000         0.000     0.000         0.002   0.002
-rest, other repair and port buffers     0.000         0.000     0.002         0.010   0.013
+rest, other repair and port buffers     0.000         0.000     0.001         0.010   0.012
 rest, scan enable tree and lockup latch 0.000         0.000     0.000         0.001   0.001
 rest, unassigned                        0.000         0.000     0.000         0.000   0.000
-standard cells                          2.240         0.112     0.006         0.178   2.536
+standard cells                          2.254         0.087     0.005         0.167   2.513
 ======================================= ============= ========= ============= ======= =====
 
 In run ``signoff_copies`` the idle share was 13.68%, with 2.416 of 17.659 mW. Run ``signoff_trim``
@@ -220,12 +221,21 @@ with 2.603 of 17.811 mW, and its quarter-rate share was 32.48%. Its clock tree h
 that their wires made slow, so that its tree had 203 buffers and took 2.049 mW when idle (Huambo-RBF
 runs, Two-round ECO on the routed layout of signoff_trim). Run ``clean_chain_ends`` built its tree anew
 on its own placement, and its ECO copied no clock driver (Huambo-RBF runs, Clean rebuild with port
-registers at the chain ends). The tree now has 186 buffers and takes 1.972 mW when idle, 0.077 mW less
-than in ``signoff_eco2``. The idle share is 14.38% and the quarter-rate share 32.32%.
+registers at the chain ends). That tree had 186 buffers and took 1.972 mW when idle, 0.077 mW less
+than in ``signoff_eco2``, and the idle share was 14.38% with a quarter-rate share of 32.32%.
 
-The margin is 0.62 points. At 15% of the full load of 17.644 mW the idle limit is 2.647 mW, so the idle
-power may grow by about 0.11 mW, about ten of the clock tree's buffers at their mean of 10.6 uW. A fall
-of the full-load power by 0.73 mW (4.2%) fails the ratio as well. Because the clock tree takes 78% of the
+Release 1.2 (run ``release_build2``) builds the tree without sink clustering, splits long leaf nets and
+clones the coarse gates at their units' centres, and its ECO swapped five clock drivers to a faster Vt
+and copied three, so the tree has
+231 buffers and takes 2.117 mW when idle. The working file's own gate takes 0.121 mW off its finer gates,
+and the trimmed file has fewer registers, so the idle share stays at 14.42% and the quarter-rate share
+falls to 32.30%. The release's target of 1.75 mW and 10% idle is missed (see the README's targets
+table). Trees behind gates near the root that stop when a unit idles read 1.571 mW on a tree stage's
+estimate (Huambo-RBF runs, Clock roots behind the unit gates).
+
+The margin is 0.58 points. At 15% of the full load of 17.424 mW the idle limit is 2.614 mW, so the idle
+power may grow by about 0.10 mW, about eleven of the clock tree's buffers at their mean of 9.2 uW. A fall
+of the full-load power by 0.67 mW (3.8%) fails the ratio as well. Because the clock tree takes 78% of the
 idle power, measure the ratio again after any change to the tree, such as another driver copy or upsized
 clock driver in an ECO.
 
@@ -240,34 +250,34 @@ every workload, so the SRAM rows and the totals that include them are estimates,
 them out.
 
 The sign-off command computes static IR drop with the same 1.5 mW in each SRAM. It takes each rail's
-supply as ideal at its 13 pin shapes on M9. On the layout of run ``clean_chain_ends`` it found the
-figures below, which are estimates for the same reason. They equal those of runs ``signoff_eco2`` and
-``signoff_trim``.
+supply as ideal at its 13 pin shapes on M9. On the layout of run ``release_build2`` it found the
+figures below, which are estimates for the same reason. They are within 0.001 points of those of run
+``clean_chain_ends``.
 
 ====== ================ ========= ====== ================
 Rail   IR drop          Limit     Result Run
 ====== ================ ========= ====== ================
-VSS    0.673% (4.71 mV) 2%        pass   clean_chain_ends
-VDD    0.547% (3.83 mV) 2%        pass   clean_chain_ends
+VSS    0.672% (4.71 mV) 2%        pass   release_build2
+VDD    0.546% (3.82 mV) 2%        pass   release_build2
 ====== ================ ========= ====== ================
 
-On the layout of ``clean_chain_ends`` the sign-off command's power check reports 28.38 mW for the
-``workload`` run (28.55 mW for ``signoff_eco2`` and 28.52 mW for ``signoff_trim``). It takes its
-activity from its own simulation, so its standard-cell figure differs from the 17.644 mW here, and the
+On the layout of ``release_build2`` the sign-off command's power check reports 28.34 mW for the
+``workload`` run (28.38 mW for ``clean_chain_ends``). It takes its
+activity from its own simulation, so its standard-cell figure differs from the 17.424 mW here, and the
 two are not compared.
 
 Running the report
 ------------------
 
 To reuse the activity of an earlier run of ``scripts/power_ratio.tcl``, give its activity folder. The
-figures above come from this command, run on the final netlist and SPEF of ``clean_chain_ends`` with
-the activity folder of its own check ``power_ratio``, where it took about 5 minutes on two threads.
+figures above come from this command, run on the final netlist and SPEF of ``release_build2`` with
+the activity folder of its own check ``power_ratio``, where it took about 4 minutes on two threads.
 
 .. code-block:: sh
 
    tclsh scripts/power_report.tcl --netlist build/flow/10_final.v --spef build/flow/10_final.spef \
-       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run clean_chain_ends \
-       --build build/scripts/power_report_chain_ends --rst build/scripts/power_report_chain_ends/tables.rst
+       --activity build/scripts/final/power_ratio_build/activity --jobs 2 --run release_build2 \
+       --build build/scripts/power_report_rb2 --rst build/scripts/power_report_rb2/tables.rst
 
 Without ``--activity`` the script builds the gate-level simulation and records the activity first. On the
 final netlist of the earlier run ``signoff_clean`` that took 35 minutes on two threads, and the activity

@@ -1,16 +1,22 @@
-Huambo-RBF 1.1 release notes
+Huambo-RBF 1.2 release notes
 ============================
 
-Release 1.1 of Huambo-RBF is the final layout of run ``clean_chain_ends``. It was built by ``make
-signoff`` from a clean checkout of commit 57b632e with an empty build folder, and signed off in the same
-run (commit bcb6349, which only clears the list of open sign-off items, was in the checkout before the
-sign-off ran). Every database of this release can be rebuilt from the committed files. You can integrate
-it for floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that
-this run built.
+Release 1.2 of Huambo-RBF is the final layout of run ``release_build2``. It was built by ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e80d2ad with an empty build folder and
+an empty HOME, at the Makefile's default thread counts (14 and 14). The ECO stage then ran again after three changes to the ECO scripts (commits ad89bb7,
+25b5f34 and d319be8), and the final stage, the views and the sign-off ran from commit d319be8. The
+make ran no earlier stage again, because their inputs are the same in those commits, and the flow
+repeats at a fixed thread count: through detailed routing it rebuilt the databases of the earlier
+run ``release_build`` byte for byte (Huambo-RBF runs, Release 1.2 rebuild). You can integrate it for
+floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that this
+run built.
 
-Release 1.0 was the layout of run ``signoff_eco2``, repaired on an older routed database. Release 1.1
-has the same RTL, ports, pins and outline. Its scan chains start and end on functional port registers,
-so the chain order differs from that of release 1.0, and patterns made for release 1.0 do not fit it.
+Release 1.2 has the ports, pins, outline, function, latency and interval of release 1.1. Its working
+file keeps a decoded write flop only for the entries that each lane writes back and has a clock gate of
+its own, so the netlist is smaller (83,093 synthesized and 100,392 placed cells, against
+89,332 and 106,855). The clock tree is built without sink clustering, and its coarse gates are cloned
+at the centres of their units. The scan chains hold other flops in another order, so patterns made for
+release 1.1 do not fit it.
 
 What you get
 ------------
@@ -32,45 +38,77 @@ File                            Content
 ``huambo_rbf_shift.sdc``        stand-alone boundary constraints of scan shift
 =============================== ============================================================
 
-On this layout the timing models came within 2.83 ps of the flat timing at SS, 2.49 ps at TT and
-2.83 ps at FF, and the LEF agrees with the DEF. The Huambo-RBF integration notes tell you how to
-connect, clock and test the block, and the Huambo-RBF power report gives its power.
+The timing models are fitted at three operating points. On this layout they came within
+0.00 ps of the flat timing at the hand-off SDC's point, and within
+3.14 ps at SS, 3.76 ps at TT and 2.99 ps at FF with a ``BUFx2_ASAP7_75t_R`` on every
+data input and 20 fF on every output, a point that the fit does not use. The LEF agrees with the DEF.
+The Huambo-RBF integration notes tell you how to connect, clock and test the block, and the Huambo-RBF
+power report gives its power.
 
 Sign-off verdict
 ----------------
 
-``signoff run signoff/huambo_rbf.toml`` on this layout gave ``SIGNOFF PASS`` with 28 checks passed, and
-``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. The run
-wrote the record of its figures instead of comparing them, and its last check ended after 4,438 s on
-14 cores. A second run on the same build compared the record and gave ``SIGNOFF PASS`` with 29 checks
-passed and the same figures. The project's own checks pass on the same layout: four-state, gated flops (99.21%), SLVT
-share (0.18%), power ratios (idle 14.38%, quarter rate 32.32%), clock slew, clock figures and scan shift
-through all 16 chains.
+``signoff run signoff/huambo_rbf.toml`` in that make gave ``SIGNOFF PASS`` with 28 checks passed,
+and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. It wrote
+the record of its figures (``runs/signoff.csv``) instead of comparing them. ``signoff run signoff/huambo_rbf.toml --release`` on the same build, which compares the record,
+gave ``SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The
+project's own checks pass on the same layout: four-state, gated flops (99.34%), SLVT share
+(0.24%), power ratios (idle 14.42%, quarter rate 32.30%), clock slew at every pin of the
+tree at SS, TT and FF in both modes, clock figures, and scan shift through all 16 chains.
 
 ============================== ========================================================
-Figure                         Run ``clean_chain_ends``
+Figure                         Run ``release_build2``
 ============================== ========================================================
-setup, func at SS              +13.2 ps
-hold at FF                     +3.8 ps in func and shift
-slew at SS                     314.6 ps at worst, limit 320 ps
-clock pin slew at TT           59.7 ps, limit 60 ps
-port-register skew at SS       31.3 ps, limit 50.9 ps
-IR drop, VSS                   0.673% (4.71 mV), an estimate with 1.5 mW per SRAM
-power, sustained workload      28.38 mW, an estimate with 1.5 mW per SRAM
+setup, func at SS              +15.8 ps
+hold at FF                     +7.4 ps in func, +7.4 ps in shift
+slew at SS                     288.0 ps at worst, limit 320 ps
+clock pin slew at TT           54.3 ps, limit 60 ps
+port-register skew at SS       32.0 ps, limit 50.9 ps
+``core_clk`` skew at SS        103.4 ps (74.8 ps at TT, 64.1 ps at FF)
+idle, quarter rate             14.42% and 32.30% of 17.424 mW
+IR drop, VSS                   0.672% (4.71 mV), an estimate with 1.5 mW per SRAM
+power, sustained workload      28.34 mW, an estimate with 1.5 mW per SRAM
 ============================== ========================================================
 
 What stays open
 ---------------
 
-No sign-off check and no own check is open. These points remain:
+No sign-off check and no own check is open. Three targets of the release are missed, each after three
+different attempts:
 
-- The margins are thin: hold +3.8 ps at FF, the worst data slew 5.4 ps under its limit, and the idle
-  ratio 0.11 mW under its 15% limit.
-- ``core_clk`` skew is 131.3 ps at SS.
+- Idle power is 2.513 mW, 14.42% of full load, of which the 231 clock buffers and inverters above the coarse gates take 2.117 mW. That tree runs whether or not a
+  unit works. Three attempts gave the coarse gates trees of their own near the clock root, so
+  that the distribution to an idle unit stops: with a floor of 450 ps on the enable slack (commit
+  3a8fbdd) and with every coarse gate on a tree of its own (commit e02ee17), both in run ``release_build``,
+  and the tree stage of trial ``gate_roots``. The last read 1.571 mW idle, 9.01% of 17.440 mW, on its
+  placement estimate, which meets the target. The first two left hold at -150.4 and -147.8 ps after
+  the tree stage's repair, with up to 527 ps of insertion delay and the SRAMs clocked 340 ps ahead of
+  their read registers, and the third read -28.1 ps of hold at global routing before its repair
+  (Huambo-RBF runs, sections Clock roots behind the unit gates and Release 1.2 build). What limits it
+  is the enable: a gate near the root sees its clock 250 to 300 ps before the registers, and the
+  present enables cannot settle in time (Huambo-RBF design review, G1). A root-level gate needs an
+  enable register of its own beside it, set a cycle earlier, which the schedule does not provide.
+- ``core_clk`` skew is 103.4 ps at SS (131.3 ps in release 1.1). The trees tried for this release
+  (Huambo-RBF runs, sections Clock tree skew trials, Clock gates split by span and Clock roots
+  behind the unit gates) each keep about 80 ps of spread of
+  their own, the gate-to-register delays below them vary by 21 to 65 ps with the gates' loads, and the
+  long-wire buffers that repair adds after a root's tree is balanced leave its branches unequal. The
+  sign-off command's own skew figure for the same layout is 95.2 ps.
+- Hold buffers number 10,688 (7,883 after the tree stage). They follow the skew, and on a
+  trial tree 2,818 of the 4,269 endpoints with less than 10 ps of hold before repair were scan inputs,
+  whose chains join neighbouring registers on different branches.
+- The ECO's first round stops twice with DRT-1231 on this layout and takes three router attempts.
 - The SRAM models have no power of their own, so total power and IR drop are estimates.
 
-Rebuilding release 1.1
-----------------------
+Rebuilding the releases
+-----------------------
+
+Release 1.2 is rebuilt with ``make signoff`` in a clean checkout of the commit that carries these
+notes, whose Makefile gives the release's thread counts as its defaults. Its flow scripts,
+constraints and settings are those of commit d319be8. The stages up to detailed routing have
+repeated byte for byte at those counts in two clean builds. A single ``make signoff`` of that
+commit from an empty build folder, with no stage run again, has not been made. The layout
+above comes from the run described at the top of these notes.
 
 Release 1.1 is rebuilt from commit 349578a with ``make signoff THREADS=14 ROUTE_THREADS=14`` in a clean
 checkout. At that commit the Makefile's defaults are 6 and 8 threads, so the counts must be given.
@@ -78,13 +116,3 @@ The flow of that commit does not repeat exactly, because ``optimize_mirroring`` 
 each run. A second clean rebuild of it (run ``release_check``) reached another layout, which also gave
 ``SIGNOFF PASS`` with 29 checks, but with hold at +0.8 ps at FF instead of +3.8 ps. The layout that was
 signed off as release 1.1 is that of run ``clean_chain_ends``.
-
-Release 1.2
------------
-
-Release 1.2 is not built. Its changes are on the main line: the trimmed working file with a clock gate
-of its own, a flow that repeats at a fixed thread count, ECO rounds judged on the layout that they
-write, and hand-off models fitted and checked at more than one operating point. Their first clean
-build stopped in the ECO stage (Huambo-RBF runs, Release 1.2 build), so the views and figures above stay
-those of release 1.1.
-

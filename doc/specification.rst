@@ -346,6 +346,11 @@ The clock tree is built against the clock-pin slew limit at the slow corner (SS,
 slew is largest, and the slew at every pin of the clock network is measured on the final layout at SS, TT
 and FF in both modes. The 60 ps limit of ASAP7 at typical binds the sign-off command's own check.
 
+On the final layout of release 1.2 (Huambo-RBF runs, Release 1.2 rebuild) the tree has 231 buffers and
+inverters above the coarse gates. The ``core_clk`` registers clock at 285.5 to 388.9 ps at SS, a spread
+of 103.4 ps (74.8 ps at TT, 64.1 ps at FF), and the SRAMs at 324.2 to 339.7 ps. The worst pin of the
+clock network sees 56.5 ps of slew at TT, and the worst register clock pin 54.3 ps.
+
 Scan
 ----
 

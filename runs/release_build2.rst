@@ -67,3 +67,57 @@ Each first round took three router attempts (DRT-1231 on the ``SE`` pins of ``st
 ``storage[1135]``), about 40 minutes. The build of commit ad89bb7 went on to sign-off, which failed only
 in ``clocks`` (``u_input_stage.blk_data[454]_reg/CLK`` at 61.8 ps at TT, 2 of 10,747 pins over), with
 setup at +15.8 ps and hold at +7.2 ps.
+
+Final layout and sign-off
+-------------------------
+
+The final stage read +14.9 ps of setup at SS and +9.0 ps of hold at FF, with 100,392 placed cells and
+10,688 hold buffers. ``make views`` fitted the models at three points, and its checks passed: the LEF
+agrees with the DEF, and the models came within 0.00 ps of the flat timing at the hand-off SDC's point
+and within 3.76 ps with a ``BUFx2_ASAP7_75t_R`` on every input and 20 fF on every output. The sign-off
+command, with the own checks beside it, ended the make at 17:37, 1 h 53 min after it resumed for the
+third ECO run:
+
+.. code-block:: text
+
+   SIGNOFF PASS huambo_rbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: 0 failed, 0 open
+
+``signoff run signoff/huambo_rbf.toml --release --out build/signoff_release`` then ran on the same build,
+with the record that the first run had written, from 17:35 to 18:07:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=========================================== ===================== =====================================
+Figure                                      ``clean_chain_ends``  ``release_build2``
+=========================================== ===================== =====================================
+setup SS, hold FF (sign-off)                +13.2, +3.8 ps        +15.8, +7.4 ps
+worst data slew SS                          314.6 ps              288.0 ps
+register clock-pin slew TT (``clocks``)     59.7 ps               54.3 ps
+every clock-network pin, TT (own script)    under 60 ps           56.5 ps at worst
+port-register skew SS                       31.3 ps               32.0 ps
+``core_clk`` skew SS, TT, FF (own script)   131.3, 98.2, 79.3 ps  103.4, 74.8, 64.1 ps
+``core_clk`` skew (sign-off's figure)       124.8 ps in a rebuild 95.2 ps
+placed cells, hold buffers                  106,855, 10,399       100,392, 10,688
+wire length                                 880,612 um            759,594 um
+idle, quarter rate of full load             14.38%, 32.32%        14.42%, 32.30% of 17.424 mW
+=========================================== ===================== =====================================
+
+The sign-off figure for the skew of ``clean_chain_ends`` is not in the records. The one given is that of the
+clean rebuild ``release_check`` (Huambo-RBF runs, Clean rebuild of release 1.1).
+
+The slow drivers' copies took the register spread at SS from 115.2 ps on the layout of commit ad89bb7's
+ECO to 103.4 ps, and the worst clock pin at TT from 70.0 to 56.5 ps. The idle power stayed at 2.513 mW,
+since the tree above the coarse gates still runs when the block idles, 2.117 mW in its 231 buffers.
+
+Not checked
+-----------
+
+- No ``make signoff`` of the landed commit ran in one go from an empty build folder. The stages up to
+  detailed routing repeated byte for byte between ``release_build`` and this run, and every later stage
+  ran from the flow files of commit d319be8, which the landed commit keeps.
+- The third ECO run overwrote the databases of the second, after rebuilding its first two rounds
+  identically (equal reports and logs). The logs of the ECO runs are not in the repository.

@@ -66,3 +66,10 @@ release_build_grt,global route after repair,3,100182,,,-3.1,-3.1,13.2,0,,release
 release_build_route,detailed route extracted,3,,,,-64.3,-137.2,6.6,0,0,release_build.rst
 release_build_eco,ECO first round (rejected),3,100341,,,-28.6,-34.4,-3.2,0,0,release_build.rst
 release_build_eco2,ECO second round (rejected before routing; stage failed),3,,,,-28.6,-34.4,-3.2,,,release_build.rst
+eco_estimate,ECO round 1 replayed on release_build's routed layout (rejected),3,,,,2.7,0.0,-1.6,0,0,eco_estimate.rst
+release_build2_tree,clock tree after repair,3,,,58,-28.0,-143.0,9.4,,,release_build2.rst
+release_build2_grt,global route after repair,3,100182,,,-3.1,-3.1,13.2,0,,release_build2.rst
+release_build2_route,detailed route extracted,3,,,,-64.3,-137.2,6.6,0,0,release_build2.rst
+release_build2_eco_ad89bb7,ECO round 2 at commit ad89bb7 (margins met; clock pins over 60 ps at TT),3,100328,14382.6,58.4,14.8,0.0,6.6,0,0,release_build2.rst
+release_build2_eco_25b5f34,ECO round 2 at commit 25b5f34 (under the closing setup margin),3,100388,,,7.4,0.0,8.0,0,0,release_build2.rst
+release_build2_eco,ECO round 3 at commit d319be8 (margins met),3,100392,,,14.9,0.0,9.0,0,0,release_build2.rst

@@ -10,122 +10,122 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `release_build` (`runs/release_build.rst`): the SRAM row along the
-north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+It shows the final layout of run `release_build2` (`runs/release_build2.rst`): the SRAM row along the north edge,
+standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 `doc/images/placed_units.png` shows the same layout's placement with each unit's registers in a colour
 of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
 coloured by their level below `core_clk`.
 
-**Status: release 1.1 is the signed-off layout. Release 1.2 is not built yet.** The release 1.2 changes
-are in this checkout: the trimmed working file with a clock gate of its own, a flow that repeats at a
-fixed thread count, an ECO stage that judges the layout it writes, and hand-off models checked at a
-second operating point. Their one clean build (run `release_build`, `runs/release_build.rst`) reached
-detailed routing with no violation, and its ECO stage then failed its closing margins: the first round
-took setup from -64.3 to -28.6 ps and lost hold from +6.6 to -3.2 ps, and the second round was rejected
-before routing because three clock nets lost their wires. `make signoff` from this checkout therefore
-stops in the ECO stage, and no release 1.2 layout, views or sign-off exist. Every figure in the table
-below is that of release 1.1 unless its row names another source, and the release 1.2 targets table
-gives the figures that `release_build` reached.
-
-Release 1.1 (run `clean_chain_ends`, commit 57b632e) stays as it was signed off. A second clean rebuild
-of it (run `release_check`, `runs/release_check.rst`) also gave `SIGNOFF PASS`, with hold at +0.8 ps,
-because global routing did not repeat: `optimize_mirroring` flipped other cells in each run
-(`runs/flow_repeat.rst`). The release notes (`doc/release_notes.rst`) say how to rebuild it.
+**Status: release 1.2 is signed off.** Run `release_build2` (`runs/release_build2.rst`) built it with `make signoff`, and the sign-off command gave `SIGNOFF PASS` on its final layout. The make started on a clean checkout of commit e80d2ad with an empty build folder and an empty
+HOME. Its ECO stage ran again after three changes to the ECO scripts, and the final stage, the views
+and sign-off ran from commit d319be8. No earlier stage ran again, because their inputs are the same
+in those commits, and a single `make signoff` of the landed commit from an empty build folder has not
+been run. Every own check passes on the same layout, and `signoff/pending` is empty. `signoff run --release` on the same build gave `SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 (run `clean_chain_ends`, commit 57b632e) stays rebuildable from its commit, as the
+release notes (`doc/release_notes.rst`) say.
 
 ## Release 1.2 targets
 
-These are the targets of the release 1.2 job, measured by the project's scripts. `release_build`
-figures come from its tree stage, global routing and the first ECO round's repaired layout
-(`9_1_eco_failed.odb` with its SPEF), since the build made no final layout.
+These are the targets of the release 1.2 job, measured by the project's scripts and the sign-off
+command on the final layout of `release_build2`, beside release 1.1's figures.
 
-| Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_build` | Met |
+| Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_build2` | Met |
 |---|---|---|---|---|
-| idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% | 2.510 mW, 14.41% of 17.415 mW, `scripts/power_ratio.tcl` | no |
-| full-load standard-cell power | 17.644 mW | at most 18.2 mW | 17.415 mW | yes, not final |
-| quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | 32.29% | yes, not final |
-| `core_clk` skew at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 115.2 ps (87.6, 72.7), `scripts/clock_figures.tcl` | no |
-| hold buffers | 10,399 | at most 5,200, counted from the tree on | 7,883 after the tree, 10,511 after global routing, 10,639 after the first ECO round | no |
-| placed cells | 106,855 | fewer than 1.1 | 100,341 after the first ECO round (83,093 synthesized) | yes, not final |
-| setup at SS, func | +13.2 ps | at least +10 ps | -28.6 ps after the first ECO round (flow timer) | no |
-| hold at FF, func and shift | +3.8 ps (+0.8 ps in `release_check`) | at least +5 ps | -3.2 ps after the first ECO round (flow timer) | no |
-| worst data slew at SS | 314.6 ps | at most 300 ps | 288.0 ps after the first ECO round (flow timer) | yes, not final |
-| register clock-pin slew at TT | 59.7 ps | at most 57 ps | not measured | open |
+| idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% of full load | 2.513 mW, 14.42% of 17.424 mW (`scripts/power_ratio.tcl`) | no |
+| full-load standard-cell power | 17.644 mW | at most 18.2 mW | 17.424 mW | yes |
+| quarter rate, estimator idle | 32.32% | at most 40%, lower than 1.1 | 32.30% (5.628 mW) | yes |
+| `core_clk` skew over its registers at SS (TT, FF) | 131.3 ps (98.2, 79.3) | at most 100 ps | 103.4 ps (74.8, 64.1) (`scripts/clock_figures.tcl`) | no |
+| hold buffers, after each stage | 10,399 | at most 5,200 | 7,883 after the tree, 10,511 after global routing, 10,688 after the ECO and in the final layout | no |
+| placed cells | 106,855 | fewer than 1.1 | 100,392 (83,093 synthesized) | yes |
+| setup at SS, func | +13.2 ps | at least +10 ps | +15.8 ps | yes |
+| hold at FF, func and shift | +3.8 ps (+0.8 ps in `release_check`) | at least +5 ps | +7.4 ps in `func`, +7.4 ps in `shift` | yes |
+| worst data slew at SS | 314.6 ps (limit 320) | at most 300 ps | 288.0 ps | yes |
+| register clock-pin slew at TT | 59.7 ps (limit 60) | at most 57 ps, own clock-slew script clean at SS, TT and FF in both modes | 54.3 ps (`clocks`); own script worst 56.5 ps at TT over every pin of the tree, and the script passes at SS, TT and FF in both modes | yes |
 
-Idle power did not fall. On the repaired layout the clock buffers take 2.114 mW of the idle
-2.510 mW (1.971 mW in release 1.1), and the clock gates' own clock pins 0.145 mW (0.269 mW). The working
-file's gate took its finer gates off the running tree, but the tree without sink clustering costs more
-above the coarse gates, which still stand at the centres of their units. With every coarse gate on a
-tree of its own, the tree stage of the `gate_roots` trial read 1.571 mW idle, 9.01% of 17.440 mW, on its
-placement estimate, which meets the target; that tree missed hold by 147.8 ps in the release build,
-because the SRAM gates' root went untuned, and it is the structure to finish. The skew stays over its
-target in every tree built for this release. Each clock tree keeps about 80 ps
-of spread of its own, and the gate-to-register delays below it vary by 21 to 65 ps with the gates'
-loads (`runs/gate_roots.rst`). The hold buffers rose with the insertion delay of the unit-gate trees and
-did not fall with the release's tree. On a trial tree, 2,818 of the 4,269 endpoints with less than
-10 ps of hold before repair were scan inputs. Trees of
-their own behind the coarse gates, built to stop the distribution to an idle unit, were tried and
-dropped for their hold and SRAM clock misses (`runs/gate_roots.rst`, `runs/release_build.rst`).
+Three targets are missed, each after three different attempts, and stay open with these figures.
 
-## Targets and measured results (release 1.1)
+* Idle power is 2.513 mW, 14.42% of full load, of which the 231 clock buffers and inverters above the coarse gates take 2.117 mW. That tree runs whether or not a
+  unit works. Three attempts gave the coarse gates trees of their own near the clock root, so
+  that the distribution to an idle unit stops: with a floor of 450 ps on the enable slack (commit
+  3a8fbdd) and with every coarse gate on a tree of its own (commit e02ee17), both in run `release_build`,
+  and the tree stage of trial `gate_roots`. The last read 1.571 mW idle, 9.01% of 17.440 mW, on its
+  placement estimate, which meets the target. The first two left hold at -150.4 and -147.8 ps after
+  the tree stage's repair, with up to 527 ps of insertion delay and the SRAMs clocked 340 ps ahead of
+  their read registers, and the third read -28.1 ps of hold at global routing before its repair
+  (`runs/gate_roots.rst`, `runs/release_build.rst`). What limits it
+  is the enable: a gate near the root sees its clock 250 to 300 ps before the registers, and the
+  present enables cannot settle in time (Huambo-RBF design review, G1). A root-level gate needs an
+  enable register of its own beside it, set a cycle earlier, which the schedule does not provide.
+* `core_clk` skew is 103.4 ps at SS (131.3 ps in release 1.1). The trees tried for this release
+  (`runs/cts_skew.rst`, `runs/cts_span.rst`, `runs/gate_roots.rst`) each keep about 80 ps of spread of
+  their own, the gate-to-register delays below them vary by 21 to 65 ps with the gates' loads, and the
+  long-wire buffers that repair adds after a root's tree is balanced leave its branches unequal. The
+  sign-off command's own skew figure for the same layout is 95.2 ps.
+* Hold buffers number 10,688 (7,883 after the tree stage). They follow the skew, and on a
+  trial tree 2,818 of the 4,269 endpoints with less than 10 ps of hold before repair were scan inputs,
+  whose chains join neighbouring registers on different branches.
+
+## Targets and measured results (release 1.2)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +13.2 ps in `func` (a lane's accumulator); +844 ps in `shift` | `clean_chain_ends` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +3.8 ps in `func` and `shift` (+12.0 ps at TT, +19.3 ps at SS) | `clean_chain_ends` |
-| scan shift at 100 MHz | slack >= 0 | met | `clean_chain_ends` |
-| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `clean_chain_ends` |
-| slew and capacitance | Liberty limits | no pin over, worst slew 314.6 ps at SS against 320 ps | `clean_chain_ends` |
-| clock pin slew | 60 ps at TT | 59.7 ps at register clock pins (`clocks`, 16 of 16 items); own script: every one of the clock network's pins within the limit at SS, TT and FF in both modes | `clean_chain_ends`, `scripts/clock_slew.tcl` |
-| `core_clk` port-register skew | 50.9 ps | 31.3 ps at SS, 24.0 ps at TT, 19.7 ps at FF over 597 port registers (53.3 ps at SS in `clean_rebuild`, at a scan chain end) | `clean_chain_ends` |
-| clock insertion delay and skew | reported | `core_clk` registers 285.8 to 417.2 ps, skew 131.3 ps at SS (98.2 ps at TT, 79.3 ps at FF); `ring_clk` skew 16.3 ps at SS | `scripts/clock_figures.tcl` on `clean_chain_ends` |
+| `core_clk` 983.04 MHz, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +15.8 ps in `func`; +827.6 ps in `shift` | `release_build2` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +7.4 ps in `func` and +7.4 ps in `shift` (+16.8 ps at TT, +26.2 ps at SS) | `release_build2` |
+| scan shift at 100 MHz | slack >= 0 | met | `release_build2` |
+| `ring_clk` 122.88 MHz, asynchronous | slack >= 0 | met | `release_build2` |
+| slew and capacitance | Liberty limits | no pin over, worst slew 288.0 ps at SS against 320 ps | `release_build2` |
+| clock pin slew | 60 ps at TT | 54.3 ps at register clock pins (`clocks`); own script every one of the clock network's 13,262 pins within the limit at TT (worst 56.5 ps, an SRAM gate's output), and measured at SS and FF in both modes | `release_build2`, `scripts/clock_slew.tcl` |
+| `core_clk` port-register skew | 50.9 ps | 32.0 ps at SS, 24.2 ps at TT, 19.6 ps at FF over 597 port registers | `release_build2` |
+| clock insertion delay and skew | reported | `core_clk` latest register 388.9 ps, skew 103.4 ps at SS (74.8 ps at TT, 64.1 ps at FF); `ring_clk` skew 38.6 ps at SS | `scripts/clock_figures.tcl` on `release_build2` |
 | latency, fourth beat to first eigenvector beat | fixed, <= 400 cycles | 285 in every run | bench, CI |
 | update interval | <= 393 cycles (2.5 M updates/s) | 286 (3.44 M updates/s) | bench `workload`, CI |
-| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (24 of 24) | bench, `gatesim` in `clean_chain_ends` |
-| standard-cell idle power | <= 15% of full load | 14.38% (2.536 of 17.644 mW) | `scripts/power_ratio.tcl` on the final netlist of `clean_chain_ends` with SPEF, TT |
-| quarter rate, estimator idle | <= 40% of full load | 32.32% (5.703 mW) | same run |
-| flops behind clock gates | >= 90% | 99.21% | `scripts/gated_flops.tcl` on the final layout of `clean_chain_ends` |
-| SLVT share of cells | <= 35% | 0.18% | `scripts/vt_share.tcl` on the final layout of `clean_chain_ends` |
-| total power, sustained workload | reported | 28.38 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `clean_chain_ends`, TT |
-| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.673% (4.71 mV) on VSS, 0.547% (3.83 mV) on VDD, estimate as above | `clean_chain_ends` |
-| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `clean_chain_ends` |
-| starting utilization | 54% | 54% at the floorplan; 61.6% final | floorplan, `scripts/clock_figures.tcl` on `clean_chain_ends` |
+| bit-exact against the reference model | every update | every update of the bench runs, on the RTL and on the final netlist (`gatesim`) | bench, `gatesim` in `release_build2` |
+| standard-cell idle power | <= 15% of full load | 14.42% (2.513 of 17.424 mW) | `scripts/power_ratio.tcl` on the final netlist of `release_build2` with SPEF, TT |
+| quarter rate, estimator idle | <= 40% of full load | 32.30% (5.628 mW) | same run |
+| flops behind clock gates | >= 90% | 99.34% | `scripts/gated_flops.tcl` on the final layout of `release_build2` |
+| SLVT share of cells | <= 35% | 0.24% | `scripts/vt_share.tcl` on the final layout of `release_build2` |
+| total power, sustained workload | reported | 28.34 mW with the SRAMs at 1.5 mW each (estimate: the SRAM models give no power of their own) | `release_build2`, TT |
+| static IR drop, 1.5 mW per SRAM | <= 2% per rail | 0.672% (4.71 mV) on VSS, 0.546% (3.82 mV) on VDD, estimate as above | `release_build2` |
+| DRC, LVS, grid, routing | no violation | pass (ASAP7 has no antenna rules) | `release_build2` |
+| starting utilization | 54% | 51.07% at the floorplan in the fixed outline; 58.4% final | floorplan, `placement` on `release_build2` |
 | outline | 1.6:1, long axis west to east | die 239.760 x 149.850 um (fixed) | `DIE_SIZE`, `goals` |
-| size | about 50,000 placed cells | 106,855 placed cells (89,332 synthesized) at `LANES` = 3 | `clean_chain_ends` |
-| mutants | 85% of all, 70% in control logic | 93.3% (28 of 30) and 90.0% (18 of 20), with four survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `clean_chain_ends`, CI |
-| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `clean_chain_ends`, CI |
-| scan | 16 balanced chains | 16 chains of 725 or 726 flops, one lockup latch; each chain ends on an output port register and every `core_clk` chain starts on an input port register; shift check passes on the final layout (790 cycles) | `scripts/scan_shift.tcl`, `clean_chain_ends` |
-| register match against the RTL | every register | pass (`rtl`, 7 of 7 items); synthesis ties no register bit to a constant | `clean_chain_ends` |
-| hand-off views | models within 5 ps of flat timing at the SDC's point and with a BUFx2 and 20 fF, LEF true to the DEF | with a BUFx2 and 20 fF 3.49 ps (SS), 2.84 ps (TT), 2.77 ps (FF), models fitted at three points; the models of `clean_chain_ends` missed that point by 11.42 ps; LEF check passes | `views_second_point` on the layout of `clean_chain_ends` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record; SIGNOFF PASS, 29 passed, in a second run on the same build that compared it | `clean_chain_ends` |
+| size | about 50,000 placed cells | 100,392 placed cells (83,093 synthesized) at `LANES` = 3 | `release_build2` |
+| mutants | 85% of all, 70% in control logic | 93.3% and 95.0%, with three survivors that no port can show (Huambo-RBF verification plan, Mutants and coverage) | `release_build2`, CI |
+| coverage | 90% of lines and branches | 99.69% lines, 99.78% branches | `release_build2`, CI |
+| scan | 16 balanced chains | 16 chains of 671 or 672 flops, one lockup latch; shift check passes on the final layout | `scripts/scan_shift.tcl`, `release_build2` |
+| register match against the RTL | every register | pass (`rtl`) | `release_build2` |
+| hand-off views | models within 5 ps of flat timing at the SDC's point and with a BUFx2 and 20 fF, LEF true to the DEF | with a BUFx2 and 20 fF -3.14 ps (SS), -3.76 ps (TT), 2.99 ps (FF); at the SDC's point within 0.00 ps; LEF check passes | `make views` in `release_build2` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record; `--release` on the same build: SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | `release_build2` |
 
 The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
 (`doc/release_notes.rst`) are built from the same run. Earlier runs and their figures are in `runs/`.
 
 ## Open items
 
-* Release 1.2 has no layout. The ECO stage of `release_build` failed its closing margins after two
-  rounds (setup -28.6 ps, hold -3.2 ps by its own extraction). The second round was rejected before
-  routing because the incremental global route left three clock nets, the outputs of three clones of
-  one gate, without wires. That cause was not found (`runs/release_build.rst`).
+* No `make signoff` of the landed commit has run in one go from an empty build folder. The release's
+  layout comes from run `release_build2`, whose later stages ran again in the same build folder after
+  the ECO fixes, and every stage input there equals the landed commit's (Status, above).
+* Idle power, `core_clk` skew and the hold buffers miss their release 1.2 targets, as the targets table
+  above says. The flow can still build a tree of its own behind each coarse gate
+  (`UNIT_GATE_SLACK_PS` in the Makefile), which the release leaves off.
 * Global routing tunes the clock roots' delay chains again (`flow/chain_retune.tcl`), but it skips the
-  root named `early`, which held 8,680 of the 10,570 `core_clk` registers in `release_build`, so it
-  compared only the mid and late roots and changed nothing there.
-* `core_clk` skew is 115.2 ps at SS on the repaired layout of `release_build` (131.3 ps in release 1.1),
-  over the 100 ps aim. Hold buffers stand at 10,639 against an aim of 5,200.
-* Release 1.1's margins are thin: hold +3.8 ps at FF (+0.8 ps in the clean rebuild `release_check`,
-  `runs/release_check.rst`), the worst data slew 5.4 ps under its limit, and idle power 0.11 mW under
-  15%.
-* The ECO's detailed routing can stop with DRT-1231 on an unchanged flop's pin whose net kept its wire.
-  `flow/eco.sh` reruns the round with that net unrouted, which took three attempts in the first round
-  of `release_build` (on two working-file flops' `SE` pins). The cause inside the router was not found.
+  root named `early`, which holds 8,680 of the 10,570 `core_clk` registers since the coarse gates were
+  cloned on it, so it compares only the mid and late roots and changed nothing in `release_build2`.
+* The ECO's detailed routing stops with DRT-1231 on the `SE` pins of two working-file registers whose
+  nets kept their wires (`storage[2089]`, `storage[1135]`), in every first round on this layout, also in
+  a round that changed only 31 cells. `flow/eco.sh` reruns the round with those nets unrouted, so each
+  first round takes three attempts, about 40 minutes. The cause inside the router was not found.
+* The ECO's first round on the routed layout is rejected as worse by design when it copies clock
+  drivers: the copies and the Vt swaps move hold (to -10.6 ps in `release_build2`), and the second
+  round repairs on their extraction.
+* In run `eco_rounds`, on release 1.1's layout, the ECO's worst hold path, from the free `scan_mode`
+  input, stayed at +2.0 ps through two rounds while the repair estimated +9.0 ps. The resizer's new
+  estimate of the nets of Vt-swapped cells, found in run `eco_estimate`, is a likely cause; it was not
+  replayed on that layout.
 * After global routing's repair, the estimate read one two-pin net from 490 stale guides (158.5 fF,
   -178.8 ps) in `clean_rebuild`, where extraction after detailed routing gave 5.9 fF
   (`runs/clean_rebuild.rst`). Repair at that stage can act on such a figure.
-* In run `eco_rounds` the ECO's worst hold path, from the free `scan_mode` input, stayed at +2.0 ps
-  through two rounds while the repair estimated +9.0 ps, and the pin with the worst slew
-  (`place10149/A`, 314.6 ps) was not repaired. Neither was traced (`runs/eco_rounds.rst`).
 * The starting utilization is 51.07% in the fixed outline, under the 54% that the outline was sized at
-  before the working file trim. The floorplan check now holds it to at most 54%.
+  before the working file trim. The floorplan check holds it to at most 54%.
 * `make fourstate` cannot build the RTL in Icarus Verilog 13 (packed array parameters in
   `huambo_rsqrt` and the schedule package), before and after the trim. The four-state check of the
   synthesized and final netlists is not affected (Huambo-RBF design review, T2).
