@@ -20,8 +20,8 @@ coloured by their level below `core_clk`.
 HOME. Its ECO stage ran again after three changes to the ECO scripts, and the final stage, the views
 and sign-off ran from commit d319be8. No earlier stage ran again, because their inputs are the same
 in those commits, and a single `make signoff` of the landed commit from an empty build folder has not
-been run. Every own check passes on the same layout, and `signoff/pending` is empty. `signoff run --release` on the same build gave `SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 (run `clean_chain_ends`, commit 57b632e) stays rebuildable from its commit, as the
-release notes (`doc/release_notes.rst`) say.
+been run. Every own check passes on the same layout, and `signoff/pending` is empty. `signoff run --release` on the same build gave `SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 (run `clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
+(`doc/release_notes.rst`) say.
 
 ## Release 1.2 targets
 
@@ -226,7 +226,7 @@ netlist (`runs/signoff_trim.rst`).
 
 A stage runs again when the content of its scripts, constraints, sources or settings changes, because
 `build/` is kept between checkouts. The thread counts (`THREADS` and `ROUTE_THREADS`, 14 by default, as
-release 1.1 was built) are part of every OpenROAD stage's fingerprint, since detailed routing gives
+releases 1.1 and 1.2 were built) are part of every OpenROAD stage's fingerprint, since detailed routing gives
 another layout at another count. `LANES` (3 to 5) is set in the Makefile and in the top level's
 parameter, and the reference model's schedule (`python3 -m model.schedule`) and vectors
 (`python3 -m model.vectors`) are regenerated from `model/`.
