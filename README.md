@@ -104,6 +104,8 @@ The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`
 * No `make signoff` of the landed commit has run in one go from an empty build folder. The release's
   layout comes from run `release_build2`, whose later stages ran again in the same build folder after
   the ECO fixes, and every stage input there equals the landed commit's (Status, above).
+* Release 1.1's clean rebuild (`release_check`, `runs/release_check.rst`) kept only +0.8 ps of hold at
+  FF, against +3.8 ps in `clean_chain_ends`. Release 1.2 holds +7.4 ps.
 * Idle power, `core_clk` skew and the hold buffers miss their release 1.2 targets, as the targets table
   above says. The flow can still build a tree of its own behind each coarse gate
   (`UNIT_GATE_SLACK_PS` in the Makefile), which the release leaves off.
