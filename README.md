@@ -10,17 +10,22 @@ configuration ring reaches the register file. The block is one flat ASAP7 macro,
 
 ![Routed layout](doc/images/routed.png)
 
-It shows the final layout of run `release_build2` (`runs/release_build2.rst`): the SRAM row along the north edge,
-standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
+It shows the final layout of run `release_build2` (`runs/release_build2.rst`): the SRAM row along the
+north edge, standard cells below, and the wires on M1 to M7 without the M8 and M9 supply mesh.
 `doc/images/placed_units.png` shows the same layout's placement with each unit's registers in a colour
 of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
 coloured by their level below `core_clk`.
 
-**Status: release 1.2 is signed off.** Run `release_build2` (`runs/release_build2.rst`) built it with `make signoff`, and the sign-off command gave `SIGNOFF PASS` on its final layout. The make started on a clean checkout of commit e80d2ad with an empty build folder and an empty
-HOME. Its ECO stage ran again after three changes to the ECO scripts, and the final stage, the views
-and sign-off ran from commit d319be8. No earlier stage ran again, because their inputs are the same
-in those commits, and a single `make signoff` of the landed commit from an empty build folder has not
-been run. Every own check passes on the same layout, and `signoff/pending` is empty. `signoff run --release` on the same build gave `SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 (run `clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
+**Status: release 1.2 is signed off.** Run `release_build2` (`runs/release_build2.rst`) built it with
+`make signoff`, and the sign-off command gave `SIGNOFF PASS` on its final layout, 28 checks passed.
+`signoff run --release` on the same build compared the record and gave `SIGNOFF PASS huambo_rbf: 29
+passed`. Every own check passes on the same layout, and `signoff/pending` is empty.
+
+The make started on a clean checkout of commit e80d2ad with an empty build folder and an empty HOME.
+Its ECO stage ran again after three changes to the ECO scripts, and the final stage, the views and
+sign-off ran from commit d319be8. No earlier stage ran again, because their inputs are the same in
+those commits. A single `make signoff` of the landed commit from an empty build folder has not been
+run. Release 1.1 (run `clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
 (`doc/release_notes.rst`) say.
 
 ## Release 1.2 targets
