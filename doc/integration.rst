@@ -7,17 +7,20 @@ feeds it loopback samples, and the configuration ring reaches its register file.
 specified in the Huambo-RBF interface, and the arithmetic in the Huambo-RBF specification.
 
 Figures that depend on the layout stand in tables with a Run column or in sentences that name their run.
-They come from run ``release_build2``, release 1.2 (Huambo-RBF runs, Release 1.2 rebuild). ``make signoff
-SIGNOFF_FLAGS=--record`` started on a clean clone of commit e80d2ad with an empty build folder and ran
-synthesis to detailed routing. Its ECO stage then ran again after three changes to the ECO scripts,
-and the final stage, the hand-off views and sign-off ran from commit d319be8, with no earlier stage run
-again. Where a figure comes from another run, the table or sentence names it.
+They come from run ``release_build2``, release 1.2 (Huambo-RBF runs, Release 1.2 rebuild), and are
+also those of runs ``release_rebuild`` and ``release_rebuild2``, each one ``make signoff`` with the
+Makefile's defaults on a clean checkout of commit 8a7e8b3 with an empty build folder. The first
+rebuilt the same layout and views byte for byte, and the second gave the same figures (Huambo-RBF runs,
+Release 1.2 in one make). Where a figure comes from another run, the table or sentence names it.
 
 **Run release_build2 is signed off.** The sign-off command gave ``SIGNOFF PASS`` on its final layout,
 with 28 checks passed. Its record check did not apply, because the run wrote its figures as the new
 record. A second run on the same build with ``--release`` compared that record and passed all 29
 checks. The least setup slack is 15.8 ps at SS and the least hold slack 7.4 ps at FF, and
-the project's own checks pass on the same layout, clock slew included.
+the project's own checks pass on the same layout, clock slew included. Runs ``release_rebuild`` and
+``release_rebuild2`` each gave ``SIGNOFF PASS huambo_rbf: 29 passed`` on the same layout, with that
+record compared, and ``signoff run --release`` on ``release_rebuild2``'s build gave
+``SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
 Clocks and resets
 -----------------

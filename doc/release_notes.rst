@@ -1,15 +1,18 @@
 Huambo-RBF 1.2 release notes
 ============================
 
-Release 1.2 of Huambo-RBF is the final layout of run ``release_build2``. It was built by ``make
-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e80d2ad with an empty build folder and
-an empty HOME, at the Makefile's default thread counts (14 and 14). The ECO stage then ran again after three changes to the ECO scripts (commits ad89bb7,
-25b5f34 and d319be8), and the final stage, the views and the sign-off ran from commit d319be8. The
-make ran no earlier stage again, because their inputs are the same in those commits, and the flow
-repeats at a fixed thread count: through detailed routing it rebuilt the databases of the earlier
-run ``release_build`` byte for byte (Huambo-RBF runs, Release 1.2 rebuild). You can integrate it for
-floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that this
-run built.
+Release 1.2 of Huambo-RBF is the final layout of run ``release_build2``, built again in one go by runs
+``release_rebuild`` and ``release_rebuild2``. Each ran ``make signoff`` with the Makefile's defaults
+(14 and 14 threads), on a clean checkout of commit 8a7e8b3 with an empty build folder and an empty
+HOME, and gave ``SIGNOFF PASS huambo_rbf: 29 passed`` with the record compared. The first rebuilt
+every database (the SPEF and GDS but for their date fields) and hand-off view of ``release_build2``
+byte for byte in 183 min. The second gave the same figures at every stage in 211 min, and ``signoff
+run --release`` on its build passed the same 29 checks (Huambo-RBF runs, Release 1.2 in one make).
+``release_build2`` had started from commit e80d2ad and run its ECO stage again after three changes to
+the ECO scripts (commits ad89bb7, 25b5f34 and d319be8), with the final stage, the views and the
+sign-off from commit d319be8 (Huambo-RBF runs, Release 1.2 rebuild). You can integrate it for
+floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that these
+runs built.
 
 Release 1.2 has the ports, pins, outline, function, latency and interval of release 1.1. Its working
 file keeps a decoded write flop only for the entries that each lane writes back and has a clock gate of
@@ -105,10 +108,11 @@ Rebuilding the releases
 
 Release 1.2 is rebuilt with ``make signoff`` in a clean checkout of the commit that carries these
 notes, whose Makefile gives the release's thread counts as its defaults. Its flow scripts,
-constraints and settings are those of commit d319be8. The stages up to detailed routing have
-repeated byte for byte at those counts in two clean builds. A single ``make signoff`` of that
-commit from an empty build folder, with no stage run again, has not been made. The layout
-above comes from the run described at the top of these notes.
+constraints and settings are those of commit 8a7e8b3, which runs ``release_rebuild`` and
+``release_rebuild2`` built in one make each from an empty build folder, to the layout and views of
+``release_build2``. The MD5 sums of the second run's databases and views are in Huambo-RBF runs,
+Release 1.2 in one make, for a rebuild to compare. The flow repeats exactly only at those thread
+counts.
 
 Release 1.1 is rebuilt from commit 349578a with ``make signoff THREADS=14 ROUTE_THREADS=14`` in a clean
 checkout. At that commit the Makefile's defaults are 6 and 8 threads, so the counts must be given.

@@ -116,8 +116,8 @@ since the tree above the coarse gates still runs when the block idles, 2.117 mW 
 Not checked
 -----------
 
-- No ``make signoff`` of the landed commit ran in one go from an empty build folder. The stages up to
-  detailed routing repeated byte for byte between ``release_build`` and this run, and every later stage
-  ran from the flow files of commit d319be8, which the landed commit keeps.
+- This run made no ``make signoff`` in one go from an empty build folder. Runs ``release_rebuild``
+  and ``release_rebuild2`` did that later, on commit 8a7e8b3. The first rebuilt this run's layout byte
+  for byte, and the second gave its figures (Huambo-RBF runs, Release 1.2 in one make).
 - The third ECO run overwrote the databases of the second, after rebuilding its first two rounds
   identically (equal reports and logs). The logs of the ECO runs are not in the repository.

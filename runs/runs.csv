@@ -73,3 +73,6 @@ release_build2_route,detailed route extracted,3,,,,-64.3,-137.2,6.6,0,0,release_
 release_build2_eco_ad89bb7,ECO round 2 at commit ad89bb7 (margins met; clock pins over 60 ps at TT),3,100328,14382.6,58.4,14.8,0.0,6.6,0,0,release_build2.rst
 release_build2_eco_25b5f34,ECO round 2 at commit 25b5f34 (under the closing setup margin),3,100388,,,7.4,0.0,8.0,0,0,release_build2.rst
 release_build2_eco,ECO round 3 at commit d319be8 (margins met),3,100392,,,14.9,0.0,9.0,0,0,release_build2.rst
+release_build2,final layout with sign-off (SIGNOFF PASS),3,100392,14388,58.4,15.8,0.0,7.4,0,0,release_build2.rst
+release_rebuild,final layout with sign-off (SIGNOFF PASS; one make from an empty build folder; equal to release_build2; build lost before --release),3,100392,14388,58.4,15.8,0.0,7.4,0,0,release_rebuild.rst
+release_rebuild2,final layout with sign-off (SIGNOFF PASS; one make from an empty build folder; --release SIGNOFF PASS),3,100392,14388,58.4,15.8,0.0,7.4,0,0,release_rebuild.rst

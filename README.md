@@ -16,24 +16,29 @@ north edge, standard cells below, and the wires on M1 to M7 without the M8 and M
 of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
 coloured by their level below `core_clk`.
 
-**Status: release 1.2 is signed off.** Run `release_build2` (`runs/release_build2.rst`) built it with
-`make signoff`, and the sign-off command gave `SIGNOFF PASS` on its final layout, 28 checks passed.
-`signoff run --release` on the same build compared the record and gave `SIGNOFF PASS huambo_rbf: 29
-passed`. Every own check passes on the same layout, and `signoff/pending` is empty.
+**Status: release 1.2 is signed off.** Run `release_rebuild2` (`runs/release_rebuild.rst`) ran
+`make signoff` once, with the Makefile's defaults, on a clean checkout of commit 8a7e8b3 with an empty
+build folder and an empty HOME, in 211 min. The sign-off command compared the record and gave
+`SIGNOFF PASS huambo_rbf: 29 passed`, every own check passed, `signoff run --release` on the same build
+gave `SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, and `signoff/pending` is empty. Later commits change records and documents only.
 
-The make started on a clean checkout of commit e80d2ad with an empty build folder and an empty HOME.
-Its ECO stage ran again after three changes to the ECO scripts, and the final stage, the views and
-sign-off ran from commit d319be8. No earlier stage ran again, because their inputs are the same in
-those commits. A single `make signoff` of the landed commit from an empty build folder has not been
-run. Release 1.1 (run `clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
+That make gave the figures of the earlier run `release_build2` (`runs/release_build2.rst`) at every
+stage, in sign-off and in the own checks. The run before it, `release_rebuild`, made the same make on
+the same commit and rebuilt `release_build2`'s databases and hand-off views byte for byte, but its
+build was lost before `signoff run --release` had finished. The figures below name `release_build2`,
+where they were first measured, and are those of both later runs as well. Release 1.1 (run
+`clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
 (`doc/release_notes.rst`) say.
 
 ## Release 1.2 targets
 
 These are the targets of the release 1.2 job, measured by the project's scripts and the sign-off
-command on the final layout of `release_build2`, beside release 1.1's figures.
+command on the final layout of the one-go make `release_rebuild2`, beside release 1.1's figures. Each
+figure equals that of `release_build2`, and the hold buffer counts stand in the stage logs of both
+runs.
 
-| Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_build2` | Met |
+| Figure | Release 1.1 (`clean_chain_ends`) | Target | `release_rebuild2` (= `release_build2`) | Met |
 |---|---|---|---|---|
 | idle standard-cell power, TT, SPEF, bench activity | 2.536 mW, 14.38% of 17.644 mW | at most 1.75 mW and 10% of full load | 2.513 mW, 14.42% of 17.424 mW (`scripts/power_ratio.tcl`) | no |
 | full-load standard-cell power | 17.644 mW | at most 18.2 mW | 17.424 mW | yes |
@@ -99,16 +104,13 @@ Three targets are missed, each after three different attempts, and stay open wit
 | scan | 16 balanced chains | 16 chains of 671 or 672 flops, one lockup latch; shift check passes on the final layout | `scripts/scan_shift.tcl`, `release_build2` |
 | register match against the RTL | every register | pass (`rtl`) | `release_build2` |
 | hand-off views | models within 5 ps of flat timing at the SDC's point and with a BUFx2 and 20 fF, LEF true to the DEF | with a BUFx2 and 20 fF -3.14 ps (SS), -3.76 ps (TT), 2.99 ps (FF); at the SDC's point within 0.00 ps; LEF check passes | `make views` in `release_build2` |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record; `--release` on the same build: SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | `release_build2` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in the make that wrote the record, and 29 passed with `--release` on the same build; SIGNOFF PASS, 29 passed with the record compared, in one make from an empty build folder, and 29 passed with `--release` on that build | `release_build2`; `release_rebuild2` |
 
 The power report (`doc/power.rst`), the integration notes (`doc/integration.rst`) and the release notes
 (`doc/release_notes.rst`) are built from the same run. Earlier runs and their figures are in `runs/`.
 
 ## Open items
 
-* No `make signoff` of the landed commit has run in one go from an empty build folder. The release's
-  layout comes from run `release_build2`, whose later stages ran again in the same build folder after
-  the ECO fixes, and every stage input there equals the landed commit's (Status, above).
 * Release 1.1's clean rebuild (`release_check`, `runs/release_check.rst`) kept only +0.8 ps of hold at
   FF, against +3.8 ps in `clean_chain_ends`. Release 1.2 holds +7.4 ps.
 * Idle power, `core_clk` skew and the hold buffers miss their release 1.2 targets, as the targets table
