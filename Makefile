@@ -235,7 +235,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) formal formal-fault
 	$(MAKE) -j2 function global_place
-	$(MAKE) early
+	$(MAKE) -j2 early eco-ci
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-floorplan
 
@@ -390,10 +390,11 @@ $(VIEWS)/done: $(B)/10_final.gds $(VIEW_INPUTS)
 views-bad-inputs: $(VIEWS)/done
 	VIEW_BUILD=$(B) scripts/tests/run_bad_inputs.sh check_lef check_liberty
 
-# Sign-off: every check of the sign-off command in both modes, with the own checks beside it
+# Release 1.2 sign-off: every check of the sign-off command in both modes, with the own checks beside it
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves its figures.
-.PHONY: signoff own-checks
-signoff: views
+# make signoff is release 1.3's (eco/ctx_clear/eco.mk).
+.PHONY: signoff signoff-1.2 own-checks
+signoff-1.2: views
 	@mkdir -p build/signoff
 	status=0; \
 	scripts/own_checks.sh $(B) > build/signoff/own_checks.log 2>&1 & own=$$!; \
@@ -405,3 +406,6 @@ signoff: views
 
 own-checks: $(B)/10_final.gds
 	scripts/own_checks.sh $(B)
+
+# Release 1.3 ECO
+include eco/ctx_clear/eco.mk

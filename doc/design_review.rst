@@ -401,3 +401,80 @@ package, a bounded run failed in step 2, and with the loads left free it failed 
        affected.
      - ``make fourstate``
      - open
+
+Context clear change request (release 1.3)
+------------------------------------------
+
+The change request for release 1.3, a per-subband context clear added as an ECO on release 1.2's layout,
+was read against release 1.2's bench, RTL and the sign-off rules before it was accepted, and five faults
+were fixed in the request (C1 to C5). The patched specification, interface document and RTL were then
+read against the request and the interface document by a reviewer with no part in them, working cases
+through the RTL by hand and in simulation. That reading found the two faults R1 and R2 and none in the
+function itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - With the register at 0x38, release 1.2's ring run, which writes 0x38 and expects status 0x02,
+       clears subband 255 and gets status 0x00, so the unchanged run fails.
+     - high
+     - ``CTX_CLEAR`` at 0x44. 0x38, 0x3C and 0x40 stay unmapped.
+     - ``ring`` run unchanged on the patched RTL and the ECO netlist; read and write of 0x44 in the
+       clear's cases
+     - see Release 1.3 results
+   * - C2
+     - The bench already has the twelve runs that the design check allows, so new runs would fail
+       ``design``, and an extra bench is never judged by ``bench``, ``gatesim`` or a release.
+     - high
+     - The clear's cases join existing runs under new run names, with release 1.2's cases unchanged.
+     - ``bench`` and ``gatesim`` under the ECO's configuration, at a release too
+     - see Release 1.3 results
+   * - C3
+     - The command's ``cells_added`` counts hold and repair buffers too, so a bound of 400 meant for
+       logic would fail on buffers alone.
+     - medium
+     - Goals of 0 moved and removed cells and at most 1,000 added cells; the 400-cell bound on logic and
+       scan cells is the project's own count.
+     - Goals of the ECO's configuration; ``eco/ctx_clear/count_cells.tcl``
+     - see Release 1.3 results
+   * - C4
+     - The status SRAM is written in every cycle of the status clear after a core reset, so a clear in
+       that sweep could not get an SRAM cycle without a stale context, a longer sweep or a busy answer.
+     - high
+     - A clear during the sweep takes no SRAM cycle, because the sweep leaves every context invalid.
+     - Bench case of a clear during the sweep and in the first cycle after it
+     - see Release 1.3 results
+   * - C5
+     - A clear cut by a reset may end either way, and release 1.2 gives one allowed outcome, so a reset
+       case cannot fail on release 1.2 as a whole.
+     - medium
+     - Such a case checks the allowed outcomes, then clears in the first frame allowed after the reset
+       and checks the next update, which fails on release 1.2.
+     - Reset cases of the clear, seen failing on release 1.2's RTL
+     - see Release 1.3 results
+   * - R1
+     - A clear that the register file carries out in the last cycle of the status clear was kept
+       pending and took an SRAM cycle two edges later, where the interface document says that no SRAM
+       cycle is taken.
+     - low
+     - The pending clear is dropped for a request taken in any cycle of the status clear, the last
+       included (``clear_pending`` loads only while ``clearing`` is low).
+     - Bench case of a clear in the last cycles of the sweep; the reviewer's own simulation
+     - fixed in the RTL patch
+   * - R2
+     - The section When configuration is taken says that every write takes effect at the end of the
+       cycle in which the register file carries it out, which for ``CTX_CLEAR`` contradicts the Context
+       clear section (the clear edge is two or three edges later). A test written from the first rule
+       fails for a clear carried out one or two edges before a context read.
+     - low
+     - The section names ``CTX_CLEAR`` as the exception and points to its clear edge.
+     - Bench sweep of the clear across the context read
+     - fixed in the interface document

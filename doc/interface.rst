@@ -256,6 +256,8 @@ Address Name            Access Reset        Content
 0x2C    ``DROPPED``     RO     0x00000000   dropped incomplete blocks, modulo 2^32
 0x30    ``STATUS``      W1C    0x00000000   bit 0 ``OVERRUN`` (sticky), bits 15 to 8 ``CAL_COUNT``
 0x34    ``SCRATCH``     RW     0x00000000   free for software
+0x44    ``CTX_CLEAR``   WO     0x00000000   bits 7 to 0: subband whose context a write clears (release
+                                            1.3); a read returns 0x00000000 with status 0x00
 ======= =============== ====== ============ ===========================================================
 
 ``CAL_WINDOW`` takes bits 3 to 0 of a write and limits them to the range 4 to 7, so a write of 2 reads back
@@ -266,11 +268,15 @@ are negative in Q1.15 and have no use.
 of bits 15 to 8 set clears ``CAL_COUNT``. Other bits of the write are ignored. ``OVERRUN`` is set by a
 loopback overrun. ``CAL_COUNT`` counts completed calibration windows modulo 256.
 
+Addresses 0x38, 0x3C and 0x40 are not mapped. ``CTX_CLEAR`` exists from release 1.3 on. Release 1.2
+answers every access to 0x44 with status 0x02.
+
 When configuration is taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write takes effect at the end of the ``core_clk`` cycle in which the register file carries it out, which
-is before the node sends the frame's status byte. Once the status byte of a write has left the node, every
+is before the node sends the frame's status byte. A write to ``CTX_CLEAR`` takes effect later, at its
+clear edge (see Context clear), which is also before the status byte. Once the status byte of a write has left the node, every
 later use reads the new value.
 
 ===================== =================================================================================
@@ -283,6 +289,56 @@ coefficient set       by the input stage in the cycle in which a block's first b
                       but coefficients already being formed are still stored
 ``CAL_WINDOW``        by the estimator at the start of each window
 ===================== =================================================================================
+
+Context clear
+~~~~~~~~~~~~~
+
+A write of n to ``CTX_CLEAR`` (bits 7 to 0, bits 31 to 8 ignored) clears the context of subband n. The
+next update of n that reads the context after the clear starts as from a context that was never written:
+R = 0, V = [e0 e1], exponent 0 and update count 0, as after the status clear that follows a core reset.
+Contexts of other subbands, ``snap_ready``, the latency, the interval, the eigenvector stream,
+``UPDATES``, ``DROPPED`` and ``STATUS`` are not affected. The write returns status 0x00.
+
+The clear writes the status word of n as invalid in the status SRAM at one ``core_clk`` edge, called
+the clear edge below. Count ``core_clk`` edges from the one at which the register file carries out the
+write as edge 0. The clear edge is edge 2, or edge 3 when the engine reads or writes a context at edge 2.
+The register file carries out a write at the fourth ``core_clk`` edge after ``ring_clk`` edge 9 of the
+frame (counted as in the access table), or at the fifth when the first synchronizer stage resolves late,
+so the clear edge comes long before the status byte leaves the node at edge 14.
+
+The engine reads the context of an update at one edge and writes it at a later one. With the fourth beat
+of the block taken at ``core_clk`` edge b (the edge that ends the cycle in which the beat is taken), the
+context is read at edge b + 7, at the end of step 1, and written at edge b + 285, at the end of step 279,
+which is the edge that ends the cycle of the update's first ``eig_valid`` beat.
+
+======================================================== =======================================================
+Clear edge of subband n                                   Outcome
+======================================================== =======================================================
+before the context read of an update of n                the update starts from the cleared context
+at the context read of an update of n (the clear         the update reads the old context and sends its
+waits one edge)                                          eigenvectors as usual; its context write leaves n
+                                                         invalid, so the next update of n starts cleared
+between the context read and the context write of an     the same: the update completes from the old context,
+update of n                                              and its context write does not make n valid again
+at the context write of an update of n (the clear        the update writes its context, and the clear makes
+waits one edge)                                          n invalid at the next edge
+after the context write of the last update of n          n is invalid; the next update of n starts cleared
+at the context read or write of another subband          the clear waits one edge and has no effect on that
+                                                         update
+while the status clear after a core reset runs,         no SRAM cycle is taken; the status clear leaves every
+including its last cycle (edge 0 falls in it)            context invalid, and no update starts before it ends
+======================================================== =======================================================
+
+A clear never takes a cycle of the status clear, lengthens it, or delays ``snap_ready`` or the node's
+answer, and the node never answers busy because of it at the specified clocks. Clears can follow one
+another at the fastest frame rate, to one subband or to several. Two clears of one subband with no update
+of it between them have the effect of one.
+
+A core reset aborts a clear whose clear edge has not yet come. Since the status clear after the reset
+leaves every context invalid, the outcome is the same either way. A ring reset that cuts the frame of a
+clear follows the rule for a write in Ring reset alone: the clear may or may not take effect, and it is
+never repeated. A clear written in the first frame that the rules allow after either reset takes effect
+as described above.
 
 Resets
 ------
@@ -406,4 +462,9 @@ ring frame for this node and a core reset                status 0x01 or a normal
                                                          alone
 ring frame for this node and a ring reset                the frame is lost; a write may or may not take effect
 two frames for this node at the minimum spacing          both are executed in order, never busy
+context clear of subband n and the context read or       see Context clear: the update completes from the old
+write of n at the same edge                              context, and n is invalid afterward
+context clear and the status clear after a core reset    the clear takes no SRAM cycle; every context is invalid
+context clear and a completed update, a dropped block    ``UPDATES``, ``DROPPED`` and ``STATUS`` are unchanged
+or a loopback overrun                                    by the clear
 ======================================================== ===========================================================

@@ -230,6 +230,27 @@ S        fakeram7_256x32   exponent in bits 5:0, valid in bit 6, update count in
 
 After ``core_rst_n`` the status SRAM is written with 0 at every address (256 cycles) while ``snap_ready`` is low.
 
+Context clear
+~~~~~~~~~~~~~
+
+From release 1.3 the status SRAM has a second writer. A write to ``CTX_CLEAR`` raises ``clear_request``
+for one cycle with the subband in ``acc_wdata`` bits 7 to 0, which the ring access port holds until its
+next access. The context memory keeps the request pending and writes the status word of that subband
+with 0 in the first cycle from the next one in which the engine neither reads nor writes a context. The
+engine's accesses are single cycles at steps 1 and 279 and never adjacent, so the clear waits at most one
+cycle. A clear taken or pending while the status clear after a core reset runs, in its last cycle too, is
+dropped, because that clear leaves every word at 0 anyway.
+
+A clear that lands while an update of the same subband runs, after its context read, sets a kill flag.
+The update's own status write in step 279 then writes 0 in place of its status word, so a clear is never
+undone by an update that read the old context. The flag is cleared when the next context read is
+captured (step 2). The R and V banks are written as usual and are ignored while the status word is
+invalid.
+
+The clear adds three registers to the context memory (``clear_pending``, ``clear_go``, ``clear_kill``),
+all on the ungated clock, and opens the status SRAM's clock gate for its cycle. The interface document
+gives the timing seen at the ports.
+
 Unit interfaces
 ---------------
 
@@ -244,6 +265,8 @@ Signal                              Bits  Meaning
 ``engine_idle``                     1     engine: no update running and status clear finished
 ``coef_active``                     96    register file: c_1..c_3 ({Q, I} Q2.14), c_1 in the low 32 bits
 ``sqrt_lambda``                     16    register file: Q1.15, taken in step 0
+``clear_request``                   1     register file: a write to ``CTX_CLEAR`` was carried out (1.3)
+``clear_subband``                   8     ring access port: ``acc_wdata`` bits 7 to 0, held (1.3)
 ``out_valid``, ``out_data``         1,256 engine to output stage: V column 0 in bits 127:0, column 1 above
 ``out_tag``                         8     subband of the update
 ``est_rsq_req``, ``est_rsq_arg``    1,40  estimator request; granted in a step with no ROM issue
