@@ -44,14 +44,14 @@ $(ECO)/flow/1_synth.v: $(ECO)/synth/1_synth.v $(B)/1_synth.v eco/ctx_clear/keep_
 
 # New logic on release 1.2's routed layout, routed
 $(ECO)/hash/insert: FORCE
-	$(call fingerprint,flow/setup.tcl eco/ctx_clear/insert.tcl $(FLOW_SDC),$(THREADS))
+	$(call fingerprint,flow/setup.tcl eco/ctx_clear/insert.sh eco/ctx_clear/insert.tcl $(FLOW_SDC),$(THREADS))
 
 $(ECO)/flow/8_route.odb: $(B)/9_eco.odb $(B)/scan_chains.txt $(ECO)/hash/insert
 	@mkdir -p $(ECO)/flow/logs $(ECO)/flow/reports
 	@echo "Context clear: new logic on the routed layout of release 1.2"
 	rm -f $(ECO)/flow/9_eco.odb
 	FLOW_BUILD=$(ECO)/flow ECO_BASE=$(B)/9_eco.odb ECO_BASE_CHAINS=$(B)/scan_chains.txt \
-	    $(OPENROAD) eco/ctx_clear/insert.tcl > $(ECO)/flow/logs/8_ctx_clear.log 2>&1 || { tail -20 $(ECO)/flow/logs/8_ctx_clear.log; exit 1; }
+	    eco/ctx_clear/insert.sh $(THREADS) $(ECO)/flow/logs/8_ctx_clear.log
 
 # Repair rounds, fill and hand-off views of the ECO layout
 # The release's own stage rules run in the ECO's build folder, where the routed layout with the new

@@ -542,6 +542,20 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
 
 # Route the changed nets around the kept wires
 global_route -end_incremental -congestion_report_file $build/reports/8_ctx_clear_congestion.rpt
+
+# Unroute the nets at pins that stopped the router in an earlier attempt (eco/ctx_clear/insert.sh)
+# The names keep the backslashes before their brackets, so the list is split on spaces.
+if {[info exists ::env(ECO_UNROUTE_PINS)]} {
+    foreach pin [split [string trim $::env(ECO_UNROUTE_PINS)]] {
+        set slash [string last / $pin]
+        set term [[find_inst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "pin $pin to unroute is not in the design"
+        }
+        puts "ctx_clear: net [[$term getNet] getName] at $pin unrouted for the router"
+        dict set touched [[$term getNet] getName] 1
+    }
+}
 restore_wires $touched
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
