@@ -12,7 +12,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 flow=${1:?build folder of the flow}
 shift
-out=build/scripts/final
+# Keep the release build's logs where the documents name them, and give another layout its own folder
+case $flow in
+    build/flow) out=build/scripts/final ;;
+    *) out=$flow/own_checks ;;
+esac
 pending=signoff/pending
 mkdir -p "$out"
 
