@@ -400,6 +400,186 @@ lane and with the loads that the engine forms, and k-induction closes at depth 2
 that a package with one needed bit cleared, and loads left free, both fail. It takes about 50 minutes and
 is not part of CI. Its assumptions and results are given in Working-file trim proof.
 
+Context clear cases (release 1.3)
+---------------------------------
+
+Release 1.3 adds the context clear (``CTX_CLEAR`` at 0x44, Huambo-RBF interface, Context clear). The
+bench of release 1.2 stays as it is, and ``make eco-sources`` builds the bench of release 1.3 in
+``build/eco/ctx_clear/src/tb/``. There ``eco/ctx_clear/tb.patch`` instantiates the module
+``huambo_tb_ctx_clear`` (``eco/ctx_clear/tb/huambo_tb_ctx_clear.sv``) in ``huambo_rbf_tb`` and calls it
+after the cases of every run, before the run's end checks. The clear cases run only with ``+clear=1``.
+The bench may have no more than twelve runs, so the release 1.3 configuration adds ``+clear=1`` to seven
+of the twelve, which gives them new names (``test=ring,clear=1``). Their release 1.2 cases and checks
+run first and unchanged. The workload, idle, quarter, stalls and fullscale runs are the same in both
+releases, so the activity for power and the bench figures do not move.
+
+Every check of the bench stays on during the clear cases: every eigenvector beat, also of the subbands
+that no clear touches, the latency, ``snap_ready``, the ring forwarding and the counters at the end. Each
+clear case also checks the status and data bytes of every frame that it sends, and the first beat of the
+update that shows the clear.
+
+Clear cases by run
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Clear cases
+   * - ``ring``
+     - A read of ``CTX_CLEAR`` must give 0x00000000 with status 0x00, and 0x38, 0x3C and 0x40 must still
+       answer 0x02. Two clears of subband 0, which was never written, then two updates of it. Six subbands
+       are primed, and one of them is cleared by seven writes in eight frames at the minimum spacing while
+       another subband updates. The eighth frame is a read of ``CTX_CLEAR`` whose data bytes name the
+       primed subband 0xA5, which must not be cleared. Then clears of the other three primed subbands
+       and of 0xFF in one batch with reads of ``DROPPED`` and ``STATUS``, and with a write of 0xA5 to
+       ``SCRATCH`` just before a read of ``CTX_CLEAR``. The ring crossing keeps the data of the last write
+       for a read, so that read would clear 0xA5 in a block whose reads of 0x44 clear. Bits 31 to 8 of
+       every clear carry other values, 0xA5 among them.
+   * - ``repeat``
+     - The clear edge of a primed subband is placed from 4 edges before to 3 edges after the context read
+       of its next update, and from 3 before to 3 after the context write, 15 points on 15 fresh subbands.
+       An update of another subband and the next update of the cleared one follow. The bench tells from
+       the first beat which context the update read, and that must be the one that the interface gives
+       for the clear edge. The next update must be the model's for that history, and the sweep must change
+       from the cleared context to the old one exactly once.
+   * - ``coef``
+     - The clear edge of one subband is placed from 2 edges before to 2 after the context read and the
+       context write of another subband's update (10 points). The other update stays bit-exact, and the
+       next update of the cleared subband starts from the cleared context.
+   * - ``tags``
+     - The clear edge is placed from 2 before to 2 after a context write, at which a new tag also closes a
+       block of one beat and the estimator drops a loopback sample as an overrun (5 points). ``UPDATES``,
+       ``DROPPED`` and ``STATUS`` must read as without the clear.
+   * - ``reset_core``
+     - Seven core resets, each followed by a clear in the first frame that reaches the block after the
+       reset and a second clear whose nominal clear edge falls from 4 edges before to 2 after the first
+       edge at which ``snap_ready`` is high, so that its edge 0 falls from 6 edges before that edge to the
+       edge itself, around the end of the status clear. ``snap_ready`` must rise at the same edge as after a
+       core reset without clears (260 ``core_clk`` edges after the port rises), and both clears must
+       answer 0x00. Then 23 core resets falling at ``ring_clk`` edges -3 to 15 of a clear frame (and again
+       at 8 to 11), each followed by a clear at the first edge that the interface allows and a read of
+       ``CTX_CLEAR``.
+   * - ``reset_ring``
+     - 19 ring resets falling at ``ring_clk`` edges -3 to 15 of a clear of a primed subband. The cut frame
+       must come back as the interface gives it. Where it was cut, the next update of that subband may
+       read either context, and the update after it must follow the one seen. Where it left complete, the
+       clear must have taken effect. A clear of a second primed subband is sent at edge 6 after the reset
+       rises, and the next update of that subband must start from the cleared context.
+   * - ``reset_both``
+     - 19 resets of both ports in the middle of a clear, rising together or in either order, as in
+       ``reset_core``.
+
+Each reset lasts the minimum length, and it falls at a random point of its ``ring_clk`` period.
+
+Timing of a clear
+~~~~~~~~~~~~~~~~~
+
+The bench places a clear by the rule of the interface. It finds the first ``core_clk`` edge after
+``ring_clk`` edge 9 of the frame, and the register file carries out the write three edges later (edge 0).
+The nominal clear edge is edge 2, or edge 3 when the engine reads or writes a context at edge 2. The
+context read of an update falls 7 edges after the edge that takes its fourth beat, and the context write
+285 edges after it. The interface also allows a first synchronizer stage that resolves late, one edge
+more. The bench allows it only where a ``core_clk`` edge lies within 20 ps of ``ring_clk`` edge 9,
+because elsewhere a simulation without delays resolves on the first edge. A clear that is always one edge
+late therefore fails the ``repeat`` run at the point one edge before the context read.
+
+Vectors
+~~~~~~~
+
+The model of release 1.3 writes the vectors of the clear cases into ``tests/cases/ctx_clear/RUN/``, one
+folder for each run with ``+clear=1``. The model exists only in the patched copy, so you regenerate them
+with ``python3 -m model.ctx_clear_vectors`` in ``build/eco/ctx_clear/src`` after ``make eco-sources``. The
+seeds are fixed. ``make eco-model-test`` runs the model's tests in the patched copy, and one of them fails
+when the vectors in ``tests/cases/ctx_clear/`` differ from the generator's. Each record holds a block and
+both pairs of beats that it can give, one for an update that read the old context and one for an update
+that read the cleared context. The bench takes the records in order and checks that each has the role
+that the case expects. The README of that folder gives the format.
+
+Results
+~~~~~~~
+
+Run ``ctx_clear_bench`` (Huambo-RBF runs, Context clear cases of the release 1.3 bench) is the record of
+these cases. In it ``signoff run signoff/huambo_rbf-ctx_clear.toml --only
+lock,design,bench,coverage,mutants`` passed every check on the patched RTL. All twelve runs took 2.77 s
+of CPU time against the 40 s that sign-off allows.
+
+================== ===================================================================================
+Check              Result as printed
+================== ===================================================================================
+bench              16 of 16 items passed, every run ``BENCH PASS``, latency 285, interval 286
+mutants, all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+mutants, control   95 % (at least 70), 19 of 20 caught (10 others proved equivalent)
+lines              99.691 % (at least 90), 1292 of 1296 covered
+branches           99.784 % (at least 90), 922 of 924 covered
+================== ===================================================================================
+
+The four survivors are those of release 1.2 in the table of Mutants and coverage: the gate enable of lane
+2, bit 3 of ``-shift``, the load of ``rsq_ready`` in a reset and bit 7 of ``second_7`` row 0. The
+uncovered branches are the two of release 1.2. Every line and branch of the clear is covered.
+
+The same bench was run on release 1.2's RTL, and with faults planted in the patched RTL. On release 1.2 all
+seven runs with ``+clear=1`` fail, and each clear case fails in its own right:
+
+=========================================== =================================================================
+Case on release 1.2                         Check that fails (besides status 0x02 of every clear)
+=========================================== =================================================================
+read of ``CTX_CLEAR``                       status 0x02 and the data bytes as sent (0x5EC71E55), not
+                                            0x00000000
+clear of subband 0, never written           none besides the status; the updates are equal
+seven clears of one subband, minimum        the next update of the cleared subband (2 beats), the read of
+spacing                                     ``CTX_CLEAR`` in the batch
+clears of several subbands, minimum         the next update of each of the four cleared subbands (8 beats)
+spacing
+``repeat``, clear edge 4 to 1 before the    the update read the old context where only the cleared one is
+context read                                allowed, and the next update differs from the model
+``repeat``, clear edge at or after the      the next update differs from the model, because the clear never
+context read, and around the write          took effect (11 points)
+``repeat``, the whole sweep                 the history switches 0 times, not once
+``coef``, 10 points                         the next update of the cleared subband (2 beats each)
+``tags``, 5 points                          the next update of the cleared subband (2 beats each)
+``reset_core``, clears during and after     none besides the status of both clears and the read of
+the status clear (7 resets)                 ``CTX_CLEAR``
+``reset_core``, 23 resets in a clear        the clear after the reset and the read after it (status and
+                                            data); the swept clear answers 0x02 where 0x00 is expected
+                                            (11 points)
+``reset_ring``, 19 resets in a clear        the clear after the reset, whose next update differs from the
+                                            model, and the read after it; a swept clear that left complete
+                                            answers 0x02 (5 points)
+``reset_both``, 19 resets in a clear        the clear after the resets and the read after it (status and
+                                            data)
+=========================================== =================================================================
+
+The clear of a subband that was never written, and the clears after a core reset, give the same updates
+in both releases, because the update starts from an invalid context either way. On release 1.2 these
+cases fail only on the status of the write (0x02) and on the read of ``CTX_CLEAR``. The core reset cases
+can end either way by the reset rules, and their clear at the first allowed edge fails on release 1.2 the
+same way. The ring reset cases fail on release 1.2 in their clear after the reset, which also shows in the
+next update.
+
+The fault that the change request names, a context write that revives a cleared context
+(``writing & clear_kill`` dropped from the status write data), fails ``test=repeat,clear=1`` at the 7
+points whose clear edge falls from the context read to one edge before the write. Its first line is
+``clear 0 edges from the context read, next update after one that read the old context: update of subband
+229 (fourth beat at edge 17086) differs from the model``. Three more faults planted in the patched RTL
+fail as well: every clear one edge late (``repeat``, at the point one edge before the context read), a
+read of ``CTX_CLEAR`` that also clears (``ring``, on the next update of subband 0xA5), and a subband
+compare dropped from ``clear_hit``, so that a clear during the update of another subband leaves that
+update's context invalid (``tags``, ``coef`` and ``ring``). The first two of these passed the clear cases
+as first written.
+
+Not checked
+~~~~~~~~~~~
+
+* That a clear during the status clear takes none of its SRAM cycles. The order in which the status
+  clear writes the addresses is not specified, so the bench can see only its length (``snap_ready``), not
+  one address that it skipped.
+* A clear whose ``ring_clk`` edge 9 lies within 20 ps of a ``core_clk`` edge, where either outcome is
+  accepted.
+* The clear cases on netlists. ``gatesim`` runs them on the ECO's synthesized and final netlists, and
+  its result belongs to the ECO's sign-off run.
+
 What the bench does not check
 -----------------------------
 

@@ -34,6 +34,7 @@
       "build/eco/ctx_clear/src/tb/huambo_tb_eig_checker.sv",
       "build/eco/ctx_clear/src/tb/huambo_tb_ring_checker.sv",
       "build/eco/ctx_clear/src/tb/huambo_tb_ring_node.sv",
+      "build/eco/ctx_clear/src/tb/huambo_tb_ctx_clear.sv",
       "build/eco/ctx_clear/src/tb/huambo_rbf_tb.sv",
       "models/ICGx1_ASAP7_75t_R.v",
       "models/fakeram_256x64.v",
@@ -49,14 +50,14 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
-      "+test=repeat",
-      "+test=tags",
+      "+test=repeat +clear=1",
+      "+test=tags +clear=1",
       "+test=stalls +seed=3",
-      "+test=coef",
-      "+test=ring",
-      "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=coef +clear=1",
+      "+test=ring +clear=1",
+      "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +clear=1",
+      "+test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +clear=1",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +clear=1",
       "+test=fullscale"
     ]
   },
