@@ -450,7 +450,8 @@ function itself.
        that sweep could not get an SRAM cycle without a stale context, a longer sweep or a busy answer.
      - high
      - A clear during the sweep takes no SRAM cycle, because the sweep leaves every context invalid.
-     - Bench case of a clear during the sweep and in the first cycle after it
+     - Run ``ctx_clear_bench`` (``reset_core``, clears during the sweep with all 256 subbands primed and
+       in the first cycle after it)
      - see Release 1.3 results
    * - C5
      - A clear cut by a reset may end either way, and release 1.2 gives one allowed outcome, so a reset
@@ -458,7 +459,8 @@ function itself.
      - medium
      - Such a case checks the allowed outcomes, then clears in the first frame allowed after the reset
        and checks the next update, which fails on release 1.2.
-     - Reset cases of the clear, seen failing on release 1.2's RTL
+     - Run ``ctx_clear_bench`` (reset cases of ``reset_core``, ``reset_ring`` and ``reset_both``, each
+       seen failing on release 1.2's RTL)
      - see Release 1.3 results
    * - R1
      - A clear that the register file carries out in the last cycle of the status clear was kept

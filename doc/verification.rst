@@ -460,7 +460,11 @@ Clear cases by run
        core reset without clears (260 ``core_clk`` edges after the port rises), and both clears must
        answer 0x00. Then 23 core resets falling at ``ring_clk`` edges -3 to 15 of a clear frame (and again
        at 8 to 11), each followed by a clear at the first edge that the interface allows and a read of
-       ``CTX_CLEAR``.
+       ``CTX_CLEAR``. Last, all 256 subbands are primed and two core resets follow. During each status
+       clear three clears arrive at the fastest frame rate, with clear edges from 80 to 250 edges after
+       the port rises, and then every subband is updated once. Each of these updates must start from an
+       invalid context, so a clear that took a cycle of the status clear and left one address unwritten
+       fails here, whatever order the status clear follows.
    * - ``reset_ring``
      - 19 ring resets falling at ``ring_clk`` edges -3 to 15 of a clear of a primed subband. The cut frame
        must come back as the interface gives it. Where it was cut, the next update of that subband may
@@ -502,8 +506,10 @@ Results
 
 Run ``ctx_clear_bench`` (Huambo-RBF runs, Context clear cases of the release 1.3 bench) is the record of
 these cases. In it ``signoff run signoff/huambo_rbf-ctx_clear.toml --only
-lock,design,bench,coverage,mutants`` passed every check on the patched RTL. All twelve runs took 2.77 s
-of CPU time against the 40 s that sign-off allows.
+lock,design,bench,coverage,mutants`` passed every check on the patched RTL. With the primed status clear
+case added to ``reset_core``, ``--only lock,design,bench`` passed again, and all twelve runs took 6.46 s
+of CPU time against the 40 s that sign-off allows. The coverage and mutant figures below are from the
+bench before that case.
 
 ================== ===================================================================================
 Check              Result as printed
@@ -544,6 +550,8 @@ the status clear (7 resets)                 ``CTX_CLEAR``
 ``reset_core``, 23 resets in a clear        the clear after the reset and the read after it (status and
                                             data); the swept clear answers 0x02 where 0x00 is expected
                                             (11 points)
+``reset_core``, primed status clear (2       none besides the status of the six clears; every subband
+resets)                                     starts cleared in both releases
 ``reset_ring``, 19 resets in a clear        the clear after the reset, whose next update differs from the
                                             model, and the read after it; a swept clear that left complete
                                             answers 0x02 (5 points)
@@ -567,16 +575,19 @@ fail as well: every clear one edge late (``repeat``, at the point one edge befor
 read of ``CTX_CLEAR`` that also clears (``ring``, on the next update of subband 0xA5), and a subband
 compare dropped from ``clear_hit``, so that a clear during the update of another subband leaves that
 update's context invalid (``tags``, ``coef`` and ``ring``). The first two of these passed the clear cases
-as first written.
+as first written. So did a clear that takes a cycle of the status clear (``~clearing`` dropped from
+``clear_next`` and from the load of ``clear_pending``), whose write replaces one write of the sweep. The
+primed case of ``reset_core`` fails it, and names the six subbands that kept their context, one for each
+clear.
 
 Not checked
 ~~~~~~~~~~~
 
-* That a clear during the status clear takes none of its SRAM cycles. The order in which the status
-  clear writes the addresses is not specified, so the bench can see only its length (``snap_ready``), not
-  one address that it skipped.
 * A clear whose ``ring_clk`` edge 9 lies within 20 ps of a ``core_clk`` edge, where either outcome is
   accepted.
+* A clear in the first 76 cycles of the status clear, with every subband primed. Such a clear needs a
+  frame that starts before the core reset ends, and the primed case sends its first frame at the first
+  ``ring_clk`` edge after the rise.
 * The clear cases on netlists. ``gatesim`` runs them on the ECO's synthesized and final netlists, and
   its result belongs to the ECO's sign-off run.
 

@@ -61,7 +61,7 @@ Run                 Cases          Cases failing on Errors on release 1.2
 ``repeat``          15 and sweep   16               73
 ``coef``            10             10               30
 ``tags``            5              5                15
-``reset_core``      7 and 23       30               101, all on status bytes and read data
+``reset_core``      7, 23 and 2    32               107, all on status bytes and read data
 ``reset_ring``      19             19               134
 ``reset_both``      19             19               62, all on status bytes and read data
 =================== ============== ================ ===================================================
@@ -84,6 +84,9 @@ read of ``CTX_CLEAR`` also clears           pass               ``ring,clear=1`` 
                                                                (subband 0xA5)
 subband compare dropped from ``clear_hit``  the same 3 runs    ``tags``, ``coef`` and ``ring`` with
                                             fail               ``+clear=1`` fail
+clear carried out during the status clear,  pass               ``reset_core,clear=1`` fails, six subbands
+so that its write replaces one write of the                    named (see below)
+sweep
 =========================================== ================== ===========================================
 
 The fault that the change request names gave, in ``test=repeat,clear=1``:
@@ -111,11 +114,73 @@ vectors failed as the README of the vectors says:
    FAILED model/tests/test_ctx_clear.py::test_vectors_up_to_date - AssertionErro...
    1 failed, 39 passed in 7.96s
 
+Clears during the status clear with every subband primed
+---------------------------------------------------------
+
+The clears during the status clear after a core reset were first checked only by their answers and by
+the edge at which ``snap_ready`` rises. The subbands of those cases were never written before the reset,
+so a block whose clear took one of the status clear's SRAM cycles, with the sweep address still
+advancing, passed. It skips one address, whose context stays valid, and the sweep keeps its length.
+
+``reset_core`` with ``+clear=1`` now ends with a case that primes all 256 subbands, because the order of
+the status clear is not specified. Two core resets follow. During each status clear three clears arrive
+at the fastest frame rate, and after it every subband is updated once and must start from an invalid
+context. The model writes each of these updates with the beats of both contexts, the cleared one and the
+one from before the reset, so the bench names every subband that kept its context. The run's records
+went from 67 to 835.
+
+The patched RTL passed ``signoff run signoff/huambo_rbf-ctx_clear.toml -j 3 --only lock,design,bench``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 104 s
+   clear: 256 subbands primed
+   clear: round 1: clear edges 80, 152 and 223 after the core reset rises, snap_ready at 260; 0 of 256 subbands kept their context
+   clear: round 2: clear edges 106, 178 and 250 after the core reset rises, snap_ready at 260; 0 of 256 subbands kept their context
+
+The fault was planted in a copy of the patched context memory by dropping ``~clearing`` from
+``clear_next`` and from the load of ``clear_pending``. A clear during the status clear then writes its
+own subband in place of the sweep's address in that cycle. The bench as committed before this case,
+given the vectors of its own commit by ``+cases``, passed it (16 of 16 items), and the new case fails
+``reset_core`` alone (15 of 16 items). Each of the six clears left one context valid:
+
+.. code-block:: text
+
+   ERROR clear: round 1: subband 220 kept its context through the status clear
+   ERROR eigenvector stream at core_clk edge 370476: update 1374 beat 1 mismatch: eig_data f582196b2ed717e442fde8890000a788, expected ea0bd854fc2b067936d4f5d00000965b
+   clear: round 1: clear edges 80, 152 and 223 after the core reset rises, snap_ready at 260; 3 of 256 subbands kept their context, 9 error(s)
+   clear: round 2: clear edges 106, 178 and 250 after the core reset rises, snap_ready at 260; 3 of 256 subbands kept their context, 9 error(s)
+
+The subbands named were 77, 149 and 220, then 103, 175 and 247. Each is three less than its clear edge,
+the address that this RTL's status clear would have written in that cycle. On release 1.2's RTL the case
+fails only on the status of the six clears (``status 2, expected 0``), since release 1.2 has no clear and
+its status clear leaves every subband invalid.
+
+============================= ======================== ===================== ===================
+Configuration                 ``reset_core,clear=1``   Other runs            Subbands that kept
+                                                                             their context
+============================= ======================== ===================== ===================
+patched RTL                   pass                     pass                  0 of 512
+fault, bench before this case pass                     pass                  not checked
+fault, bench with this case   fail, 18 errors          pass                  6 of 512
+release 1.2 RTL               fail, 107 errors         the other six clear   0 of 512
+                                                       runs fail
+============================= ======================== ===================== ===================
+
+All twelve runs took 6.46 s of CPU time, 3.66 s of it in ``reset_core``, against 2.77 s before and the
+bench's 40 s. An earlier run of the same bench took 5.36 s. ``reset_core`` now ends at 514 us of
+simulated time, inside the 600 us of its watchdog. The model's tests passed in the patched copy with one
+more test, which checks that each round of these records covers every subband once and that its two
+contexts differ: ``41 passed in 13.75s``.
+
 What was not checked
 --------------------
 
 * The ECO's netlists (``gatesim``), which need the ECO's layout.
-* That a clear during the status clear takes none of its SRAM cycles. The order of the status clear is
-  not specified, so the bench sees only its length.
+* Coverage and mutants with the primed case. The figures above are from the bench before it.
+* A clear in the first 76 cycles of the status clear. Such a clear needs a frame that starts before the
+  core reset ends, and the primed case sends its first frame at the first ``ring_clk`` edge after the rise.
 * A clear whose ``ring_clk`` edge 9 lies within 20 ps of a ``core_clk`` edge, where either outcome
   is accepted. None of the 15 clears of ``repeat`` fell there (``0 where either history is allowed``).

@@ -1,7 +1,7 @@
 diff -ruN a/model/ctx_clear_vectors.py b/model/ctx_clear_vectors.py
 --- a/model/ctx_clear_vectors.py
 +++ b/model/ctx_clear_vectors.py
-@@ -0,0 +1,291 @@
+@@ -0,0 +1,316 @@
 +"""Test vectors of the context clear."""
 +
 +import argparse
@@ -33,6 +33,7 @@ diff -ruN a/model/ctx_clear_vectors.py b/model/ctx_clear_vectors.py
 +COINCIDENCE_POINTS = 5
 +STATUS_CLEAR_POINTS = 7
 +CORE_RESET_POINTS = 23
++PRIMED_RESETS = 2
 +RING_RESET_POINTS = 19
 +BOTH_RESET_POINTS = 19
 +
@@ -70,6 +71,14 @@ diff -ruN a/model/ctx_clear_vectors.py b/model/ctx_clear_vectors.py
 +        for word in words[:beats]:
 +            result = self.model.beat(tag, word, self.coefficients, SQRT_LAMBDA)
 +        return None if result is None else result[1]
++
++    def run_from(self, contexts, tag, words):
++        own = self.model.contexts
++        self.model.contexts = contexts
++        try:
++            return self.run(tag, words)
++        finally:
++            self.model.contexts = own
 +
 +    def save(self):
 +        return copy.deepcopy((self.model.contexts, self.model.open_block, self.model.dropped))
@@ -215,6 +224,22 @@ diff -ruN a/model/ctx_clear_vectors.py b/model/ctx_clear_vectors.py
 +        script.model.reset_core()
 +        script.update(second, TARGET)
 +        script.update(second, FOLLOW)
++
++    # Every subband primed, then clears during two status clears
++    # Each update after a status clear also carries the beats of the context from before the reset, so
++    # that the bench can name a subband whose context the status clear skipped.
++    order = list(range(256))
++    script.rng.shuffle(order)
++    script.model.reset_core()
++    for tag in order:
++        script.update(tag, PRIME)
++    for _ in range(PRIMED_RESETS):
++        stale = copy.deepcopy(script.model.contexts)
++        script.model.reset_core()
++        script.rng.shuffle(order)
++        for tag in order:
++            words = script.words(tag)
++            script.add(tag, TARGET, words, script.run_from(stale, tag, words), script.run(tag, words))
 +    return script
 +
 +

@@ -167,3 +167,16 @@ def test_sweep_targets_have_two_histories():
     targets = [record for record in script.records if record["role"] == ctx_clear_vectors.TARGET]
     assert len(targets) == len(ctx_clear_vectors.READ_OFFSETS) + len(ctx_clear_vectors.WRITE_OFFSETS)
     assert all(record["branches"][0] != record["branches"][1] for record in targets)
+
+
+def test_status_clear_rounds_cover_every_subband():
+    script = ctx_clear_vectors.RUNS["reset_core"]()
+    rounds = ctx_clear_vectors.PRIMED_RESETS
+    records = script.records[-256 * (rounds + 1):]
+    for number in range(rounds + 1):
+        chunk = records[256 * number:256 * (number + 1)]
+        assert sorted(record["tag"] for record in chunk) == list(range(256))
+        role = ctx_clear_vectors.PRIME if number == 0 else ctx_clear_vectors.TARGET
+        assert all(record["role"] == role for record in chunk)
+        if number > 0:
+            assert all(record["branches"][0][0] != record["branches"][1][0] for record in chunk)
