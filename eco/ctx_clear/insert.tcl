@@ -510,6 +510,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Keep one site beside every new cell, because the release's ECO rounds check placement with that padding
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -227,8 +227,14 @@ netlist (`runs/signoff_trim.rst`).
 | `make doc/images/clock_tree.png` | clock tree picture, buffers, gates and their nets by level |
 | `make formal`, `make formal-fault` | proof that the working file's clock gate stops only registers that would hold, and its planted fault |
 | `make formal-trim` | proof that the trimmed working file equals the untrimmed one under the schedule (about 50 minutes, outside CI) |
-| `make signoff` | everything above, then `signoff run signoff/huambo_rbf.toml` with the own checks beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the own checks alone, on the final layout |
+| `make signoff-1.2` | release 1.2: everything above, then `signoff run signoff/huambo_rbf.toml` with the own checks beside it; `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
+| `make eco-sources` | release 1.3 sources: `rtl/`, `tb/` and `model/` copied to `build/eco/ctx_clear/src/` with the patches of `eco/ctx_clear/` applied |
+| `make eco-model-test`, `make eco-function` | the patched model's unit tests; the patched bench with mutants and coverage under the release 1.3 configuration |
+| `make eco-views` | release 1.3 layout: the context clear's cells added to release 1.2's `9_eco.odb` and routed (`eco/ctx_clear/insert.tcl`), then the ECO rounds, final stage and hand-off views of the release rules in `build/eco/ctx_clear/flow/` |
+| `make eco-count`, `make eco-count-fault` | added cells by kind against release 1.2, with the 400-cell bound on logic and scan cells, and the count shown failing with a bound of 10 |
+| `make eco-image` | `doc/images/eco_routed.png`, the release 1.3 layout with the added cells marked |
+| `make signoff` | release 1.3: release 1.2's layout, the ECO and its views, then `signoff run signoff/huambo_rbf-ctx_clear.toml` with the own checks and the cell count on the ECO layout beside it; `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
+| `make own-checks`, `make eco-own-checks` | the own checks alone, on release 1.2's and on release 1.3's final layout |
 | `make check-floorplan` | floorplan and scan targets checked on the placed design |
 | `make early` | sign-off of constraints and taps on the placed design |
 | `make ci` | the test command |
