@@ -22,6 +22,31 @@ the project's own checks pass on the same layout, clock slew included. Runs ``re
 record compared, and ``signoff run --release`` on ``release_rebuild2``'s build gave
 ``SIGNOFF PASS huambo_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the per-subband context clear added as an ECO on its routed layout
+(run ``release13_build``, Huambo-RBF runs, Context clear ECO on release 1.2). For integration it changes
+only the following.
+
+================================ =====================================================================
+Item                             Release 1.3
+================================ =====================================================================
+ports, pins, outline             unchanged; the LEF equals release 1.2's byte for byte
+register map                     ``CTX_CLEAR`` at 0x44 (Huambo-RBF interface, Context clear); a read of
+                                 0x44 answers status 0x00 and data 0, where release 1.2 answered 0x02
+timing models                    written from the ECO layout into ``build/eco/ctx_clear/flow/views/``;
+                                 no table value differs from release 1.2's by more than 2.22 ps at SS,
+                                 1.52 ps at TT and 1.17 ps at FF
+scan                             chains 11, 12 and 14 hold 672 flip-flops, one more than in release 1.2
+power                            see the Huambo-RBF power report, Release 1.3
+================================ =====================================================================
+
+To restart the tracking of subband n, for example after its carrier is removed, write n to
+``CTX_CLEAR``. You need not stop the snapshot stream, and an update of n in flight sends its
+eigenvectors as usual. The figures in the rest of this note are release 1.2's unless a table names run
+``release13_build``.
+
 Clocks and resets
 -----------------
 

@@ -181,6 +181,25 @@ unassigned                   108   0.000          0.000     0.000
 The 108 unassigned buffers lie on the paths from the scan inputs and in the ``scan_en`` tree, whose loads
 count for no unit.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the context clear's 66 cells and the ECO's 15 buffers to release 1.2's layout (run
+``release13_build``). Its own check ``power_ratio`` on the final netlist and SPEF of that run, with the
+same bench runs and windows, gave the figures below. The clear's three flip-flops are not behind a clock
+gate, so they toggle their clock pins in idle too.
+
+============ ================================ ================================ =========
+Workload     Release 1.2, ``release_build2``  Release 1.3, ``release13_build`` Limit (%)
+             (mW, % of full load)             (mW, % of full load)
+============ ================================ ================================ =========
+Full load    17.424                           17.434
+Idle         2.513, 14.42                     2.520, 14.45                     15.0
+Quarter rate 5.628, 32.30                     5.635, 32.32                     40.0
+============ ================================ ================================ =========
+
+The group and unit tables below are release 1.2's and were not made again for release 1.3.
+
 Idle power
 ----------
 

@@ -1,5 +1,84 @@
-Huambo-RBF 1.2 release notes
-============================
+Huambo-RBF release notes
+========================
+
+Release 1.3
+-----------
+
+Release 1.3 adds the per-subband context clear (Huambo-RBF interface, Context clear) to release 1.2 as a
+functional ECO on release 1.2's routed layout. A write of n to ``CTX_CLEAR`` at byte address 0x44 makes
+the next update of subband n start from an empty context, without a core reset. Everything else stays as
+in release 1.2: ports, pins, outline, LEF, latency (285 cycles), interval (286 cycles) and every other
+register. Software that never writes 0x44 sees release 1.2's behaviour, except that a read of 0x44 now
+answers status 0x00 with data 0 where release 1.2 answered 0x02.
+
+The layout is that of run ``release13_build``. In one build folder, ``make`` rebuilt release 1.2 from
+the committed sources byte for byte (every database, netlist, model and the LEF equal to those of run
+``release_rebuild2``, the GDS and SPEF but for their date fields), and ``make signoff-1.2`` gave
+``SIGNOFF PASS huambo_rbf: 29 passed`` on it. ``eco/ctx_clear/insert.tcl`` then added 63 logic cells
+and 3 scan flip-flops to release 1.2's ``9_eco.odb`` in free sites, with every cell of release 1.2
+locked, stitched the flip-flops into three chains and routed the changed nets. One round of the release's
+ECO stage added 10 hold buffers and 5 slew buffers, and the release's final stage and view rules wrote
+the fill, the GDS and the views (Huambo-RBF runs, Context clear ECO on release 1.2). The ECO scripts
+changed once during the run, after the ECO round had failed on the inserted cells' padding, so the run
+is not yet one make from an empty build folder.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+================================= ===================================================================
+Item                              Release 1.3 against release 1.2
+================================= ===================================================================
+ports, pins, outline, LEF         unchanged; the LEF is equal to release 1.2's byte for byte
+register map                      ``CTX_CLEAR`` at 0x44, write only (Huambo-RBF interface, Register map)
+timing models                     written again from the ECO layout, at most 2.22 ps from release 1.2's
+netlists, SPEF, GDS               written again; 81 cells with pins added, none moved or removed
+scan                              16 chains of 671 or 672 flip-flops; chains 11, 12 and 14 hold one
+                                  flip-flop more, so patterns made for release 1.2 do not fit
+================================= ===================================================================
+
+The views are built into ``build/eco/ctx_clear/flow/views/`` with the same file names as release
+1.2's (section What you get of release 1.2 below).
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/huambo_rbf-ctx_clear.toml --record`` on the ECO layout gave ``SIGNOFF PASS
+huambo_rbf-ctx_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with
+``frozen`` (cells removed 0, moved 0, resized 0, added 81), ``equiv`` against the patched RTL's synthesis,
+``gatesim`` of every bench run on both netlists and the goals included, and wrote its rows of
+``runs/signoff.csv``. ``signoff run --release`` of the same configuration on the same build compared
+that record and gave ``SIGNOFF PASS huambo_rbf-ctx_clear: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``. The own checks passed on the ECO layout, and the own cell count gave 66 logic and scan
+cells (63 logic cells, 3 scan flip-flops) beside 10 hold buffers, 5 slew buffers and the fill.
+
+=================================== ======================= =======================
+Figure                              Release 1.2             Release 1.3
+                                    (``release_rebuild2``)  (``release13_build``)
+=================================== ======================= =======================
+setup at SS, func and shift         +15.8, +827.6 ps        +15.6, +827.4 ps
+hold at FF, func and shift          +7.4, +7.4 ps           +7.6, +7.6 ps
+worst data slew at SS               288.0 ps                285.6 ps
+register clock-pin slew at TT       54.3 ps                 54.3 ps
+own clock slew, TT                  56.5 ps                 56.5 ps
+``core_clk`` skew at SS             103.4 ps                103.6 ps
+idle, quarter rate                  14.42%, 32.30%          14.45%, 32.32%
+flops behind clock gates            99.34%                  99.31%
+placed cells                        100,392                 100,473
+IR drop, VSS (estimate)             0.672%                  0.672%
+=================================== ======================= =======================
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The release is signed off on run ``release13_build``, but the run is not one ``make signoff`` from an
+empty build folder: it was made stage by stage in one build folder, and the insert script changed once
+during it (the padding above). A clean one-make of the landed commit has not been run. The three release
+1.2 targets that stay missed (idle power against 10%, ``core_clk`` skew, hold buffers) are unchanged by
+the ECO. The bench cannot show that a clear during the first 76 cycles of the status clear takes no SRAM
+cycle with subbands primed (Huambo-RBF verification plan, Context clear cases).
+
+Release 1.2
+-----------
 
 Release 1.2 of Huambo-RBF is the final layout of run ``release_build2``, built again in one go by runs
 ``release_rebuild`` and ``release_rebuild2``. Each ran ``make signoff`` with the Makefile's defaults
@@ -22,7 +101,7 @@ at the centres of their units. The scan chains hold other flops in another order
 release 1.1 do not fit it.
 
 What you get
-------------
+~~~~~~~~~~~~
 
 The views are built from the final database by ``make views`` into ``build/flow/views/``. None of them
 is committed.
@@ -49,7 +128,7 @@ The Huambo-RBF integration notes tell you how to connect, clock and test the blo
 power report gives its power.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/huambo_rbf.toml`` in that make gave ``SIGNOFF PASS`` with 28 checks passed,
 and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. It wrote
@@ -74,7 +153,7 @@ power, sustained workload      28.34 mW, an estimate with 1.5 mW per SRAM
 ============================== ========================================================
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 No sign-off check and no own check is open. Three targets of the release are missed, each after three
 different attempts:
@@ -104,9 +183,13 @@ different attempts:
 - The SRAM models have no power of their own, so total power and IR drop are estimates.
 
 Rebuilding the releases
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is rebuilt with ``make signoff`` in a clean checkout of the commit that carries these
+Release 1.3 is rebuilt with ``make signoff`` in a clean checkout of the commit that carries these
+notes. It rebuilds release 1.2 first, then runs the ECO and signs it off under
+``signoff/huambo_rbf-ctx_clear.toml``. ``make signoff-1.2`` signs off release 1.2 on the same build.
+
+Release 1.2 is rebuilt with ``make signoff-1.2`` in a clean checkout of the commit that carries these
 notes, whose Makefile gives the release's thread counts as its defaults. Its flow scripts,
 constraints and settings are those of commit 8a7e8b3, which runs ``release_rebuild`` and
 ``release_rebuild2`` built in one make each from an empty build folder, to the layout and views of
