@@ -429,14 +429,14 @@ function itself.
      - ``CTX_CLEAR`` at 0x44. 0x38, 0x3C and 0x40 stay unmapped.
      - ``ring`` run unchanged on the patched RTL and the ECO netlist; read and write of 0x44 in the
        clear's cases
-     - see Release 1.3 results
+     - passed in run ``release13_build``
    * - C2
      - The bench already has the twelve runs that the design check allows, so new runs would fail
        ``design``, and an extra bench is never judged by ``bench``, ``gatesim`` or a release.
      - high
      - The clear's cases join existing runs under new run names, with release 1.2's cases unchanged.
      - ``bench`` and ``gatesim`` under the ECO's configuration, at a release too
-     - see Release 1.3 results
+     - passed in run ``release13_build``
    * - C3
      - The command's ``cells_added`` counts hold and repair buffers too, so a bound of 400 meant for
        logic would fail on buffers alone.
@@ -444,7 +444,7 @@ function itself.
      - Goals of 0 moved and removed cells and at most 1,000 added cells; the 400-cell bound on logic and
        scan cells is the project's own count.
      - Goals of the ECO's configuration; ``eco/ctx_clear/count_cells.tcl``
-     - see Release 1.3 results
+     - passed in run ``release13_build``
    * - C4
      - The status SRAM is written in every cycle of the status clear after a core reset, so a clear in
        that sweep could not get an SRAM cycle without a stale context, a longer sweep or a busy answer.
@@ -452,7 +452,7 @@ function itself.
      - A clear during the sweep takes no SRAM cycle, because the sweep leaves every context invalid.
      - Run ``ctx_clear_bench`` (``reset_core``, clears during the sweep with all 256 subbands primed and
        in the first cycle after it)
-     - see Release 1.3 results
+     - passed in run ``release13_build``
    * - C5
      - A clear cut by a reset may end either way, and release 1.2 gives one allowed outcome, so a reset
        case cannot fail on release 1.2 as a whole.
@@ -461,7 +461,7 @@ function itself.
        and checks the next update, which fails on release 1.2.
      - Run ``ctx_clear_bench`` (reset cases of ``reset_core``, ``reset_ring`` and ``reset_both``, each
        seen failing on release 1.2's RTL)
-     - see Release 1.3 results
+     - passed in run ``release13_build``
    * - R1
      - A clear that the register file carries out in the last cycle of the status clear was kept
        pending and took an SRAM cycle two edges later, where the interface document says that no SRAM

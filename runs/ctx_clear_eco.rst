@@ -118,3 +118,36 @@ The LEF of the ECO layout is equal to release 1.2's byte for byte. The timing mo
 1.2's by at most 2.22 ps at SS, 1.52 ps at TT and 1.17 ps at FF in any table value, and their area by
 8.65 um2, and the model check read them within 3.77 ps of the flat timing with a ``BUFx2_ASAP7_75t_R``
 and 20 fF.
+
+Sign-off
+--------
+
+``signoff run signoff/huambo_rbf-ctx_clear.toml -j 14 --record`` ran from 08:58 to 09:45 with the own
+checks beside it, and ``signoff run ... -j 6 --release --out build/signoff_release_eco`` from 09:16 to
+10:14 on the same build; its record check read the rows that the first run had written at 09:45.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 430 s
+   PASS  equiv        6 of 6 items passed, 712 s
+   PASS  gatesim      24 of 24 items passed, 991 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS huambo_rbf-ctx_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS huambo_rbf-ctx_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=============================== ====================== ======================
+Figure                          Release 1.2            ECO layout
+=============================== ====================== ======================
+setup at SS, func               +15.8 ps               +15.6 ps
+hold at FF, func and shift      +7.4 ps                +7.6 ps
+worst data slew at SS           288.0 ps               285.6 ps
+clock pin slew at TT            54.3 ps                54.3 ps
+cells added, removed, moved                            81, 0, 0
+nets rerouted                                          238
+idle, quarter rate              14.42%, 32.30%         14.45%, 32.32%
+flops behind clock gates        99.34%                 99.31%
+=============================== ====================== ======================
+
+Not run: one ``make signoff`` from an empty build folder of the landed commit, which the release still
+needs, because the insert script changed during this run.

@@ -16,7 +16,22 @@ north edge, standard cells below, and the wires on M1 to M7 without the M8 and M
 of its own, and `doc/images/clock_tree.png` its clock tree, buffers, gates and the nets that feed them
 coloured by their level below `core_clk`.
 
-**Status: release 1.2 is signed off.** Run `release_rebuild2` (`runs/release_rebuild.rst`) ran
+**Status: release 1.3 is signed off on run `release13_build`, not yet in one make.** Release 1.3 adds a
+per-subband context clear (`CTX_CLEAR` at 0x44) to release 1.2 as an ECO on release 1.2's routed layout
+(`runs/ctx_clear_eco.rst`). In one build folder, `make` rebuilt release 1.2 byte for byte and `make
+signoff-1.2` gave `SIGNOFF PASS huambo_rbf: 29 passed`. The ECO, its rounds, final stage and views
+followed, and `signoff run signoff/huambo_rbf-ctx_clear.toml --record` gave `SIGNOFF PASS
+huambo_rbf-ctx_clear: 29 passed`, `frozen` and `equiv` included, with every own check passing;
+`--release` on the same build gave `SIGNOFF PASS huambo_rbf-ctx_clear: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`. `signoff/pending` is empty. The insert script changed once during the
+run, so one `make signoff` from an empty build folder of the landed commit is still to be run.
+
+![Release 1.3 layout with the added cells marked](doc/images/eco_routed.png)
+
+The picture shows the ECO's 81 added cells (crosses) and the nets that they drive over the placement of
+run `release13_build`.
+
+**Release 1.2 is signed off.** Run `release_rebuild2` (`runs/release_rebuild.rst`) ran
 `make signoff` once, with the Makefile's defaults, on a clean checkout of commit 8a7e8b3 with an empty
 build folder and an empty HOME, in 211 min. The sign-off command compared the record and gave
 `SIGNOFF PASS huambo_rbf: 29 passed`, every own check passed, `signoff run --release` on the same build
@@ -30,6 +45,24 @@ build was lost before `signoff run --release` had finished. The figures below na
 where they were first measured, and are those of both later runs as well. Release 1.1 (run
 `clean_chain_ends`) stays rebuildable from commit 349578a, as the release notes
 (`doc/release_notes.rst`) say.
+
+## Release 1.3 targets
+
+Measured on the ECO's final layout of run `release13_build`, beside release 1.2's figures of
+`release_rebuild2`.
+
+| Figure | Release 1.2 | Target | Release 1.3 (`release13_build`) | Met |
+|---|---|---|---|---|
+| sign-off under the ECO's configuration | SIGNOFF PASS (main configuration) | SIGNOFF PASS, `frozen` and `equiv` included, and `--release` on the same build | SIGNOFF PASS, 29 passed (record written); `--release` SIGNOFF PASS, 30 passed | yes, but not from one clean make |
+| cells moved or removed from release 1.2 | | 0 | 0 moved, 0 removed, 0 resized (`frozen`) | yes |
+| cells added | | at most 1,000 (command); at most 400 logic and scan cells (own count) | 81 by `cells_added`; own count 63 logic, 3 scan flip-flops, 10 hold buffers, 5 slew buffers, 0 ties, 453,458 fill (`make eco-count`) | yes |
+| setup at SS / hold at FF, func and shift | +15.8 / +7.4 ps | at least +10 / +5 ps | +15.6 / +7.6 ps in `func`; +827.4 / +7.6 ps in `shift` | yes |
+| worst data slew SS, register clock-pin slew TT | 288.0, 54.3 ps | at most 300, 57 ps; own clock-slew script clean | 285.6, 54.3 ps; own script passes at SS, TT, FF in both modes (worst 56.5 ps at TT) | yes |
+| idle standard-cell power, quarter rate | 2.513 mW, 14.42%; 32.30% | at most 2.55 mW and 15%; at most 40% | 2.520 mW, 14.45% of 17.434 mW; 32.32% | yes |
+| flops behind clock gates | 99.34% | at least 99% | 99.31% (10,675 of 10,749) | yes |
+| scan | 16 chains of 671 or 672 | 16 chains differing by at most one, new flops in them, shift check | 16 chains of 671 or 672, the three new flops in chains 11, 12 and 14; `scan_shift` passes | yes |
+| latency, interval, bench | 285, 286, every run bit-exact | unchanged; every release 1.2 run passes on the patched RTL and the ECO netlist | 285, 286; `bench` and `gatesim` pass 16 and 24 items | yes |
+| mutants, coverage on the patched design | 93.3% / 95.0%, 99.69% / 99.78% | at least 85% / 70%, 90% | 90.0% / 95.0%, 99.69% / 99.78% | yes |
 
 ## Release 1.2 targets
 
