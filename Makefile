@@ -225,6 +225,12 @@ ir: $(B)/5_place.odb
 model-test:
 	python3 -m pytest -q model/tests
 
+# Engine unit tests: the schedule ROM at 3 lanes, random ROMs, ROMs that elaboration refuses, and the
+# schedules of 4 and 5 lanes, each against the cycle model
+.PHONY: engine-test
+engine-test:
+	python3 tests/engine/engine_tests.py --quick --only engine --only random --only refused --only lanes
+
 # Working file trim proof against the file before the trim, outside CI (about 50 minutes)
 formal-trim:
 	tests/formal/run.sh
@@ -233,6 +239,7 @@ formal-trim:
 # The bench runs beside synthesis and placement, which share no file with it.
 ci:
 	$(MAKE) model-test
+	$(MAKE) engine-test
 	$(MAKE) formal formal-fault
 	$(MAKE) -j2 function global_place
 	$(MAKE) -j2 early eco-ci

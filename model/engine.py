@@ -106,6 +106,20 @@ def written_entries(rom, lanes):
     return entries
 
 
+def unset_bits(rom, lanes):
+    """Word bits that no word of a ROM sets, as a mask."""
+    used = 0
+    for word in rom:
+        used |= word
+    return ((1 << word_width(lanes)) - 1) & ~used
+
+
+def rsq_lanes(rom, lanes):
+    """One more than the highest lane from which a ROM issues the reciprocal square root, at least 1."""
+    issuing = [decode(word, lanes)[1] for word in rom]
+    return max([control["rsq_lane"] + 1 for control in issuing if control["rsq_en"]], default=1)
+
+
 def check_word(step, word, lanes):
     """Reject words that the machine does not allow on their own."""
     if word >> word_width(lanes):

@@ -187,9 +187,10 @@ module huambo_engine #(
   // Select the lane read by each unit
   // The reciprocal square root takes its lane through a one-hot select registered a step ahead from
   // the lookahead word, because its argument path continues into the normalization. Only a first word
-  // that issues a pass would add a select from the block handshake. The schedule takes the argument
-  // from lanes 0 and 1 only, so the select of any other lane is not stored.
-  localparam int RSQ_LANES = 2;
+  // that issues a pass would add a select from the block handshake. The schedule issues no pass from
+  // lane RSQ_LANES or above, which the generator gives with the ROM, so those lanes have no stored
+  // select.
+  localparam int RSQ_LANES = huambo_schedule_pkg::RSQ_LANES;
 
   logic [RSQ_LANES-1:0] rsq_select_next;
   logic [RSQ_LANES-1:0] rsq_select_ahead;

@@ -47,7 +47,8 @@ module huambo_lane (
   logic [2:0] shift_select_1;
   logic [4:0] shift_constant_1;
 
-  // The schedule selects no shift source from 4 to 7, so bit 2 of the select is not stored
+  // The schedules of 3 to 5 lanes select no shift source from 4 to 7, so bit 2 of the select is not
+  // stored; the sequencer refuses a schedule that selects one.
   always_ff @(posedge clk) begin
     if (issue) begin
       a_real <= operand_a[17:0];

@@ -83,7 +83,8 @@ module huambo_rsqrt (
     end
   end
 
-  // The schedule uses slots 0 and 1 only, so bit 1 of the slot is not stored
+  // The schedules of 3 to 5 lanes use slots 0 and 1 only, so bit 1 of the slot is not stored; the
+  // sequencer refuses a schedule that uses slot 2 or 3.
   always_ff @(posedge clk) begin
     if (start) begin
       estimator_tag[1] <= start_estimator;
@@ -763,7 +764,8 @@ module huambo_rsqrt (
   assign shift_q_l = positive[11] ? 8'd9 - 8'({half_shift[11], 1'b0}) : 8'd0;
 
   // Write the slots
-  // The schedule uses slots 0 and 1 only, so slots 2 and 3 keep their reset value and are not stored.
+  // The schedules of 3 to 5 lanes use slots 0 and 1 only, so slots 2 and 3 keep their reset value and
+  // are not stored.
   localparam int USED_SLOTS = 2;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot

@@ -12,4 +12,10 @@ package huambo_schedule_pkg;
     80'h0020fbf7fc9000040000   // lane 0
   };
 
+  // Word bits that no word of the schedule sets
+  localparam logic [35*ROM_LANES+13:0] UNSET_BITS = 119'h085804000000008000000010000000;
+
+  // One more than the highest lane from which the schedule issues the reciprocal square root
+  localparam int RSQ_LANES = 2;
+
 endpackage

@@ -122,13 +122,22 @@ module huambo_sequencer #(
   end
 
   // Store the word
-  // No word of the schedule sets these bits, so they are not stored: the top bit of each lane's shift
-  // select (sources 4 to 7 are never taken), and the bits that would issue the reciprocal square root
-  // from lane 2 or into slots 2 and 3, or the exponent unit from lanes over 3. A model test checks the
-  // list against the ROM.
-  localparam logic [WIDTH-1:0] UNSET = (WIDTH'(1) << 28) | (WIDTH'(1) << 63) | (WIDTH'(1) << 98)
-                                     | (WIDTH'(1) << (CONTROL + 2)) | (WIDTH'(1) << (CONTROL + 3))
-                                     | (WIDTH'(1) << (CONTROL + 5)) | (WIDTH'(1) << (CONTROL + 10));
+  // Bits that no word of the schedule sets are not stored. The generator lists them with the ROM for
+  // the lane count that it was built for, and a model test checks the list against the ROM of each
+  // lane count.
+  localparam logic [WIDTH-1:0] UNSET = huambo_schedule_pkg::UNSET_BITS;
+
+  // The lanes keep no shift source from 4 to 7, and the reciprocal square root no slot over 1, so a
+  // schedule that uses them is refused.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_shift_source
+    if (!UNSET[35*lane+28]) begin : g_refused
+      $fatal(1, "The schedule selects a shift source from 4 to 7 in lane %0d, which the lanes do not keep", lane);
+    end
+  end
+
+  if (!UNSET[CONTROL+5]) begin : g_slot
+    $fatal(1, "The schedule uses reciprocal square root slot 2 or 3, which the unit does not keep");
+  end
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_word
     if (UNSET[bit_index]) begin : g_unset

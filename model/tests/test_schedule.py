@@ -115,25 +115,92 @@ def test_shifted_rom_fails(placed):
     assert result != reference
 
 
-def _unset_bits(source):
-    """Bit positions that the sequencer leaves unstored, from its UNSET list."""
+ENGINE_RTL = schedule.REPOSITORY / "rtl" / "huambo_engine.sv"
+OLD_UNSET = ("(WIDTH'(1) << 28) | (WIDTH'(1) << 63) | (WIDTH'(1) << 98) | (WIDTH'(1) << (CONTROL + 2)) "
+             "| (WIDTH'(1) << (CONTROL + 3)) | (WIDTH'(1) << (CONTROL + 5)) | (WIDTH'(1) << (CONTROL + 10))")
+
+
+@pytest.fixture(scope="module", params=[3, 4, 5])
+def configured(request):
+    """ROM and package text of one lane count, as the generator writes them for it."""
+    lanes = request.param
+    program, rom = schedule.build(lanes)
+    return lanes, rom, schedule.package_text(schedule.written_entries(program, lanes), lanes, rom)
+
+
+def _package_value(package, name):
+    match = re.search(rf"localparam [^=]*\b{name} = (\d+)'h([0-9a-f]+);|localparam int {name} = (\d+);", package)
+    assert match, f"the package has no {name}"
+    return int(match.group(2), 16) if match.group(2) else int(match.group(3))
+
+
+def _unset_bits(source, lanes, package):
+    """Word bits that the sequencer leaves unstored at a lane count, from its UNSET list."""
     block = re.search(r"localparam logic \[WIDTH-1:0\] UNSET = (.*?);", source, re.S)
     assert block, "the sequencer has no UNSET list"
-    terms = re.findall(r"WIDTH'\(1\) << \(?(CONTROL \+ \d+|\d+)\)?\)", block.group(1))
-    assert terms, "the UNSET list has no bits"
-    control = 35 * schedule.LANES
+    expression = " ".join(block.group(1).split())
+    if expression == "huambo_schedule_pkg::UNSET_BITS":
+        mask = _package_value(package, "UNSET_BITS")
+        return [bit for bit in range(engine.word_width(lanes)) if mask >> bit & 1]
+    terms = re.findall(r"WIDTH'\(1\) << \(?(CONTROL \+ \d+|\d+)\)?\)", expression)
+    assert terms, f"the UNSET list is neither the package's nor a list of bits: {expression}"
+    control = 35 * lanes
     return [int(term.replace("CONTROL +", "")) + (control if "CONTROL" in term else 0) for term in terms]
 
 
-def test_unstored_word_bits_never_set(placed):
-    _, rom = placed
-    bits = _unset_bits(SEQUENCER.read_text())
-    for bit in bits:
-        assert not any(word >> bit & 1 for word in rom), f"a schedule word sets bit {bit}, which the sequencer does not store"
+def _rsq_lanes(source, package):
+    """Lanes below this number keep a stored select for the reciprocal square root, from the engine."""
+    match = re.search(r"localparam int RSQ_LANES = ([^;]+);", source)
+    assert match, "the engine has no RSQ_LANES"
+    value = match.group(1).strip()
+    return _package_value(package, "RSQ_LANES") if value == "huambo_schedule_pkg::RSQ_LANES" else int(value)
 
 
-def test_unstored_word_bits_check_fails_on_a_used_bit(placed):
-    _, rom = placed
-    source = SEQUENCER.read_text().replace("(CONTROL + 2)", "(CONTROL + 1)", 1)
-    bits = _unset_bits(source)
-    assert any(word >> bit & 1 for bit in bits for word in rom)
+def _set_unstored_bits(rom, bits):
+    return sorted({bit for bit in bits for word in rom if word >> bit & 1})
+
+
+def _rsq_lanes_without_select(rom, lanes, rsq_lanes):
+    issued = {engine.decode(word, lanes)[1]["rsq_lane"] for word in rom if engine.decode(word, lanes)[1]["rsq_en"]}
+    return sorted(lane for lane in issued if lane >= rsq_lanes)
+
+
+def test_unstored_word_bits_never_set(configured):
+    lanes, rom, package = configured
+    bits = _unset_bits(SEQUENCER.read_text(), lanes, package)
+    assert not _set_unstored_bits(rom, bits), f"at {lanes} lanes the schedule sets bits that the sequencer does not store"
+
+
+def test_every_issuing_lane_has_a_select(configured):
+    lanes, rom, package = configured
+    rsq_lanes = _rsq_lanes(ENGINE_RTL.read_text(), package)
+    missing = _rsq_lanes_without_select(rom, lanes, rsq_lanes)
+    assert not missing, f"at {lanes} lanes the schedule issues the reciprocal square root from lanes {missing}, " \
+                        f"which have no stored select"
+
+
+def test_schedule_uses_only_kept_fields(configured):
+    """The lanes keep no shift source from 4 to 7 and the reciprocal square root no slot over 1."""
+    lanes, rom, _ = configured
+    refused = [35 * lane + 28 for lane in range(lanes)] + [35 * lanes + 5]
+    assert not _set_unstored_bits(rom, refused)
+
+
+def test_package_is_the_configured_one(placed):
+    program, rom = placed
+    package = schedule.package_text(schedule.written_entries(program, schedule.LANES), schedule.LANES, rom)
+    assert schedule.PACKAGE_PATH.read_text() == package
+
+
+@pytest.mark.parametrize("lanes", [4, 5])
+def test_fixed_lists_fail_at_other_lane_counts(lanes):
+    """The three-lane lists, written into the RTL in place of the package's, are caught."""
+    program, rom = schedule.build(lanes)
+    package = schedule.package_text(schedule.written_entries(program, lanes), lanes, rom)
+    sequencer = SEQUENCER.read_text().replace("huambo_schedule_pkg::UNSET_BITS;", OLD_UNSET + ";")
+    engine_source = ENGINE_RTL.read_text().replace("huambo_schedule_pkg::RSQ_LANES;", "2;")
+    unstored = _set_unstored_bits(rom, _unset_bits(sequencer, lanes, package))
+    missing = _rsq_lanes_without_select(rom, lanes, _rsq_lanes(engine_source, package))
+    assert unstored or missing
+    assert unstored == ([35 * lanes + 2] if lanes == 4 else [35 * lanes + 10])
+    assert missing == ([2] if lanes == 4 else [])

@@ -12,7 +12,7 @@ REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPOSITORY))
 
 from model import schedule  # noqa: E402
-from model.engine import (EXPR, EXPSET, EXPX, WRITABLE_LAST, Engine, empty_context, encode,  # noqa: E402
+from model.engine import (EXPR, EXPSET, EXPX, WRITABLE_LAST, Engine, decode, empty_context, encode,  # noqa: E402
                           written_entries)
 from model.fixed import pack, reciprocal_square_root, round_shift, saturate, wrap  # noqa: E402
 
@@ -33,13 +33,18 @@ class TestFailure(Exception):
     pass
 
 
-def build(name, top, sources, parameters=()):
+def build(name, top, sources, parameters=(), refused=None):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "-o", "simulation", "--Mdir", str(folder / "objects"), *parameters]
     command += [str(source) for source in sources]
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    if refused is not None:
+        # The build must stop with the given message
+        if result.returncode == 0 or refused not in result.stdout + result.stderr:
+            raise TestFailure(f"{name}: the build was not refused with '{refused}'\n{result.stderr[-2000:]}")
+        return folder
     if result.returncode != 0:
         raise TestFailure(f"{name}: Verilator build failed\n{result.stderr[-2000:]}")
     return folder
@@ -199,14 +204,28 @@ def random_block(rng):
     return block
 
 
-def write_updates(folder, engine, rng, count, tags):
+def strong_chain_blocks(rng):
+    """A block with only chain 3, then a block of the same subband with small samples on chains 0 to 2.
+
+    The stored R then holds column 3 near full scale, so the exponent of the second update must come
+    from column 3's norm and not from the new samples alone.
+    """
+    strong = [[(0, 0)] * 3 + [(rng.randrange(-(1 << 14) + 1, 1 << 14), rng.randrange(-(1 << 14) + 1, 1 << 14))]
+              for _ in range(4)]
+    small = [[(rng.randrange(-4, 4), rng.randrange(-4, 4)) for _ in range(3)] + [(0, 0)] for _ in range(4)]
+    return [(5, strong, 0x7D6A), (5, small, 0x7D6A)]
+
+
+def write_updates(folder, engine, rng, count, tags, fixed=()):
     contexts = [empty_context() for _ in range(256)]
     expected = []
     lines = []
-    for _ in range(count):
+    for number in range(count):
         tag = rng.choice(tags) if rng.random() < 0.7 else rng.randrange(256)
         block = random_block(rng)
         sqrt_lambda = rng.choice([31130, 32767, 23170, rng.randrange(32768)])
+        if number < len(fixed):
+            tag, block, sqrt_lambda = fixed[number]
         engine.states = []
         result = engine.run(block, sqrt_lambda, contexts[tag])
         if len(engine.states) != len(engine.words):
@@ -293,8 +312,13 @@ def test_engine_rom(quick):
     print(f"engine: {entries} working entries, {count} outputs and {estimator} estimator results match")
 
 
-def random_rom(rng):
-    """A ROM that uses every field, with write-backs whose shift source changes in the step before."""
+def random_rom(rng, kept=True):
+    """A ROM that uses every field, with write-backs whose shift source changes in the step before.
+
+    With kept set, the ROM uses only what the machine keeps: slots 0 and 1 and no shift source from 4 to
+    7. Without it, slots 2 and 3 and the sources from 4 to 7 are drawn too, which the sequencer refuses.
+    """
+    slots = 2 if kept else 4
     length = rng.randrange(90, 200)
     ready = {address: None for address in range(128)}
     for address in (0, 1, *range(WRITABLE_LAST + 1, 96), *range(112, 128)):
@@ -327,12 +351,14 @@ def random_rom(rng):
                 destination = rng.choice([address for address in range(2, WRITABLE_LAST + 1) if address not in used])
                 used.add(destination)
                 sources = [0]
-                sources += [1 + 2 * slot + half for slot in range(4)
-                            if slot_ready[slot] is not None and slot_ready[slot] <= step + 4 for half in (0, 1)]
+                sources += [1 + 2 * slot + half for slot in range(slots)
+                            if slot_ready[slot] is not None and slot_ready[slot] <= step + 4 for half in (0, 1)
+                            if not (kept and 4 <= 1 + 2 * slot + half <= 7)]
                 if any(expset + 1 <= step + 4 for expset in expset_steps):
                     sources += [9, 10]
                 fresh = [source for source in (9, 10) if (step + 3) in expset_steps]
-                fresh += [1 + 2 * slot + half for slot in range(4) if slot_ready[slot] == step + 4 for half in (0, 1)]
+                fresh += [1 + 2 * slot + half for slot in range(slots) if slot_ready[slot] == step + 4
+                          for half in (0, 1) if not (kept and 4 <= 1 + 2 * slot + half <= 7)]
                 if fresh and rng.random() < 0.7:
                     select = rng.choice(fresh)
                     fields.update({"a": 1, "b": 2, "acc": 0, "ca": 0})
@@ -350,7 +376,7 @@ def random_rom(rng):
         with_result = [lane for lane in range(LANES)
                        if accumulator_ready[lane] is not None and accumulator_ready[lane] <= step]
         if step in rsq_steps and with_result:
-            slot = rng.randrange(4)
+            slot = rng.randrange(slots)
             control.update({"rsq_en": 1, "rsq_lane": rng.choice(with_result), "rsq_slot": slot})
             if slot_ready[slot] is None:
                 slot_ready[slot] = step + 12
@@ -370,29 +396,22 @@ def random_rom(rng):
     return rom
 
 
-def rom_text(rom):
-    width = 35 * LANES + 14
-    lines = ["module huambo_schedule_rom #(", f"  localparam int ROM_LANES = {LANES},",
-             "  localparam int WIDTH = 35*ROM_LANES + 14,", f"  localparam int ROM_LENGTH = {len(rom)}",
-             ") (", "  input  logic [8:0] step,", "  output logic [WIDTH-1:0] word", ");",
-             "  always_comb begin", "    case (step)"]
-    lines += [f"      9'd{step}: word = {width}'h{word:x};" for step, word in enumerate(rom)]
-    lines += ["      default: word = '0;", "    endcase", "  end", "endmodule", ""]
-    return "\n".join(lines)
+def write_schedule(folder, rom, lanes):
+    """The ROM and its package, as the generator writes them for a lane count."""
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "huambo_schedule_rom.sv").write_text(schedule.rom_text(rom, lanes))
+    (folder / "huambo_schedule_pkg.sv").write_text(schedule.package_text(written_entries(rom, lanes), lanes, rom))
+    return [folder / "huambo_schedule_pkg.sv", folder / "huambo_schedule_rom.sv"]
 
 
 def test_engine_random(quick):
     for seed in range(2 if quick else 8):
         rng = random.Random(1000 + seed)
         rom = random_rom(rng)
-        folder = BUILD / f"random_{seed}"
-        folder.mkdir(parents=True, exist_ok=True)
-        (folder / "huambo_schedule_rom.sv").write_text(rom_text(rom))
-
-        # Give the working file a decoded flop for every entry that the random ROM writes
-        (folder / "huambo_schedule_pkg.sv").write_text(schedule.package_text(written_entries(rom, LANES), LANES))
-        folder = build(f"random_{seed}", "engine_tb", [TESTS / "engine_tb.sv", folder / "huambo_schedule_pkg.sv",
-                                                       folder / "huambo_schedule_rom.sv"]
+        # The package gives the working file a decoded flop for every entry that the random ROM writes,
+        # and the sequencer and the engine the word bits and selects that it uses.
+        schedule_files = write_schedule(BUILD / f"random_{seed}", rom, LANES)
+        folder = build(f"random_{seed}", "engine_tb", [TESTS / "engine_tb.sv", *schedule_files]
                        + ENGINE + KIT_MODELS, [f"-GLANES={LANES}"])
         engine = TracedEngine(rom, LANES, strict=False)
         expected = write_updates(folder, engine, rng, 5, [rng.randrange(256) for _ in range(3)])
@@ -402,13 +421,58 @@ def test_engine_random(quick):
         print(f"random ROM {seed}: {entries} working entries and {estimator} estimator results match")
 
 
+def test_engine_refused(quick):
+    """The schedule with a slot over 1 or a shift source from 4 to 7 set in one word is refused."""
+    _, rom = schedule.build(LANES)
+    control = 35 * LANES
+    issuing = next(step for step, word in enumerate(rom) if decode(word, LANES)[1]["rsq_en"])
+    writing = next(step for step, word in enumerate(rom) if decode(word, LANES)[0][1].get("wb"))
+    cases = {"slot 2 or 3": (issuing, control + 5), "shift source from 4 to 7 in lane 1": (writing, 35 + 28)}
+    for number, (message, (step, bit)) in enumerate(cases.items()):
+        bad = list(rom)
+        bad[step] |= 1 << bit
+        schedule_files = write_schedule(BUILD / f"refused_{number}", bad, LANES)
+        build(f"refused_{number}", "engine_tb", [TESTS / "engine_tb.sv", *schedule_files] + ENGINE + KIT_MODELS,
+              [f"-GLANES={LANES}", "-Werror-USERFATAL"], refused=message)
+        print(f"refused: a ROM with a {message} is refused at elaboration")
+
+
+def test_engine_lanes(quick):
+    """The schedules of 4 and 5 lanes, run by the engine at those lane counts, against the cycle model."""
+    failures = []
+    for lanes in (4, 5):
+        _, rom = schedule.build(lanes)
+        schedule_files = write_schedule(BUILD / f"lanes_{lanes}", rom, lanes)
+        folder = build(f"lanes_{lanes}", "engine_tb", [TESTS / "engine_tb.sv", *schedule_files] + ENGINE + KIT_MODELS,
+                       [f"-GLANES={lanes}"])
+        engine = TracedEngine(rom, lanes, strict=True)
+        count = 8 if quick else 40
+        rng = random.Random(11 + lanes)
+        expected = write_updates(folder, engine, rng, count, [rng.randrange(256) for _ in range(4)],
+                                 strong_chain_blocks(rng))
+        print(f"lanes: schedule ROM of {len(rom)} words for {lanes} lanes, {count} updates, the first two "
+              f"with one strong chain")
+        try:
+            simulate(folder, f"+updates={count}", f"+seed={11 + lanes}")
+            entries, estimator = check_trace(folder, expected)
+        except TestFailure as failure:
+            print(f"FAIL {failure}")
+            failures.append(str(lanes))
+            continue
+        print(f"lanes: {lanes} lanes, {entries} working entries, {count} outputs and {estimator} estimator "
+              f"results match")
+    if failures:
+        raise TestFailure(f"lanes: the engine and the model differ at {' and '.join(failures)} lanes")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the engine unit tests against the specification's "
                                                  "algorithm and the cycle model, from the repository root.")
     parser.add_argument("--quick", action="store_true", help="fewer cases")
-    parser.add_argument("--only", choices=("rsqrt", "lane", "engine", "random"), action="append")
+    parser.add_argument("--only", choices=("rsqrt", "lane", "engine", "random", "refused", "lanes"), action="append")
     options = parser.parse_args()
-    tests = {"rsqrt": test_rsqrt, "lane": test_lane, "engine": test_engine_rom, "random": test_engine_random}
+    tests = {"rsqrt": test_rsqrt, "lane": test_lane, "engine": test_engine_rom, "random": test_engine_random,
+             "refused": test_engine_refused, "lanes": test_engine_lanes}
     failed = []
     for name, test in tests.items():
         if options.only and name not in options.only:
