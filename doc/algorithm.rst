@@ -233,6 +233,12 @@ V column 1, ``s2/s1`` in [0.001, 0.01)           2068.86      1090.91        50.
 V column 1, ``s2/s1`` below 0.001                53558.98     49147.19       479.96     1592
 ================================================ ============ ============== ========== =========
 
+The errors are taken per entry, with no phase removed. Since ``V[0][0]`` is real, the phase of column 0
+follows ``Z[0][0]``. Where ``|Z[0][0]|`` is small against the column norm, rounding turns the whole
+column, and its entries can differ from the exact update by tens of LSB or more while its direction stays
+within a few LSB. The column 0 figures above hold for the channels of this run and are no bound for
+other channels.
+
 The second column depends on how well Z separates its two columns (``s2/s1`` is the ratio of the
 singular values of the exact Z). Its error grows about as ``1 / (s2/s1)``, because errors of a few LSB in
 R and in T become a large part of the small second direction. Below ``s2/s1`` = 0.001 the second column

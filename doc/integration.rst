@@ -383,8 +383,8 @@ Chains   Length                           Content                               
          latch                            latch, then 496 ``core_clk`` flip-flops that end
                                           on an ``eig_data`` register
 1 to 9   672 flip-flops each              ``core_clk`` flip-flops, from an input port      release_build2
-                                          register to an ``eig_*`` register, chain 2 to the
-                                          ``snap_ready`` register
+                                          register to an ``eig_*`` register, chain 2 to
+                                          the ``snap_ready`` register
 10 to 15 671 flip-flops each              ``core_clk`` flip-flops, from an input port      release_build2
                                           register to an ``eig_*`` register
 ======== ================================ ================================================ ================

@@ -103,14 +103,18 @@ Loopback stream
 ``lb_valid`` marks a sample in its cycle. The radio sends one sample every 8 ``core_clk`` cycles
 (122.88 Msps). The estimator takes samples only while ``CAL_ENABLE`` is 1 and the core is out of reset.
 A sample that arrives fewer than 4 cycles after the previous sample taken is an overrun. It is dropped and
-sets ``OVERRUN`` in ``STATUS``. With a previous sample in cycle m, a sample in cycle m + 4 is taken and one
-in cycle m + 3 is dropped.
+sets ``OVERRUN`` in ``STATUS``. A sample is an overrun only while ``CAL_ENABLE`` is 1. With a previous
+sample in cycle m, a sample in cycle m + 4 is taken and one in cycle m + 3 is dropped.
 
 Calibration windows follow one another while ``CAL_ENABLE`` is 1. A window holds 2^``CAL_WINDOW``
 samples. At the end of each window the estimator forms the coefficients c_k = rho_0 / rho_k of chains 1
 to 3, and the register file stores all three in ``MEAS1`` to ``MEAS3`` in one cycle and increments
 ``CAL_COUNT``. Samples that arrive while the estimator forms the coefficients are ignored, and they are
-not overruns. The next window starts with the first sample taken after the coefficients are stored.
+not overruns. With the window's last sample in cycle m and the engine idle, ``MEAS1`` to ``MEAS3`` and
+``CAL_COUNT`` change at the end of cycle m + 97, samples in cycles m + 1 to m + 96 are ignored, and a sample
+in cycle m + 97 is the first of the next window. While updates run, that cycle lies between m + 94 and
+m + 99, because the estimator shares the engine's reciprocal square root. The rule that fixes it is given
+in the Huambo-RBF peripheral units, section Sequence.
 
 Configuration ring
 ------------------
@@ -195,6 +199,11 @@ A read is started before the node knows the run length because its data must be 
 Reads have no side effects, so a read started for a run that turns out not to be a frame changes nothing.
 A write is started only after the idle cycle that ends a run of exactly 8 bytes.
 
+A read returns the value that the register holds in the ``core_clk`` cycle that ends at the fourth
+``core_clk`` edge after ``ring_clk`` edge 6. The register file carries out a write at the fourth
+``core_clk`` edge after ``ring_clk`` edge 9. Either is one edge later, at the fifth, when the first
+synchronizer stage resolves late.
+
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -264,6 +273,9 @@ Address Name            Access Reset        Content
 as 4 and a write of 9 as 7. ``SQRT_LAMBDA`` stores bits 15 to 0 as written, and values of 0x8000 and above
 are negative in Q1.15 and have no use.
 
+``UPDATES`` increments at the end of the cycle of the update's first ``eig_valid`` beat, and ``DROPPED`` at
+the end of the cycle after the beat that drops the block.
+
 ``STATUS`` is write-1-to-clear by field. A write with bit 0 set clears ``OVERRUN``, and a write with any
 of bits 15 to 8 set clears ``CAL_COUNT``. Other bits of the write are ignored. ``OVERRUN`` is set by a
 loopback overrun. ``CAL_COUNT`` counts completed calibration windows modulo 256.
@@ -301,15 +313,15 @@ Contexts of other subbands, ``snap_ready``, the latency, the interval, the eigen
 
 The clear writes the status word of n as invalid in the status SRAM at one ``core_clk`` edge, called
 the clear edge below. Count ``core_clk`` edges from the one at which the register file carries out the
-write as edge 0. The clear edge is edge 2, or edge 3 when the engine reads or writes a context at edge 2.
-The register file carries out a write at the fourth ``core_clk`` edge after ``ring_clk`` edge 9 of the
-frame (counted as in the access table), or at the fifth when the first synchronizer stage resolves late,
-so the clear edge comes long before the status byte leaves the node at edge 14.
+write (see Timing of an access) as edge 0. The clear edge is edge 2, or edge 3 when the engine reads or
+writes a context at edge 2, so it comes long before the status byte leaves the node at ``ring_clk``
+edge 14.
 
 The engine reads the context of an update at one edge and writes it at a later one. With the fourth beat
 of the block taken at ``core_clk`` edge b (the edge that ends the cycle in which the beat is taken), the
-context is read at edge b + 7, at the end of step 1, and written at edge b + 285, at the end of step 279,
-which is the edge that ends the cycle of the update's first ``eig_valid`` beat.
+context is read at edge b + 7, at the end of step 1, and written at edge b + L, at the end of step
+``ROM_LENGTH``, which is the edge that ends the cycle of the update's first ``eig_valid`` beat. L and
+``ROM_LENGTH`` are those of the Huambo-RBF algorithm, section Schedule (285 and 279 at three lanes).
 
 ======================================================== =======================================================
 Clear edge of subband n                                   Outcome
@@ -325,7 +337,7 @@ waits one edge)                                          n invalid at the next e
 after the context write of the last update of n          n is invalid; the next update of n starts cleared
 at the context read or write of another subband          the clear waits one edge and has no effect on that
                                                          update
-while the status clear after a core reset runs,         no SRAM cycle is taken; the status clear leaves every
+while the status clear after a core reset runs,          no SRAM cycle is taken; the status clear leaves every
 including its last cycle (edge 0 falls in it)            context invalid, and no update starts before it ends
 ======================================================== =======================================================
 
@@ -377,8 +389,8 @@ Core reset alone
 Port                     Behaviour
 ======================== ==================================================================================
 ``snap_ready``           low from ``core_clk`` edge 4 after ``core_rst_n`` falls; stays low during the reset
-                         and for at least 256 cycles after it while the context status is cleared; every
-                         context is invalid afterward
+                         and rises at ``core_clk`` edge 260 after ``core_rst_n`` rises, when the status
+                         clear has ended; every context is invalid afterward
 snapshot beats           an open block is dropped without being counted
 ``eig_valid``            low from edge 4; an update in progress is lost, and the first beat after the reset
                          belongs to a later update
@@ -386,14 +398,16 @@ snapshot beats           an open block is dropped without being counted
 registers                every register returns to its reset value; software must write the configuration
                          again
 ring, other nodes        frames for other nodes are forwarded as usual
-ring, this node          frames for this node are answered with status 0x01, see below
+ring, this node          accesses for this node are answered with status 0x01, see below
 ======================== ==================================================================================
 
 The ring node sees the core reset at the ``ring_clk`` edges from edge 4 after ``core_rst_n`` falls up to
 edge 3 after it rises. An access is answered with status 0x01 when the node sees the core reset at any
 edge from its request edge up to the edge that fixes its result. For a read these are edges 6 to 10 of
 the frame, and for a write edges 9 to 14, counted as in the access table. No other access is affected. A
-frame for this node whose byte 0 is sampled at or after the first ``ring_clk`` edge after ``core_rst_n``
+read or write of an unmapped address and a write to a read-only register are accesses, since the register
+file checks the address. A frame with a bad opcode is answered with status 0x03 whatever the core's reset.
+A frame for this node whose byte 0 is sampled at or after the first ``ring_clk`` edge after ``core_rst_n``
 rises is executed normally.
 
 Ring reset alone

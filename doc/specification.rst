@@ -237,13 +237,14 @@ From release 1.3 the status SRAM has a second writer. A write to ``CTX_CLEAR`` r
 for one cycle with the subband in ``acc_wdata`` bits 7 to 0, which the ring access port holds until its
 next access. The context memory keeps the request pending and writes the status word of that subband
 with 0 in the first cycle from the next one in which the engine neither reads nor writes a context. The
-engine's accesses are single cycles at steps 1 and 279 and never adjacent, so the clear waits at most one
-cycle. A clear taken or pending while the status clear after a core reset runs, in its last cycle too, is
-dropped, because that clear leaves every word at 0 anyway.
+engine's accesses are single cycles at steps 1 and ``ROM_LENGTH`` (279 at three lanes, Huambo-RBF
+algorithm, section Schedule) and never adjacent, so the clear waits at most one cycle. A clear taken or
+pending while the status clear after a core reset runs, in its last cycle too, is dropped, because that
+clear leaves every word at 0 anyway.
 
 A clear that lands while an update of the same subband runs, after its context read, sets a kill flag.
-The update's own status write in step 279 then writes 0 in place of its status word, so a clear is never
-undone by an update that read the old context. The flag is cleared when the next context read is
+The update's own status write in step ``ROM_LENGTH`` then writes 0 in place of its status word, so a clear
+is never undone by an update that read the old context. The flag is cleared when the next context read is
 captured (step 2). The R and V banks are written as usual and are ignored while the status word is
 invalid.
 

@@ -82,11 +82,11 @@ Windows and overruns
 ~~~~~~~~~~~~~~~~~~~~
 
 A sample is taken when ``lb_valid`` is high, ``CAL_ENABLE`` is set, no window is being finished and no
-sample was taken in the three cycles before. A sample that arrives within those three cycles is dropped,
-and ``lb_overrun`` is high in the next cycle. ``cal_window_log2`` is captured with the first sample of a
-window, and the window closes with its 2^W-th sample. From then until the coefficients are stored, samples
-are ignored and are not overruns. While ``CAL_ENABLE`` is clear and no window is being finished, the sample
-count returns to zero, which abandons a partial window.
+sample was taken in the three cycles before. A sample that arrives within those three cycles while
+``CAL_ENABLE`` is set is dropped, and ``lb_overrun`` is high in the next cycle. ``cal_window_log2`` is
+captured with the first sample of a window, and the window closes with its 2^W-th sample. From then until
+the coefficients are stored, samples are ignored and are not overruns. While ``CAL_ENABLE`` is clear and
+no window is being finished, the sample count returns to zero, which abandons a partial window.
 
 Each taken sample is held in a boundary register for four cycles while the shared complex multiplier forms
 ``rx_k * conj(tx)`` for k = 0 to 3, one chain a cycle. The products are exact. Each is added to its own
@@ -130,10 +130,24 @@ a resolved result, since the carry-save words are resolved over two cycles, 17 l
 chain the formation normalizes rho_k, issues D and then r_0 * conj(r_k), requests the reciprocal square
 root with D and normalizes P while the request waits. ``est_rsq_req`` is held until ``est_rsq_grant``, and
 m_q and s_q are captured when ``est_rsq_valid`` is high. The formation then takes n, multiplies P by m_q
-with the bias and rounds. A chain takes 27 cycles when the grant comes at once, and ``cal_done`` then
-follows the cycle of the window's last sample by 94 cycles (counted in a simulation of the estimator alone with immediate grants). c1 and c2 are held until c3
-is ready, then all three are written to ``coef_measured`` in one cycle and ``cal_done`` is high in the next
-cycle. After a reset ``coef_measured`` holds 1.0 for all three chains.
+with the bias and rounds. c1 and c2 are held until c3 is ready, then all three are written to
+``coef_measured`` in one cycle and ``cal_done`` is high in the next cycle, at the end of which the register
+file stores them. Samples are taken again from the cycle of ``cal_done``. After a reset
+``coef_measured`` holds 1.0 for all three chains.
+
+With the window's last sample in cycle m, the request for c1 is raised in cycle m + 20. With g_k the
+cycle in which the request for c_k is granted, the request for the next chain is raised in g_k + 27, and
+``cal_done`` is high in g_3 + 20. The engine grants a request in the first cycle, from the one in which
+it is raised, in which the clock gate of the reciprocal square root is open and the schedule issues no
+pass. In the cycle in which the request is raised, the gate is open when a pass started in one of the 12
+cycles before or the schedule issues one in that cycle, and closed otherwise. It is open in every later
+cycle of the request.
+
+With the engine idle, each request waits one cycle for the gate, so g_1 = m + 21 and ``cal_done`` is high
+in m + 97. A pass that the schedule started in the 12 cycles before a request saves that cycle, which
+gives m + 94 at the earliest, and a pass that the schedule issues in the cycle of a grant delays the grant
+by one cycle. Over every start step of one update, and of two consecutive updates at any spacing,
+``cal_done`` falls in m + 94 to m + 99 at three to five lanes.
 
 Output stage
 ------------
