@@ -62,7 +62,11 @@ The engine is a statically scheduled machine. The update sequencer steps through
 cycle, and each word controls every lane, the reciprocal square root, the exponent unit, the context write
 and the output. The same schedule ROM drives the reference model, which executes it cycle by cycle with the
 latencies given here, so the model and the RTL agree bit for bit by construction of the machine, not of a
-particular schedule.
+particular schedule. The generator writes the ROM for the configured ``LANES`` together with a package that
+lists the word bits that no word sets, which the sequencer does not store, and the lanes from which the
+schedule issues the reciprocal square root, which keep a select. The lanes keep no shift source from 4 to
+7 and the reciprocal square root no slot over 1, which the schedules of 3 to 5 lanes never use, and
+elaboration stops on a schedule that uses them.
 
 Steps
 ~~~~~

@@ -400,6 +400,24 @@ lane and with the loads that the engine forms, and k-induction closes at depth 2
 that a package with one needed bit cleared, and loads left free, both fail. It takes about 50 minutes and
 is not part of CI. Its assumptions and results are given in Working-file trim proof.
 
+Engine at every lane count
+--------------------------
+
+``make engine-test`` (part of ``make ci``, about a minute and a half from an empty build) runs the engine alone in Verilator against
+the cycle model of ``model/engine.py``, comparing every working-file entry in every step, every output and
+every estimator result:
+
+* the schedule of 3 lanes, 8 updates of random blocks
+* the schedules of 4 and 5 lanes, each generated with its package, 8 updates, the first two of one
+  subband with one strong chain (chain 3 alone near full scale, then small samples on chains 0 to 2)
+* two random ROMs at 3 lanes that issue the reciprocal square root and the exponent unit from any lane
+* the schedule of 3 lanes with a reciprocal square root slot over 1, and with a shift source from 4 to 7,
+  each of which elaboration must refuse
+
+``model/tests/test_schedule.py`` checks the sequencer's unstored bits and the engine's select lanes
+against the ROMs of 3, 4 and 5 lanes, and fails when the three-lane lists are written into the RTL in
+their place. The bench itself runs only at the default ``LANES`` of 3.
+
 Context clear cases (release 1.3)
 ---------------------------------
 

@@ -225,7 +225,8 @@ ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`FLOW_HOM
 make ci THREADS=15
 ```
 
-`make ci` runs the reference model's unit tests, the working file's clock gate proof and its planted
+`make ci` runs the reference model's unit tests, the engine's unit tests on the schedules of 3, 4 and 5
+lanes (`make engine-test`), the working file's clock gate proof and its planted
 fault (`make formal formal-fault`, under a minute),
 `signoff run signoff/huambo_rbf.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis
 through global placement, `signoff run --early` on the globally placed database, the floorplan and
@@ -277,5 +278,7 @@ A stage runs again when the content of its scripts, constraints, sources or sett
 `build/` is kept between checkouts. The thread counts (`THREADS` and `ROUTE_THREADS`, 14 by default, as
 releases 1.1 and 1.2 were built) are part of every OpenROAD stage's fingerprint, since detailed routing gives
 another layout at another count. `LANES` (3 to 5) is set in the Makefile and in the top level's
-parameter, and the reference model's schedule (`python3 -m model.schedule`) and vectors
-(`python3 -m model.vectors`) are regenerated from `model/`.
+parameter, and the reference model's schedule (`python3 -m model.schedule --lanes N`, which writes the
+schedule ROM and its package) and vectors (`python3 -m model.vectors`) are regenerated from `model/`.
+`make engine-test` runs the engine on the schedules of 3, 4 and 5 lanes against the cycle model; the
+bench and the layout are at `LANES` = 3 only.
