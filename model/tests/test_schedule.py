@@ -204,3 +204,42 @@ def test_fixed_lists_fail_at_other_lane_counts(lanes):
     assert unstored or missing
     assert unstored == ([35 * lanes + 2] if lanes == 4 else [35 * lanes + 10])
     assert missing == ([2] if lanes == 4 else [])
+
+
+def test_lane_counts_give_the_same_updates():
+    """The schedules of 4 and 5 lanes give the three-lane schedule's updates bit for bit."""
+    roms = {lanes: schedule.build(lanes)[1] for lanes in (3, 4, 5)}
+    rng = random.Random(17)
+    updates = [_random_update(rng) for _ in range(24)]
+
+    # One strong chain, then small samples on the others, on the context that it leaves
+    strong = [[(0, 0)] * 3 + [(rng.randint(-16383, 16383), rng.randint(-16383, 16383))] for _ in range(4)]
+    small = [[(rng.randint(-4, 3), rng.randint(-4, 3)) for _ in range(3)] + [(0, 0)] for _ in range(4)]
+    first = Engine(roms[3], 3).run(strong, 0x7D6A, empty_context())["context"]
+    updates += [(strong, 0x7D6A, empty_context()), (small, 0x7D6A, first)]
+
+    for snapshots, sqrt_lambda, context in updates:
+        expected = Engine(roms[3], 3).run(snapshots, sqrt_lambda, context)
+        for lanes in (4, 5):
+            result = Engine(roms[lanes], lanes).run(snapshots, sqrt_lambda, context)
+            assert result["context"] == expected["context"] and result["v_out"] == expected["v_out"]
+
+
+def test_lane_counts_check_fails_on_a_wrong_exponent_lane():
+    """Taking the five-lane exponent from lane 0, as the three-lane list did, changes the strong-chain update."""
+    rom = schedule.build(5)[1]
+    bad = []
+    for word in rom:
+        lane_words, control = engine.decode(word, 5)
+        if control["exp_op"] == engine.EXPR and control["exp_lane"] == 4:
+            control = dict(control, exp_lane=0)
+        bad.append(engine.encode(lane_words, control, 5))
+    assert bad != rom
+    rng = random.Random(17)
+    strong = [[(0, 0)] * 3 + [(rng.randint(-16383, 16383), rng.randint(-16383, 16383))] for _ in range(4)]
+    small = [[(rng.randint(-4, 3), rng.randint(-4, 3)) for _ in range(3)] + [(0, 0)] for _ in range(4)]
+    first = Engine(rom, 5).run(strong, 0x7D6A, empty_context())["context"]
+    result = Engine(bad, 5, strict=False).run(small, 0x7D6A, first)
+    expected = Engine(rom, 5).run(small, 0x7D6A, first)
+    assert expected["v_out"][0] == [(32767, 0), (0, 0), (0, 0), (0, 0)]
+    assert result["v_out"] != expected["v_out"]
