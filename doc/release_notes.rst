@@ -93,6 +93,14 @@ sign-off from commit d319be8 (Huambo-RBF runs, Release 1.2 rebuild). You can int
 floorplanning, power-grid and timing budgets at the top level, and for tape-out of the layout that these
 runs built.
 
+From commit e633a65 the sequencer and the engine take the word bits that they leave unstored and the
+lanes that keep a reciprocal square root select from the schedule package, so the RTL also runs the
+schedules of 4 and 5 lanes. At ``LANES`` = 3 the RTL synthesizes to release 1.2's netlist byte for
+byte, and run ``lanes_resign`` rebuilt release 1.2 from an empty build folder of that commit to the same
+databases and views, with ``SIGNOFF PASS huambo_rbf: 28 passed`` and ``lock`` passing on its own
+(Huambo-RBF runs, Release 1.2 signed off again on the mended sequencer and engine). Release 1.3's
+patched synthesis is equal byte for byte as well.
+
 Release 1.2 has the ports, pins, outline, function, latency and interval of release 1.1. Its working
 file keeps a decoded write flop only for the entries that each lane writes back and has a clock gate of
 its own, so the netlist is smaller (83,093 synthesized and 100,392 placed cells, against

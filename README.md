@@ -31,6 +31,16 @@ run, so one `make signoff` from an empty build folder of the landed commit is st
 The picture shows the ECO's 81 added cells (crosses) and the nets that they drive over the placement of
 run `release13_build`.
 
+**Release 1.2 is signed off again on the mended sequencer and engine.** From commit e633a65 the
+sequencer's unstored word bits and the engine's reciprocal square root selects come from the schedule
+package of the configured `LANES`, so the engine runs the schedules of 4 and 5 lanes too. At `LANES` = 3
+synthesis gives release 1.2's netlist byte for byte, and so does release 1.3's patched synthesis. Run
+`lanes_resign` (`runs/lanes_resign.rst`) ran `make signoff-1.2` once from a clean clone of commit
+e633a65 with an empty build folder and an empty HOME, in 191 min: every database and view equals
+release 1.2's, and the sign-off compared the record and gave `SIGNOFF PASS huambo_rbf: 28 passed`
+(`lock` not applicable in that clone, and passed on its own in the project's checkout), with every own
+check passing. `signoff run --release` and release 1.3's sign-off were not run again on the mended RTL.
+
 **Release 1.2 is signed off.** Run `release_rebuild2` (`runs/release_rebuild.rst`) ran
 `make signoff` once, with the Makefile's defaults, on a clean checkout of commit 8a7e8b3 with an empty
 build folder and an empty HOME, in 211 min. The sign-off command compared the record and gave
@@ -232,7 +242,8 @@ fault (`make formal formal-fault`, under a minute),
 through global placement, `signoff run --early` on the globally placed database, the floorplan and
 scan check (which is also shown failing on a planted fault), and for release 1.3 the patched model's
 tests and `signoff run signoff/huambo_rbf-ctx_clear.toml --only lock,design,bench` (`make eco-ci`). `.ci/run` installs what it needs (pytest, patch) and calls
-it. On a clean clone of commit d95d69c with an empty HOME, `.ci/run` passed in 702 s. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
+it. On a clean clone of commit 7eaf337 with an empty HOME, `.ci/run` passed in 803 s, beside the
+release 1.2 rebuild of run `lanes_resign`. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
 synthesis and global placement. On a clean clone of commit 849dd07 with an empty HOME and the system's
 Python first on the path, `.ci/run` installed the system's pytest package and passed in 731 s, beside
 an ECO round of the release build. Global placement lets `scan_en`'s loads go
