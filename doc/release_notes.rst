@@ -99,7 +99,8 @@ schedules of 4 and 5 lanes. At ``LANES`` = 3 the RTL synthesizes to release 1.2'
 byte, and run ``lanes_resign`` rebuilt release 1.2 from an empty build folder of that commit to the same
 databases and views, with ``SIGNOFF PASS huambo_rbf: 28 passed`` and ``lock`` passing on its own
 (Huambo-RBF runs, Release 1.2 signed off again on the mended sequencer and engine). Release 1.3's
-patched synthesis is equal byte for byte as well.
+patched synthesis is equal byte for byte as well, and ``make signoff`` on the same build gave
+``SIGNOFF PASS huambo_rbf-ctx_clear: 29 passed`` with release 1.3's record compared.
 
 Release 1.2 has the ports, pins, outline, function, latency and interval of release 1.1. Its working
 file keeps a decoded write flop only for the entries that each lane writes back and has a clock gate of

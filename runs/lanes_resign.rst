@@ -56,11 +56,34 @@ and 64.1 ps at SS, TT and FF, 16 chains of 671 or 672 shifted. The tree stage's 
 estimate failed at TT, as it does in every release build, where the Makefile ignores it (40 pins over
 60 ps, worst 76.9 ps, before routing).
 
+Release 1.3 on the same build
+-----------------------------
+
+Once the release 1.2 make had reached its sign-off, ``make signoff`` (release 1.3) ran in the same clone
+and build folder, with the same environment, from 23:27 to 01:02 (95 min, beside the release 1.2
+sign-off for its first 11 min). It reran no stage of release 1.2. The insert stopped once with DRT-1231
+at ``u_engine.u_context.read_exponent\[4\]_reg/SI`` and routed clean on its second attempt, and one ECO
+round met the margins, as in run ``release13_build``:
+
+.. code-block:: text
+
+   eco_check: 9_1_eco: setup WNS 14.9 ps at SS, hold WNS 9.1 ps at FF, worst slew 285.6 ps against a limit of 320.0 ps; margins met
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS huambo_rbf-ctx_clear: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS count_cells: 66 logic and scan cells (limit 400), none of release 1.2 removed or moved
+   own checks: 0 failed, 0 open
+
+The record compared was the one that ``release13_build`` wrote, so every figure of the sign-off equals
+that run's (setup +15.6 ps, hold +7.6 ps, 83,258 synthesized cells, 28.35 mW). The own checks gave idle
+14.45% and quarter rate 32.32% of 17.434 mW, 99.31% of flip-flops gated, and 16 chains of 671 or 672
+shifted. ``signoff run signoff/huambo_rbf-ctx_clear.toml --only lock`` in the project's checkout passed
+(2 of 2 items).
+
 Not checked
 -----------
 
-- ``signoff run --release`` was not run on this build.
-- Release 1.3 was not signed off again on the changed RTL in this run; its netlists are equal byte for
-  byte, as above.
+- ``signoff run --release`` was not run on this build, for either release.
+- The ECO's databases were compared by their figures, not by MD5 sums, since ``release13_build``'s
+  databases are gone.
 - The bench and the layout are at ``LANES`` = 3 only. At 4 and 5 lanes the engine alone was run
   against the cycle model (``make engine-test``).

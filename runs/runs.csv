@@ -77,4 +77,4 @@ release_build2,final layout with sign-off (SIGNOFF PASS),3,100392,14388,58.4,15.
 release_rebuild,final layout with sign-off (SIGNOFF PASS; one make from an empty build folder; equal to release_build2; build lost before --release),3,100392,14388,58.4,15.8,0.0,7.4,0,0,release_rebuild.rst
 release_rebuild2,final layout with sign-off (SIGNOFF PASS; one make from an empty build folder; --release SIGNOFF PASS),3,100392,14388,58.4,15.8,0.0,7.4,0,0,release_rebuild.rst
 release13_build,release 1.3 ECO final layout with sign-off (SIGNOFF PASS under huambo_rbf-ctx_clear; --release SIGNOFF PASS; not one clean make),3,100473,14396,58.5,15.6,0.0,7.6,0,0,ctx_clear_eco.rst
-lanes_resign,final layout with sign-off on the mended RTL (SIGNOFF PASS; one make signoff-1.2 from an empty build folder; databases equal to release_rebuild2),3,100392,14388,58.4,15.8,0.0,7.4,0,0,lanes_resign.rst
+lanes_resign,final layout with sign-off on the mended RTL (SIGNOFF PASS; one make signoff-1.2 from an empty build folder; databases equal to release_rebuild2; release 1.3 make signoff on the same build SIGNOFF PASS),3,100392,14388,58.4,15.8,0.0,7.4,0,0,lanes_resign.rst

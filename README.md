@@ -39,7 +39,10 @@ synthesis gives release 1.2's netlist byte for byte, and so does release 1.3's p
 e633a65 with an empty build folder and an empty HOME, in 191 min: every database and view equals
 release 1.2's, and the sign-off compared the record and gave `SIGNOFF PASS huambo_rbf: 28 passed`
 (`lock` not applicable in that clone, and passed on its own in the project's checkout), with every own
-check passing. `signoff run --release` and release 1.3's sign-off were not run again on the mended RTL.
+check passing. `make signoff` (release 1.3) then ran on the same build in 95 min and gave `SIGNOFF PASS
+huambo_rbf-ctx_clear: 29 passed` with the record of `release13_build` compared (`lock` passed on its
+own), one ECO round and every own check passing. `signoff run --release` was not run again on the
+mended RTL.
 
 **Release 1.2 is signed off.** Run `release_rebuild2` (`runs/release_rebuild.rst`) ran
 `make signoff` once, with the Makefile's defaults, on a clean checkout of commit 8a7e8b3 with an empty
