@@ -245,8 +245,7 @@ fault (`make formal formal-fault`, under a minute),
 through global placement, `signoff run --early` on the globally placed database, the floorplan and
 scan check (which is also shown failing on a planted fault), and for release 1.3 the patched model's
 tests and `signoff run signoff/huambo_rbf-ctx_clear.toml --only lock,design,bench` (`make eco-ci`). `.ci/run` installs what it needs (pytest, patch) and calls
-it. On a clean clone of commit 7eaf337 with an empty HOME, `.ci/run` passed in 803 s, beside the
-release 1.2 rebuild of run `lanes_resign`. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
+it. On a clean clone of commit 1ffbd43 with an empty HOME, `.ci/run` passed in 785 s. It gives every stage the machine's 15 threads, and runs the bench, mutants and coverage beside
 synthesis and global placement. On a clean clone of commit 849dd07 with an empty HOME and the system's
 Python first on the path, `.ci/run` installed the system's pytest package and passed in 731 s, beside
 an ECO round of the release build. Global placement lets `scan_en`'s loads go
